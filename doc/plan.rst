@@ -1,0 +1,253 @@
+csitx design plan
+=================
+
+``csitx`` is the CSI-2 transmit datapath of a four-link camera
+deserializer. Four serial links bring tunneled CSI-2 packets at 93.75 MHz.
+Each link is moved into the 75 MHz core clock by an elastic buffer,
+depacketized, converted to its output pixel format and written into its
+port's SRAM line buffer. Two port schedulers send completed lines as
+CSI-2 on four-lane D-PHY PPI ports. Registers sit on a 50 MHz AHB-Lite
+port. The block is one flat sky130hd partition with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+
+What the ports and registers do is in the interface specification. The
+units' own interfaces are in the note on units and internal interfaces,
+and the floorplan, power grid and clock trees are in the floorplan note.
+
+Units and pipeline
+------------------
+
+=================  ======  ==================================================================
+Unit               Copies  Job
+=================  ======  ==================================================================
+link_ingress       4       pin capture, idle drop, EB_DEPTH x 35-bit Gray FIFO into core_clk
+deskew             2       unbonded pass-through, or align-word pairing of a bonded pair
+depacketizer       4       8-byte beats, header ECC correct and detect, CRC-16 check
+pixel_gearbox      4       frame-start gating, VC map, unpack, depth conversion, repack
+line_buffer        2       pool of four macros, writers, free list, descriptor queues
+port_scheduler     2       oldest-first pick, LS/LE, header ECC, CRC, lane dealing, PPI
+csr                1       AHB-Lite registers, configuration and counter handshakes
+=================  ======  ==================================================================
+
+Wrappers keep the kit cells apart from the logic: ``line_ram`` holds the
+SRAM and its read capture flops, ``clock_gate`` the
+sky130_fd_sc_hd__sdlclkp, ``sync_cell`` a two-flop synchronizer and
+``reset_sync`` a reset synchronizer that is bypassed in ``test_mode``.
+
+Rates
+~~~~~
+
+A link carries at most 2.0 Gb/s of video, so at most 11 of 16 link words
+are not idle. That is 64.5 M words/s against the 75 M words/s at which
+the core reads each FIFO, a margin of 16%. A bonded pair is read in
+lock-step at the same rate, 8 bytes a cycle.
+
+The gearbox handles one group of four samples a cycle, which is at
+least 4 input bytes. The video rate of 2.0 Gb/s is 3.33 bytes a
+``core_clk`` cycle, so one group a cycle keeps up with any input format,
+and on the output side 8 bytes a cycle is 4.8 Gb/s.
+
+Each port sends 8 bytes a cycle. A 1920-pixel RAW12 line is 2,880 bytes,
+and with its 4-byte header and 2-byte footer it takes 361 PPI cycles.
+This figure is the bench's ``line_cycles`` and must not exceed 362.
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Each FIFO has EB_DEPTH entries of 35 bits (word, type and the lost
+flag), written on the link clock and read on ``core_clk``. The pointers
+cross in Gray code through two-flop synchronizers. The bonded skew
+tolerance is EB_DEPTH/4 words, so the depth must be 16 or more, and a
+depth that is not a power of two uses a symmetric part of the next larger
+Gray sequence, so it must be even. The depth was set from the cell count
+of the first synthesis (see the README's figures).
+
+Bonded alignment
+~~~~~~~~~~~~~~~~
+
+Deskew holds an align word at the head of one FIFO for up to EB_DEPTH/4
+words of the other link, discarding that link's words meanwhile. If the
+partner's align word arrives in that window, both are taken and the pair
+is aligned. Otherwise the waiting align word is dropped. A lone or
+corrupted align word therefore costs at most EB_DEPTH/4 words and never
+overflows a FIFO. Align words are at least 32 words apart, so two of
+them can never meet in the window. Once aligned, deskew pops both FIFOs
+together, and an align word on one side only counts a misalignment and
+restarts alignment.
+
+Line buffer pool
+~~~~~~~~~~~~~~~~
+
+A port's four macros form one pool of 1,024 words of 64 bits in two rows
+of two macros. The pool is managed as 64 blocks of 128 bytes, which each
+link takes as it writes, preferring its own row. The scheduler returns a
+block once it has read it. A bonded pair's lower link uses the whole
+pool.
+
+Worst case for an unbonded port: both links send 1920-pixel RAW12 lines
+at 2.0 Gb/s (3.33 bytes a cycle, a line every 864 cycles) and complete
+them in the same cycle, which clock drift brings round in any long run.
+
+- At completion the two lines hold 2 x 23 = 46 blocks.
+- The first line goes out from cycle 8 to 369. With the PHY's 16 cycles
+  of ready delay and 28 cycles between bursts, the second goes out from
+  about cycle 413 to 774.
+- Meanwhile both links write their next lines, 2 x 413 x 3.33 = 2,750
+  bytes (22 blocks) by cycle 413, while the first line's 23 blocks have
+  been returned.
+
+The pool peaks at about 47 blocks (6 KB) of 64. Two lines take about 810
+of the 864 cycles of a line period, so the port keeps up.
+
+With LS and LE enabled and one packet per burst, each line costs two
+more bursts of about 45 cycles, which no longer fits two full-rate
+1920-pixel links on one port. Short lines do not fit either: 640-pixel
+RAW12 lines at full rate on both links need 2 x (121 + 44) = 330 cycles
+every 291. Both cases need the chained mode, in which packets follow
+each other in one burst and the burst overhead is paid once per idle
+period.
+
+Line descriptors
+~~~~~~~~~~~~~~~~
+
+Each link has a queue of 8 descriptors, and an order queue of 16 entries
+records which link completed each one. Eight is more than the pool can
+hold in long packets at 23 blocks, and leaves room for the frame and
+generic short packets between them.
+
+Header path latency
+~~~~~~~~~~~~~~~~~~~
+
+The target is at most 8 cycles from a descriptor being written to
+``ppi<p>_request`` rising with the packet's first word on an idle port.
+
+=====  ===============================================================
+Cycle  Step
+=====  ===============================================================
+0      descriptor and order entry written
+1      scheduler takes the oldest descriptor, computes the header ECC
+2      first payload address to the macros
+3      macros read after the falling edge, ``rdata_q`` captures
+4      header and first 4 payload bytes merged into one PPI word
+5      ``ppi_data_q`` and ``ppi_request_q`` loaded
+=====  ===============================================================
+
+That leaves 3 cycles of margin. The PHY's own ready delay comes after
+this point and is not counted.
+
+D-PHY burst model
+~~~~~~~~~~~~~~~~~
+
+We take the PHY to raise ready no sooner than 16 ``core_clk`` cycles
+after request rises, and to need 28 cycles from the end of one burst to
+the start of the next. These are the standard D-PHY minimum times for
+LPX, HS-PREPARE plus HS-ZERO, HS-TRAIL and HS-EXIT at 75 MHz, rounded
+up, and the testbench's PHY model uses them.
+
+Clocks
+------
+
+=============  ==========  ==================  =========  =========
+Clock          Period      Setup / hold unc.   Insertion  Skew
+=============  ==========  ==================  =========  =========
+``core_clk``   13.333 ns   0.40 / 0.05 ns      3.5 ns     0.6 ns
+``link<k>_clk`` 10.666 ns  0.32 / 0.05 ns      3.0 ns     0.5 ns
+``ahb_hclk``   20.0 ns     0.60 / 0.05 ns      4.0 ns     0.8 ns
+all in shift   50.0 ns     1.50 / 0.05 ns
+=============  ==========  ==================  =========  =========
+
+The clocks are asynchronous to each other, and bonded links are
+frequency-locked with an unknown phase, which the design treats as
+asynchronous too. Timing is signed off at ss_100C_1v60 for setup and
+hold and at ff_n40C_1v95 for hold, with 5% OCV and 10% more on the
+typical-only SRAM view.
+
+Port budgets count from the mean clock arrival at the registers. Link
+inputs have 4.8 ns of input delay and are registered at the pins. PPI
+outputs have 5.3 ns of output delay and come straight from registers at
+the east edge, and ready has 5.3 ns of input delay, which leaves about
+7.6 ns to hold the 65 output registers. AHB inputs have 11 ns and outputs
+10 ns, so the csr decodes from registered address and control and drives
+``ahb_hrdata`` from a register. In the shift mode every port gets 30% of
+the 50 ns period on each side.
+
+Read data from a macro changes after the falling edge, so only half a
+cycle is left to ``rdata_q``, which must sit at the dout1 pins and be
+registered at once.
+
+Resets
+------
+
+There are six resets, one per clock domain. Each asserts asynchronously
+only in its own domain. Where another domain must follow it, the reset
+is passed through a ``reset_sync`` in that domain, with assertion and
+release both synchronized, and acts there as a synchronous clear. The
+outcomes of each reset alone are in the interface specification under
+Resets.
+
+- Link reset: the link half of the FIFO clears at once. The core half
+  sees the reset two to three cycles later and clears its read pointer
+  and its copy of the write pointer together, before the new write
+  pointer can arrive, because the pointer synchronizer has one stage more
+  than the reset's. The link half writes again only once it sees the
+  core half out of reset.
+- Core reset: clears the whole core side. The link halves see it through
+  their own synchronizers, clear their write pointers and drop words
+  until it ends.
+- Fabric reset: clears the csr. The core half of the configuration
+  handshake follows through a synchronizer, and when both halves are out
+  of reset the csr sends its whole configuration, which is then the reset
+  configuration with everything disabled. ``ahb_hresetn`` is released in
+  step with ``ahb_hclk``, as AHB requires, so the csr uses it without a
+  release synchronizer and accepts a transfer in the first cycle after
+  it.
+
+Crossings
+---------
+
+===========================  ===============  ====================================
+Signal                       Direction        Scheme
+===========================  ===============  ====================================
+FIFO write pointer (Gray)    link to core     three-flop synchronizer
+FIFO read pointer (Gray)     core to link     two-flop synchronizer
+FIFO entries                 link to core     qualified by the write pointer
+core half active             core to link     two-flop synchronizer
+link enable                  core to link     two-flop synchronizer (level)
+configuration request        fabric to core   two-flop synchronizer (toggle)
+configuration data           fabric to core   qualified by the request
+configuration acknowledge    core to fabric   two-flop synchronizer (toggle)
+counter request              core to fabric   two-flop synchronizer (toggle)
+counter snapshot             core to fabric   qualified by the request
+counter acknowledge          fabric to core   two-flop synchronizer (toggle)
+each reset                   to other domains ``reset_sync``
+===========================  ===============  ====================================
+
+Every crossing path is bounded by set_max_delay 5.0 ns with
+-ignore_clock_latency, with its hold check removed. Each Gray pointer bus
+must meet 5.0 ns on every bit and arrive within 1.0 ns bit to bit at both
+corners, so each FIFO's pointer registers and synchronizers are kept in
+one placement region next to their link's pins.
+
+Test
+----
+
+Every flip-flop becomes a mux-D scan flop after floorplan. Chains are
+stitched by placement, one clock domain each, at most about 500 flops
+long, and end on no synchronizer's first stage. There are 32 chains. In
+``test_mode`` the clock gates are open and the reset synchronizers are
+bypassed.
+
+Sizes
+-----
+
+====================  =================  =================================================
+Item                  Size               Reason
+====================  =================  =================================================
+FIFO depth            EB_DEPTH, 16       skew tolerance EB_DEPTH/4 = 4 words
+Pool                  64 x 128 bytes     worst case above peaks near 47 blocks
+Line limit            2,880 / 5,760 B    1920 pixels of RAW12, 3840 bonded
+Descriptor queue      8 per link         23 blocks a line, short packets between
+Order queue           16 per port        both links' queues
+Error counters        26 x 16 bits       6 classes x 4 links, and 2 pairs
+Scan chains           32                 one domain each, 500 flops at most
+====================  =================  =================================================

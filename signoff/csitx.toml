@@ -1,0 +1,29 @@
+include = "signoff/csitx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/csitx/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/csitx/base/6_final.odb"
+gds = "build/flow/results/sky130hd/csitx/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/csitx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csitx_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# INSERTED TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
