@@ -180,8 +180,10 @@ Resets
 
 There are six resets, one per clock domain. Each asserts asynchronously
 only in its own domain. Where another domain must follow it, the reset
-is passed through a ``reset_sync`` in that domain, with assertion and
-release both synchronized, and acts there as a synchronous clear. The
+is passed through a ``sync_cell`` in that domain, so that assertion and
+release are both synchronized, and acts there as a synchronous clear.
+Each domain's own reset goes through a ``reset_sync`` (asynchronous
+assertion, synchronous release), except ``ahb_hresetn``. The
 outcomes of each reset alone are in the interface specification under
 Resets.
 
@@ -219,7 +221,7 @@ configuration acknowledge    core to fabric   two-flop synchronizer (toggle)
 counter request              core to fabric   two-flop synchronizer (toggle)
 counter snapshot             core to fabric   qualified by the request
 counter acknowledge          fabric to core   two-flop synchronizer (toggle)
-each reset                   to other domains ``reset_sync``
+each reset                   to other domains two-flop synchronizer (level)
 ===========================  ===============  ====================================
 
 Every crossing path is bounded by set_max_delay 5.0 ns with
