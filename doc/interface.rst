@@ -102,7 +102,8 @@ inverted, so that the receiver sees the error too.
 
 After its link is enabled, and after any reset that touches it, a link
 discards packets until its first frame start (FS). FS and FE are sent on
-with their frame numbers. Input LS and LE are discarded. Generic short
+with their frame numbers. An FS already carries the VC map that it
+brings into effect. Input LS and LE are discarded. Generic short
 packets (0x08 to 0x0F) and long packets of other data types are sent on
 unchanged, apart from the virtual channel.
 
@@ -111,8 +112,9 @@ Format conversion
 
 Each link converts RAW8, RAW10, RAW12, RAW14 and RAW16 (0x2A to 0x2E) to
 the RAW depth in its ``raw_depth`` field, and YUV422 8-bit and 10-bit
-(0x1E, 0x1F) to the depth in its ``yuv_depth`` field. A field of 0, or a
-depth equal to the input's, passes the packet unchanged. A deeper output
+(0x1E, 0x1F) to the depth in its ``yuv_depth`` field. A field of 0, a depth equal
+to the input's, or an unused code (``raw_depth`` 6 or 7, ``yuv_depth``
+3) passes the packet unchanged. A deeper output
 shifts each sample left and fills the new low bits with 0. A shallower
 output keeps the sample's most significant bits. The output data type
 and word count follow the output format.
@@ -123,6 +125,13 @@ of YUV422 10-bit (U, Y, V, Y in the RAW10 layout, two pixels in five
 bytes, as in the CSI-2 data type table). A packet that needs conversion
 and whose word count is not a whole number of input groups is counted as
 malformed and dropped.
+
+The gearbox converts one group a cycle. That keeps up with one link at
+2.0 Gb/s in every format, and with a bonded pair at up to 4.0 Gb/s when
+its packets pass unchanged or convert from RAW14 or RAW16. A bonded pair
+that converts narrower input is limited to one group a cycle, for
+example 6 bytes a cycle (3.6 Gb/s) of RAW12, and a faster stream backs
+up into its FIFOs.
 
 Line buffering and limits
 -------------------------

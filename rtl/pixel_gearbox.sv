@@ -1,0 +1,615 @@
+// Frame gating, VC mapping and pixel depth conversion on the packet stream of one link.
+module pixel_gearbox (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        clear,
+  input  logic        enable,
+  input  logic [7:0]  vc_map,
+  input  logic [2:0]  raw_depth,
+  input  logic [1:0]  yuv_depth,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [1:0]  in_kind,
+  input  logic [63:0] in_data,
+  input  logic [3:0]  in_count,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [1:0]  out_kind,
+  output logic [63:0] out_data,
+  output logic [3:0]  out_count,
+  output logic        error_malformed
+);
+
+  import csitx_pkg::*;
+
+  // Depth codes follow the raw_depth field. Pass packets use the 16-bit
+  // code on both sides, which makes unpack and pack an identity.
+  localparam logic [2:0] DEPTH_8 = 3'd1;
+  localparam logic [2:0] DEPTH_10 = 3'd2;
+  localparam logic [2:0] DEPTH_12 = 3'd3;
+  localparam logic [2:0] DEPTH_14 = 3'd4;
+  localparam logic [2:0] DEPTH_16 = 3'd5;
+
+  function automatic logic [3:0] group_size(input logic [2:0] depth);
+    return {1'b0, depth} + 4'd3;
+  endfunction
+
+  // One quotient bit of a division by a small odd modulus. The remainder
+  // is one-hot, so that each bit of it is a single mux on the next bit.
+  function automatic logic [7:0] modulo_step(input int modulus, input logic [6:0] remainder, input logic next_bit);
+    logic [6:0] next;
+    logic       quotient_bit;
+    next = '0;
+    quotient_bit = 1'b0;
+    for (int r = 0; r < modulus; r++) begin
+      next[(2 * r) % modulus] = next[(2 * r) % modulus] | (remainder[r] & !next_bit);
+      next[(2 * r + 1) % modulus] = next[(2 * r + 1) % modulus] | (remainder[r] & next_bit);
+      quotient_bit = quotient_bit | (remainder[r] & (next_bit ? 2 * r + 1 >= modulus : 2 * r >= modulus));
+    end
+    return {quotient_bit, next};
+  endfunction
+
+  // Flags of a data type: RAW8 to RAW16, YUV422 8 and 10, LS or LE, FS.
+  function automatic logic [8:0] type_flags(input logic [5:0] data_type);
+    logic [8:0] flags;
+    for (int i = 0; i < 5; i++) begin
+      flags[i] = data_type == DT_RAW8 + 6'(i);
+    end
+    flags[5] = data_type == DT_YUV422_8;
+    flags[6] = data_type == DT_YUV422_10;
+    flags[7] = data_type == DT_LS || data_type == DT_LE;
+    flags[8] = data_type == DT_FS;
+    return flags;
+  endfunction
+
+  // CLOCK GATE
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  // A disabled link is cleared at the same edge at which its clock stops,
+  // so the unit is empty whenever the gate is closed.
+  logic flush;
+
+  assign flush = clear || !enable;
+
+  // The whole pipeline moves together when the output register is free.
+  // out_ready enables every pipeline register, so the line buffer must
+  // drive it from a register or a few gates. in_ready stays registered.
+  logic advance;
+
+  assign advance = !out_valid || out_ready;
+
+  // INPUT QUEUE
+  // Three entries let in_ready come from a register at one group a cycle.
+  logic [2:0]  entry_valid;
+  logic [1:0]  entry_kind [3];
+  logic [63:0] entry_data [3];
+  logic [3:0]  entry_count [3];
+  logic        take;
+  logic        accept;
+  logic [2:0]  kept_valid;
+  logic [2:0]  entry_load;
+
+  assign in_ready = !entry_valid[2];
+  assign accept = in_valid && !entry_valid[2] && !flush;
+  assign kept_valid = take ? {1'b0, entry_valid[2:1]} : entry_valid;
+  assign entry_load[0] = accept && !kept_valid[0];
+  assign entry_load[1] = accept && kept_valid[0] && !kept_valid[1];
+  assign entry_load[2] = accept && kept_valid[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (flush) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= kept_valid | entry_load;
+    end
+  end
+
+  // Valid entries are packed from entry 0, so an entry that moves up is
+  // chosen by the valid bit behind it, and take only enables the load.
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (take || entry_load[i]) begin
+        entry_kind[i] <= entry_valid[i+1] ? entry_kind[i+1] : in_kind;
+        entry_data[i] <= entry_valid[i+1] ? entry_data[i+1] : in_data;
+        entry_count[i] <= entry_valid[i+1] ? entry_count[i+1] : in_count;
+      end
+    end
+    if (entry_load[2]) begin
+      entry_kind[2] <= in_kind;
+      entry_data[2] <= in_data;
+      entry_count[2] <= in_count;
+    end
+  end
+
+  // FRAME AND PACKET STATE
+  logic       frame_wait;
+  logic [7:0] frame_vc_map;
+  logic [2:0] frame_raw_depth;
+  logic [1:0] frame_yuv_depth;
+  logic [6:0] frame_convert;    // RAW8 to RAW16, then YUV422 8 and 10
+  logic       packet_open;
+  logic       packet_drop;
+  logic       packet_flushed;
+  logic [2:0] packet_in_depth;
+  logic [2:0] packet_out_depth;
+  logic [3:0] packet_group;
+  logic [2:0] offset;
+
+  // Which input formats the frame converts, worked out once at its FS.
+  logic       raw_target;
+  logic       yuv_target;
+  logic [6:0] convert_next;
+
+  assign raw_target = raw_depth >= DEPTH_8 && raw_depth <= DEPTH_16;
+  assign yuv_target = yuv_depth == 2'd1 || yuv_depth == 2'd2;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      convert_next[i] = raw_target && raw_depth != 3'(i + 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      convert_next[5+i] = yuv_target && yuv_depth != 2'(i + 1);
+    end
+  end
+
+  // HEAD DECODE
+  // The type at the queue head is decoded when the entry moves there, so
+  // that the decision to take a head is a few gates from registers.
+  logic [8:0]  head_flags;
+  logic [5:0]  head_type;
+  logic [1:0]  head_vc;
+  logic [15:0] head_word_count;
+  logic [6:0]  head_format;
+  logic        head_raw;
+  logic        head_frame_start;
+  logic        head_long;
+  logic        head_pass;
+  logic        head_convert;
+  logic [2:0]  head_in_depth;
+  logic [2:0]  head_out_depth;
+  logic [7:0]  head_map;
+  logic [7:0]  head_di;
+
+  always_ff @(posedge gated_clk) begin
+    if (take || entry_load[0]) begin
+      head_flags <= type_flags(entry_valid[1] ? entry_data[1][5:0] : in_data[5:0]);
+    end
+  end
+
+  assign head_type = entry_data[0][5:0];
+  assign head_vc = entry_data[0][7:6];
+  assign head_word_count = entry_data[0][23:8];
+  assign head_format = head_flags[6:0];
+  assign head_raw = head_format[4:0] != 5'd0;
+  assign head_frame_start = head_flags[8];
+  assign head_long = head_type[5:4] != 2'b00;
+  assign head_pass = !head_flags[7] && (!frame_wait || head_frame_start);
+  assign head_convert = (head_format & frame_convert) != 7'd0;
+  assign head_in_depth = head_raw ? head_type[2:0] - 3'd1 : {2'b00, head_type[0]} + 3'd1;
+  assign head_out_depth = head_raw ? frame_raw_depth : {1'b0, frame_yuv_depth};
+
+  // An FS is mapped with the configuration that it brings in.
+  assign head_map = head_frame_start ? vc_map : frame_vc_map;
+  assign head_di = {head_map[2*head_vc +: 2], head_convert ? 6'(head_type - {3'b000, head_in_depth} + {3'b000, head_out_depth}) : head_type};
+
+  // HEAD WORD COUNT
+  // A converted head waits at the queue head while its word count is
+  // worked out from registers. Step 0 starts the group count, which is a
+  // shift for groups of 4 and 8 bytes and a division for 5, 6 and 7 bytes,
+  // four quotient bits a cycle up to step 3. Step 4 scales the count by the
+  // output group size and step 5 lets the head go.
+  logic [2:0]  head_step;
+  logic        head_work;
+  logic        head_done;
+  logic [2:0]  divisor;         // one-hot: 3, 5, 7
+  logic [16:0] dividend;
+  logic [3:0]  dividend_digit;
+  logic [6:0]  remainder;       // one-hot
+  logic [6:0]  remainder_next;
+  logic [3:0]  quotient_digit;
+  logic [16:0] count_work;      // group count, then output word count
+  logic [16:0] shifted_groups;
+  logic [3:0]  scale_by;        // one-hot: 5, 6, 7, 8 bytes, else 4
+
+  assign head_work = entry_valid[0] && entry_kind[0] == KIND_HEAD && head_pass && head_convert;
+  assign head_done = head_step == 3'd5;
+
+  // A group of 6 bytes divides the halved word count by 3.
+  assign divisor[0] = head_format[2];
+  assign divisor[1] = head_format[1] || head_format[6];
+  assign divisor[2] = head_format[3];
+  assign dividend = {1'b0, head_word_count};
+  assign dividend_digit = dividend[4*(3 - head_step[1:0]) + (divisor[0] ? 1 : 0) +: 4];
+  assign shifted_groups = head_in_depth == DEPTH_8 ? {3'b000, head_word_count[15:2]} : {4'h0, head_word_count[15:3]};
+
+  always_comb begin
+    logic [6:0] by_3;
+    logic [6:0] by_5;
+    logic [6:0] by_7;
+    logic [7:0] by_3_step;
+    logic [7:0] by_5_step;
+    logic [7:0] by_7_step;
+    by_3 = head_step == 3'd0 ? 7'd1 : remainder;
+    by_5 = by_3;
+    by_7 = by_3;
+    for (int k = 3; k >= 0; k--) begin
+      by_3_step = modulo_step(3, by_3, dividend_digit[k]);
+      by_5_step = modulo_step(5, by_5, dividend_digit[k]);
+      by_7_step = modulo_step(7, by_7, dividend_digit[k]);
+      by_3 = by_3_step[6:0];
+      by_5 = by_5_step[6:0];
+      by_7 = by_7_step[6:0];
+      quotient_digit[k] = (divisor[0] && by_3_step[7]) || (divisor[1] && by_5_step[7]) || (divisor[2] && by_7_step[7]);
+    end
+    remainder_next = ({7{divisor[0]}} & by_3) | ({7{divisor[1]}} & by_5) | ({7{divisor[2]}} & by_7);
+  end
+
+  // Scaling adds two shifted or inverted copies of the count. The upper
+  // half is a carry select, because a 17-bit ripple misses the cycle.
+  logic [16:0] scale_base;
+  logic [16:0] scale_addend;
+  logic [9:0]  scaled_low;
+  logic [7:0]  scaled_high;
+  logic [7:0]  scaled_high_carry;
+  logic [16:0] scaled;
+
+  assign scale_base = scale_by[2] || scale_by[3] ? {count_work[13:0], 3'b000} : {1'b0, count_work[13:0], 2'b00};
+  assign scale_addend = ({17{scale_by[0]}} & {3'b000, count_work[13:0]}) | ({17{scale_by[1]}} & {2'b00, count_work[13:0], 1'b0}) | ({17{scale_by[2]}} & ~{3'b000, count_work[13:0]});
+  assign scaled_low = {1'b0, scale_base[8:0]} + {1'b0, scale_addend[8:0]} + {9'd0, scale_by[2]};
+  assign scaled_high = scale_base[16:9] + scale_addend[16:9];
+  assign scaled_high_carry = scale_base[16:9] + scale_addend[16:9] + 8'd1;
+  assign scaled = {scaled_low[9] ? scaled_high_carry : scaled_high, scaled_low[8:0]};
+
+  always_ff @(posedge gated_clk) begin
+    if (head_work && !head_done) begin
+      if (head_step == 3'd0) begin
+        for (int i = 0; i < 4; i++) begin
+          scale_by[i] <= head_out_depth == DEPTH_10 + 3'(i);
+        end
+      end
+      if (head_step == 3'd4) begin
+        count_work <= scaled;
+      end else if (divisor != 3'b000) begin
+        count_work <= {count_work[12:0], quotient_digit};
+        remainder <= remainder_next;
+      end else begin
+        count_work <= shifted_groups;
+      end
+    end
+  end
+
+  // The word count must be a whole number of groups, and a carry out of
+  // the scaling means more than 65535 bytes, which the head can't hold.
+  logic whole_groups;
+  logic head_malformed;
+
+  always_comb begin
+    case (head_in_depth)
+      DEPTH_8: whole_groups = head_word_count[1:0] == 2'b00;
+      DEPTH_12: whole_groups = remainder[0] && !head_word_count[0];
+      DEPTH_10, DEPTH_14: whole_groups = remainder[0];
+      default: whole_groups = head_word_count[2:0] == 3'b000;
+    endcase
+  end
+
+  assign head_malformed = head_convert && !(whole_groups && !count_work[16]);
+
+  // GROUP EXTRACTION
+  // A group is cut from the first two queue entries at the byte offset.
+  // Every data token but the last of a packet holds 8 bytes, so a group
+  // that runs past the first entry continues at byte 0 of the second,
+  // and a data token behind the first always completes the group. The
+  // offset carried into the second entry is kept within its bytes, so
+  // that a short token in mid-packet garbles that packet but can't hang
+  // the queue.
+  logic [127:0] window;
+  logic [63:0]  extracted;
+  logic [3:0]   avail_first;
+  logic [2:0]   advanced_offset;
+  logic [2:0]   spill_offset;
+  logic         next_data;
+  logic         next_abort;
+  logic         group_ready;
+  logic         first_done;
+
+  assign window = {entry_data[1], entry_data[0]};
+  assign extracted = 64'(window >> {offset, 3'b000});
+  assign avail_first = entry_count[0] - {1'b0, offset};
+  assign next_data = entry_valid[1] && entry_kind[1] == KIND_DATA;
+  assign next_abort = entry_valid[1] && entry_kind[1] == KIND_TAIL && entry_data[1][1];
+  assign group_ready = avail_first >= packet_group || next_data;
+  assign first_done = avail_first <= packet_group;
+  assign advanced_offset = offset + packet_group[2:0];
+  assign spill_offset = {1'b0, advanced_offset - entry_count[0][2:0]} < entry_count[1] ? advanced_offset - entry_count[0][2:0] : entry_count[1][2:0];
+
+  logic       emit;
+  logic [1:0] item_kind;
+  logic [3:0] item_count;
+  logic       item_full;
+  logic       item_last;
+  logic [2:0] item_in_depth;
+  logic [2:0] item_out_depth;
+  logic [2:0] offset_next;
+  logic       flushed_next;
+  logic       head_taken;
+  logic       tail_taken;
+  logic       malformed;
+
+  always_comb begin
+    take = 1'b0;
+    emit = 1'b0;
+    item_kind = entry_kind[0];
+    item_count = packet_group;
+    item_full = 1'b0;
+    item_last = 1'b0;
+    item_in_depth = packet_in_depth;
+    item_out_depth = packet_out_depth;
+    offset_next = 3'd0;
+    flushed_next = packet_flushed;
+    head_taken = 1'b0;
+    tail_taken = 1'b0;
+    malformed = 1'b0;
+    if (entry_valid[0]) begin
+      case (entry_kind[0])
+        KIND_HEAD: begin
+          take = !head_work || head_done;
+          emit = take && head_pass && !head_malformed;
+          malformed = take && head_pass && head_malformed;
+          flushed_next = 1'b0;
+          head_taken = take;
+        end
+        KIND_DATA: begin
+          if (!packet_open || packet_drop || next_abort) begin
+            take = 1'b1;
+          end else if (group_ready) begin
+            emit = 1'b1;
+            item_full = 1'b1;
+            take = first_done;
+            offset_next = first_done ? spill_offset : advanced_offset;
+          end else if (entry_valid[1]) begin
+            // Short of a group before the tail: send what is left as the
+            // packet's last item.
+            emit = 1'b1;
+            take = 1'b1;
+            item_count = avail_first;
+            item_last = !next_data;
+            flushed_next = !next_data;
+          end else begin
+            offset_next = offset;
+          end
+        end
+        KIND_TAIL: begin
+          if (!packet_open || packet_drop) begin
+            take = 1'b1;
+            tail_taken = 1'b1;
+          end else if (entry_data[0][1] || packet_flushed) begin
+            emit = 1'b1;
+            take = 1'b1;
+            tail_taken = 1'b1;
+            item_in_depth = DEPTH_16;
+            item_out_depth = DEPTH_16;
+          end else begin
+            // Empty last item, so that the output side sends its partial
+            // token before the tail.
+            emit = 1'b1;
+            item_kind = KIND_DATA;
+            item_count = 4'd0;
+            item_last = 1'b1;
+            flushed_next = 1'b1;
+          end
+        end
+        default: begin
+          take = 1'b1;
+        end
+      endcase
+    end
+    if (!advance) begin
+      take = 1'b0;
+      emit = 1'b0;
+      head_taken = 1'b0;
+      tail_taken = 1'b0;
+      malformed = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_wait <= 1'b1;
+      packet_open <= 1'b0;
+      packet_drop <= 1'b0;
+      packet_flushed <= 1'b0;
+      offset <= 3'd0;
+      head_step <= 3'd0;
+      error_malformed <= 1'b0;
+    end else if (flush) begin
+      frame_wait <= 1'b1;
+      packet_open <= 1'b0;
+      packet_drop <= 1'b0;
+      packet_flushed <= 1'b0;
+      offset <= 3'd0;
+      head_step <= 3'd0;
+      error_malformed <= 1'b0;
+    end else begin
+      error_malformed <= malformed;
+      if (take) begin
+        head_step <= 3'd0;
+      end else if (head_work && !head_done) begin
+        head_step <= head_step == 3'd0 && divisor == 3'b000 ? 3'd4 : head_step + 3'd1;
+      end
+      if (advance) begin
+        offset <= offset_next;
+        packet_flushed <= flushed_next;
+        if (head_taken) begin
+          packet_open <= head_long;
+          packet_drop <= !head_pass || head_malformed;
+          if (head_frame_start) begin
+            frame_wait <= 1'b0;
+          end
+        end else if (tail_taken) begin
+          packet_open <= 1'b0;
+          packet_drop <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (head_taken) begin
+      packet_in_depth <= head_convert ? head_in_depth : DEPTH_16;
+      packet_out_depth <= head_convert ? head_out_depth : DEPTH_16;
+      packet_group <= head_convert ? group_size(head_in_depth) : 4'd8;
+      if (head_frame_start) begin
+        frame_vc_map <= vc_map;
+        frame_raw_depth <= raw_depth;
+        frame_yuv_depth <= yuv_depth;
+        frame_convert <= convert_next;
+      end
+    end
+  end
+
+  // CONVERSION
+  // The group goes from the queue through unpack and pack into one
+  // register. Tails and pass packets use the 16-bit layout on both sides,
+  // which leaves their bytes unchanged, and a head is put together here.
+  logic [63:0] samples;
+  logic [63:0] converted;
+
+  sample_unpack u_sample_unpack (
+    .depth       (item_in_depth),
+    .group_bytes (extracted),
+    .samples     (samples)
+  );
+
+  sample_pack u_sample_pack (
+    .depth       (item_out_depth),
+    .samples     (samples),
+    .group_bytes (converted)
+  );
+
+  logic        packed_valid;
+  logic [1:0]  packed_kind;
+  logic [63:0] packed_data;
+  logic [3:0]  packed_count;
+  logic        packed_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packed_valid <= 1'b0;
+    end else if (flush) begin
+      packed_valid <= 1'b0;
+    end else if (advance) begin
+      packed_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (advance) begin
+      packed_kind <= item_kind;
+      if (entry_kind[0] == KIND_HEAD) begin
+        packed_data <= {40'h0, head_convert ? count_work[15:0] : head_word_count, head_di};
+      end else begin
+        packed_data <= converted;
+      end
+      packed_count <= item_full ? group_size(item_out_depth) : item_count;
+      packed_last <= item_last;
+    end
+  end
+
+  // OUTPUT ACCUMULATOR
+  // New bytes are rotated up by the fill so that they follow the bytes
+  // left over. What spills past the token stays in the rotated low bytes.
+  logic [55:0] leftover_data;
+  logic [2:0]  leftover_fill;
+  logic [2:0]  merge_shift;
+  logic [63:0] rotated;
+  logic [63:0] merged;
+  logic [3:0]  total;
+  logic        write;
+  logic [3:0]  write_count;
+  logic [2:0]  fill_next;
+
+  assign merge_shift = packed_kind == KIND_DATA ? leftover_fill : 3'd0;
+  assign total = {1'b0, leftover_fill} + packed_count;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rotated[8*i +: 8] = packed_data[8*(3'(i) - merge_shift) +: 8];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      merged[8*i +: 8] = i < merge_shift ? leftover_data[8*i +: 8] : rotated[8*i +: 8];
+    end
+    merged[63:56] = rotated[63:56];
+  end
+
+  always_comb begin
+    write = 1'b0;
+    write_count = 4'd0;
+    fill_next = 3'd0;
+    if (packed_valid) begin
+      if (packed_kind == KIND_DATA) begin
+        write = total >= 4'd8 || (packed_last && total != 4'd0);
+        write_count = total >= 4'd8 ? 4'd8 : total;
+        fill_next = packed_last ? 3'd0 : total[2:0];
+      end else begin
+        write = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leftover_fill <= 3'd0;
+    end else if (flush) begin
+      leftover_fill <= 3'd0;
+    end else if (advance && packed_valid) begin
+      leftover_fill <= fill_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (advance && packed_valid) begin
+      leftover_data <= total >= 4'd8 ? rotated[55:0] : merged[55:0];
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (flush) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= write;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_kind <= KIND_HEAD;
+      out_count <= 4'd0;
+    end else if (advance && write) begin
+      out_kind <= packed_kind;
+      out_count <= write_count;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (advance && write) begin
+      out_data <= merged;
+    end
+  end
+
+endmodule
