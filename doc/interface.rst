@@ -87,7 +87,9 @@ word, which is discarded. Pauses inside a packet fall only between word
 pairs. The links are frequency-locked with an unknown phase, and up to
 +/-EB_DEPTH/4 words of skew (+/-4 at the depth of 16) is removed by
 pairing align words. An align word on one link alone, once the pair is
-aligned, counts a misalignment and starts a new alignment. Words before
+aligned, counts a misalignment and starts a new alignment. A packet that
+is open at that moment is not cut, so it ends with a CRC error or as
+malformed and is counted there too. Words before
 the first pairing are discarded.
 
 Packet handling

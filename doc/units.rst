@@ -36,6 +36,50 @@ The write side drops a word that finds the FIFO full and sets ``lost`` on
 the next word that is written, so the overflow is seen in order with the
 data and needs no crossing of its own.
 
+link_ingress
+~~~~~~~~~~~~
+
+The pins are registered in ``data_q`` and ``type_q``. In the next link
+cycle an idle word is dropped and any other word is written into one of
+the EB_DEPTH entries, each clocked through its own clock gate that opens
+only for the write. The write pointer crosses in Gray code through two
+synchronizer flops and a third register in ``core_clk``, and the read
+side loads the head entry into an output register. A FIFO therefore
+holds up to EB_DEPTH + 1 words. A word that is on the pins at link edge 0
+is written at link edge 1 and shows on ``valid`` after the fourth
+``core_clk`` edge that follows. For a depth below a power of two the
+pointers run through the middle of the next larger Gray sequence, whose
+two ends differ in one bit.
+
+The write side also drops words, without setting ``lost``, while it is
+not accepting: in its own reset, until it sees the core half running, and
+while ``enable`` is low as seen through its synchronizer. A pending
+``lost`` is cleared whenever the write side stops accepting, so it never
+marks the first word of a new stream. Disabling a link stops the writes
+but keeps the words already written, which deskew drains while the link's
+clear is high.
+
+Each reset reaches the other half through a synchronizer and acts there as
+a synchronous clear.
+
+=====================  =================================================  =================================================
+Event                  Link half                                          Core half
+=====================  =================================================  =================================================
+link reset asserted    pointer and pending ``lost`` cleared at once       two to three cycles later the read pointer, the
+                                                                          copy of the write pointer and ``valid`` are
+                                                                          cleared and ``link_clear`` rises
+link reset released    out of reset at the second link edge, words        ``link_clear`` falls two to three cycles after
+                       dropped until the core half is seen running,       the third link edge
+                       two to three link cycles after ``link_clear``
+                       falls
+core reset asserted    pointer cleared and words dropped from three to    cleared at once, ``link_clear`` high until two
+                       four link edges later until the release is seen    cycles after the release
+=====================  =================================================  =================================================
+
+The pointer takes one synchronizer stage more than the reset, so the core
+half always sees the clear no later than a pointer that jumped to zero,
+and no word written before a reset is read after ``link_clear`` rises.
+
 Beat stream (deskew to depacketizer)
 ------------------------------------
 
@@ -57,6 +101,39 @@ Signal         Width  Meaning
 An unbonded link gives one-word beats and align words are dropped in
 deskew. A bonded pair gives two-word beats to depacketizer 2p, and
 depacketizer 2p+1 sees nothing.
+
+deskew
+~~~~~~
+
+Deskew holds no data. Its beats are built from the two FIFO heads in the
+same cycle, and a head is popped when its beat is taken or when the word
+is dropped. Only the alignment state, the wait count, the pending
+``lost`` flags and the ``misaligned`` pulse are registered, so a word or
+a pair goes through in the cycle in which it reaches the heads.
+
+- Unbonded, each head goes out alone on its own output, and align words
+  are popped and dropped.
+- Bonded and searching, heads that are not align words are dropped on
+  both sides. An align word at one head is held while the other side's
+  words are dropped, at most EB_DEPTH/4 of them. If the partner's align
+  word reaches its head within that count, both are popped and the pair
+  is locked. Otherwise the held align word is dropped. At the depth of 16
+  the partner may thus be the fifth word looked at, but not the sixth.
+- Bonded and locked, both heads must be present. Two align words are
+  dropped together, and two other words form a beat with the lower link's
+  word in ``word0``. An align word on one side only raises ``misaligned``
+  in the next cycle and returns to searching without popping.
+- A dropped word with ``lost`` set passes the flag on to the next beat of
+  its output.
+- ``lower_clear`` and ``upper_clear`` are high while a link's FIFO is
+  cleared or the link is disabled. A clear drains its FIFO and its
+  pending flag. On a bonded pair either clear drains both FIFOs, so the
+  live link cannot overflow behind a held align word, and restarts the
+  search.
+
+Deskew does not end the packet that is open in the depacketizer when a
+misalignment is found. The words after the new alignment continue it, so
+that packet normally ends with a CRC error or as malformed.
 
 Packet stream (depacketizer to gearbox to line_buffer)
 ------------------------------------------------------
@@ -86,6 +163,60 @@ The gearbox rewrites the head for the output: the output VC from the
 link's VC map, the output data type and the converted word count. It
 drops input LS and LE, which the scheduler regenerates, and every packet
 of a link that is waiting for a frame start.
+
+depacketizer
+~~~~~~~~~~~~
+
+The depacketizer has three stages and a two-entry output queue. All
+stages move together on ``beat_ready``, which is a register computed from
+the next state of the last stage and the queue, so the ready path to
+deskew starts at a flop and ``pkt_ready`` never reaches it in the same
+cycle.
+
+========  ================================================================
+Stage     Work
+========  ================================================================
+check     header ECC syndrome and correction of both words
+track     packet tracking of both words, CRC term of each word
+emit      CRC update, then the beat's tokens into the queue, one a cycle
+========  ================================================================
+
+A beat taken in cycle n offers its first token in cycle n + 3. A beat
+stays in the emit stage for one cycle per token, and for at least one
+cycle. Inside a packet a two-word beat gives exactly one token, so the
+stream runs at a beat a cycle, and each long packet costs about one
+cycle more for its head and tail. Runs of very short packets are slower,
+because a beat can give up to four tokens.
+
+The tokens of a beat leave in this order: a tail with ``abort`` for
+``lost`` or for a header over an open packet, then the data token, the
+tail and the head of ``word0``, then the same for ``word1``. A header
+with two or more bits wrong takes one cycle and gives no token.
+
+- Data types 0x10 and above are long packets.
+- Every header word ends the open packet, an uncorrectable one included,
+  so such a header over an open packet counts one malformed packet and
+  one bad header.
+- A beat with ``lost`` set counts one overflow, and sends a tail with
+  ``abort`` only when a packet is open.
+- A head carries the corrected header in [23:0], DI and word count, with
+  the bits above 0. A tail has the CRC error in bit 0, abort in bit 1 and
+  0 elsewhere. ``count`` is 0 for both. In a data token the bytes above
+  ``count`` are not defined.
+- Each error pulse is high in the cycle after its token, or its bad
+  header, leaves the emit stage, which is the cycle in which that token
+  enters the queue. The overflow pulse is high in the first cycle of its
+  beat in the emit stage.
+- ``clear`` empties the stages and the queue without counting an error,
+  and ``pkt_valid`` is low while it is high. Beats taken during a clear
+  are discarded.
+
+The CRC is not stopped at the end of the payload. It starts with the seed
+at the first data word and runs over whole words up to the word with the
+last footer byte, pad bytes included. A good packet then leaves exactly
+the CRC term of those pad bytes from a zero start, which is what the tail
+compares against. This keeps the loop to one 16 by 16 matrix per beat
+and needs no byte shifter.
 
 line_buffer
 -----------
@@ -147,6 +278,61 @@ Scheduler side signal      Width  Meaning
 ``free_block``             6      block to return
 =========================  =====  =================================================
 
+Counting cycles from the one in which ``read_address`` is driven, the
+macros register the address at the end of that cycle and ``read_data``
+holds the word in the second cycle after it. ``read_data`` is the
+``rdata_q`` pair of the row that was read, selected by the row bit
+delayed to match.
+
+Each writer keeps its writes and its end-of-packet markers in one
+two-entry queue, in arrival order. ``in_ready`` depends only on how full
+that queue is, so a link can deliver a token every cycle while its queue
+drains one entry a cycle, and both links write at full rate while they
+write different rows. A block is taken when the first word of the block
+leaves the queue. The writer relies on the packet stream as stated
+above: every data token but the last of a packet carries 8 bytes, and the
+data tokens carry exactly the bytes of the head's word count. Each word
+is written with a byte mask from ``count``, so the bytes after the end
+of the payload are left as they were.
+
+A descriptor is written when the packet's tail marker leaves the writer's
+queue, which is after every pool write of the packet, and
+``descriptor_valid`` rises in the next cycle. The header path latency
+counts from this write. The outcomes of a packet that can't be stored are
+below. Each dropped packet gives one pulse on its link's
+``error_dropped``, in the cycle after the drop reaches the head of the
+writer's queue.
+
+========================================  ====================================================
+Case                                      Outcome
+========================================  ====================================================
+Head word count over the line limit       discarded at the head, counted (the limit is
+                                          2,880 bytes, and 5,760 for link 2p while bonded)
+No free block in either row when a        blocks taken so far returned, rest of the packet
+block is needed                           discarded, counted
+Tail marker finds 8 descriptors in the    blocks returned, counted
+link's queue
+Short packet finds 8 descriptors          discarded, counted
+Tail with ``abort`` set                   blocks returned, not counted
+``clear`` for the link                    open packet discarded as if its tail had
+                                          ``abort`` set, together with a token accepted
+                                          in the same cycle, and not counted
+========================================  ====================================================
+
+A packet whose tail was accepted before a ``clear`` is kept, even if its
+descriptor is not yet written. A queue counts as full when it holds 8
+descriptors at the start of the cycle, also if the scheduler pops one in
+that cycle. A block returned by the scheduler can be taken in the next
+cycle. Blocks returned by a drop or an abort can be taken two cycles
+after it reaches the head of the writer's queue. A ``clear`` leaves an
+abort marker in the writer's queue, and the blocks are returned when that
+marker reaches the head.
+
+The next-block entry of a block is written one or two cycles after its
+successor is taken, always before the descriptor of the packet.
+``pool_empty`` is high while every block is free, both descriptor queues
+are empty and both writers' queues are empty.
+
 port_scheduler
 --------------
 
@@ -158,6 +344,50 @@ header ECC and the payload CRC, and deals the bytes onto the four lanes,
 link that restarts at 1 after each frame start, for the LS and LE data
 field. The PPI outputs come straight from ``ppi_data_q`` and
 ``ppi_request_q``.
+
+The scheduler issues one word a cycle into a pipeline that meets the read
+data and ends in a prefetch buffer of five words in front of the PPI
+registers. A word is issued only while fewer than five words are issued
+and not yet loaded into ``ppi_data_q``, so reads are never lost and
+``ppi_ready`` steers only the hold of the PPI registers and the buffer's
+read pointer. Reads go on every cycle while ready stays high, and a
+1920-pixel RAW12 long packet takes exactly 361 words.
+
+=====  =================================================================
+Cycle  Step
+=====  =================================================================
+0      descriptor written in the line buffer
+1      descriptor taken (``descriptor_pop``), its first word issued
+2      read address at the macros, header ECC and byte layout of the word
+3      macros read after the falling edge, ``rdata_q`` captures
+4      payload CRC over the word, output word into the prefetch buffer
+5      CRC bytes merged, lanes dealt, ``ppi_data_q`` and
+       ``ppi_request_q`` loaded
+6      ``ppi_request`` high with the first word
+=====  =================================================================
+
+On an idle port the header path latency is therefore 6 cycles, for every
+kind of packet. When LS/LE applies, the LS word is the first word.
+
+- A descriptor is taken only while ``enable`` is high, and its LS, long
+  packet and LE are then sent together, so a port enable takes effect at
+  the next descriptor.
+- ``lsle_enable`` of a link is sampled when the link's FS descriptor is
+  taken. The line counters are 16 bits wide, are 1 after reset and after
+  each FS of their link, and advance after each LE. LS and LE carry the
+  virtual channel of their line.
+- Every packet starts on lane 0 of a new word. By default
+  ``ppi_request`` falls in the cycle after the last word is taken and
+  rises again one cycle later if another packet is ready.
+- ``chained`` is sampled when a burst starts. A packet joins the burst
+  only if its first word is in the prefetch buffer when the last word of
+  the packet before it is taken. With ready high, that holds when its
+  descriptor was written at least 5 cycles before that word was taken.
+  Otherwise the burst ends and the packet starts the next burst.
+- The footer CRC is inverted when the descriptor's ``crc_error`` is set.
+- A block is returned (``free_enable``) in the cycle in which the read
+  address of its last word, or of the packet's last payload word, is at
+  the macros.
 
 Configuration and errors
 ------------------------
@@ -199,3 +429,157 @@ Class          Found in            Event
 =============  ==================  =============================================
 
 Deskew raises a misalignment pulse for its pair.
+
+csr
+---
+
+The csr is split by clock. ``csr`` holds the AHB-Lite port and every
+register on ``ahb_hclk``. ``csr_core`` holds the applied configuration,
+the error counters and the counter snapshot on ``core_clk``. Two toggle
+handshakes join the halves, one in each direction. Every signal between
+them is either a toggle through a ``sync_cell`` or a register that such a
+toggle qualifies.
+
+The AHB port registers one select per writable register at the end of
+the address phase and takes the write data in the data phase. Read data
+is looked up from ``ahb_haddr`` in the address phase and registered, so
+``ahb_hrdata`` comes straight from a flip-flop. A read whose address
+phase falls in the data phase of a write to the same register returns
+the written value, and STATUS bit 4 already counts such a write to CTRL,
+CLEAR or LINKk as pending. A narrow write drives ``ahb_hreadyout`` low
+with ``ahb_hresp`` high for one cycle, then both high for one cycle.
+
+Configuration handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A write to CTRL, CLEAR or a LINKk register marks the configuration
+  dirty. The flag is also set by the fabric reset and while the core
+  side is seen in reset.
+- When the flag is set, the last request has been acknowledged and the
+  core side is out of reset, the fabric half copies the configuration
+  registers into a held register and toggles its request. A write in the
+  same cycle or later keeps the flag set, so the next transfer sends it.
+- The core half passes the request through a ``sync_cell`` and one more
+  flip-flop, loads the held register into its outputs through a clock
+  gate and returns the request as its acknowledge.
+- A CLEAR with bit 0 set puts a clear bit into the next held copy. The
+  core side clears every counter and its increase flag one cycle after
+  that transfer arrives, and an event in that cycle is not counted.
+
+Counter handshake
+~~~~~~~~~~~~~~~~~
+
+The core half keeps counting in its own registers and, whenever the
+fabric has acknowledged the last snapshot, copies all 26 counters, their
+increase flags and the applied bonding into a snapshot and toggles its
+request. The fabric half passes the request through a ``sync_cell`` and
+one more flip-flop, copies the snapshot into the registers that COUNTk_c,
+MISALIGNp and STATUS read, and sets the IRQ_STATUS bits of the flags. A
+counter's increase flag is set when the counter steps, so a saturated
+counter sets nothing, and it is cleared when it goes into a snapshot or
+by CLEAR.
+
+Latency
+~~~~~~~
+
+The figures below follow from the synchronizer depths at 50 and 75 MHz.
+A synchronizer that goes metastable adds one cycle of its own clock.
+
+======================================================  ==============================
+Step                                                    Time
+======================================================  ==============================
+End of a write data phase to the core-side outputs      1 ``ahb_hclk`` cycle, then the
+                                                        fourth ``core_clk`` edge (60
+                                                        to 73 ns)
+STATUS bit 4 high for a single write                    6 ``ahb_hclk`` cycles
+Core reset release to the resent configuration          80 to 115 ns
+Snapshot interval                                       7 to 8 ``core_clk`` cycles
+Snapshot load to the fabric copy                        3 to 4 ``ahb_hclk`` cycles
+Age of a counter value when read                        about 15 ``core_clk`` cycles
+Fabric reset release to the first snapshot              4 to 6 ``ahb_hclk`` cycles
+======================================================  ==============================
+
+Resets
+~~~~~~
+
+Each half takes the other domain's reset through a ``sync_cell`` and
+holds its own end of both handshakes clear while that reset is seen.
+The requests pass one flip-flop more than the resets, so a request edge
+caused by the other side's reset always meets the clear and is never
+taken. The held configuration and the snapshot have no reset, because a
+reset must not change them while the other side may be capturing them.
+This relies on the 80 ns minimum reset width, which lets the clear reach
+the far half before the reset ends.
+
+Points for verification
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The csr never forces a link off for a bonding change. A transfer that
+  brings a new bonding for a pair whose links were both off, with
+  ``pool_empty`` high, applies it in the same cycle as the new enables,
+  which may then rise together with ``bonded``. Otherwise the bonding
+  waits for the first cycle in which both links are off and the pool is
+  empty. This is also how a bonded configuration comes back after a core
+  reset.
+- During a fabric reset the core side keeps its configuration. The reset
+  configuration, with every link and port off, takes effect when it
+  arrives after the release.
+- COUNTk_c and MISALIGNp read 0 from a fabric reset until the first
+  snapshot arrives. That snapshot and the first one after a core reset
+  set no IRQ_STATUS bit, so events counted before them raise no
+  interrupt.
+- STATUS bit 8 reads 1 for the first two cycles after a fabric reset,
+  while its synchronizer fills, and STATUS bit 4 reads 1 after either
+  reset until the resent configuration has been acknowledged.
+- A bit set by a snapshot wins over a W1C write in the same cycle.
+  ``irq`` follows IRQ_STATUS and IRQ_ENABLE one cycle later.
+- A CLEAR whose transfer is cut by a reset may or may not take effect.
+- ``raw_depth`` values 6 and 7 and ``yuv_depth`` value 3 are stored and
+  sent as written.
+
+pixel_gearbox
+-------------
+
+Each link's gearbox sits between its depacketizer and its line buffer
+writer. It drops every packet until the link's first FS and drops input
+LS and LE. It maps the VC of every head and converts the payload of RAW8
+to RAW16 and YUV422 packets one group of four samples a cycle. A packet
+that is not converted takes the same path with the 16-bit layout on both
+sides, which leaves its bytes unchanged, at 8 bytes a cycle. The VC map
+and the depth fields are latched when an FS leaves the input queue, and
+that FS is already mapped with the new map. ``raw_depth`` values 6 and 7
+and ``yuv_depth`` value 3 act as 0.
+
+=====  ============  ==========================================================
+Cycle  Register      Work
+=====  ============  ==========================================================
+0      input queue   three tokens, ``in_ready`` while the third entry is free
+1      conversion    group cut from the first two entries at the byte offset,
+                     unpacked to four 16-bit samples aligned to the most
+                     significant bit and packed at the output depth, or the
+                     head with its output DI and word count
+2      output        group appended behind the bytes left over, and an 8-byte
+                     token, or the packet's last bytes, loaded for the line
+                     buffer
+=====  ============  ==========================================================
+
+A token that finds the unit empty reaches the output register two cycles
+after it enters the queue. A converted head waits at the head of the queue while its word count is
+worked out from registers, 2 cycles for groups of 4 and 8 bytes and 5
+cycles for groups of 5, 6 and 7 bytes, which divide the word count (by 3
+after halving it for 6) four quotient bits a cycle. A packet to convert
+is dropped whole with one ``error_malformed`` pulse when its word count
+is not a whole number of input groups, or when the converted count would
+exceed 65,535 bytes. A tail leaves the queue once less than a group is
+left, after the packet's last partial token. A tail with ``abort`` set
+is passed on without a partial token, so an aborted packet goes out as
+its head, some of its full 8-byte tokens in order, and the tail.
+
+The whole pipeline moves in cycles in which the output register is free
+or taken, so ``out_ready`` enables every pipeline register and the line
+buffer drives it from registers. ``in_ready`` comes from a register. A
+``clear``, or ``enable`` low, empties the unit at once, the output
+register included, and no tail is sent for a packet that was cut, because
+the line buffer discards its open packet on the same ``clear``. The
+datapath registers run on one ``clock_gate`` that stops while the link
+is disabled.

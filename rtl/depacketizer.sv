@@ -1,0 +1,642 @@
+// Turns link beats into head, data and tail tokens with header ECC and payload CRC checks.
+module depacketizer
+  import csitx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        beat_valid,
+  output logic        beat_ready,
+  input  logic        beat_count,
+  input  logic [31:0] beat_word0,
+  input  logic [1:0]  beat_kind0,
+  input  logic [31:0] beat_word1,
+  input  logic [1:0]  beat_kind1,
+  input  logic        beat_lost,
+  output logic        pkt_valid,
+  input  logic        pkt_ready,
+  output logic [1:0]  pkt_kind,
+  output logic [63:0] pkt_data,
+  output logic [3:0]  pkt_count,
+  output logic        error_corrected,
+  output logic        error_header,
+  output logic        error_crc,
+  output logic        error_malformed,
+  output logic        error_overflow
+);
+
+  // TYPES AND FUNCTIONS
+  typedef struct packed {
+    logic        bad;
+    logic        corrected;
+    logic [31:0] word;
+  } header_fix_t;
+
+  // Open packet as seen before a word
+  typedef struct packed {
+    logic       open;
+    logic [1:0] remainder;                     // word count modulo 4
+    logic       hold;                          // an even payload word waits for its partner
+    logic       first;                         // next data word is the first
+  } packet_t;
+
+  // What one word does
+  typedef struct packed {
+    logic       truncates;                     // header cuts the open packet short
+    logic       head;
+    logic       bad;
+    logic       corrected;
+    logic       data;                          // data word of the open packet
+    logic       first;                         // its first data word
+    logic       payload;
+    logic [2:0] bytes;
+    logic       paired;
+    logic       token;
+    logic       tail;
+    logic [1:0] footer_end;                    // lane of the last footer byte
+  } role_t;
+
+  typedef struct packed {
+    packet_t packet;
+    role_t   role;
+    logic    opened;                           // long header, count reloads
+  } step_t;
+
+  function automatic header_fix_t check_header(input logic [31:0] word);
+    header_fix_t fix;
+    logic [5:0]  syndrome;
+    logic [23:0] flip;
+    logic        ecc_bit;
+    syndrome = header_ecc(word[23:0]) ^ word[29:24];
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      flip[bit_index] = syndrome == ECC_COLUMN[bit_index];
+    end
+    ecc_bit = syndrome != 6'h00 && (syndrome & (syndrome - 6'h01)) == 6'h00;
+    fix.word = word ^ {8'h00, flip};
+    fix.corrected = ecc_bit || flip != 24'h0;
+    fix.bad = syndrome != 6'h00 && !fix.corrected;
+    return fix;
+  endfunction
+
+  // The data word being looked at is word q - x of the packet, where q is the
+  // word count divided by 4 and x the tracking count, so only x = -1, 0 and 1
+  // need to be recognised.
+  function automatic step_t word_step(
+    input packet_t     packet,
+    input logic        present,
+    input logic [1:0]  kind,
+    input logic        long_type,
+    input logic [1:0]  remainder,
+    input logic        corrected,
+    input logic        bad,
+    input logic        left_minus_one,
+    input logic        left_zero,
+    input logic        left_one
+  );
+    step_t step;
+    logic  last_payload;
+    step.packet = packet;
+    step.role = '0;
+    step.opened = 1'b0;
+
+    if (present && kind == WORD_HEADER) begin
+      step.role.truncates = packet.open;
+      step.packet.open = 1'b0;
+      if (bad) begin
+        step.role.bad = 1'b1;
+      end else begin
+        step.role.head = 1'b1;
+        step.role.corrected = corrected;
+        if (long_type) begin
+          step.opened = 1'b1;
+          step.packet.open = 1'b1;
+          step.packet.remainder = remainder;
+          step.packet.hold = 1'b0;
+          step.packet.first = 1'b1;
+        end
+      end
+    end else if (present && kind == WORD_DATA && packet.open) begin
+      step.role.data = 1'b1;
+      step.role.first = packet.first;
+      step.packet.first = 1'b0;
+
+      // Payload bytes in the word
+      if (left_zero) begin
+        step.role.bytes = {1'b0, packet.remainder};
+      end else if (!left_minus_one) begin
+        step.role.bytes = 3'd4;
+      end
+      step.role.payload = step.role.bytes != 3'd0;
+      last_payload = packet.remainder == 2'd0 ? left_one : left_zero;
+
+      // Tokens of 8 bytes pair an even payload word with the next
+      if (step.role.payload) begin
+        step.role.paired = packet.hold;
+        step.role.token = packet.hold || last_payload;
+        step.packet.hold = !packet.hold && !last_payload;
+      end
+
+      // Footer bytes follow the payload directly
+      step.role.footer_end = packet.remainder + 2'd1;
+      step.role.tail = packet.remainder == 2'd3 ? left_minus_one : left_zero;
+      if (step.role.tail) begin
+        step.packet.open = 1'b0;
+      end
+    end
+    return step;
+  endfunction
+
+  function automatic logic at_most_one(input logic [9:0] mask);
+    logic seen;
+    logic many;
+    seen = 1'b0;
+    many = 1'b0;
+    for (int slot = 0; slot < 10; slot++) begin
+      if (mask[slot]) begin
+        many = many || seen;
+        seen = 1'b1;
+      end
+    end
+    return !many;
+  endfunction
+
+  // Token slots of a beat, in output order
+  localparam int SLOT_ABORT0 = 0;
+  localparam int SLOT_DATA0 = 1;
+  localparam int SLOT_TAIL0 = 2;
+  localparam int SLOT_HEAD0 = 3;
+  localparam int SLOT_BAD0 = 4;
+  localparam int SLOT_ABORT1 = 5;
+  localparam int SLOT_DATA1 = 6;
+  localparam int SLOT_TAIL1 = 7;
+  localparam int SLOT_HEAD1 = 8;
+  localparam int SLOT_BAD1 = 9;
+
+  // PIPELINE CONTROL
+  // Every stage moves together on beat_ready. It is registered from the next
+  // state of the emit stage and the output queue, so the ready path to the
+  // deskew starts at a flop.
+  logic       advance;
+  logic [9:0] emit_mask;
+  logic       skid_valid;
+
+  assign advance = beat_ready;
+
+  // HEADER CHECK STAGE
+  logic        check_valid;
+  logic        check_two;
+  logic [1:0]  check_kind0;
+  logic [1:0]  check_kind1;
+  logic [31:0] check_word0;
+  logic [31:0] check_word1;
+  logic        check_corrected0;
+  logic        check_corrected1;
+  logic        check_bad0;
+  logic        check_bad1;
+  logic        check_lost;
+  header_fix_t fix0;
+  header_fix_t fix1;
+
+  assign fix0 = check_header(beat_word0);
+  assign fix1 = check_header(beat_word1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_two <= 1'b0;
+      check_kind0 <= WORD_IDLE;
+      check_kind1 <= WORD_IDLE;
+      check_corrected0 <= 1'b0;
+      check_corrected1 <= 1'b0;
+      check_bad0 <= 1'b0;
+      check_bad1 <= 1'b0;
+      check_lost <= 1'b0;
+    end else if (clear) begin
+      check_valid <= 1'b0;
+    end else if (advance) begin
+      check_valid <= beat_valid;
+      check_two <= beat_count;
+      check_kind0 <= beat_kind0;
+      check_kind1 <= beat_kind1;
+      check_corrected0 <= fix0.corrected;
+      check_corrected1 <= fix1.corrected;
+      check_bad0 <= fix0.bad;
+      check_bad1 <= fix1.bad;
+      check_lost <= beat_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      check_word0 <= beat_kind0 == WORD_HEADER ? fix0.word : beat_word0;
+      check_word1 <= beat_kind1 == WORD_HEADER ? fix1.word : beat_word1;
+    end
+  end
+
+  // PACKET TRACKING STAGE
+  packet_t     packet;
+  logic [14:0] words_left;                     // x, counts down to -1
+  step_t       step0;
+  step_t       step1;
+  packet_t     packet_start;
+  logic [13:0] quads0;
+  logic [13:0] quads1;
+  logic        left_minus_one1;
+  logic        left_zero1;
+  logic        left_one1;
+  logic [14:0] words_left_next;
+
+  assign quads0 = check_word0[23:10];
+  assign quads1 = check_word1[23:10];
+
+  // Overflow ends the open packet before the beat's own words
+  always_comb begin
+    packet_start = packet;
+    if (check_lost) begin
+      packet_start.open = 1'b0;
+    end
+  end
+
+  assign step0 = word_step(packet_start, 1'b1, check_kind0, check_word0[5:4] != 2'b00, check_word0[9:8],
+                           check_corrected0, check_bad0,
+                           words_left == '1, words_left == 15'd0, words_left == 15'd1);
+
+  always_comb begin
+    if (step0.opened) begin
+      left_minus_one1 = 1'b0;
+      left_zero1 = quads0 == 14'd0;
+      left_one1 = quads0 == 14'd1;
+    end else if (step0.role.data) begin
+      left_minus_one1 = words_left == 15'd0;
+      left_zero1 = words_left == 15'd1;
+      left_one1 = words_left == 15'd2;
+    end else begin
+      left_minus_one1 = words_left == '1;
+      left_zero1 = words_left == 15'd0;
+      left_one1 = words_left == 15'd1;
+    end
+  end
+
+  assign step1 = word_step(step0.packet, check_two, check_kind1, check_word1[5:4] != 2'b00, check_word1[9:8],
+                           check_corrected1, check_bad1,
+                           left_minus_one1, left_zero1, left_one1);
+
+  always_comb begin
+    if (step1.opened) begin
+      words_left_next = {1'b0, quads1};
+    end else if (step0.opened) begin
+      words_left_next = {1'b0, quads0} - 15'(step1.role.data);
+    end else begin
+      words_left_next = words_left - 15'(step0.role.data) - 15'(step1.role.data);
+    end
+  end
+
+  logic        track_valid;
+  logic [31:0] track_word0;
+  logic [31:0] track_word1;
+  role_t       track_role0;
+  role_t       track_role1;
+  logic        track_lost;
+  logic        track_lost_abort;
+  logic [15:0] track_crc_word0;                // CRC terms of the words from a zero start
+  logic [15:0] track_crc_word1;
+  logic [15:0] track_crc_pair;
+  logic [15:0] crc_word0;
+  logic [15:0] crc_word1;
+
+  assign crc_word0 = crc_bytes(16'h0000, {32'h0, check_word0}, 4'd4);
+  assign crc_word1 = crc_bytes(16'h0000, {32'h0, check_word1}, 4'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet <= '0;
+      words_left <= '0;
+      track_valid <= 1'b0;
+      track_role0 <= '0;
+      track_role1 <= '0;
+      track_lost <= 1'b0;
+      track_lost_abort <= 1'b0;
+    end else if (clear) begin
+      packet <= '0;
+      words_left <= '0;
+      track_valid <= 1'b0;
+    end else if (advance) begin
+      track_valid <= check_valid;
+      if (check_valid) begin
+        packet <= step1.packet;
+        words_left <= words_left_next;
+        track_role0 <= step0.role;
+        track_role1 <= step1.role;
+        track_lost <= check_lost;
+        track_lost_abort <= check_lost && packet.open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      track_word0 <= check_word0;
+      track_word1 <= check_word1;
+      track_crc_word0 <= crc_word0;
+      track_crc_word1 <= crc_word1;
+      track_crc_pair <= crc_bytes(crc_word0, 64'h0, 4'd4) ^ crc_word1;
+    end
+  end
+
+  // CRC AND EMIT STAGE
+  // The CRC runs over whole data words up to the footer's last word, so a
+  // good packet leaves exactly the term of that word's pad bytes. The word
+  // terms come from the stage before, which keeps the loop to one matrix.
+  logic [15:0] crc;
+  logic [15:0] crc_pad;                        // term of the pad bytes after the footer
+  logic [15:0] crc_base;
+  logic [15:0] crc_next;
+  logic [31:0] tail_word;
+  logic [1:0]  tail_lane;
+  logic [31:0] pad_mask;
+  logic [31:0] hold_word;
+  logic [9:0]  track_mask;
+
+  assign crc_base = track_role0.first || track_role1.first ? CRC_SEED : crc;
+
+  always_comb begin
+    if (track_role0.data && track_role1.data) begin
+      crc_next = crc_bytes(crc_base, 64'h0, 4'd8) ^ track_crc_pair;
+    end else if (track_role0.data) begin
+      crc_next = crc_bytes(crc_base, 64'h0, 4'd4) ^ track_crc_word0;
+    end else if (track_role1.data) begin
+      crc_next = crc_bytes(crc_base, 64'h0, 4'd4) ^ track_crc_word1;
+    end else begin
+      crc_next = crc;
+    end
+  end
+
+  assign tail_word = track_role0.tail ? track_word0 : track_word1;
+  assign tail_lane = track_role0.tail ? track_role0.footer_end : track_role1.footer_end;
+
+  always_comb begin
+    case (tail_lane)
+      2'd0: pad_mask = 32'hFFFF_FF00;
+      2'd1: pad_mask = 32'hFFFF_0000;
+      2'd2: pad_mask = 32'hFF00_0000;
+      default: pad_mask = 32'h0000_0000;
+    endcase
+  end
+
+  always_comb begin
+    track_mask = '0;
+    track_mask[SLOT_ABORT0] = track_lost_abort || track_role0.truncates;
+    track_mask[SLOT_DATA0] = track_role0.token;
+    track_mask[SLOT_TAIL0] = track_role0.tail;
+    track_mask[SLOT_HEAD0] = track_role0.head;
+    track_mask[SLOT_BAD0] = track_role0.bad;
+    track_mask[SLOT_ABORT1] = track_role1.truncates;
+    track_mask[SLOT_DATA1] = track_role1.token;
+    track_mask[SLOT_TAIL1] = track_role1.tail;
+    track_mask[SLOT_HEAD1] = track_role1.head;
+    track_mask[SLOT_BAD1] = track_role1.bad;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && track_valid) begin
+      crc <= crc_next;
+      if (track_role0.tail || track_role1.tail) begin
+        crc_pad <= crc_bytes(16'h0000, {32'h0, tail_word & pad_mask}, 4'd4);
+      end
+      if (track_role1.payload && !track_role1.token) begin
+        hold_word <= track_word1;
+      end else if (track_role0.payload && !track_role0.token) begin
+        hold_word <= track_word0;
+      end
+    end
+  end
+
+  logic [31:0] emit_word0;
+  logic [31:0] emit_word1;
+  logic [31:0] emit_hold;
+  logic        emit_paired0;
+  logic        emit_paired1;
+  logic [2:0]  emit_bytes0;
+  logic [2:0]  emit_bytes1;
+  logic        emit_corrected0;
+  logic        emit_corrected1;
+  logic        emit_malformed0;
+  logic        crc_bad;
+
+  assign crc_bad = crc != crc_pad;
+
+  // Lowest slot goes out first
+  logic [9:0]  slot;
+  logic        token_push;
+  logic [1:0]  token_kind;
+  logic [63:0] token_data;
+  logic [3:0]  token_count;
+  logic        emit;
+  logic        corrected_pulse;
+  logic        header_pulse;
+  logic        crc_pulse;
+  logic        malformed_pulse;
+
+  always_comb begin
+    slot = '0;
+    token_push = 1'b1;
+    token_kind = KIND_TAIL;
+    token_data = '0;
+    token_count = '0;
+    corrected_pulse = 1'b0;
+    header_pulse = 1'b0;
+    crc_pulse = 1'b0;
+    malformed_pulse = 1'b0;
+    if (emit_mask[SLOT_ABORT0]) begin
+      slot[SLOT_ABORT0] = 1'b1;
+      token_data[1] = 1'b1;
+      malformed_pulse = emit_malformed0;
+    end else if (emit_mask[SLOT_DATA0]) begin
+      slot[SLOT_DATA0] = 1'b1;
+      token_kind = KIND_DATA;
+      token_data = emit_paired0 ? {emit_word0, emit_hold} : {32'h0, emit_word0};
+      token_count = {1'b0, emit_paired0, 2'd0} + {1'b0, emit_bytes0};
+    end else if (emit_mask[SLOT_TAIL0]) begin
+      slot[SLOT_TAIL0] = 1'b1;
+      token_data[0] = crc_bad;
+      crc_pulse = crc_bad;
+    end else if (emit_mask[SLOT_HEAD0]) begin
+      slot[SLOT_HEAD0] = 1'b1;
+      token_kind = KIND_HEAD;
+      token_data[23:0] = emit_word0[23:0];
+      corrected_pulse = emit_corrected0;
+    end else if (emit_mask[SLOT_BAD0]) begin
+      slot[SLOT_BAD0] = 1'b1;
+      token_push = 1'b0;
+      header_pulse = 1'b1;
+    end else if (emit_mask[SLOT_ABORT1]) begin
+      slot[SLOT_ABORT1] = 1'b1;
+      token_data[1] = 1'b1;
+      malformed_pulse = 1'b1;
+    end else if (emit_mask[SLOT_DATA1]) begin
+      slot[SLOT_DATA1] = 1'b1;
+      token_kind = KIND_DATA;
+      token_data = emit_paired1 ? {emit_word1, emit_word0} : {32'h0, emit_word1};
+      token_count = {1'b0, emit_paired1, 2'd0} + {1'b0, emit_bytes1};
+    end else if (emit_mask[SLOT_TAIL1]) begin
+      slot[SLOT_TAIL1] = 1'b1;
+      token_data[0] = crc_bad;
+      crc_pulse = crc_bad;
+    end else if (emit_mask[SLOT_HEAD1]) begin
+      slot[SLOT_HEAD1] = 1'b1;
+      token_kind = KIND_HEAD;
+      token_data[23:0] = emit_word1[23:0];
+      corrected_pulse = emit_corrected1;
+    end else begin
+      slot[SLOT_BAD1] = 1'b1;
+      token_push = 1'b0;
+      header_pulse = 1'b1;
+    end
+  end
+
+  assign emit = emit_mask != '0 && !skid_valid;
+
+  logic [9:0] emit_mask_next;
+
+  always_comb begin
+    if (advance) begin
+      emit_mask_next = track_valid ? track_mask : '0;
+    end else if (emit) begin
+      emit_mask_next = emit_mask & ~slot;
+    end else begin
+      emit_mask_next = emit_mask;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_mask <= '0;
+      emit_paired0 <= 1'b0;
+      emit_paired1 <= 1'b0;
+      emit_bytes0 <= '0;
+      emit_bytes1 <= '0;
+      emit_corrected0 <= 1'b0;
+      emit_corrected1 <= 1'b0;
+      emit_malformed0 <= 1'b0;
+    end else if (clear) begin
+      emit_mask <= '0;
+    end else begin
+      emit_mask <= emit_mask_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_paired0 <= 1'b0;
+      emit_paired1 <= 1'b0;
+      emit_bytes0 <= '0;
+      emit_bytes1 <= '0;
+      emit_corrected0 <= 1'b0;
+      emit_corrected1 <= 1'b0;
+      emit_malformed0 <= 1'b0;
+    end else if (advance) begin
+      emit_paired0 <= track_role0.paired;
+      emit_paired1 <= track_role1.paired;
+      emit_bytes0 <= track_role0.bytes;
+      emit_bytes1 <= track_role1.bytes;
+      emit_corrected0 <= track_role0.corrected;
+      emit_corrected1 <= track_role1.corrected;
+      emit_malformed0 <= track_role0.truncates;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      emit_word0 <= track_word0;
+      emit_word1 <= track_word1;
+      emit_hold <= hold_word;
+    end
+  end
+
+  // ERROR PULSES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_corrected <= 1'b0;
+      error_header <= 1'b0;
+      error_crc <= 1'b0;
+      error_malformed <= 1'b0;
+      error_overflow <= 1'b0;
+    end else if (clear) begin
+      error_corrected <= 1'b0;
+      error_header <= 1'b0;
+      error_crc <= 1'b0;
+      error_malformed <= 1'b0;
+      error_overflow <= 1'b0;
+    end else begin
+      error_corrected <= emit && corrected_pulse;
+      error_header <= emit && header_pulse;
+      error_crc <= emit && crc_pulse;
+      error_malformed <= emit && malformed_pulse;
+      error_overflow <= advance && track_valid && track_lost;
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Two entries: the token on the outputs and one behind it. A token still
+  // held when clear rises is not offered.
+  logic        queue_valid;
+  logic [1:0]  skid_kind;
+  logic [63:0] skid_data;
+  logic [3:0]  skid_count;
+  logic        push;
+  logic        pop;
+
+  logic        skid_valid_next;
+
+  assign pkt_valid = queue_valid && !clear;
+  assign push = emit && token_push;
+  assign pop = pkt_valid && pkt_ready;
+  assign skid_valid_next = skid_valid ? !pop : push && queue_valid && !pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_ready <= 1'b0;
+    end else begin
+      beat_ready <= clear || emit_mask_next == '0 || (at_most_one(emit_mask_next) && !skid_valid_next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
+      pkt_kind <= KIND_HEAD;
+      pkt_count <= '0;
+      skid_valid <= 1'b0;
+      skid_kind <= KIND_HEAD;
+      skid_count <= '0;
+    end else if (clear) begin
+      queue_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (pop && skid_valid) begin
+      pkt_kind <= skid_kind;
+      pkt_count <= skid_count;
+      skid_valid <= 1'b0;
+    end else if (push && (pop || !queue_valid)) begin
+      queue_valid <= 1'b1;
+      pkt_kind <= token_kind;
+      pkt_count <= token_count;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+      skid_kind <= token_kind;
+      skid_count <= token_count;
+    end else if (pop) begin
+      queue_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && skid_valid) begin
+      pkt_data <= skid_data;
+    end else if (push && (pop || !queue_valid)) begin
+      pkt_data <= token_data;
+    end else if (push) begin
+      skid_data <= token_data;
+    end
+  end
+
+endmodule

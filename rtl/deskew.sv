@@ -1,0 +1,190 @@
+// Passes the two word streams of a link pair on alone, or aligns and joins them when bonded.
+module deskew
+  import csitx_pkg::*;
+#(
+  parameter int EB_DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bonded,
+  input  logic        lower_clear,
+  input  logic        upper_clear,
+  input  logic        lower_valid,
+  output logic        lower_pop,
+  input  logic [31:0] lower_data,
+  input  logic [1:0]  lower_kind,
+  input  logic        lower_lost,
+  input  logic        upper_valid,
+  output logic        upper_pop,
+  input  logic [31:0] upper_data,
+  input  logic [1:0]  upper_kind,
+  input  logic        upper_lost,
+  output logic        out0_valid,
+  input  logic        out0_ready,
+  output logic        out0_count,
+  output logic [31:0] out0_word0,
+  output logic [1:0]  out0_kind0,
+  output logic [31:0] out0_word1,
+  output logic [1:0]  out0_kind1,
+  output logic        out0_lost,
+  output logic        out1_valid,
+  input  logic        out1_ready,
+  output logic        out1_count,
+  output logic [31:0] out1_word0,
+  output logic [1:0]  out1_kind0,
+  output logic [31:0] out1_word1,
+  output logic [1:0]  out1_kind1,
+  output logic        out1_lost,
+  output logic        misaligned
+);
+
+  localparam int WINDOW = EB_DEPTH / 4;
+  localparam int WAIT_BITS = $clog2(WINDOW + 1);
+
+  logic                 locked;
+  logic [WAIT_BITS-1:0] wait_count;            // partner words dropped behind a held align word
+  logic                 lower_lost_pending;    // also the pair's flag when bonded
+  logic                 upper_lost_pending;
+
+  logic                 lower_align;
+  logic                 lower_word;
+  logic                 upper_align;
+  logic                 upper_word;
+
+  assign lower_align = lower_valid && lower_kind == WORD_ALIGN;
+  assign lower_word = lower_valid && lower_kind != WORD_ALIGN;
+  assign upper_align = upper_valid && upper_kind == WORD_ALIGN;
+  assign upper_word = upper_valid && upper_kind != WORD_ALIGN;
+
+  // BEAT CONTENTS
+  assign out0_count = bonded;
+  assign out0_word0 = lower_data;
+  assign out0_kind0 = lower_kind;
+  assign out0_word1 = upper_data;
+  assign out0_kind1 = upper_kind;
+  assign out0_lost = lower_lost_pending || lower_lost || (bonded && upper_lost);
+
+  assign out1_count = 1'b0;
+  assign out1_word0 = upper_data;
+  assign out1_kind0 = upper_kind;
+  assign out1_word1 = '0;
+  assign out1_kind1 = '0;
+  assign out1_lost = upper_lost_pending || upper_lost;
+
+  // HANDSHAKE AND ALIGNMENT
+  logic                 locked_next;
+  logic [WAIT_BITS-1:0] wait_count_next;
+  logic                 misaligned_next;
+
+  always_comb begin
+    out0_valid = 1'b0;
+    out1_valid = 1'b0;
+    lower_pop = 1'b0;
+    upper_pop = 1'b0;
+    locked_next = locked;
+    wait_count_next = wait_count;
+    misaligned_next = 1'b0;
+
+    if (!bonded) begin
+      out0_valid = lower_word && !lower_clear;
+      out1_valid = upper_word && !upper_clear;
+      lower_pop = lower_valid && (lower_clear || lower_align || out0_ready);
+      upper_pop = upper_valid && (upper_clear || upper_align || out1_ready);
+      locked_next = 1'b0;
+      wait_count_next = '0;
+    end else if (lower_clear || upper_clear) begin
+      // Drain both sides so that the live link cannot overflow behind a held align word.
+      lower_pop = lower_valid;
+      upper_pop = upper_valid;
+      locked_next = 1'b0;
+      wait_count_next = '0;
+    end else if (!locked) begin
+      if (lower_align && upper_align) begin
+        lower_pop = 1'b1;
+        upper_pop = 1'b1;
+        locked_next = 1'b1;
+        wait_count_next = '0;
+      end else if (lower_align && upper_word) begin
+        if (wait_count == WAIT_BITS'(WINDOW)) begin
+          lower_pop = 1'b1;
+          wait_count_next = '0;
+        end else begin
+          upper_pop = 1'b1;
+          wait_count_next = wait_count + 1'b1;
+        end
+      end else if (upper_align && lower_word) begin
+        if (wait_count == WAIT_BITS'(WINDOW)) begin
+          upper_pop = 1'b1;
+          wait_count_next = '0;
+        end else begin
+          lower_pop = 1'b1;
+          wait_count_next = wait_count + 1'b1;
+        end
+      end else begin
+        lower_pop = lower_word;
+        upper_pop = upper_word;
+        if (!lower_align && !upper_align) begin
+          wait_count_next = '0;
+        end
+      end
+    end else if (lower_valid && upper_valid) begin
+      if (lower_align && upper_align) begin
+        lower_pop = 1'b1;
+        upper_pop = 1'b1;
+      end else if (lower_align || upper_align) begin
+        locked_next = 1'b0;
+        wait_count_next = '0;
+        misaligned_next = 1'b1;
+      end else begin
+        out0_valid = 1'b1;
+        lower_pop = out0_ready;
+        upper_pop = out0_ready;
+      end
+    end
+  end
+
+  // Lost flags of dropped words ride on the next beat
+  logic lower_lost_next;
+  logic upper_lost_next;
+
+  always_comb begin
+    lower_lost_next = lower_lost_pending;
+    upper_lost_next = upper_lost_pending;
+    if (!bonded) begin
+      if (lower_clear || (out0_valid && out0_ready)) begin
+        lower_lost_next = 1'b0;
+      end else if (lower_pop && lower_lost) begin
+        lower_lost_next = 1'b1;
+      end
+      if (upper_clear || (out1_valid && out1_ready)) begin
+        upper_lost_next = 1'b0;
+      end else if (upper_pop && upper_lost) begin
+        upper_lost_next = 1'b1;
+      end
+    end else begin
+      upper_lost_next = 1'b0;
+      if (lower_clear || upper_clear || (out0_valid && out0_ready)) begin
+        lower_lost_next = 1'b0;
+      end else if ((lower_pop && lower_lost) || (upper_pop && upper_lost)) begin
+        lower_lost_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      wait_count <= '0;
+      lower_lost_pending <= 1'b0;
+      upper_lost_pending <= 1'b0;
+      misaligned <= 1'b0;
+    end else begin
+      locked <= locked_next;
+      wait_count <= wait_count_next;
+      lower_lost_pending <= lower_lost_next;
+      upper_lost_pending <= upper_lost_next;
+      misaligned <= misaligned_next;
+    end
+  end
+
+endmodule
