@@ -1,0 +1,234 @@
+csitx floorplan, power grid and clock plan
+==========================================
+
+The block is one rectangle, 1.5 times as wide as it is high, with the
+eight line buffer SRAMs in two columns of four, one column per port. The
+links enter on the west edge, the PPI ports leave on the east edge and the
+AHB-Lite port sits on the south edge. Data flows west to east: each
+column is written from its west side and read from its east side, so the
+wide buses stay on their own side of a column and only narrow traffic
+crosses one. The scripts in ``flow/`` compute every position below from
+the synthesized netlist and find the objects by name, so the numbers here
+follow the netlist when it changes.
+
+Die size
+--------
+
+Utilization is the synthesized standard-cell area plus the macro area
+over the core area, 48% at the start. The core is then
+
+.. math::
+
+   A_{core} = (A_{cells} + 8 A_{SRAM}) / 0.48, \quad
+   W = \sqrt{1.5 A_{core}}, \quad H = A_{core} / W
+
+with W rounded to the 0.46 um site and H to the 2.72 um row. One SRAM is
+683.1 x 416.54 um, so the eight take 2,276,308 um2.
+
+=============================  ==================  ==================
+Figure                         Plan estimate       Current netlist
+=============================  ==================  ==================
+Standard-cell area             about 400,000 um2   557,871 um2
+Cells                          about 37,000        69,278
+Core area                      5.58 mm2            5.90 mm2
+Core (W x H)                   2,890 x 1,930 um    2,976.20 x 1,982.88 um
+Die (W x H)                    \-                  2,994.60 x 2,004.64 um
+=============================  ==================  ==================
+
+The current netlist is the flat synthesis of the RTL with EB_DEPTH 16.
+The die has a margin of 20 sites (9.20 um) east and west and four rows
+(10.88 um) north and south, which holds the pins and keeps core and die on
+the site grid. The outline is fixed at RTL freeze from the netlist of that
+day.
+
+Strips and columns
+------------------
+
+===========  ========  =================================================================
+Region       Width     Holds
+===========  ========  =================================================================
+West strip   637 um    link capture, FIFOs and deskew (link 0 north to link 3 south),
+                       depacketizers and gearboxes of links 0 and 1
+Column 0     703 um    port 0 pool (u_line_buffer_0), 683.1 um of SRAM and two halos
+Spine        731 um    depacketizers and gearboxes of links 2 and 3, scheduler 0, csr
+Column 1     703 um    port 1 pool (u_line_buffer_1)
+East strip   202 um    scheduler 1 and the PPI output registers of both ports
+===========  ========  =================================================================
+
+Flat synthesis keeps names only on registers, so the strips are sized by
+their share of the register area (118,302, 135,850 and 37,451 um2 today)
+and take the same share of the unnamed logic. A pool's own logic counts
+half to each side of its column. No strip is narrower than 150 um.
+
+In each column the SRAMs are stacked from the south as u_ram_3 (R0),
+u_ram_2 (MX), u_ram_1 (R0) and u_ram_0 (MX). The two macros of a row
+(u_ram_0 and u_ram_1 hold row 0, link 2p's preferred row) face their read
+edges (dout1, the top edge in R0) into one channel, and neighbouring rows
+face their write edges (din0 and wmask0 on the bottom edge) into the
+next. That gives five channels:
+
+=======  =====================  ========  ==================================
+Channel  Faces                  Height    Pins that enter it
+=======  =====================  ========  ==================================
+0        u_ram_3 write edge     49.8 um   din0, wmask0, addr0[1:0], addr1[8:7]
+1        u_ram_3, u_ram_2 read  73.1 um   dout1, addr1[1:0], clk1 of both
+2        u_ram_2, u_ram_1 write 73.1 um   write pins of both
+3        u_ram_1, u_ram_0 read  73.7 um   read pins of both
+4        u_ram_0 write edge     47.1 um   write pins of one
+=======  =====================  ========  ==================================
+
+The 316.7 um that the four macros leave in the core height is split 2, 3,
+3, 3 and 2, since an inner channel serves two macros' pins and an outer
+one serves one. Each top edge is then moved to 0.8 um above a multiple of
+6.9 um, which routed clean on sky130 where 2.5 and 3.6 um above
+overflowed. ``place_macro`` first puts each macro on the routing grid
+(met3 tracks for its side pins), and the edge is stepped by whole met3
+pitches (0.68 um), so it ends within 0.34 um of that height. The macros
+are not rotated and are locked.
+
+Keep-outs
+~~~~~~~~~
+
+- A 10 um halo around each SRAM: rows are cut there when the taps go in,
+  so no cell sits against a macro edge.
+- A soft placement blockage over each channel, from halo to halo, leaving
+  a band of three rows (8.16 um) along every edge that carries pins. The
+  read capture registers (``rdata_q``) and the write drivers sit in those
+  bands. Without the blockage the placer fills the channels, and global
+  routing then overflows at their mouths.
+- Every row is at least 14 um long, so every cell is within reach of a tap.
+
+Channel track budget
+~~~~~~~~~~~~~~~~~~~~
+
+A channel is the only way across a column below met5, since the SRAM
+obstructs met1 to met4 over nearly all its area and met5 belongs to the
+grid. For each channel the budget compares the horizontal tracks with the
+nets that use them:
+
+- Tracks: channel height over the met3 pitch (0.68 um) plus half of the
+  height over the met1 pitch (0.34 um), since the rails and cell pins take
+  about half of met1 where cells stand. A 73 um channel gives 107 met3 and
+  107 met1 tracks.
+- Nets: the nets with pins on both sides of the column, shared over its
+  five channels, plus the channel's own pin nets that run along it before
+  they turn into the macro (one track per 32-bit bus of each macro edge,
+  as the pins are spread along the edge).
+
+The budget holds when nets stay under 70% of the tracks. At the first
+placement trial 240 nets crossed column 0 and 103 crossed column 1, about
+48 and 21 a channel against 107 met3 tracks in an inner channel. Global
+routing of that global placement (met1 to met4, stock 0.2 adjustment)
+used 20.5% of the resources and overflowed by 311 on met1 and met2, in
+gcells that overlap the macro edges where the pins are. Global routing
+overflow at each placement trial is the final word.
+
+Pins
+----
+
+Pins are placed by ``flow/floorplan.tcl`` on the routing tracks, eight
+tracks apart within a group: met3 on the west and east edges (5.44 um
+pitch) and met2 on the north and south edges (3.68 um pitch).
+
+=======  ===============================================================================
+Edge     Pins, in order
+=======  ===============================================================================
+West     link 0 to link 3, north to south, each group centred in its quarter of the
+         core height: data[31:16], clk, rst_n, type[1:0], data[15:0]
+East     ppi0 centred at three quarters of the height (request, ready, data[63:0]),
+         core_clk and core_rst_n at the middle, ppi1 centred at one quarter
+South    AHB-Lite under the centre of the spine, where the csr sits: hclk, hresetn,
+         hsel, htrans, hwrite, hsize, hready, haddr, hwdata, hreadyout, hresp, hrdata, irq
+North    test_mode and scan_en at the middle, scan_in[31:0] spread over the west
+         half and scan_out[31:0] over the east half, so that chains run west to east
+=======  ===============================================================================
+
+Gray pointer regions
+--------------------
+
+Each link FIFO's Gray pointer registers (``wr_gray``, ``wr_gray_core``,
+``rd_gray``) and their synchronizers (``u_sync_wr_gray``,
+``u_sync_rd_gray``) are fenced in an exclusive region against the west
+core edge, centred on the link's clock pin, sized for 40% density and at
+least 30 um square. The fences are made after global placement, because
+with them present the placer sets a negative density target inside each
+one (GPL-0302) and diverges. The registers are moved into their fence and
+detailed placement legalizes them there, which keeps every pointer bit's
+path short and the bits of one bus within a few microns of each other.
+
+Power grid
+----------
+
+============  =======  ========  ========  ===============================================
+Layer         Dir      Width     Pitch     Use
+============  =======  ========  ========  ===============================================
+met1          E-W      0.48 um   2.72 um   rails on every row
+met4          N-S      1.6 um    54.28 um  straps over the strips and channels, stopped at
+                                           the SRAM halos
+met5          E-W      1.6 um    27.2 um   straps over the whole die, also across the SRAMs
+============  =======  ========  ========  ===============================================
+
+Over an SRAM only met5 runs. Its straps cross the macro's own met4 supply
+rings (vccd1 and vssd1 on both the west and east sides), and a macro grid
+puts vias at each crossing, about 15 straps per ring. The block supply
+pins are the west and east ends of the met5 straps, 4 um long on the die
+edge: 144 for VDD and 146 for VSS. That is where the chip grid feeds the block, and
+static drop is analysed from these pins with 4 mW for each SRAM.
+
+The met5 straps set the drop. A strap of 1.6 um at 0.0285 ohm a square
+has 0.018 ohm/um, 53 ohm over the 2,995 um width. Fed from both ends
+with a uniform load, the worst drop is I R / 8 for a strap current I.
+With 73 straps per net and a block current of 60 mA (about 110 mW at
+1.8 V, SRAMs included, an estimate until the power run), I is 0.8 mA and
+the drop 5.4 mV, 0.3% of 1.8 V against the 3% limit. The met1 rails
+between met4 straps and the met4 straps between met5 straps add less than
+1 mV each at these pitches. The met4 pitch is set by routing instead: the
+straps of both nets take about 5 of the 59 met4 tracks in each 54.28 um.
+Signals use met1 to met4 only.
+
+Clock plan
+----------
+
+===========  ===============  =================================================
+Clock        Enters           Tree
+===========  ===============  =================================================
+core_clk     east, middle     designed trunk west through the middle channel of
+                              each column, branches into strips, spine and
+                              channels; the 16 SRAM clock pins join the register
+                              tree
+link<k>_clk  west, link k     inside the west strip, next to link k's pins
+ahb_hclk     south, spine     inside the csr area at the south of the spine
+===========  ===============  =================================================
+
+``core_clk`` spans the die, about 3 mm from its pin on the east edge to
+the link FIFOs at the west edge. The trunk must reach its
+farthest taps within about 2.5 ns at the slow corner to leave room for the
+leaf levels under the 3.5 ns insertion target, which is why it runs in the
+channels, where no logic competes for the tracks. The trunk and tree are
+built at the clock tree stage, after the SDC is read again with the tree
+in place so that port budgets count from the mean clock arrival.
+
+Placement
+---------
+
+Global placement runs at a target density of 0.5 and is driven by wirelength
+alone. The timing-driven mode buffers the netlist inside the placer, and on
+this netlist that step did not finish in 20 minutes. Timing repair follows
+placement in the resizer instead. The resizer's buffering of ``scan_en``
+(one pin on every flop) stalls too, and gain-based buffering stopped with
+EST-0104 on the placed design, so ``scan_en`` is kept out of repair through
+placement and gets its tree when the chains are stitched. Ports are
+buffered with buf_4. ``conb_1`` gets one site of padding on each side
+before every legalization, since it breaks npc.2 next to some cells.
+
+Scan
+----
+
+Every flip-flop becomes the mux-D scan flop of the same kind and drive
+right after the floorplan (dfxtp_1 to sdfxtp_1, dfrtp_1 to sdfrtp_1,
+dfstp_1 to sdfstp_1). The scan enable goes to ``scan_en`` at once, and
+until the chains are stitched each scan input takes its own flop's
+output. Today that is 13,727 flops. Chains are stitched after placement,
+one clock domain a chain, at most about 500 flops, never ending on a
+synchronizer's first stage. With 32 chains of at most 500 flops the
+design holds up to 16,000 flops.

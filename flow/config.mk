@@ -1,0 +1,93 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+PDK_ROOT    ?= /opt/pdk
+export PDK_ROOT
+
+export DESIGN_NAME     = csitx
+export DESIGN_NICKNAME = csitx
+export PLATFORM        = sky130hd
+export FLOW_VARIANT   ?= base
+
+# SOURCES
+# The RTL file list is kept once, in design.json.
+ifeq ($(origin VERILOG_FILES),undefined)
+  VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+endif
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/csitx_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# SRAM VIEWS
+SRAM       = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS = $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(SRAM_VIEWS)/$(SRAM).lef $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib &: $(PROJECT_DIR)/scripts/flow_views.py
+	python3 $< --pdk-root $(PDK_ROOT) --out $(SRAM_VIEWS)
+
+# CORNERS
+# The SRAM has a typical view only, so the same copy serves both corners.
+SC_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SC_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# Map for delay with the stock ABC area script and no adder map; at the slow corner a
+# full adder or a mux4 costs about 1.2 ns. ABC is given the link clock period.
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+export ABC_CLOCK_PERIOD_IN_PS = 10666
+
+# Enable flops have no cheap scan twin (sedfxtp costs about 0.4 ns a path)
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 0.48
+export FLOORPLAN_ASPECT      = 1.5
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/die_area.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL           = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/supply_pins.tcl
+export MACRO_PLACE_HALO      = 10 10
+
+# PLACEMENT
+# The timing-driven placer's own buffering stalls for over 15 minutes on this netlist,
+# so placement is wirelength-driven and the resizer repairs after it
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+
+# CLOCK TREE
+# Port budgets follow the built tree, so the SDC is read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+
+# STAGE INPUTS
+# ORFS tracks its own files only: the hooks and the sourced constraints are inputs too.
+FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(FLOW_RESULTS)/1_synth.odb: $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/die_area.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/supply_pins.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/pre_global_place.tcl $(FLOW_DIR)/post_global_place.tcl \
+    $(FLOW_DIR)/gray_regions.tcl
+$(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/padding.tcl

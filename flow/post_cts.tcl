@@ -1,0 +1,10 @@
+# TIMING AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, which exists only once
+# the tree is built, so the SDC is read again before timing repair. ORFS drops SDC_FILE
+# by this stage, hence FLOW_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
