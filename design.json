@@ -87,13 +87,22 @@
   "bench": {
     "top": "csitx_tb",
     "files": [
+      "model/csitx_model.sv",
+      "tb/csitx_tb_pkg.sv",
       "tb/csitx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bonded",
+      "+test=formats",
+      "+test=errors",
+      "+test=resets",
+      "+test=registers",
+      "+test=latency",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",
