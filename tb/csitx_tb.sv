@@ -1,0 +1,2128 @@
+`timescale 1ns/1ps
+
+module csitx_tb;
+  import csitx_model_pkg::*;
+  import csitx_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam bit [11:0] REG_CLEAR = 12'h014;
+  localparam bit [31:0] ID_VALUE = 32'h4353_4932;
+
+  function automatic bit [11:0] reg_link(int k);
+    return 12'h020 + 12'(16 * k);
+  endfunction
+
+  function automatic bit [11:0] reg_count(int k, int c);
+    return 12'h100 + 12'(32 * k + 4 * c);
+  endfunction
+
+  function automatic bit [11:0] reg_misalign(int p);
+    return 12'h180 + 12'(4 * p);
+  endfunction
+
+  // PHY AND SOURCE TIMING
+  localparam real LINK_PERIOD = 10.666;
+  localparam real AHB_PERIOD = 20.0;
+  localparam int READY_DELAY = 16;       // request rise to ready
+  localparam int BURST_GAP = 28;         // request fall to next ready
+  localparam int LOOKAHEAD = 8;          // slots queued ahead of each link's pins
+  localparam int FULL_RATE = 11 * 64;    // 11 of 16 words, in 1/64 word
+  localparam real ORDER_MARGIN = 1000.0; // completion time uncertainty, ns
+  localparam int LATENCY_LIMIT = 40;
+
+  // RUN STATE
+  string test_name = "workload";
+  bit trace = 0;
+  int errors = 0;
+  bit [31:0] rng_state = 32'h2545_F491;
+  real core_period = 13.333;
+  real link_period[4] = '{LINK_PERIOD, LINK_PERIOD, LINK_PERIOD, LINK_PERIOD};
+  real link_phase[4] = '{0.0, 0.0, 0.0, 0.0};
+  bit clocks_run = 0;
+  bit checks_on = 0;
+  longint core_cycle = 0;
+  longint core_edges = 0;
+
+  // DUT PORTS
+  logic [3:0] link_clk = 4'b0;
+  logic [3:0] link_rst_n = 4'b0;
+  logic [31:0] link_data[4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+  logic [1:0] link_type[4] = '{2'd0, 2'd0, 2'd0, 2'd0};
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  wire [63:0] ppi0_data;
+  wire [63:0] ppi1_data;
+  wire ppi0_request;
+  wire ppi1_request;
+  logic ppi_ready[2] = '{1'b0, 1'b0};
+  logic ahb_hclk = 0;
+  logic ahb_hresetn = 0;
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = 12'h0;
+  logic [1:0] ahb_htrans = 2'd0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 32'h0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+  wire [31:0] scan_out;
+
+  // single subordinate on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  csitx dut (
+    .link0_clk(link_clk[0]), .link0_rst_n(link_rst_n[0]), .link0_data(link_data[0]), .link0_type(link_type[0]),
+    .link1_clk(link_clk[1]), .link1_rst_n(link_rst_n[1]), .link1_data(link_data[1]), .link1_type(link_type[1]),
+    .link2_clk(link_clk[2]), .link2_rst_n(link_rst_n[2]), .link2_data(link_data[2]), .link2_type(link_type[2]),
+    .link3_clk(link_clk[3]), .link3_rst_n(link_rst_n[3]), .link3_data(link_data[3]), .link3_type(link_type[3]),
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .ppi0_data(ppi0_data), .ppi0_request(ppi0_request), .ppi0_ready(ppi_ready[0]),
+    .ppi1_data(ppi1_data), .ppi1_request(ppi1_request), .ppi1_ready(ppi_ready[1]),
+    .ahb_hclk(ahb_hclk), .ahb_hresetn(ahb_hresetn), .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite), .ahb_hsize(ahb_hsize), .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready), .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata),
+    .irq(irq),
+    .test_mode(1'b0), .scan_en(1'b0), .scan_in(32'h0), .scan_out(scan_out)
+  );
+
+  // UTILITIES
+  function automatic bit [31:0] rng32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rng_range(int low, int high);
+    return low + int'(rng32() % (high - low + 1));
+  endfunction
+
+  // Errors are queued and printed by one process: Verilator inlines every
+  // call of a function, and the bench's size then grows with each call.
+  string error_text[$];
+  real error_time[$];
+
+  function automatic void fail(string message);
+    error_text.push_back(message);
+    error_time.push_back($realtime);
+  endfunction
+
+  task automatic print_errors();
+    while (error_text.size() > 0) begin
+      errors++;
+      if (errors <= 60)
+        $display("ERROR t=%0.3f ns: %s", error_time[0], error_text[0]);
+      void'(error_text.pop_front());
+      void'(error_time.pop_front());
+    end
+  endtask
+
+  initial
+    forever begin
+      #100.0;
+      print_errors();
+      if (errors >= 200) begin
+        $display("too many errors, stopping");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+
+  function automatic string bytes_text(const ref byte_queue_t data, input int from, input int count);
+    string text = "";
+    for (int i = from; i < from + count && i < data.size(); i++)
+      text = {text, $sformatf("%02h ", data[i])};
+    return text;
+  endfunction
+
+  // CLOCKS
+  // Each edge time is accumulated in real time, so that a ppm offset far
+  // below the 1 ps resolution still gives the right mean frequency.
+  initial begin : core_clock
+    real edge_time;
+    wait (clocks_run);
+    edge_time = $realtime;
+    forever begin
+      edge_time += core_period / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : ahb_clock
+    real edge_time;
+    wait (clocks_run);
+    edge_time = $realtime + 3.1;
+    forever begin
+      edge_time += AHB_PERIOD / 2.0;
+      #(edge_time - $realtime);
+      ahb_hclk = ~ahb_hclk;
+    end
+  end
+
+  real phase_step[4] = '{0.0, 0.0, 0.0, 0.0};   // one-off stretch of a link clock half period
+
+  for (genvar k = 0; k < 4; k++) begin : g_link_clock
+    initial begin
+      real edge_time;
+      wait (clocks_run);
+      edge_time = $realtime + link_phase[k];
+      forever begin
+        edge_time += link_period[k] / 2.0 + phase_step[k];
+        phase_step[k] = 0.0;
+        #(edge_time - $realtime);
+        link_clk[k] = ~link_clk[k];
+      end
+    end
+  end
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  // MODEL AND SCOREBOARD STATE
+  csitx_link_model model[4];
+  csitx_packet expected[4][$];
+  int serial = 0;
+  real uncertain_until[4] = '{0.0, 0.0, 0.0, 0.0};
+  bit droppable_mode[4] = '{0, 0, 0, 0};
+  int pool_drops[4] = '{0, 0, 0, 0};
+  int received[4] = '{0, 0, 0, 0};
+  int overflow_min[4] = '{0, 0, 0, 0};
+  int overflow_max[4] = '{0, 0, 0, 0};
+  int misalign_expected[2] = '{0, 0};
+
+  // bench copies of the registers
+  bit [31:0] shadow_ctrl = 0;
+  bit [31:0] shadow_link[4] = '{0, 0, 0, 0};
+  bit [31:0] shadow_irq_enable = 0;
+  real fs_guard_until[4] = '{0.0, 0.0, 0.0, 0.0};
+
+  function automatic void route_model_output(int k, real end_time);
+    while (model[k].output_queue.size() > 0) begin
+      csitx_packet packet = model[k].output_queue.pop_front();
+      packet.end_time = end_time;
+      packet.serial = serial++;
+      packet.optional = end_time < uncertain_until[k];
+      packet.droppable = droppable_mode[k];
+      if (trace)
+        $display("trace %0.1f expect %0d %s%s", end_time, packet.serial, packet.describe(),
+                 packet.optional ? " optional" : "");
+      expected[k].push_back(packet);
+    end
+  endfunction
+
+  function automatic void mark_uncertain(int k, real from_time, real until_time);
+    foreach (expected[k][i])
+      if (expected[k][i].end_time > from_time)
+        expected[k][i].optional = 1;
+    if (until_time > uncertain_until[k])
+      uncertain_until[k] = until_time;
+  endfunction
+
+  function automatic int mandatory_waiting(int k);
+    int count = 0;
+    foreach (expected[k][i])
+      if (!expected[k][i].optional && !expected[k][i].droppable)
+        count++;
+    return count;
+  endfunction
+
+  // LINK SOURCES
+  source_packet tx_queue[4][$];
+  source_packet current[4];
+  int word_index[4] = '{0, 0, 0, 0};
+  int gap_count[4] = '{0, 0, 0, 0};
+  slot_t link_slots[4][$];
+  int since_align[4] = '{0, 0, 0, 0};
+  int align_interval[4] = '{200, 200, 200, 200};
+  int window_cost[4][16];
+  int window_sum[4] = '{0, 0, 0, 0};
+  int window_pos[4] = '{0, 0, 0, 0};
+  int rate_limit[4] = '{FULL_RATE, FULL_RATE, FULL_RATE, FULL_RATE};
+  int overflow_left[4] = '{0, 0, 0, 0};
+  int block_slots[4] = '{0, 0, 0, 0};
+  bit source_run[4] = '{0, 0, 0, 0};
+  bit pair_source[2] = '{0, 0};
+  int pair_skew[2] = '{0, 0};
+  int skew_target[2] = '{0, 0};
+  bit corrupt_align[2] = '{0, 0};
+  bit pair_needs_align[2] = '{0, 0};
+  int pad_words[2] = '{0, 0};
+  int sync_arrived[4] = '{-1, -1, -1, -1};
+  real sync_go_time[2] = '{0.0, 0.0};
+  int sync_go_group[2] = '{-1, -1};
+  real last_line_end[4] = '{0.0, 0.0, 0.0, 0.0};
+  int same_cycle_lines = 0;
+  int paired_lines = 0;
+
+  function automatic int window_room(int k, int cost);
+    return window_sum[k] - window_cost[k][window_pos[k]] + cost <= rate_limit[k];
+  endfunction
+
+  function automatic void window_push(int k, int cost);
+    window_sum[k] += cost - window_cost[k][window_pos[k]];
+    window_cost[k][window_pos[k]] = cost;
+    window_pos[k] = (window_pos[k] + 1) % 16;
+  endfunction
+
+  function automatic int next_align_interval();
+    return rng_range(48, 236);
+  endfunction
+
+  // rate cost of a packet's data words: the output bytes per input byte
+  // under the frame's format, so that the converted rate keeps the bound
+  function automatic int packet_data_cost(int k, source_packet packet);
+    int out_bytes;
+    if (!packet.is_long() || packet.payload.size() == 0)
+      return 64;
+    out_bytes = output_bytes(packet.di[5:0], packet.payload.size(), model[k].frame_cfg);
+    if (out_bytes <= packet.payload.size())
+      return 64;
+    return (64 * out_bytes + packet.payload.size() - 1) / packet.payload.size();
+  endfunction
+
+  function automatic void feed_model(int k, bit [1:0] kind, bit [31:0] data, real send_time);
+    model[k].take_word(kind, data);
+    route_model_output(k, send_time);
+  endfunction
+
+  // whether the packet at the head of a link's queue may start in a slot
+  // that reaches the pins at send_time
+  function automatic bit packet_may_start(int k, real send_time);
+    source_packet packet = tx_queue[k][0];
+    int port = k / 2;
+    int partner = k ^ 1;
+    if (block_slots[k] > 0)
+      return 0;
+    if (gap_count[k] < packet.gap_before)
+      return 0;
+    if (packet.is_frame_start() && send_time < fs_guard_until[k])
+      return 0;
+    if (packet.sync_group >= 0) begin
+      sync_arrived[k] = packet.sync_group;
+      if (sync_go_group[port] != packet.sync_group) begin
+        if (sync_arrived[partner] != packet.sync_group)
+          return 0;
+        sync_go_group[port] = packet.sync_group;
+        sync_go_time[port] = send_time + 20 * link_period[k];
+      end
+      if (send_time < sync_go_time[port])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  bit frame_open[4] = '{0, 0, 0, 0};
+
+  function automatic void start_packet(int k, int cost_link);
+    current[k] = tx_queue[k].pop_front();
+    if (trace)
+      $display("trace %0.1f source %0d DI %02h data %04h header flip %08h crc flip %04h words %0d", $realtime, k,
+               current[k].di, current[k].data_field, current[k].header_flip, current[k].crc_flip,
+               current[k].data_words);
+    if (current[k].di[5:0] == DT_FS)
+      frame_open[k] = 1;
+    if (current[k].di[5:0] == DT_FE)
+      frame_open[k] = 0;
+    current[k].data_cost = packet_data_cost(cost_link, current[k]);
+    current[k].build(rng_state);
+    word_index[k] = 0;
+    gap_count[k] = 0;
+  endfunction
+
+  function automatic void push_slot(int k);
+    slot_t slot;
+    int cost = 0;
+    real send_time = $realtime + (link_slots[k].size() + 1) * link_period[k];
+    slot.kind = WORD_IDLE;
+    slot.data = rng32();
+    slot.mark = 0;
+    if (block_slots[k] > 0)
+      block_slots[k]--;
+
+    if (overflow_left[k] > 0) begin
+      // words beyond the link rate, outside any packet
+      overflow_left[k]--;
+      slot.kind = WORD_DATA;
+      feed_model(k, slot.kind, slot.data, send_time);
+      window_push(k, 64);
+      since_align[k]++;
+      link_slots[k].push_back(slot);
+      return;
+    end
+
+    if (since_align[k] >= align_interval[k] && window_room(k, 64)) begin
+      slot.kind = WORD_ALIGN;
+      slot.data = 32'h0;
+      window_push(k, 64);
+      since_align[k] = 0;
+      align_interval[k] = next_align_interval();
+      gap_count[k]++;
+      link_slots[k].push_back(slot);
+      return;
+    end
+    since_align[k]++;
+
+    if (current[k] == null && tx_queue[k].size() > 0 && packet_may_start(k, send_time))
+      start_packet(k, k);
+    if (current[k] != null) begin
+      cost = word_index[k] == 0 ? 64 : current[k].data_cost;
+      if (window_room(k, cost)) begin
+        slot.kind = current[k].word_kind[word_index[k]];
+        slot.data = current[k].word_data[word_index[k]];
+        word_index[k]++;
+        feed_model(k, slot.kind, slot.data, send_time);
+        if (word_index[k] == current[k].word_kind.size()) begin
+          slot.mark = current[k].measure_latency;
+          if (current[k].sync_group >= 0)
+            note_line_end(k, send_time);
+          current[k] = null;
+        end
+      end else
+        cost = 0;
+    end else begin
+      cost = 0;
+      gap_count[k]++;
+    end
+    window_push(k, cost);
+    link_slots[k].push_back(slot);
+  endfunction
+
+  function automatic void note_line_end(int k, real send_time);
+    last_line_end[k] = send_time;
+    if (k % 2 == 1 && last_line_end[k - 1] > 0.0) begin
+      real difference = send_time - last_line_end[k - 1];
+      paired_lines++;
+      if (difference < 0.5 && difference > -0.5)
+        same_cycle_lines++;
+    end
+  endfunction
+
+  // Bonded pair: word 2i on the lower link and 2i+1 on the upper link of
+  // each slot, idle and align words in the same slots on both.
+  function automatic bit pair_next_word(int p, real send_time, bit upper, output bit [1:0] kind,
+                                        output bit [31:0] data);
+    int lower = 2 * p;
+    if (current[lower] == null) begin
+      if (tx_queue[lower].size() == 0 || pair_needs_align[p] || !packet_may_start(lower, send_time))
+        return 0;
+      start_packet(lower, lower);
+    end
+    kind = current[lower].word_kind[word_index[lower]];
+    data = current[lower].word_data[word_index[lower]];
+    word_index[lower]++;
+    if (word_index[lower] == current[lower].word_kind.size())
+      current[lower] = null;
+    return 1;
+  endfunction
+
+  function automatic void push_pair_slot(int p);
+    int lower = 2 * p;
+    int upper = 2 * p + 1;
+    slot_t slot_lower;
+    slot_t slot_upper;
+    bit [1:0] kind;
+    bit [31:0] data;
+    int cost;
+    real send_time = $realtime + (link_slots[lower].size() + 1) * link_period[lower];
+    slot_lower = '{kind: WORD_IDLE, data: rng32(), mark: 0};
+    slot_upper = '{kind: WORD_IDLE, data: rng32(), mark: 0};
+    if (block_slots[lower] > 0)
+      block_slots[lower]--;
+
+    // skew changes add one idle slot to one link only
+    if (current[lower] == null && tx_queue[lower].size() > 0 && tx_queue[lower][0].skew != NO_SKEW)
+      skew_target[p] = tx_queue[lower][0].skew;
+    if (skew_target[p] > pair_skew[p] && current[lower] == null) begin
+      link_slots[upper].push_back(slot_upper);
+      pair_skew[p]++;
+      return;
+    end
+    if (skew_target[p] < pair_skew[p] && current[lower] == null) begin
+      link_slots[lower].push_back(slot_lower);
+      pair_skew[p]--;
+      return;
+    end
+
+    // a pair takes no word before its first align pair
+    if (pair_needs_align[p] && send_time > fs_guard_until[lower] && since_align[lower] >= 32)
+      since_align[lower] = align_interval[lower];
+    if (since_align[lower] >= align_interval[lower] && window_room(lower, 64)) begin
+      if (send_time > fs_guard_until[lower])
+        pair_needs_align[p] = 0;
+      if (trace)
+        $display("trace %0.1f pair %0d align", send_time, p);
+      slot_lower.kind = WORD_ALIGN;
+      slot_lower.data = 32'h0;
+      slot_upper.kind = WORD_ALIGN;
+      slot_upper.data = 32'h0;
+      align_interval[lower] = next_align_interval();
+      if (corrupt_align[p]) begin
+        // the upper align word arrives as a data word
+        slot_upper.kind = WORD_DATA;
+        slot_upper.data = rng32();
+        corrupt_align[p] = 0;
+        if (trace)
+          $display("trace %0.1f pair %0d align word corrupted on link %0d", send_time, p, upper);
+        align_interval[lower] = 40;
+        block_slots[lower] = 120;
+      end
+      window_push(lower, 64);
+      since_align[lower] = 0;
+      gap_count[lower]++;
+      link_slots[lower].push_back(slot_lower);
+      link_slots[upper].push_back(slot_upper);
+      return;
+    end
+    since_align[lower]++;
+
+    cost = current[lower] == null ? 64 : (word_index[lower] == 0 ? 64 : current[lower].data_cost);
+    if (window_room(lower, cost) && pair_next_word(p, send_time, 0, kind, data)) begin
+      slot_lower.kind = kind;
+      slot_lower.data = data;
+      feed_model(lower, kind, data, send_time);
+      if (pair_next_word(p, send_time, 1, kind, data)) begin
+        slot_upper.kind = kind;
+        slot_upper.data = data;
+      end else begin
+        // pause after a packet that ends on the lower link
+        slot_upper.kind = WORD_DATA;
+        slot_upper.data = rng32();
+        pad_words[p]++;
+      end
+      feed_model(lower, slot_upper.kind, slot_upper.data, send_time);
+      window_push(lower, cost);
+    end else begin
+      window_push(lower, 0);
+      if (current[lower] == null)
+        gap_count[lower]++;
+    end
+    link_slots[lower].push_back(slot_lower);
+    link_slots[upper].push_back(slot_upper);
+  endfunction
+
+  // producers run on the rising edge, a slot ahead of the drivers
+  for (genvar k = 0; k < 4; k++) begin : g_link_source
+    always @(posedge link_clk[k]) begin
+      if (source_run[k]) begin
+        if (pair_source[k / 2]) begin
+          if (k % 2 == 0)
+            while (link_slots[k].size() < LOOKAHEAD || link_slots[k + 1].size() < LOOKAHEAD)
+              push_pair_slot(k / 2);
+        end else
+          while (link_slots[k].size() < LOOKAHEAD)
+            push_slot(k);
+      end
+    end
+  end
+
+  // DRIVERS AND LINK RESET RELEASE
+  bit release_request[4] = '{0, 0, 0, 0};
+  real release_time[4] = '{0.0, 0.0, 0.0, 0.0};
+  bit mark_pending[4] = '{0, 0, 0, 0};
+  longint mark_edges[4] = '{0, 0, 0, 0};
+  bit latency_armed[2] = '{0, 0};
+  int latency_link[2] = '{0, 0};
+  int latency_max = 0;
+  int latency_count = 0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_link_driver
+    always @(negedge link_clk[k]) begin
+      slot_t slot;
+      slot = '{kind: WORD_IDLE, data: rng32(), mark: 0};
+      if (link_slots[k].size() > 0)
+        slot = link_slots[k].pop_front();
+      link_data[k] <= slot.data;
+      link_type[k] <= slot.kind;
+      mark_pending[k] <= slot.mark;
+
+      // release in the same half cycle as a non-idle word
+      if (release_request[k] && (slot.kind == WORD_HEADER || slot.kind == WORD_DATA)) begin
+        link_rst_n[k] <= 1'b1;
+        release_request[k] = 0;
+        release_time[k] = $realtime;
+      end
+    end
+
+    always @(posedge link_clk[k])
+      if (mark_pending[k]) begin
+        mark_edges[k] = core_edges;
+        latency_armed[k / 2] = 1;
+        latency_link[k / 2] = k;
+      end
+  end
+
+  // PPI RECEIVERS
+  bit hold_ready[2] = '{0, 0};
+  bit force_ready[2] = '{0, 0};
+  bit stall_mode[2] = '{0, 0};
+  int stall_left[2] = '{0, 0};
+  int extra_delay[2] = '{0, 0};
+  bit chained_on[2] = '{0, 0};
+  real chained_stable_from[2] = '{0.0, 0.0};
+  real port_quiet_from[2] = '{1.0e30, 1.0e30};
+
+  logic previous_request[2] = '{0, 0};
+  logic previous_ready[2] = '{0, 0};
+  logic [63:0] previous_data[2] = '{64'h0, 64'h0};
+  longint rise_cycle[2] = '{-1000, -1000};
+  longint fall_cycle[2] = '{-1000, -1000};
+  real burst_start_time[2] = '{0.0, 0.0};
+  int burst_packets[2] = '{0, 0};
+  bit in_packet[2] = '{0, 0};
+  bit packet_done[2] = '{0, 0};
+  int packet_length[2] = '{0, 0};
+  byte_queue_t packet_bytes[2];
+  longint packet_first_cycle[2] = '{0, 0};
+  int bursts[2] = '{0, 0};
+  int line_cycles = 0;
+
+  bit burst_flagged[2] = '{0, 0};
+
+  function automatic bit chained_allowed(int p);
+    return chained_on[p] || burst_start_time[p] < chained_stable_from[p];
+  endfunction
+
+  function automatic void receive_packet(int p, byte_queue_t got, int cycles);
+    int best_link = -1;
+    int best_index = -1;
+    int best_skips = 1 << 30;
+    string text;
+    if (trace)
+      $display("trace %0.1f port %0d received DI %02h data %04h, %0d bytes", $realtime, p, got[0], {got[2], got[1]},
+               got.size());
+    for (int j = 0; j < 2; j++) begin
+      int k = 2 * p + j;
+      for (int i = 0; i < expected[k].size(); i++) begin
+        if (expected[k][i].bytes == got) begin
+          if (i < best_skips || (i == best_skips && expected[k][i].end_time < expected[best_link][best_index].end_time)) begin
+            best_link = k;
+            best_index = i;
+            best_skips = i;
+          end
+          break;
+        end
+        if (!expected[k][i].optional && !expected[k][i].droppable)
+          break;
+      end
+    end
+
+    // a match further on means that mandatory packets were lost
+    if (best_link < 0)
+      for (int j = 0; j < 2 && best_link < 0; j++) begin
+        int k = 2 * p + j;
+        foreach (expected[k][i])
+          if (expected[k][i].bytes == got) begin
+            for (int m = 0; m < i; m++)
+              if (!expected[k][m].optional && !expected[k][m].droppable)
+                fail($sformatf("port %0d never sent %s, sent by the source at t=%0.1f ns, before %s", p,
+                               expected[k][m].describe(), expected[k][m].end_time, expected[k][i].describe()));
+            best_link = k;
+            best_index = i;
+            break;
+          end
+      end
+
+    if (best_link < 0) begin
+      text = $sformatf("port %0d received a packet that matches no expected packet: DI %02h data %04h, %0d bytes: %s",
+                       p, got[0], {got[2], got[1]}, got.size(), bytes_text(got, 0, 16));
+      fail(text);
+      for (int j = 0; j < 2; j++) begin
+        int k = 2 * p + j;
+        if (expected[k].size() == 0)
+          $display("  link %0d expects nothing", k);
+        else begin
+          csitx_packet head = expected[k][0];
+          int shown = 0;
+          $display("  link %0d expects %s%s, sent by t=%0.1f ns: %s", k, head.describe(),
+                   head.optional ? " (optional)" : "", head.end_time, bytes_text(head.bytes, 0, 16));
+          for (int i = 0; i < head.bytes.size() && i < got.size() && shown < 8; i++)
+            if (head.bytes[i] != got[i]) begin
+              $display("    byte %0d: expected %02h, seen %02h", i, head.bytes[i], got[i]);
+              shown++;
+            end
+        end
+      end
+      return;
+    end
+
+    // order against the other link of the port
+    for (int j = 0; j < 2; j++) begin
+      int k = 2 * p + j;
+      if (k == best_link)
+        continue;
+      foreach (expected[k][i]) begin
+        if (expected[k][i].optional || expected[k][i].droppable)
+          continue;
+        if (expected[k][i].end_time + ORDER_MARGIN < expected[best_link][best_index].end_time)
+          fail($sformatf("port %0d sent %s before the older %s", p, expected[best_link][best_index].describe(),
+                         expected[k][i].describe()));
+        break;
+      end
+    end
+
+    for (int i = 0; i < best_index; i++) begin
+      csitx_packet skipped = expected[best_link].pop_front();
+      if (skipped.droppable && !skipped.optional)
+        pool_drops[best_link]++;
+    end
+    void'(expected[best_link].pop_front());
+    received[best_link]++;
+    if (got[0][5:0] == DT_RAW12 && {got[2], got[1]} == 16'd2880 && line_cycles == 0)
+      line_cycles = cycles;
+  endfunction
+
+  function automatic void take_ppi_word(int p, logic [63:0] data);
+    byte unsigned word_bytes[8];
+    for (int j = 0; j < 4; j++) begin
+      word_bytes[j] = data[16 * j +: 8];
+      word_bytes[j + 4] = data[16 * j + 8 +: 8];
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (!in_packet[p]) begin
+        if (j != 0) begin
+          if (word_bytes[j] != 0)
+            fail($sformatf("port %0d filler byte %0d is %02h", p, j, word_bytes[j]));
+          continue;
+        end
+        if (word_bytes[3] != {2'b00, ecc_parity({word_bytes[2], word_bytes[1], word_bytes[0]})})
+          fail($sformatf("port %0d header %02h %02h %02h has ECC %02h, expected %02h", p, word_bytes[0],
+                         word_bytes[1], word_bytes[2], word_bytes[3],
+                         ecc_parity({word_bytes[2], word_bytes[1], word_bytes[0]})));
+        in_packet[p] = 1;
+        packet_bytes[p].delete();
+        packet_first_cycle[p] = core_cycle;
+        packet_length[p] = word_bytes[0][5:0] >= 6'h10 ? 4 + {word_bytes[2], word_bytes[1]} + 2 : 4;
+      end
+      packet_bytes[p].push_back(word_bytes[j]);
+      if (packet_bytes[p].size() == packet_length[p]) begin
+        in_packet[p] = 0;
+        packet_done[p] = 1;
+        burst_packets[p]++;
+        receive_packet(p, packet_bytes[p], int'(core_cycle - packet_first_cycle[p] + 1));
+      end
+    end
+  endfunction
+
+  function automatic void ppi_step(int p, logic request, logic [63:0] data);
+    logic ready;
+    if (!checks_on)
+      return;
+    if (request !== 1'b0 && request !== 1'b1)
+      fail($sformatf("ppi%0d_request is unknown", p));
+
+    if (!core_rst_n) begin
+      if (request !== 1'b0)
+        fail($sformatf("ppi%0d_request is high during core reset", p));
+      if (data !== 64'h0)
+        fail($sformatf("ppi%0d_data is %016h during core reset", p, data));
+      in_packet[p] = 0;
+      packet_done[p] = 0;
+      if (previous_request[p])
+        fall_cycle[p] = core_cycle;
+      previous_request[p] = 0;
+      previous_ready[p] = force_ready[p];
+      ppi_ready[p] <= force_ready[p];
+      return;
+    end
+
+    if (!request && data !== 64'h0)
+      fail($sformatf("ppi%0d_data is %016h while request is low", p, data));
+    if (request && previous_request[p] && !previous_ready[p] && data !== previous_data[p])
+      fail($sformatf("ppi%0d_data changed from %016h to %016h while ready was low", p, previous_data[p], data));
+    if (!request && previous_request[p] && !previous_ready[p])
+      fail($sformatf("ppi%0d_request fell with a word not taken", p));
+
+    if (request && !previous_request[p]) begin
+      rise_cycle[p] = core_cycle;
+      burst_start_time[p] = $realtime;
+      burst_packets[p] = 0;
+      packet_done[p] = 0;
+      burst_flagged[p] = 0;
+      bursts[p]++;
+      if ($realtime > port_quiet_from[p])
+        fail($sformatf("port %0d starts a burst while disabled", p));
+      if (latency_armed[p]) begin
+        int latency = int'(core_edges - mark_edges[latency_link[p]]);
+        latency_armed[p] = 0;
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+        $display("latency link %0d: %0d core_clk cycles from the last line word to ppi%0d_request", latency_link[p],
+                 latency, p);
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("link %0d line to ppi%0d_request took %0d cycles", latency_link[p], p, latency));
+      end
+      if (stall_mode[p])
+        extra_delay[p] = rng_range(0, 12);
+      else
+        extra_delay[p] = 0;
+    end else if (request && packet_done[p] && !in_packet[p] && !chained_allowed(p) && !burst_flagged[p]) begin
+      fail($sformatf("ppi%0d_request stays high after the last word of a packet with chained mode off", p));
+      burst_flagged[p] = 1;
+    end
+
+    if (!request && previous_request[p]) begin
+      fall_cycle[p] = core_cycle;
+      if (in_packet[p])
+        fail($sformatf("port %0d burst ended inside a packet after %0d of %0d bytes", p, packet_bytes[p].size(),
+                       packet_length[p]));
+      in_packet[p] = 0;
+    end
+
+    // PHY: ready no sooner than 16 cycles after the request and 28 after the last burst
+    if (force_ready[p])
+      ready = 1;
+    else if (!request || hold_ready[p])
+      ready = 0;
+    else if (core_cycle < rise_cycle[p] + READY_DELAY + extra_delay[p] || core_cycle < fall_cycle[p] + BURST_GAP)
+      ready = 0;
+    else if (stall_left[p] > 0) begin
+      stall_left[p]--;
+      ready = 0;
+    end else if (stall_mode[p] && previous_ready[p] && rng_range(0, 99) < 4) begin
+      stall_left[p] = rng_range(0, 20);
+      ready = 0;
+    end else
+      ready = 1;
+    ppi_ready[p] <= ready;
+
+    if (request && ready)
+      take_ppi_word(p, data);
+    previous_request[p] = request;
+    previous_ready[p] = ready;
+    previous_data[p] = data;
+  endfunction
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    ppi_step(0, ppi0_request, ppi0_data);
+    ppi_step(1, ppi1_request, ppi1_data);
+  end
+
+  function automatic bit ports_busy();
+    return previous_request[0] || previous_request[1] || in_packet[0] || in_packet[1];
+  endfunction
+
+  // AHB MASTER
+  // Tests queue their transfers and this one process runs the bus, so that
+  // the bus sequence is built once and not at every call.
+  typedef struct packed {
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] data;
+    bit release_reset;           // release ahb_hresetn with this address phase
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue[$];
+  int ahb_issued = 0;
+  int ahb_completed = 0;
+  bit [31:0] ahb_read_data = 0;
+  bit ahb_error = 0;
+
+  initial begin : ahb_master
+    ahb_request_t request;
+    int wait_cycles;
+    bit first_error;
+    forever begin
+      @(negedge ahb_hclk);
+      if (ahb_queue.size() == 0 || !(ahb_hresetn || ahb_queue[0].release_reset))
+        continue;
+      request = ahb_queue.pop_front();
+      if (request.release_reset)
+        ahb_hresetn = 1;
+      ahb_hsel = 1;
+      ahb_haddr = request.address;
+      ahb_htrans = 2'd2;
+      ahb_hwrite = request.write;
+      ahb_hsize = request.size;
+      @(negedge ahb_hclk);
+      ahb_hsel = 0;
+      ahb_htrans = 2'd0;
+      ahb_hwrite = 0;
+      ahb_hwdata = request.write ? request.data : 32'h0;
+      wait_cycles = 0;
+      first_error = 0;
+      while (ahb_hreadyout !== 1'b1 && wait_cycles <= 8) begin
+        first_error |= ahb_hresp === 1'b1;
+        wait_cycles++;
+        @(negedge ahb_hclk);
+      end
+      ahb_read_data = ahb_hrdata;
+      ahb_error = ahb_hresp === 1'b1;
+      if (wait_cycles > 8)
+        fail($sformatf("AHB transfer to %03h gets no HREADYOUT", request.address));
+      else if (ahb_error && !(first_error && wait_cycles == 1))
+        fail($sformatf("AHB ERROR response to %03h is not the two-cycle response", request.address));
+      else if (!ahb_error && wait_cycles != 0)
+        fail($sformatf("AHB transfer to %03h took %0d wait states", request.address, wait_cycles));
+      ahb_completed++;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [2:0] size,
+                              input bit [31:0] write_data, output bit [31:0] read_data, output bit error,
+                              input bit release_reset = 0);
+    int ticket = ahb_issued++;
+    ahb_queue.push_back('{write, address, size, write_data, release_reset});
+    while (ahb_completed <= ticket)
+      @(negedge ahb_hclk);
+    read_data = ahb_read_data;
+    error = ahb_error;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value, input bit [2:0] size = 3'd2);
+    bit error;
+    ahb_transfer(0, address, size, 32'h0, value, error);
+    if (error)
+      fail($sformatf("read of %03h gets an ERROR response", address));
+  endtask
+
+  function automatic bit is_config_register(bit [11:0] address);
+    return address == REG_CTRL || address == REG_CLEAR || (address >= 12'h020 && address <= 12'h05C
+                                                          && address[3:0] == 0);
+  endfunction
+
+  // write a register and follow it in the bench's copies and the model
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit error;
+    real now;
+    ahb_transfer(1, address, 3'd2, value, unused, error);
+    now = $realtime;
+    if (error)
+      fail($sformatf("write of %03h gets an ERROR response", address));
+    if (is_config_register(address))
+      foreach (fs_guard_until[k])
+        fs_guard_until[k] = now + 2500.0;
+    if (address == REG_CTRL)
+      follow_ctrl(value, now);
+    else if (address == REG_IRQ_ENABLE)
+      shadow_irq_enable = value & 32'h03FF_FFFF;
+    else if (address == REG_CLEAR && value[0]) begin
+      update_irq_sticky();
+      counters_cleared();
+    end
+    else
+      for (int k = 0; k < 4; k++)
+        if (address == reg_link(k))
+          follow_link(k, value, now);
+  endtask
+
+  function automatic void follow_ctrl(bit [31:0] value, real now);
+    for (int p = 0; p < 2; p++) begin
+      if (shadow_ctrl[p] && !value[p])
+        port_quiet_from[p] = now + 1000.0;
+      if (value[p])
+        port_quiet_from[p] = 1.0e30;
+      if (shadow_ctrl[8 + p] && !value[8 + p])
+        chained_stable_from[p] = now + 2000.0;
+      chained_on[p] = value[8 + p];
+    end
+    shadow_ctrl = value & 32'h0000_0333;
+  endfunction
+
+  function automatic void follow_link(int k, bit [31:0] value, real now);
+    link_cfg_t cfg = link_cfg_from_reg(value);
+    bit was_enabled = shadow_link[k][0];
+    shadow_link[k] = value & 32'h00FF_0373;
+    model[k].cfg = cfg;
+    if (cfg.enable && !was_enabled)
+      model[k].set_enable(1);
+    if (!cfg.enable && was_enabled)
+      link_disable_event(k, now);
+  endfunction
+
+  // A disable reaches the link within the transfer time: packets that end
+  // near it may go either way, and later ones are not taken.
+  function automatic void link_disable_event(int k, real now);
+    mark_uncertain(k, now - 1000.0, now + 2000.0);
+    fork
+      begin
+        #2000.0;
+        if (!shadow_link[k][0])
+          model[k].set_enable(0);
+      end
+    join_none
+  endfunction
+
+  task automatic wait_config();
+    bit [31:0] status;
+    int polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[4] && polls < 200);
+    if (status[4])
+      fail("STATUS transfer bit stays high");
+    foreach (fs_guard_until[k])
+      if (fs_guard_until[k] > $realtime + 1000.0)
+        fs_guard_until[k] = $realtime + 1000.0;
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] value, input string what);
+    bit [31:0] seen;
+    reg_read(address, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, seen, value));
+  endtask
+
+  // COUNTERS AND IRQ
+  bit [31:0] irq_sticky = 0;             // IRQ_STATUS as the bench expects it
+  int unsigned irq_last[4][6];
+  int misalign_last[2] = '{0, 0};
+  bit misalign_loose[2] = '{0, 0};       // a link reset of a bonded pair may count
+
+  function automatic int expected_count(int k, int c);
+    int value = model[k].count[c];
+    if (c == COUNT_DROPPED)
+      value += pool_drops[k];
+    return value > 16'hFFFF ? 16'hFFFF : value;
+  endfunction
+
+  // set the IRQ bits of every counter that went up since the last look
+  function automatic void update_irq_sticky();
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 6; c++) begin
+        int value = c == COUNT_OVERFLOW ? overflow_min[k] : expected_count(k, c);
+        if (value > irq_last[k][c])
+          irq_sticky[6 * k + c] = 1;
+        irq_last[k][c] = value;
+      end
+    for (int p = 0; p < 2; p++) begin
+      if (misalign_expected[p] > misalign_last[p])
+        irq_sticky[24 + p] = 1;
+      misalign_last[p] = misalign_expected[p];
+    end
+  endfunction
+
+  // counters cleared by CLEAR or a core reset set no IRQ bit
+  function automatic void counters_cleared();
+    foreach (model[k])
+      model[k].clear_counts();
+    foreach (pool_drops[k])
+      pool_drops[k] = 0;
+    foreach (overflow_min[k]) begin
+      overflow_min[k] = 0;
+      overflow_max[k] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 6; c++)
+        irq_last[k][c] = 0;
+  endfunction
+
+  task automatic check_counters(input string what);
+    bit [31:0] value;
+    #2000.0;
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 6; c++) begin
+        reg_read(reg_count(k, c), value);
+        if (c == COUNT_OVERFLOW) begin
+          if (value < overflow_min[k] || value > overflow_max[k])
+            fail($sformatf("%s: COUNT%0d_%0d is %0d, expected %0d to %0d", what, k, c, value, overflow_min[k],
+                           overflow_max[k]));
+        end else if (value != expected_count(k, c))
+          fail($sformatf("%s: COUNT%0d_%0d is %0d, expected %0d", what, k, c, value, expected_count(k, c)));
+      end
+    for (int p = 0; p < 2; p++) begin
+      reg_read(reg_misalign(p), value);
+      if (misalign_loose[p] ? value < misalign_expected[p] : value != misalign_expected[p])
+        fail($sformatf("%s: MISALIGN%0d is %0d, expected %0d", what, p, value, misalign_expected[p]));
+    end
+  endtask
+
+  task automatic check_irq(input string what);
+    bit [31:0] status;
+    bit [31:0] mask = 32'hFFFF_FFFF;
+    update_irq_sticky();
+    for (int p = 0; p < 2; p++)
+      if (misalign_loose[p])
+        mask[24 + p] = 0;
+    reg_read(REG_IRQ_STATUS, status);
+    if ((status & mask) != (irq_sticky & mask))
+      fail($sformatf("%s: IRQ_STATUS is %08h, expected %08h", what, status, irq_sticky));
+    repeat (4)
+      @(negedge ahb_hclk);
+    if (irq !== |(status & shadow_irq_enable))
+      fail($sformatf("%s: irq is %b with IRQ_STATUS %08h and IRQ_ENABLE %08h", what, irq, status,
+                     shadow_irq_enable));
+  endtask
+
+  task automatic clear_irq(input bit [31:0] bits);
+    update_irq_sticky();
+    reg_write(REG_IRQ_STATUS, bits);
+    irq_sticky &= ~bits;
+  endtask
+
+  // PACKET BUILDERS
+  int frame_number[4] = '{1, 1, 1, 1};
+
+  function automatic int line_bytes(bit [5:0] dt, int pixels);
+    case (dt)
+      DT_RAW8: return pixels;
+      DT_RAW10: return pixels * 5 / 4;
+      DT_RAW12: return pixels * 3 / 2;
+      DT_RAW14: return pixels * 7 / 4;
+      DT_RAW16, DT_YUV8: return pixels * 2;
+      DT_YUV10: return pixels * 5 / 2;
+      DT_RGB888: return pixels * 3;
+      default: return pixels;
+    endcase
+  endfunction
+
+  function automatic source_packet new_short(bit [1:0] vc, bit [5:0] dt, bit [15:0] data_field, int gap = 8);
+    source_packet packet = new();
+    packet.di = {vc, dt};
+    packet.data_field = data_field;
+    packet.gap_before = gap;
+    return packet;
+  endfunction
+
+  function automatic source_packet new_long(bit [1:0] vc, bit [5:0] dt, int bytes, int gap = 16);
+    source_packet packet = new();
+    packet.di = {vc, dt};
+    packet.data_field = 16'(bytes);
+    for (int i = 0; i < bytes; i++)
+      packet.payload.push_back(8'(rng32()));
+    packet.gap_before = gap;
+    return packet;
+  endfunction
+
+  function automatic source_packet new_line(bit [1:0] vc, bit [5:0] dt, int pixels, int gap = 16);
+    return new_long(vc, dt, line_bytes(dt, pixels), gap);
+  endfunction
+
+  function automatic void send(int k, source_packet packet);
+    tx_queue[k].push_back(packet);
+  endfunction
+
+  function automatic void send_frame_start(int k, bit [1:0] vc = 0, int gap = 8);
+    send(k, new_short(vc, DT_FS, 16'(frame_number[k]), gap));
+  endfunction
+
+  function automatic void send_frame_end(int k, bit [1:0] vc = 0, int gap = 8);
+    send(k, new_short(vc, DT_FE, 16'(frame_number[k]), gap));
+    frame_number[k]++;
+  endfunction
+
+  function automatic void send_frame(int k, bit [1:0] vc, bit [5:0] dt, int pixels, int lines, int gap = 16);
+    send_frame_start(k, vc);
+    for (int i = 0; i < lines; i++)
+      send(k, new_line(vc, dt, pixels, gap));
+    send_frame_end(k, vc);
+  endfunction
+
+  function automatic bit source_idle(int k);
+    return tx_queue[k].size() == 0 && current[k] == null;
+  endfunction
+
+  task automatic wait_sources(input real timeout = 400000.0);
+    real start = $realtime;
+    while (!(source_idle(0) && source_idle(1) && source_idle(2) && source_idle(3))) begin
+      #200.0;
+      if ($realtime - start > timeout) begin
+        fail("sources do not finish");
+        return;
+      end
+    end
+    #(LOOKAHEAD * LINK_PERIOD + 50.0);
+  endtask
+
+  task automatic wait_source(input int k, input real timeout = 400000.0);
+    real start = $realtime;
+    while (!source_idle(k)) begin
+      #100.0;
+      if ($realtime - start > timeout) begin
+        fail($sformatf("source %0d does not finish", k));
+        return;
+      end
+    end
+    #(LOOKAHEAD * LINK_PERIOD + 50.0);
+  endtask
+
+  // Waits until every expected packet has arrived, then lets late
+  // optional packets through and counts what the pool dropped.
+  task automatic drain(input string what, input real timeout = 200000.0);
+    real start = $realtime;
+    wait_sources();
+    while (mandatory_waiting(0) + mandatory_waiting(1) + mandatory_waiting(2) + mandatory_waiting(3) > 0
+           || ports_busy()) begin
+      #500.0;
+      if ($realtime - start > timeout) begin
+        for (int k = 0; k < 4; k++)
+          foreach (expected[k][i])
+            if (!expected[k][i].optional && !expected[k][i].droppable) begin
+              fail($sformatf("%s: packet never sent: %s, sent by the source at t=%0.1f ns", what,
+                             expected[k][i].describe(), expected[k][i].end_time));
+              break;
+            end
+        break;
+      end
+    end
+    #8000.0;
+    for (int k = 0; k < 4; k++) begin
+      while (expected[k].size() > 0) begin
+        csitx_packet left = expected[k].pop_front();
+        if (left.droppable && !left.optional)
+          pool_drops[k]++;
+        else if (!left.optional)
+          fail($sformatf("%s: packet never sent: %s", what, left.describe()));
+      end
+    end
+  endtask
+
+  // RESET AND SET-UP
+  task automatic start_clocks();
+    for (int k = 0; k < 4; k++)
+      model[k] = new(k);
+    clocks_run = 1;
+  endtask
+
+  task automatic power_on_reset();
+    link_rst_n = 4'b0;
+    core_rst_n = 0;
+    ahb_hresetn = 0;
+    #300.0;
+    checks_on = 1;
+    core_rst_n = 1;
+    #37.0;
+    for (int k = 0; k < 4; k++) begin
+      link_rst_n[k] = 1;
+      #(rng_range(3, 29) * 1.0);
+    end
+    @(negedge ahb_hclk);
+    ahb_hresetn = 1;
+    repeat (4)
+      @(negedge ahb_hclk);
+    for (int k = 0; k < 4; k++)
+      source_run[k] = 1;
+  endtask
+
+  function automatic bit [31:0] link_value(bit enable, bit lsle, int raw_depth, int yuv_depth, bit [7:0] vc_map);
+    return {8'h00, vc_map, 6'h00, 2'(yuv_depth), 1'b0, 3'(raw_depth), 2'b00, lsle, enable};
+  endfunction
+
+  // TESTS
+  // SET-UP HELPERS
+  bit traffic_on[4] = '{0, 0, 0, 0};
+
+  function automatic void set_clocks(real ppm[4], real phase[4]);
+    for (int k = 0; k < 4; k++) begin
+      link_period[k] = LINK_PERIOD * (1.0 + ppm[k] * 1.0e-6);
+      link_phase[k] = phase[k];
+    end
+  endfunction
+
+  task automatic program_links(input bit [31:0] link0, input bit [31:0] link1, input bit [31:0] link2,
+                               input bit [31:0] link3, input bit [31:0] ctrl);
+    reg_write(REG_IRQ_ENABLE, 32'h03FF_FFFF);
+    reg_write(reg_link(0), link0);
+    reg_write(reg_link(1), link1);
+    reg_write(reg_link(2), link2);
+    reg_write(reg_link(3), link3);
+    reg_write(REG_CTRL, ctrl);
+    wait_config();
+  endtask
+
+  task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what,
+                             input real timeout = 40000.0);
+    bit [31:0] status;
+    real start = $realtime;
+    do begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) == value)
+        return;
+      #500.0;
+    end while ($realtime - start < timeout);
+    fail($sformatf("%s: STATUS is %08h, expected %08h under mask %08h", what, status, value, mask));
+  endtask
+
+  task automatic traffic(input int k, input bit [5:0] dt, input int pixels, input int lines, input bit [1:0] vc,
+                         input int gap);
+    while (traffic_on[k]) begin
+      if (tx_queue[k].size() < 3)
+        send_frame(k, vc, dt, pixels, lines, gap);
+      #500.0;
+    end
+  endtask
+
+  task automatic start_traffic(input int k, input bit [5:0] dt, input int pixels, input int lines, input bit [1:0] vc,
+                               input int gap);
+    traffic_on[k] = 1;
+    fork
+      traffic(k, dt, pixels, lines, vc, gap);
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = '{0, 0, 0, 0};
+    #600.0;
+  endtask
+
+  // a source packet that is long and well inside its data words
+  task automatic wait_mid_packet(input int k, input int words = 20);
+    while (!(current[k] != null && current[k].is_long() && word_index[k] > words
+             && word_index[k] + 10 < current[k].word_kind.size()))
+      @(posedge link_clk[k]);
+  endtask
+
+  task automatic wait_mid_burst(input int p);
+    while (!(previous_request[p] && in_packet[p]))
+      @(negedge core_clk);
+    repeat (rng_range(1, 9))
+      @(negedge core_clk);
+  endtask
+
+  // the pair's sources must be idle, so that no slot history is lost
+  function automatic void set_pair_source(int p, bit on);
+    int lower = 2 * p;
+    int upper = 2 * p + 1;
+    if (on && since_align[upper] < since_align[lower])
+      since_align[lower] = since_align[upper];
+    if (!on)
+      since_align[upper] = since_align[lower];
+    pair_source[p] = on;
+    pair_needs_align[p] = on;
+    pair_skew[p] = 0;
+    skew_target[p] = 0;
+    model[lower].bonded = on;
+  endfunction
+
+  task automatic link_reset(input int k, input real hold = 200.0);
+    real start;
+    int model_link = pair_source[k / 2] ? k & 2'b10 : k;
+    start = $realtime;
+    link_rst_n[k] = 0;
+    fs_guard_until[model_link] = 1.0e30;
+    model[model_link].restart();
+    mark_uncertain(model_link, start - ORDER_MARGIN, start);
+    if (pair_source[k / 2])
+      pair_needs_align[k / 2] = 1;
+    #(hold);
+    release_request[k] = 1;
+    while (release_request[k])
+      @(posedge link_clk[k]);
+    fs_guard_until[model_link] = release_time[k] + (pair_source[k / 2] ? 4000.0 : 1500.0);
+    $display("link %0d reset from %0.1f ns to %0.1f ns", k, start, release_time[k]);
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    int group = 0;
+    source_packet packet;
+    set_clocks('{300.0, 300.0, -120.0, -300.0}, '{1.3, 1.3, 4.7, 8.2});
+    start_clocks();
+    power_on_reset();
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 0, 0, 8'hE5),
+                    link_value(1, 0, 3, 0, 8'hE6), link_value(1, 0, 0, 2, 8'hE7), 32'h3);
+    for (int frame = 0; frame < 2; frame++) begin
+      // port 0: two RAW12 cameras whose lines end together
+      for (int k = 0; k < 2; k++)
+        send_frame_start(k);
+      for (int line = 0; line < 4; line++) begin
+        for (int k = 0; k < 2; k++) begin
+          packet = new_line(0, DT_RAW12, 1920, 12);
+          packet.sync_group = group;
+          send(k, packet);
+        end
+        group++;
+      end
+      for (int k = 0; k < 2; k++)
+        send_frame_end(k);
+
+      // port 1: RAW10 to RAW12 with embedded data, YUV422 8 to 10 bits
+      send_frame_start(2);
+      send(2, new_long(0, DT_EMBED, 256));
+      for (int line = 0; line < 4; line++)
+        send(2, new_line(0, DT_RAW10, 1920, 12));
+      send(2, new_short(0, 6'h08, 16'h5A5A));
+      send_frame_end(2);
+      send_frame_start(3);
+      for (int line = 0; line < 3; line++)
+        send(3, new_line(0, DT_YUV8, 1152, 12));
+      send(3, new_line(0, DT_RAW14, 1024, 12));
+      send_frame_end(3);
+    end
+    drain("workload");
+    check_counters("workload");
+    check_irq("workload");
+    $display("%0d of %0d line pairs of port 0 left the source in the same link cycle", same_cycle_lines,
+             paired_lines);
+    if (line_cycles == 0)
+      fail("no 1920-pixel RAW12 line was received");
+    $display("FIGURE line_cycles %0d", line_cycles);
+  endtask
+
+  // TEST: BONDED
+  task automatic test_bonded();
+    int skews[11] = '{-4, -3, -2, -1, 0, 1, 2, 3, 4, 0, 2};
+    int line_index = 0;
+    source_packet packet;
+    set_clocks('{250.0, 250.0, -300.0, -300.0}, '{0.9, 6.1, 3.3, 9.7});
+    start_clocks();
+    power_on_reset();
+
+    // bonding is applied while both links are disabled and the pool is empty
+    reg_write(REG_IRQ_ENABLE, 32'h03FF_FFFF);
+    reg_write(REG_CTRL, 32'h30);
+    wait_status(32'h3, 32'h3, "bonding of both pairs");
+    set_pair_source(0, 1);
+    set_pair_source(1, 1);
+    // the upper links' own fields must be ignored
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 1, 1, 0, 8'h1B),
+                    link_value(1, 0, 0, 0, 8'hE6), link_value(1, 0, 3, 0, 8'h1B), 32'h33);
+
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int p = 0; p < 2; p++) begin
+        int k = 2 * p;
+        send_frame_start(k, 0, 8);
+        // right after the one-word FS, so that it starts on the upper link
+        send(k, new_short(0, 6'h09, 16'(frame), 0));
+        for (int line = 0; line < (frame == 3 ? 2 : 3); line++) begin
+          packet = new_line(0, DT_RAW12, 3840, 16);
+          packet.skew = p == 0 ? skews[line_index + line] : -skews[line_index + line];
+          send(k, packet);
+        end
+        // three words from the lower link, then a pause and the pad word
+        send(k, new_long(0, DT_EMBED, 6, 0));
+        send_frame_end(k, 0, 8);
+      end
+      line_index += 3;
+
+      if (frame == 0) begin
+        wait_sources();
+        corrupt_align = '{1, 1};
+        while (corrupt_align[0] || corrupt_align[1])
+          #100.0;
+        misalign_expected = '{1, 1};
+        #3000.0;
+        check_counters("corrupted align word");
+        check_irq("corrupted align word");
+      end
+      if (frame == 2) begin
+        wait_mid_packet(2, 300);
+        link_reset(3);
+      end
+    end
+    drain("bonded");
+    misalign_loose[1] = 1;
+    check_counters("bonded");
+    check_irq("bonded");
+    $display("pad words sent: %0d on pair 0, %0d on pair 1", pad_words[0], pad_words[1]);
+    if (pad_words[0] == 0 || pad_words[1] == 0)
+      fail("no pad word was sent");
+  endtask
+
+  // TEST: FORMATS
+  task automatic test_formats();
+    bit [5:0] raw_types[5] = '{DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_RAW16};
+    bit [5:0] combo_dt[$];
+    int combo_raw[$];
+    int combo_yuv[$];
+    source_packet packet;
+    for (int i = 0; i < 5; i++)
+      for (int depth = 0; depth <= 5; depth++) begin
+        combo_dt.push_back(raw_types[i]);
+        combo_raw.push_back(depth);
+        combo_yuv.push_back(rng_range(0, 2));
+      end
+    for (int depth = 0; depth <= 2; depth++) begin
+      combo_dt.push_back(DT_YUV8);
+      combo_raw.push_back(rng_range(0, 5));
+      combo_yuv.push_back(depth);
+      combo_dt.push_back(DT_YUV10);
+      combo_raw.push_back(rng_range(0, 5));
+      combo_yuv.push_back(depth);
+    end
+
+    set_clocks('{-60.0, 140.0, 290.0, -210.0}, '{2.2, 7.5, 0.4, 5.8});
+    start_clocks();
+    power_on_reset();
+    reg_write(REG_IRQ_ENABLE, 32'h03FF_FFFF);
+    reg_write(REG_CTRL, 32'h3);
+
+    // every conversion, one per frame, four links at a time; rounds with
+    // one packet per burst need wide gaps to keep the descriptor queues short
+    for (int round = 0; round * 4 < combo_dt.size(); round++) begin
+      int gap = round % 2 == 0 ? 16 : 150;
+      reg_write(REG_CTRL, round % 2 == 0 ? 32'h303 : 32'h3);
+      for (int k = 0; k < 4; k++)
+        if (round * 4 + k < combo_dt.size())
+          reg_write(reg_link(k), link_value(1, 0, combo_raw[round * 4 + k], combo_yuv[round * 4 + k], 8'(rng32())));
+      wait_config();
+      for (int k = 0; k < 4; k++) begin
+        int i = round * 4 + k;
+        bit [1:0] vc = 2'(rng32());
+        if (i >= combo_dt.size())
+          continue;
+        send_frame_start(k, vc, gap);
+        send(k, new_line(vc, combo_dt[i], 64, gap));
+        send(k, new_line(vc ^ 2'd1, combo_dt[i], 36, gap));
+        case (round % 3)
+          0: begin
+            send(k, new_long(vc, DT_EMBED, 41, gap));
+            send(k, new_short(vc, 6'h0B, 16'(rng32()), gap));
+          end
+          1: begin
+            send(k, new_line(vc, DT_RGB888, 20, gap));
+            send(k, new_short(vc, DT_LS, 16'd7, gap));
+            send(k, new_line(vc, combo_dt[i], 4, gap));
+            send(k, new_short(vc, DT_LE, 16'd7, gap));
+          end
+          default: begin
+            send(k, new_long(vc, 6'h32, 17, gap));
+            send(k, new_short(vc, 6'h0E, 16'(rng32()), gap));
+          end
+        endcase
+        send_frame_end(k, vc, gap);
+      end
+      wait_sources();
+    end
+
+    // 640-pixel lines at full rate on both links of each port, chained
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 0, 0, 8'hE5),
+                    link_value(1, 0, 2, 0, 8'hE6), link_value(1, 0, 0, 0, 8'hE7), 32'h303);
+    for (int k = 0; k < 4; k++)
+      send_frame_start(k);
+    for (int line = 0; line < 8; line++)
+      for (int k = 0; k < 4; k++) begin
+        packet = new_line(0, DT_RAW12, 640, 4);
+        packet.sync_group = 100 + line;
+        send(k, packet);
+      end
+    for (int k = 0; k < 4; k++)
+      send_frame_end(k);
+    drain("formats");
+    check_counters("formats");
+    check_irq("formats");
+  endtask
+
+  // TEST: ERRORS
+  task automatic test_errors();
+    int pairs[7][2] = '{'{0, 1}, '{3, 14}, '{7, 22}, '{10, 25}, '{19, 28}, '{24, 29}, '{2, 9}};
+    source_packet packet;
+    set_clocks('{-150.0, 80.0, 220.0, -40.0}, '{2.0, 5.0, 7.0, 1.0});
+    start_clocks();
+    power_on_reset();
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 0, 0, 8'hE5),
+                    link_value(1, 0, 0, 0, 8'hE6), link_value(1, 0, 1, 0, 8'hE7), 32'h303);
+
+    // link 0: one header bit wrong in every position, corrected and kept
+    send_frame_start(0);
+    for (int b = 0; b < 32; b++) begin
+      packet = new_line(0, DT_RAW12, 32, 60);
+      packet.header_flip = 32'd1 << b;
+      send(0, packet);
+    end
+    packet = new_short(0, 6'h0C, 16'h1234);
+    packet.header_flip = 32'd1 << 27;
+    send(0, packet);
+    packet = new_short(0, DT_FE, 16'(frame_number[0]));
+    packet.header_flip = 32'd1 << 9;
+    send(0, packet);
+    frame_number[0]++;
+
+    // link 1: two header bits wrong, the packet and its data words dropped
+    send_frame_start(1);
+    for (int i = 0; i < 6; i++) begin
+      send(1, new_line(0, DT_RAW12, 32, 60));
+      packet = new_line(0, DT_RAW12, 32, 60);
+      packet.header_flip = (32'd1 << pairs[i][0]) | (32'd1 << pairs[i][1]);
+      send(1, packet);
+    end
+    packet = new_short(0, 6'h0D, 16'h4321);
+    packet.header_flip = (32'd1 << pairs[6][0]) | (32'd1 << pairs[6][1]);
+    send(1, packet);
+    send(1, new_line(0, DT_RAW12, 32, 60));
+    send_frame_end(1);
+
+    // link 2: payload CRC errors, sent on with the footer CRC inverted
+    send_frame_start(2);
+    packet = new_line(0, DT_RAW12, 64);
+    packet.crc_flip = 16'h0001;
+    send(2, packet);
+    send(2, new_line(0, DT_RAW12, 64));
+    packet = new_line(0, DT_RAW12, 64);
+    packet.payload_flip = 10;
+    send(2, packet);
+    packet = new_long(0, DT_EMBED, 100);
+    packet.crc_flip = 16'h8000;
+    send(2, packet);
+    send_frame_end(2);
+
+    // link 3, converting to RAW8: cut short, not whole groups, over the limit
+    send_frame_start(3);
+    packet = new_line(0, DT_RAW8, 200);
+    packet.data_words = 20;
+    send(3, packet);
+    send(3, new_line(0, DT_RAW8, 64));
+    send(3, new_long(0, DT_RAW10, 7));
+    send(3, new_long(0, DT_RAW12, 10));
+    send(3, new_line(0, DT_RAW8, 2881));
+    send(3, new_line(0, DT_RAW10, 2880));
+    send(3, new_long(0, DT_RAW10, 3605));
+    send(3, new_long(0, DT_EMBED, 2880));
+    send(3, new_long(0, DT_EMBED, 2881));
+    send(3, new_line(0, DT_RAW16, 64));
+    packet = new_line(0, DT_RAW8, 128);
+    packet.data_words = 5;
+    send(3, packet);
+    send_frame_end(3);
+    wait_sources();
+
+    // link 2 again, CRC errors on converted lines
+    reg_write(reg_link(2), link_value(1, 0, 5, 0, 8'hE6));
+    wait_config();
+    send_frame_start(2);
+    packet = new_line(0, DT_RAW8, 64);
+    packet.crc_flip = 16'h00FF;
+    send(2, packet);
+    packet = new_line(0, DT_RAW10, 64);
+    packet.payload_flip = 3;
+    send(2, packet);
+    send(2, new_line(0, DT_RAW10, 64));
+    send_frame_end(2);
+
+    // link 3: words beyond the link rate, outside any packet
+    wait_source(3);
+    overflow_min[3] = 1;
+    overflow_max[3] = 600;
+    overflow_left[3] = 600;
+    while (overflow_left[3] > 0)
+      #100.0;
+    #3000.0;
+    send_frame(3, 0, DT_RAW8, 64, 1);
+
+    drain("errors");
+    expect_model_count(0, COUNT_CORRECTED, 32);
+    expect_model_count(1, COUNT_BAD_HEADER, 7);
+    expect_model_count(2, COUNT_CRC, 5);
+    expect_model_count(3, COUNT_MALFORMED, 4);
+    expect_model_count(3, COUNT_DROPPED, 3);
+    check_counters("errors");
+    check_irq("errors");
+
+    reg_write(REG_IRQ_ENABLE, 32'd1 << 14);
+    check_irq("link 2 CRC interrupt alone");
+    clear_irq(32'd0);
+    check_irq("after a write of 0 to IRQ_STATUS");
+    clear_irq(32'd1 << 14);
+    check_irq("after clearing the link 2 CRC bit");
+    reg_write(REG_IRQ_ENABLE, 32'h03FF_FFFF);
+    check_irq("with every interrupt enabled");
+    clear_irq(32'h03FF_FFFF);
+    check_irq("after clearing every bit");
+    reg_write(REG_CLEAR, 32'h1);
+    check_counters("after CLEAR");
+    check_irq("after CLEAR");
+  endtask
+
+  task automatic expect_model_count(input int k, input int c, input int value);
+    if (model[k].count[c] != value)
+      fail($sformatf("the model counts %0d in class %0d of link %0d, %0d were injected", model[k].count[c], c, k,
+                     value));
+  endtask
+
+  // TEST: RESETS
+  task automatic test_resets();
+    bit [31:0] value;
+    real start;
+    source_packet packet;
+    bit [31:0] setup[4];
+    setup[0] = link_value(1, 0, 0, 0, 8'hE4);
+    setup[1] = link_value(1, 0, 3, 0, 8'hE5);
+    setup[2] = link_value(1, 0, 0, 0, 8'hE6);
+    setup[3] = link_value(1, 0, 0, 0, 8'hE7);
+    set_clocks('{170.0, -230.0, 40.0, 290.0}, '{4.4, 0.2, 8.8, 2.5});
+    start_clocks();
+    power_on_reset();
+    program_links(setup[0], setup[1], setup[2], setup[3], 32'h3);
+    for (int k = 0; k < 4; k++) begin
+      rate_limit[k] = 8 * 64;
+      start_traffic(k, k == 1 ? DT_RAW10 : DT_RAW12, 256, 4, 2'(k), 200);
+    end
+    #15000.0;
+
+    // each link reset alone, released under a data word
+    for (int k = 0; k < 4; k++) begin
+      wait_mid_packet(k);
+      link_reset(k);
+      #12000.0;
+    end
+
+    // core reset in mid-burst; a register write meanwhile is kept and sent after it
+    wait_mid_burst(0);
+    #(2.0 + rng_range(0, 800) / 100.0);
+    start = $realtime;
+    core_rst_n = 0;
+    force_ready = '{1, 1};
+    update_irq_sticky();
+    for (int k = 0; k < 4; k++) begin
+      fs_guard_until[k] = 1.0e30;
+      model[k].restart();
+      expected[k].delete();
+    end
+    counters_cleared();
+    wait_status(32'h100, 32'h100, "core side in reset", 2000.0);
+    reg_read(reg_count(0, 0), value);
+    setup[1] = link_value(1, 0, 3, 0, 8'h1B);
+    reg_write(reg_link(1), setup[1]);
+    foreach (fs_guard_until[k])
+      fs_guard_until[k] = 1.0e30;
+    #(rng_range(100, 400) + 0.37);
+    core_rst_n = 1;
+    $display("core reset from %0.1f ns to %0.1f ns", start, $realtime);
+    foreach (fs_guard_until[k])
+      fs_guard_until[k] = $realtime + 3000.0;
+    repeat (3)
+      @(negedge core_clk);
+    force_ready = '{0, 0};
+    wait_status(32'h110, 32'h0, "core side out of reset, configuration sent");
+    #15000.0;
+    check_counters("after core reset");
+
+    // a CRC error before the fabric reset, whose count must survive it
+    packet = new_line(0, DT_RAW12, 64);
+    packet.crc_flip = 16'h0100;
+    send(0, packet);
+    #8000.0;
+
+    // fabric reset: registers to reset values and every link and port disabled
+    start = $realtime;
+    ahb_hresetn = 0;
+    #(200.0 + rng_range(0, 1900) / 100.0);
+    update_irq_sticky();
+    follow_ctrl(32'h0, $realtime);
+    port_quiet_from = '{$realtime + 1500.0, $realtime + 1500.0};
+    for (int k = 0; k < 4; k++)
+      follow_link(k, 32'h0, $realtime);
+    shadow_irq_enable = 0;
+    release_fabric_with_read(REG_ID, value);
+    $display("fabric reset from %0.1f ns to %0.1f ns", start, $realtime);
+    if (value != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the fabric reset is %08h", value));
+    expect_register(REG_CTRL, 0, "after fabric reset");
+    expect_register(REG_IRQ_ENABLE, 0, "after fabric reset");
+    for (int k = 0; k < 4; k++)
+      expect_register(reg_link(k), 0, "after fabric reset");
+    #15000.0;
+    if (irq !== 1'b0)
+      fail("irq is high after the fabric reset");
+    check_counters("after fabric reset");
+
+    // the first packets out are the lines that were waiting in the pools
+    program_links(setup[0], setup[1], setup[2], setup[3], 32'h3);
+    #20000.0;
+    stop_traffic();
+    drain("resets");
+    check_counters("resets");
+    // the fabric reset left the IRQ bits of counters that had counted open
+    clear_irq(32'h03FF_FFFF);
+    check_irq("resets");
+  endtask
+
+  task automatic release_fabric_with_read(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    ahb_transfer(0, address, 3'd2, 32'h0, value, error, 1);
+    if (error)
+      fail("the access in the first cycle after the fabric reset is not completed with OKAY");
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_registers();
+    bit [11:0] unmapped[12] = '{12'h018, 12'h01C, 12'h024, 12'h02C, 12'h060, 12'h0FC, 12'h118, 12'h11C,
+                                12'h178, 12'h188, 12'h1FC, 12'hFFC};
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit error;
+    bit [31:0] setup[4];
+    for (int k = 0; k < 4; k++)
+      setup[k] = link_value(1, 0, 0, 0, 8'hE4 + 8'(k));
+    set_clocks('{-280.0, 60.0, 190.0, -120.0}, '{6.0, 1.5, 3.0, 8.0});
+    start_clocks();
+    power_on_reset();
+    #3000.0;
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE, "reset value");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 0, "unmapped address");
+    for (bit [11:0] address = 12'h004; address <= 12'h050; address += 4)
+      expect_register(address, 0, "reset value");
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 6; c++)
+        expect_register(reg_count(k, c), 0, "reset value");
+    expect_register(reg_misalign(0), 0, "reset value");
+    expect_register(reg_misalign(1), 0, "reset value");
+
+    // access types
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, 32'h0000_0333, "CTRL read back");
+    wait_status(32'h3, 32'h3, "bonding with every link disabled");
+    reg_write(REG_CTRL, 32'h0);
+    wait_status(32'h3, 32'h0, "bonding removed");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h03FF_FFFF, "IRQ_ENABLE read back");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      reg_write(reg_link(k), 32'hFFFF_FFFF);
+      expect_register(reg_link(k), 32'h00FF_0373, "LINK read back");
+      reg_write(reg_link(k), 32'h0);
+      expect_register(reg_link(k), 32'h0, "LINK read back");
+    end
+    wait_config();
+    reg_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write");
+    reg_write(REG_CLEAR, 32'hFFFF_FFFF);
+    expect_register(REG_CLEAR, 32'h0, "CLEAR read back");
+    reg_write(reg_count(2, 3), 32'hFFFF_FFFF);
+    expect_register(reg_count(2, 3), 32'h0, "COUNT after a write");
+    reg_write(reg_misalign(1), 32'hFFFF_FFFF);
+    expect_register(reg_misalign(1), 32'h0, "MISALIGN after a write");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 0, "unmapped address after a write");
+    end
+
+    // narrow writes get ERROR and change nothing, narrow reads return the whole register
+    ahb_transfer(1, REG_IRQ_ENABLE, 3'd0, 32'hFFFF_FFFF, unused, error);
+    if (!error)
+      fail("byte write to IRQ_ENABLE is not answered with ERROR");
+    ahb_transfer(1, reg_link(2), 3'd1, 32'hFFFF_FFFF, unused, error);
+    if (!error)
+      fail("halfword write to LINK2 is not answered with ERROR");
+    ahb_transfer(1, REG_CTRL, 3'd0, 32'hFFFF_FFFF, unused, error);
+    if (!error)
+      fail("byte write to CTRL is not answered with ERROR");
+    expect_register(REG_IRQ_ENABLE, 0, "after a byte write");
+    expect_register(reg_link(2), 0, "after a halfword write");
+    expect_register(REG_CTRL, 0, "after a byte write");
+    reg_read(REG_ID, value, 3'd0);
+    if (value != ID_VALUE)
+      fail($sformatf("byte read of ID returns %08h", value));
+    reg_read(REG_ID, value, 3'd1);
+    if (value != ID_VALUE)
+      fail($sformatf("halfword read of ID returns %08h", value));
+
+    // traffic
+    program_links(setup[0], setup[1], setup[2], setup[3], 32'h3);
+    for (int k = 0; k < 4; k++) begin
+      rate_limit[k] = 8 * 64;
+      start_traffic(k, DT_RAW12, 320, 3, 2'(k), 200);
+    end
+    #12000.0;
+
+    // disable link 1 inside a line, then enable it again
+    wait_mid_packet(1);
+    reg_write(reg_link(1), setup[1] & ~32'h1);
+    #8000.0;
+    reg_write(reg_link(1), setup[1]);
+    #10000.0;
+
+    // port 1 off for a while, its links keep filling the pool
+    reg_write(REG_CTRL, 32'h1);
+    #6000.0;
+    reg_write(REG_CTRL, 32'h3);
+    #8000.0;
+
+    // format, VC map and LS/LE change inside a frame apply at the next FS
+    while (!(frame_open[0] && current[0] != null && current[0].is_long()))
+      @(posedge link_clk[0]);
+    setup[0] = link_value(1, 1, 2, 0, 8'h1B);
+    reg_write(reg_link(0), setup[0]);
+    #15000.0;
+
+    // IRQ_STATUS bits are cleared by writing 1
+    reg_write(REG_IRQ_ENABLE, 32'd1 << 14);
+    packet_with_crc_error(2);
+    #6000.0;
+    check_irq("CRC error on link 2");
+    clear_irq(32'h0);
+    check_irq("after writing 0 to IRQ_STATUS");
+    clear_irq(32'd1 << 14);
+    check_irq("after writing 1 to IRQ_STATUS");
+
+    // bonding is not applied while the pair's links are enabled
+    reg_write(REG_CTRL, 32'h23);
+    #6000.0;
+    wait_status(32'h3, 32'h0, "bonding requested with the links enabled");
+
+    // nor while the pool still holds lines
+    traffic_on[2] = 0;
+    traffic_on[3] = 0;
+    wait_source(2);
+    wait_source(3);
+    reg_write(REG_CTRL, 32'h21);
+    send_frame(2, 0, DT_RAW12, 320, 2, 200);
+    wait_source(2);
+    #3000.0;
+    reg_write(reg_link(2), 32'h0);
+    reg_write(reg_link(3), 32'h0);
+    #6000.0;
+    wait_status(32'h3, 32'h0, "bonding requested with lines in the pool");
+    reg_write(REG_CTRL, 32'h23);
+    wait_status(32'h3, 32'h2, "bonding after the pool drained");
+
+    // bonded traffic on pair 1, lines over the single-link limit
+    #2000.0;
+    set_pair_source(1, 1);
+    reg_write(reg_link(2), setup[2]);
+    reg_write(reg_link(3), link_value(1, 0, 0, 0, 8'h00));
+    wait_config();
+    send_frame(2, 0, DT_RAW12, 2400, 2, 200);
+    wait_source(2);
+    #12000.0;
+
+    // and unbonded again
+    reg_write(reg_link(2), 32'h0);
+    reg_write(reg_link(3), 32'h0);
+    reg_write(REG_CTRL, 32'h03);
+    wait_status(32'h3, 32'h0, "bonding removed with the links disabled");
+    set_pair_source(1, 0);
+    reg_write(reg_link(2), setup[2]);
+    reg_write(reg_link(3), setup[3]);
+    wait_config();
+    send_frame(2, 0, DT_RAW12, 320, 2, 200);
+    send_frame(3, 0, DT_RAW12, 320, 2, 200);
+    #10000.0;
+    stop_traffic();
+    drain("registers");
+    check_counters("registers");
+    check_irq("registers");
+  endtask
+
+  task automatic packet_with_crc_error(input int k);
+    source_packet packet = new_line(0, DT_RAW12, 64);
+    packet.crc_flip = 16'h2000;
+    send(k, packet);
+  endtask
+
+  // TEST: LATENCY
+  task automatic test_latency();
+    source_packet packet;
+    set_clocks('{211.0, -97.0, 300.0, -300.0}, '{0.7, 3.9, 6.6, 9.1});
+    start_clocks();
+    power_on_reset();
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 3, 0, 8'hE5),
+                    link_value(1, 0, 0, 0, 8'hE6), link_value(1, 0, 0, 2, 8'hE7), 32'h3);
+    for (int k = 0; k < 4; k++)
+      send_frame_start(k);
+    wait_sources();
+    #3000.0;
+
+    // one link of each port at a time, so that the port is idle
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 7; i++) begin
+        for (int j = 0; j < 2; j++) begin
+          int k = 2 * j + round;
+          packet = new_line(0, k == 1 ? DT_RAW10 : (k == 3 ? DT_YUV8 : DT_RAW12), 256, 8);
+          packet.measure_latency = 1;
+          send(k, packet);
+        end
+        wait_sources();
+        #2500.0;
+        // shift each link clock against core_clk for the next line
+        for (int k = 0; k < 4; k++)
+          phase_step[k] = rng_range(0, 1066) / 100.0;
+        #500.0;
+      end
+    for (int k = 0; k < 4; k++)
+      send_frame_end(k);
+    drain("latency");
+    check_counters("latency");
+    check_irq("latency");
+    if (latency_count < 28)
+      fail($sformatf("only %0d latencies measured", latency_count));
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // TEST: STALLS
+  task automatic test_stalls();
+    source_packet packet;
+    set_clocks('{120.0, -260.0, 300.0, -50.0}, '{3.1, 7.7, 0.9, 5.5});
+    start_clocks();
+    power_on_reset();
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 0, 0, 8'hE5),
+                    link_value(1, 0, 0, 0, 8'hE6), link_value(1, 0, 3, 0, 8'hE7), 32'h3);
+
+    // ready dropped at random inside bursts
+    stall_mode = '{1, 1};
+    for (int k = 0; k < 4; k++) begin
+      rate_limit[k] = 6 * 64;
+      send_frame(k, 0, k == 3 ? DT_RAW10 : DT_RAW12, 512, 4);
+    end
+    drain("random stalls");
+
+    // port 0 held off long enough to fill its pool
+    stall_mode[0] = 0;
+    hold_ready[0] = 1;
+    droppable_mode[0] = 1;
+    droppable_mode[1] = 1;
+    rate_limit[0] = FULL_RATE;
+    rate_limit[1] = FULL_RATE;
+    for (int k = 0; k < 2; k++)
+      send_frame_start(k);
+    for (int line = 0; line < 6; line++)
+      for (int k = 0; k < 2; k++)
+        send(k, new_line(0, DT_RAW12, 1920, 12));
+    for (int k = 2; k < 4; k++)
+      send_frame(k, 0, k == 3 ? DT_RAW10 : DT_RAW12, 512, 6);
+    wait_source(0);
+    wait_source(1);
+    hold_ready[0] = 0;
+    while (mandatory_waiting(0) + mandatory_waiting(1) > 0 || ports_busy())
+      #1000.0;
+    #10000.0;
+    droppable_mode[0] = 0;
+    droppable_mode[1] = 0;
+
+    // lines after the drops arrive intact
+    for (int k = 0; k < 2; k++)
+      send_frame(k, 0, DT_RAW12, 1920, 2);
+    for (int k = 0; k < 2; k++)
+      send_frame_end(k);
+    drain("stalls");
+    $display("lines dropped by the full pool: %0d on link 0, %0d on link 1", pool_drops[0], pool_drops[1]);
+    if (pool_drops[0] + pool_drops[1] < 2)
+      fail("backpressure dropped fewer than two lines");
+    check_counters("stalls");
+    check_irq("stalls");
+  endtask
+
+  // TEST: LS/LE AND CHAINED MODE
+  task automatic test_lsle();
+    int group = 0;
+    source_packet packet;
+    set_clocks('{-300.0, -300.0, 100.0, 260.0}, '{5.2, 5.2, 2.7, 8.4});
+    start_clocks();
+    power_on_reset();
+    program_links(link_value(1, 1, 0, 0, 8'hE4), link_value(1, 1, 2, 0, 8'hE5),
+                    link_value(1, 1, 0, 2, 8'hE6), link_value(1, 0, 0, 0, 8'hE7), 32'h303);
+    for (int frame = 0; frame < 3; frame++) begin
+      // full-rate 1920-pixel lines with LS and LE need the chained mode
+      for (int k = 0; k < 2; k++) begin
+        send_frame_start(k);
+        send(k, new_long(0, DT_EMBED, 1 + k));
+      end
+      for (int line = 0; line < (frame == 2 ? 1 : 3); line++)
+        for (int k = 0; k < 2; k++) begin
+          packet = new_line(0, DT_RAW12, 1920, 12);
+          packet.sync_group = group;
+          send(k, packet);
+          group += k;
+        end
+      for (int k = 0; k < 2; k++) begin
+        send(k, new_short(0, 6'h0F, 16'(frame)));
+        send_frame_end(k);
+      end
+
+      // input LS and LE are dropped, and odd and two-byte word counts pass
+      send_frame_start(2);
+      for (int line = 0; line < 3; line++) begin
+        send(2, new_short(0, DT_LS, 16'(line + 1)));
+        send(2, new_line(0, DT_YUV8, 64));
+        send(2, new_short(0, DT_LE, 16'(line + 1)));
+      end
+      send(2, new_long(0, DT_EMBED, 3));
+      send(2, new_long(0, 6'h30, 5));
+      send_frame_end(2);
+      send_frame_start(3);
+      send(3, new_long(0, DT_RAW8, 13));
+      send(3, new_long(0, DT_RAW8, 7));
+      send(3, new_line(0, DT_RAW12, 100));
+      send(3, new_long(0, DT_EMBED, 9));
+      send(3, new_long(0, 6'h31, 11));
+      send(3, new_long(0, DT_EMBED, 2));
+      send(3, new_short(0, 6'h08, 16'hBEEF));
+      send_frame_end(3);
+
+      if (frame == 0) begin
+        // LS/LE changes inside a frame wait for the next FS
+        while (!(frame_open[0] && frame_open[3]))
+          #100.0;
+        reg_write(reg_link(0), link_value(1, 0, 0, 0, 8'hE4));
+        reg_write(reg_link(3), link_value(1, 1, 0, 0, 8'hE7));
+      end
+      if (frame == 1) begin
+        // one packet per burst on port 1 from the next burst on
+        wait_sources();
+        reg_write(REG_CTRL, 32'h103);
+        wait_config();
+      end
+    end
+    drain("lsle");
+    check_counters("lsle");
+    check_irq("lsle");
+  endtask
+
+  // RUN CONTROL
+  initial begin : main
+    string text;
+    int seed;
+    real watchdog_ns = 3.0e6;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    if ($value$plusargs("seed=%d", seed))
+      rng_state ^= seed * 32'h9E37_79B9;
+    foreach (test_name[i])
+      rng_state = rng_state * 33 + test_name[i];
+    if (rng_state == 0)
+      rng_state = 1;
+    $display("test %s, core_clk period %0.3f ns", test_name, core_period);
+
+    if (model_selftest() != 0)
+      fail("reference model self-test");
+
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+        print_errors();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "bonded": test_bonded();
+      "formats": test_formats();
+      "errors": test_errors();
+      "resets": test_resets();
+      "registers": test_registers();
+      "latency": test_latency();
+      "stalls": test_stalls();
+      "lsle": test_lsle();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    for (int k = 0; k < 4; k++)
+      $display("link %0d: %0d packets received, %0d dropped by the pool", k, received[k], pool_drops[k]);
+    $display("simulated %0.1f us, %0d core cycles", $realtime / 1000.0, core_cycle);
+    print_errors();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
