@@ -74,12 +74,18 @@ the spine drive the west strip (``u_csr.u_core.link_enable`` to
 20.5% of the resources with 311 overflows (met1 133, met2 178), all at the
 SRAM pin edges.
 
+A second attempt kept ``scan_en`` out of the resizer with
+``set_dont_touch`` after global placement. The resizer then stopped at
+the same place (57,000 nets repaired, 9,875 cells resized and 7,286
+buffers added, 13,470 nets left) and made no progress for ten minutes,
+so the stall is not the scan enable net. The change was not kept.
+
 Next
 ----
 
-- Buffer the high-fanout nets (``scan_en``, the reset trees) before the
-  resizer, then take placement through detailed placement and read the
-  repaired timing.
+- Find the net on which the resizer stalls (its log stops updating after
+  57,000 nets), then take placement through detailed placement and read
+  the repaired timing.
 - Move the core-side configuration copy next to its users or register it
   once more on the way west.
 - The global-route trial overflow at the SRAM pin edges needs the channel
