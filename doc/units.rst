@@ -255,10 +255,11 @@ records which link completed each entry, so the scheduler can take the
 oldest. When both links complete in one cycle the lower link is entered
 first.
 
-The scheduler reads through port 1. It gives a read address; the macros
-put the data out after the falling edge and ``rdata_q`` in each
-``line_ram`` registers it at the next rising edge, so the data is usable
-one cycle after the address. The scheduler looks up the next block in the
+The scheduler reads through port 1. The macros register the read
+address at a rising edge and put the data out after the falling edge
+that follows, and ``rdata_q`` in each ``line_ram`` captures it at the
+next rising edge, so ``read_data`` holds the word two cycles after
+``read_address`` is driven. The scheduler looks up the next block in the
 table as it crosses a block boundary, and returns each block to the free
 list once its last word has been read.
 
@@ -271,7 +272,7 @@ Scheduler side signal      Width  Meaning
 ``descriptor_pop``         1      from the scheduler
 ``read_enable``            1      read the pool
 ``read_address``           10     ``{block, word}``
-``read_data``              64     the word, one cycle after the address
+``read_data``              64     the word, two cycles after the address
 ``next_block_of``          6      block whose successor is wanted
 ``next_block``             6      its successor (combinational)
 ``free_enable``            1      return ``free_block`` to the free list
