@@ -57,9 +57,9 @@ Every miss is listed in `signoff/pending` with its figure. The main ones:
   with one link in every format, but a bonded pair that converts narrow
   input (RAW8 to RAW12, YUV) is limited to one group a cycle, short of
   the 8 bytes a cycle that the requirements name for the unpacker.
-- The bench takes about 16 minutes to build, because the simulator
-  inlines its model's functions at every call site, which makes CI slower
-  than the 20 minutes aimed at.
+- The bench takes 8 to 16 minutes to build, because the simulator
+  inlines the bench's tasks at every call site. A clean-clone CI run took
+  24 minutes, against the 20 aimed at.
 
 ## Layout of the repository
 
@@ -71,7 +71,7 @@ Every miss is listed in `signoff/pending` with its figure. The main ones:
 | `flow/` | ORFS configuration and the floorplan, power grid, scan and placement scripts |
 | `scripts/`, `tests/` | the project's own checks and their harnesses |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | plan, interface specification, unit notes, floorplan, design review, verification plan |
+| `doc/` | plan, interface specification, unit notes, floorplan, design review |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
