@@ -102,7 +102,8 @@
       "+test=resets",
       "+test=registers",
       "+test=latency",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=lsle"
     ]
   },
   "spec": "doc/interface.rst",

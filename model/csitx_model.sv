@@ -260,6 +260,7 @@ package csitx_model_pkg;
     bit optional;                // may be lost without a count
     bit droppable;               // may be dropped by a full pool, and is then counted
     int serial;
+    int sync_group = -1;         // line sent in step with the other link of the port
 
     function bit [5:0] data_type();
       return bytes[0][5:0];

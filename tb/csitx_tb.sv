@@ -34,6 +34,8 @@ module csitx_tb;
   localparam int FULL_RATE = 11 * 64;    // 11 of 16 words, in 1/64 word
   localparam real ORDER_MARGIN = 1000.0; // completion time uncertainty, ns
   localparam int LATENCY_LIMIT = 40;
+  localparam int IDLE_LIMIT = 150;       // port idle cycles with a complete packet waiting
+  localparam real WAIT_LIMIT = 4000.0;   // age of that packet, ns
 
   // RUN STATE
   string test_name = "workload";
@@ -109,19 +111,22 @@ module csitx_tb;
   // call of a function, and the bench's size then grows with each call.
   string error_text[$];
   real error_time[$];
+  longint error_cycle[$];
 
   function automatic void fail(string message);
     error_text.push_back(message);
     error_time.push_back($realtime);
+    error_cycle.push_back(core_cycle);
   endfunction
 
   task automatic print_errors();
     while (error_text.size() > 0) begin
       errors++;
       if (errors <= 60)
-        $display("ERROR t=%0.3f ns: %s", error_time[0], error_text[0]);
+        $display("ERROR t=%0.3f ns, core cycle %0d: %s", error_time[0], error_cycle[0], error_text[0]);
       void'(error_text.pop_front());
       void'(error_time.pop_front());
+      void'(error_cycle.pop_front());
     end
   endtask
 
@@ -205,10 +210,13 @@ module csitx_tb;
   bit [31:0] shadow_irq_enable = 0;
   real fs_guard_until[4] = '{0.0, 0.0, 0.0, 0.0};
 
+  int output_sync_group = -1;            // sync group of the word being fed
+
   function automatic void route_model_output(int k, real end_time);
     while (model[k].output_queue.size() > 0) begin
       csitx_packet packet = model[k].output_queue.pop_front();
       packet.end_time = end_time;
+      packet.sync_group = output_sync_group;
       packet.serial = serial++;
       packet.optional = end_time < uncertain_until[k];
       packet.droppable = droppable_mode[k];
@@ -243,7 +251,7 @@ module csitx_tb;
   slot_t link_slots[4][$];
   int since_align[4] = '{0, 0, 0, 0};
   int align_interval[4] = '{200, 200, 200, 200};
-  int window_cost[4][16];
+  int window_cost[4][16] = '{default: '{default: 0}};
   int window_sum[4] = '{0, 0, 0, 0};
   int window_pos[4] = '{0, 0, 0, 0};
   int rate_limit[4] = '{FULL_RATE, FULL_RATE, FULL_RATE, FULL_RATE};
@@ -273,8 +281,10 @@ module csitx_tb;
     window_pos[k] = (window_pos[k] + 1) % 16;
   endfunction
 
-  function automatic int next_align_interval();
-    return rng_range(48, 236);
+  int fixed_align[4] = '{0, 0, 0, 0};    // align spacing when not random
+
+  function automatic int next_align_interval(int k);
+    return fixed_align[k] > 0 ? fixed_align[k] : rng_range(48, 236);
   endfunction
 
   // rate cost of a packet's data words: the output bytes per input byte
@@ -364,7 +374,7 @@ module csitx_tb;
       slot.data = 32'h0;
       window_push(k, 64);
       since_align[k] = 0;
-      align_interval[k] = next_align_interval();
+      align_interval[k] = next_align_interval(k);
       gap_count[k]++;
       link_slots[k].push_back(slot);
       return;
@@ -379,7 +389,9 @@ module csitx_tb;
         slot.kind = current[k].word_kind[word_index[k]];
         slot.data = current[k].word_data[word_index[k]];
         word_index[k]++;
+        output_sync_group = current[k].sync_group;
         feed_model(k, slot.kind, slot.data, send_time);
+        output_sync_group = -1;
         if (word_index[k] == current[k].word_kind.size()) begin
           slot.mark = current[k].measure_latency;
           if (current[k].sync_group >= 0)
@@ -408,8 +420,7 @@ module csitx_tb;
 
   // Bonded pair: word 2i on the lower link and 2i+1 on the upper link of
   // each slot, idle and align words in the same slots on both.
-  function automatic bit pair_next_word(int p, real send_time, bit upper, output bit [1:0] kind,
-                                        output bit [31:0] data);
+  function automatic bit pair_next_word(int p, real send_time, output bit [1:0] kind, output bit [31:0] data);
     int lower = 2 * p;
     if (current[lower] == null) begin
       if (tx_queue[lower].size() == 0 || pair_needs_align[p] || !packet_may_start(lower, send_time))
@@ -464,7 +475,7 @@ module csitx_tb;
       slot_lower.data = 32'h0;
       slot_upper.kind = WORD_ALIGN;
       slot_upper.data = 32'h0;
-      align_interval[lower] = next_align_interval();
+      align_interval[lower] = next_align_interval(lower);
       if (corrupt_align[p]) begin
         // the upper align word arrives as a data word
         slot_upper.kind = WORD_DATA;
@@ -485,11 +496,11 @@ module csitx_tb;
     since_align[lower]++;
 
     cost = current[lower] == null ? 64 : (word_index[lower] == 0 ? 64 : current[lower].data_cost);
-    if (window_room(lower, cost) && pair_next_word(p, send_time, 0, kind, data)) begin
+    if (window_room(lower, cost) && pair_next_word(p, send_time, kind, data)) begin
       slot_lower.kind = kind;
       slot_lower.data = data;
       feed_model(lower, kind, data, send_time);
-      if (pair_next_word(p, send_time, 1, kind, data)) begin
+      if (pair_next_word(p, send_time, kind, data)) begin
         slot_upper.kind = kind;
         slot_upper.data = data;
       end else begin
@@ -546,7 +557,7 @@ module csitx_tb;
 
       // release in the same half cycle as a non-idle word
       if (release_request[k] && (slot.kind == WORD_HEADER || slot.kind == WORD_DATA)) begin
-        link_rst_n[k] <= 1'b1;
+        link_rst_n[k] = 1'b1;
         release_request[k] = 0;
         release_time[k] = $realtime;
       end
@@ -569,6 +580,7 @@ module csitx_tb;
   bit chained_on[2] = '{0, 0};
   real chained_stable_from[2] = '{0.0, 0.0};
   real port_quiet_from[2] = '{1.0e30, 1.0e30};
+  int idle_cycles[2] = '{0, 0};
 
   logic previous_request[2] = '{0, 0};
   logic previous_ready[2] = '{0, 0};
@@ -576,13 +588,11 @@ module csitx_tb;
   longint rise_cycle[2] = '{-1000, -1000};
   longint fall_cycle[2] = '{-1000, -1000};
   real burst_start_time[2] = '{0.0, 0.0};
-  int burst_packets[2] = '{0, 0};
   bit in_packet[2] = '{0, 0};
   bit packet_done[2] = '{0, 0};
   int packet_length[2] = '{0, 0};
   byte_queue_t packet_bytes[2];
   longint packet_first_cycle[2] = '{0, 0};
-  int bursts[2] = '{0, 0};
   int line_cycles = 0;
 
   bit burst_flagged[2] = '{0, 0};
@@ -634,23 +644,23 @@ module csitx_tb;
     if (best_link < 0) begin
       text = $sformatf("port %0d received a packet that matches no expected packet: DI %02h data %04h, %0d bytes: %s",
                        p, got[0], {got[2], got[1]}, got.size(), bytes_text(got, 0, 16));
-      fail(text);
       for (int j = 0; j < 2; j++) begin
         int k = 2 * p + j;
         if (expected[k].size() == 0)
-          $display("  link %0d expects nothing", k);
+          text = {text, $sformatf("\n  link %0d expects nothing", k)};
         else begin
           csitx_packet head = expected[k][0];
           int shown = 0;
-          $display("  link %0d expects %s%s, sent by t=%0.1f ns: %s", k, head.describe(),
-                   head.optional ? " (optional)" : "", head.end_time, bytes_text(head.bytes, 0, 16));
+          text = {text, $sformatf("\n  link %0d expects %s%s, sent by t=%0.1f ns: %s", k, head.describe(),
+                                  head.optional ? " (optional)" : "", head.end_time, bytes_text(head.bytes, 0, 16))};
           for (int i = 0; i < head.bytes.size() && i < got.size() && shown < 8; i++)
             if (head.bytes[i] != got[i]) begin
-              $display("    byte %0d: expected %02h, seen %02h", i, head.bytes[i], got[i]);
+              text = {text, $sformatf("\n    byte %0d: expected %02h, seen %02h", i, head.bytes[i], got[i])};
               shown++;
             end
         end
       end
+      fail(text);
       return;
     end
 
@@ -665,6 +675,14 @@ module csitx_tb;
         if (expected[k][i].end_time + ORDER_MARGIN < expected[best_link][best_index].end_time)
           fail($sformatf("port %0d sent %s before the older %s", p, expected[best_link][best_index].describe(),
                          expected[k][i].describe()));
+        // lines sent in step on links with one clock and one format end in
+        // the same cycle, and the lower link goes first
+        if (k < best_link && link_period[k] == link_period[best_link] && link_phase[k] == link_phase[best_link]
+            && shadow_link[k][9:1] == shadow_link[best_link][9:1] && expected[k][i].sync_group >= 0
+            && expected[k][i].sync_group == expected[best_link][best_index].sync_group
+            && expected[k][i].end_time == expected[best_link][best_index].end_time)
+          fail($sformatf("port %0d sent %s before %s of the lower link, which ended in the same cycle", p,
+                         expected[best_link][best_index].describe(), expected[k][i].describe()));
         break;
       end
     end
@@ -706,7 +724,6 @@ module csitx_tb;
       if (packet_bytes[p].size() == packet_length[p]) begin
         in_packet[p] = 0;
         packet_done[p] = 1;
-        burst_packets[p]++;
         receive_packet(p, packet_bytes[p], int'(core_cycle - packet_first_cycle[p] + 1));
       end
     end
@@ -744,10 +761,8 @@ module csitx_tb;
     if (request && !previous_request[p]) begin
       rise_cycle[p] = core_cycle;
       burst_start_time[p] = $realtime;
-      burst_packets[p] = 0;
       packet_done[p] = 0;
       burst_flagged[p] = 0;
-      bursts[p]++;
       if ($realtime > port_quiet_from[p])
         fail($sformatf("port %0d starts a burst while disabled", p));
       if (latency_armed[p]) begin
@@ -806,7 +821,38 @@ module csitx_tb;
     core_cycle++;
     ppi_step(0, ppi0_request, ppi0_data);
     ppi_step(1, ppi1_request, ppi1_data);
+    if (checks_on && core_rst_n) begin
+      check_waiting(0, ppi0_request);
+      check_waiting(1, ppi1_request);
+    end
   end
+
+  // A complete packet must not wait on an idle, enabled port: the
+  // specification allows 40 cycles from the pins to the request.
+  int stuck_serial[4] = '{-1, -1, -1, -1};
+
+  function automatic void check_waiting(int p, logic request);
+    idle_cycles[p] = request ? 0 : idle_cycles[p] + 1;
+    if (idle_cycles[p] < IDLE_LIMIT || port_quiet_from[p] < 1.0e29 || !ctrl_port_enabled(p))
+      return;
+    for (int j = 0; j < 2; j++) begin
+      int k = 2 * p + j;
+      foreach (expected[k][i]) begin
+        if (expected[k][i].optional || expected[k][i].droppable)
+          continue;
+        if ($realtime - expected[k][i].end_time > WAIT_LIMIT && stuck_serial[k] != expected[k][i].serial) begin
+          stuck_serial[k] = expected[k][i].serial;
+          fail($sformatf("port %0d has been idle for %0d cycles while %s, complete at t=%0.1f ns, waits", p,
+                         idle_cycles[p], expected[k][i].describe(), expected[k][i].end_time));
+        end
+        break;
+      end
+    end
+  endfunction
+
+  function automatic bit ctrl_port_enabled(int p);
+    return shadow_ctrl[p];
+  endfunction
 
   function automatic bit ports_busy();
     return previous_request[0] || previous_request[1] || in_packet[0] || in_packet[1];
@@ -865,6 +911,8 @@ module csitx_tb;
         fail($sformatf("AHB ERROR response to %03h is not the two-cycle response", request.address));
       else if (!ahb_error && wait_cycles != 0)
         fail($sformatf("AHB transfer to %03h took %0d wait states", request.address, wait_cycles));
+      if (request.write && !ahb_error)
+        follow_write(request.address, request.data, $realtime);
       ahb_completed++;
     end
   end
@@ -892,15 +940,18 @@ module csitx_tb;
                                                           && address[3:0] == 0);
   endfunction
 
-  // write a register and follow it in the bench's copies and the model
   task automatic reg_write(input bit [11:0] address, input bit [31:0] value);
     bit [31:0] unused;
     bit error;
-    real now;
     ahb_transfer(1, address, 3'd2, value, unused, error);
-    now = $realtime;
     if (error)
       fail($sformatf("write of %03h gets an ERROR response", address));
+  endtask
+
+  // follow a completed write in the bench's copies and the model
+  function automatic void follow_write(bit [11:0] address, bit [31:0] value, real now);
+    if (trace)
+      $display("trace %0.1f register %03h written with %08h", now, address, value);
     if (is_config_register(address))
       foreach (fs_guard_until[k])
         fs_guard_until[k] = now + 2500.0;
@@ -908,15 +959,14 @@ module csitx_tb;
       follow_ctrl(value, now);
     else if (address == REG_IRQ_ENABLE)
       shadow_irq_enable = value & 32'h03FF_FFFF;
+    else if (address == REG_IRQ_STATUS)
+      irq_cleared(value);
     else if (address == REG_CLEAR && value[0]) begin
       update_irq_sticky();
       counters_cleared();
-    end
-    else
-      for (int k = 0; k < 4; k++)
-        if (address == reg_link(k))
-          follow_link(k, value, now);
-  endtask
+    end else if (address >= 12'h020 && address <= 12'h050 && address[3:0] == 0)
+      follow_link(int'((address - 12'h020) >> 4), value, now);
+  endfunction
 
   function automatic void follow_ctrl(bit [31:0] value, real now);
     for (int p = 0; p < 2; p++) begin
@@ -924,6 +974,8 @@ module csitx_tb;
         port_quiet_from[p] = now + 1000.0;
       if (value[p])
         port_quiet_from[p] = 1.0e30;
+      if (value[p] && !shadow_ctrl[p])
+        idle_cycles[p] = 0;
       if (shadow_ctrl[8 + p] && !value[8 + p])
         chained_stable_from[p] = now + 2000.0;
       chained_on[p] = value[8 + p];
@@ -955,7 +1007,7 @@ module csitx_tb;
     join_none
   endfunction
 
-  task automatic wait_config();
+  task automatic wait_config_body();
     bit [31:0] status;
     int polls = 0;
     do begin
@@ -978,7 +1030,7 @@ module csitx_tb;
 
   // COUNTERS AND IRQ
   bit [31:0] irq_sticky = 0;             // IRQ_STATUS as the bench expects it
-  int unsigned irq_last[4][6];
+  int unsigned irq_last[4][6] = '{default: '{default: 0}};
   int misalign_last[2] = '{0, 0};
   bit misalign_loose[2] = '{0, 0};       // a link reset of a bonded pair may count
 
@@ -1020,7 +1072,7 @@ module csitx_tb;
         irq_last[k][c] = 0;
   endfunction
 
-  task automatic check_counters(input string what);
+  task automatic check_counters_body(input string what);
     bit [31:0] value;
     #2000.0;
     for (int k = 0; k < 4; k++)
@@ -1040,7 +1092,7 @@ module csitx_tb;
     end
   endtask
 
-  task automatic check_irq(input string what);
+  task automatic check_irq_body(input string what);
     bit [31:0] status;
     bit [31:0] mask = 32'hFFFF_FFFF;
     update_irq_sticky();
@@ -1057,10 +1109,13 @@ module csitx_tb;
                      shadow_irq_enable));
   endtask
 
-  task automatic clear_irq(input bit [31:0] bits);
+  function automatic void irq_cleared(bit [31:0] bits);
     update_irq_sticky();
-    reg_write(REG_IRQ_STATUS, bits);
     irq_sticky &= ~bits;
+  endfunction
+
+  task automatic clear_irq(input bit [31:0] bits);
+    reg_write(REG_IRQ_STATUS, bits);
   endtask
 
   // PACKET BUILDERS
@@ -1151,7 +1206,7 @@ module csitx_tb;
 
   // Waits until every expected packet has arrived, then lets late
   // optional packets through and counts what the pool dropped.
-  task automatic drain(input string what, input real timeout = 200000.0);
+  task automatic drain_body(input string what, input real timeout);
     real start = $realtime;
     wait_sources();
     while (mandatory_waiting(0) + mandatory_waiting(1) + mandatory_waiting(2) + mandatory_waiting(3) > 0
@@ -1178,6 +1233,85 @@ module csitx_tb;
           fail($sformatf("%s: packet never sent: %s", what, left.describe()));
       end
     end
+  endtask
+
+  // CHECK COMMANDS
+  // The long checks run in one process and the tests queue requests for
+  // them, because Verilator inlines a task at each of its calls.
+  typedef enum int {
+    RUN_COUNTERS,
+    RUN_IRQ,
+    RUN_DRAIN,
+    RUN_WAIT_CONFIG,
+    RUN_WAIT_STATUS
+  } command_t;
+
+  command_t command_kind[$];
+  string command_what[$];
+  bit [31:0] command_mask[$];
+  bit [31:0] command_value[$];
+  real command_timeout[$];
+  int commands_issued = 0;
+  int commands_done = 0;
+
+  task automatic run_command(input command_t kind, input string what, input bit [31:0] mask = 0,
+                             input bit [31:0] value = 0, input real timeout = 0.0);
+    int ticket = commands_issued++;
+    command_kind.push_back(kind);
+    command_what.push_back(what);
+    command_mask.push_back(mask);
+    command_value.push_back(value);
+    command_timeout.push_back(timeout);
+    while (commands_done <= ticket)
+      @(negedge ahb_hclk);
+  endtask
+
+  initial begin : check_commands
+    command_t kind;
+    string what;
+    bit [31:0] mask;
+    bit [31:0] value;
+    real timeout;
+    forever begin
+      @(negedge ahb_hclk);
+      if (command_kind.size() == 0)
+        continue;
+      kind = command_kind.pop_front();
+      what = command_what.pop_front();
+      mask = command_mask.pop_front();
+      value = command_value.pop_front();
+      timeout = command_timeout.pop_front();
+      case (kind)
+        RUN_COUNTERS: check_counters_body(what);
+        RUN_IRQ: check_irq_body(what);
+        RUN_DRAIN: drain_body(what, timeout);
+        RUN_WAIT_CONFIG: wait_config_body();
+        RUN_WAIT_STATUS: wait_status_body(mask, value, what, timeout);
+        default: ;
+      endcase
+      commands_done++;
+    end
+  end
+
+  task automatic check_counters(input string what);
+    run_command(RUN_COUNTERS, what);
+  endtask
+
+  task automatic check_irq(input string what);
+    run_command(RUN_IRQ, what);
+  endtask
+
+  task automatic drain(input string what, input real timeout = 200000.0);
+    run_command(RUN_DRAIN, what, 0, 0, timeout);
+  endtask
+
+  task automatic wait_config();
+    run_command(RUN_WAIT_CONFIG, "");
+  endtask
+
+  task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what,
+                             input real timeout = 40000.0);
+    run_command(RUN_WAIT_STATUS, what, mask, value, timeout);
   endtask
 
   // RESET AND SET-UP
@@ -1233,8 +1367,8 @@ module csitx_tb;
     wait_config();
   endtask
 
-  task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what,
-                             input real timeout = 40000.0);
+  task automatic wait_status_body(input bit [31:0] mask, input bit [31:0] value, input string what,
+                                  input real timeout);
     bit [31:0] status;
     real start = $realtime;
     do begin
@@ -1319,7 +1453,11 @@ module csitx_tb;
   task automatic test_workload();
     int group = 0;
     source_packet packet;
+    // links 0 and 1 share a clock and an align schedule, so that their
+    // lines end in the same cycle
     set_clocks('{300.0, 300.0, -120.0, -300.0}, '{1.3, 1.3, 4.7, 8.2});
+    fixed_align[0] = 200;
+    fixed_align[1] = 200;
     start_clocks();
     power_on_reset();
     program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 0, 0, 8'hE5),
@@ -2040,19 +2178,21 @@ module csitx_tb;
       send(2, new_long(0, 6'h30, 5));
       send_frame_end(2);
       send_frame_start(3);
-      send(3, new_long(0, DT_RAW8, 13));
-      send(3, new_long(0, DT_RAW8, 7));
-      send(3, new_line(0, DT_RAW12, 100));
-      send(3, new_long(0, DT_EMBED, 9));
-      send(3, new_long(0, 6'h31, 11));
-      send(3, new_long(0, DT_EMBED, 2));
-      send(3, new_short(0, 6'h08, 16'hBEEF));
+      send(3, new_long(0, DT_RAW8, 13, 100));
+      send(3, new_long(0, DT_RAW8, 7, 100));
+      send(3, new_line(0, DT_RAW12, 100, 100));
+      send(3, new_long(0, DT_EMBED, 9, 100));
+      send(3, new_long(0, 6'h31, 11, 100));
+      send(3, new_long(0, DT_EMBED, 2, 100));
+      send(3, new_short(0, 6'h08, 16'hBEEF, 100));
+      send(3, new_line(0, DT_RAW12, 40, 100));
       send_frame_end(3);
 
       if (frame == 0) begin
         // LS/LE changes inside a frame wait for the next FS
         while (!(frame_open[0] && frame_open[3]))
           #100.0;
+        #1500.0;
         reg_write(reg_link(0), link_value(1, 0, 0, 0, 8'hE4));
         reg_write(reg_link(3), link_value(1, 1, 0, 0, 8'hE7));
       end
@@ -2072,7 +2212,7 @@ module csitx_tb;
   initial begin : main
     string text;
     int seed;
-    real watchdog_ns = 3.0e6;
+    real watchdog_ns = 600000.0;
     if ($value$plusargs("test=%s", test_name))
       ;
     trace = $test$plusargs("trace");

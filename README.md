@@ -13,8 +13,9 @@ them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 **Status: trial netlist, not signed off.** The full RTL, its testbench
 and the flow through global placement are in place. Detailed
 placement, the clock trees, routing and the whole sign-off run have not
-been reached, so no timing, skew, IR or DRC figure exists yet. Figures
-below come from commit 10cad05 unless a row says otherwise.
+been reached, so no timing, skew, IR or DRC figure exists yet. The bench,
+latency and reset figures come from the commit that carries this README,
+and the rows marked run r01 from the flow at commit 75c23be.
 
 ## Targets and results
 
@@ -23,8 +24,8 @@ below come from commit 10cad05 unless a row says otherwise.
 | PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, `signoff --only bench` | met |
 | Header path, line complete to request on an idle port | 8 cycles or fewer | 6 cycles | `make latency` (RTL) | met |
 | Pins to request on an idle port | 40 cycles or fewer | 22 cycles | bench run latency | met |
-| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | fails: an FS is lost in the bonded run | bench run bonded | open |
-| Bench runs | 8 of 8 pass | 6 of 8 (bonded and registers fail) | `signoff --only bench` | open |
+| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | fails: frame 2 is lost after a corrupted align word | bench run bonded | open |
+| Bench runs | 9 of 9 pass | 7 of 9 (bonded and registers fail) | `signoff --only bench` | open |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist) | met |
 | Utilization at floorplan | 48% | 48.0% | run r01 | met |
 | Aspect ratio | 1.5:1 | 1.50:1 (core 2,976.20 x 1,982.88 um) | run r01 | met |
@@ -52,14 +53,12 @@ Every miss is listed in `signoff/pending` with its figure. The main ones:
   clock trees, routing, scan stitching and the whole sign-off run follow
   it.
 - The bench fails its bonded and registers runs; both stay in, listed.
-- Mutants and coverage are not run yet.
 - The gearbox converts one group of four samples a cycle. That keeps up
   with one link in every format, but a bonded pair that converts narrow
   input (RAW8 to RAW12, YUV) is limited to one group a cycle, short of
   the 8 bytes a cycle that the requirements name for the unpacker.
-- The bench takes 8 to 16 minutes to build, because the simulator
-  inlines the bench's tasks at every call site. A clean-clone CI run took
-  24 minutes, against the 20 aimed at.
+- Mutants and coverage are not in CI yet; the bench must first pass
+  every run.
 
 ## Layout of the repository
 
@@ -71,7 +70,7 @@ Every miss is listed in `signoff/pending` with its figure. The main ones:
 | `flow/` | ORFS configuration and the floorplan, power grid, scan and placement scripts |
 | `scripts/`, `tests/` | the project's own checks and their harnesses |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | plan, interface specification, unit notes, floorplan, design review |
+| `doc/` | plan, interface specification, unit notes, floorplan, design review, verification plan |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
