@@ -12,15 +12,12 @@ Testbench
 
 The bench has three parts, compiled in this order:
 
-===========================  ==============================================================
-File                         Contents
-===========================  ==============================================================
-``model/csitx_model.sv``     reference model: header ECC, payload CRC, pixel unpacking and
-                             packing, and a link model that follows one link word by word
-``tb/csitx_tb_pkg.sv``       the source packet, with the faults to inject
-``tb/csitx_tb.sv``           clocks, link sources, PHY models, PPI receivers, AHB master,
-                             scoreboard and the tests
-===========================  ==============================================================
+- ``model/csitx_model.sv``, the reference model: header ECC, payload CRC,
+  pixel unpacking and packing, and a link model that follows one link word
+  by word.
+- ``tb/csitx_tb_pkg.sv``, the source packet with the faults to inject.
+- ``tb/csitx_tb.sv``, the clocks, link sources, PHY models, PPI receivers,
+  AHB master, scoreboard and tests.
 
 The link model takes every word that a source sends, as the source sends
 it. It corrects or rejects headers, checks the CRC, gates packets until
@@ -54,8 +51,8 @@ checks the following on every cycle:
   starts on lane 0.
 - Every packet matches the oldest packet waiting on one of the port's two
   links. A packet may not overtake one of the other link that ended more
-  than 1 us before it, and when two links with one clock end packets in
-  the same cycle, the lower link's goes first.
+  than 1 us before it. When lines of one format, sent in step on two links
+  with one clock, end in the same cycle, the lower link's goes first.
 - A packet that has been complete for 4 us never waits while its enabled
   port has been idle for 150 cycles.
 
@@ -69,9 +66,9 @@ model, and by checking ``irq`` against IRQ_STATUS and IRQ_ENABLE.
 Runs
 ----
 
-Each run is one plusargs entry and takes a few seconds of Verilator time.
-``+seed=N`` gives other data and timing, and ``+trace`` prints every
-source packet, expected packet and received packet.
+Each run is one plusargs entry and takes one to three seconds in
+Verilator. ``+seed=N`` gives other data and timing, and ``+trace`` prints
+every source packet, expected packet, received packet and register write.
 
 =============  ==================================================  =====================  ================================
 Run            What it checks                                      Specification          Status
@@ -81,7 +78,8 @@ workload       All four links at 2.0 Gb/s with +/-300 ppm:         Output, Line 
                on both links of port 0, RAW10 to RAW12 and YUV422
                8 to 10 bits on port 1, embedded data and generic
                short packets. No line may be dropped. Prints
-               ``FIGURE line_cycles`` and gives the power activity
+               ``FIGURE line_cycles``, and gives the activity
+               for power
 bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs           fails: packets lost after the
                skew swept over -4 to +4 words, +/-300 ppm, pad                            corrupted align word
                words, packets starting on the upper link, one
@@ -89,9 +87,10 @@ bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs 
                a pair
 formats        Every RAW depth to every RAW depth, YUV422 8 and    Format conversion      passes
                10 bits both ways, pass-through, RGB888, embedded
-               and user long packets, generic short packets, input
-               LS/LE dropped; then 640-pixel RAW12 lines at full
-               rate on both links of each port in chained mode
+               and user long packets, generic short packets,
+               input LS/LE dropped, then 640-pixel RAW12 lines at
+               full rate on both links of each port in chained
+               mode
 errors         Every single header bit wrong (corrected), double   Packet handling,       passes
                bit errors (dropped), CRC errors with and without   Registers
                conversion (sent with the CRC inverted), packets
@@ -149,17 +148,30 @@ Choices where the specification is open
 Open failures
 -------------
 
+Both failures repeat with every seed tried (1 to 4), and the other seven
+runs pass with every one of them.
+
 - bonded: pair 0 is aligned and idle when the align word on link 1
-  arrives as a data word (38.0 us), and the next align pair comes 40 words
-  later. MISALIGN0 reads 1 after 3 us, as expected. When frame 1 starts
-  at 44.1 us, with the FS on link 0 and a generic short packet (DT 0x09)
-  on link 1 in the same word slot, the FS is sent but the generic packet
-  and the next 3840-pixel line are never sent, and MISALIGN0 ends at 3.
-  Pair 1 loses its FS and generic packet the same way. Without the
-  corrupted align word the run passes.
-- registers: LINK0 is written with the LS/LE enable set 2.1 us after the
-  FS of frame 4 (56.5 us). The next line of that frame comes out with an
-  LS and an LE (line 1, VC 0) around it, and so do the two lines after it.
-  The VC map and format changes of the same write wait for the next FS as
-  they should, and the lsle run, which changes only the LS/LE enable of
-  links 0 and 3 inside a frame with port 1 chained, passes.
+  arrives as a data word at 37.89 us, and the next align pair follows 40
+  words later. MISALIGN0 reads 1 three microseconds later, as expected.
+  Frame 1 starts at 44.05 us with the FS on link 0 and a generic short
+  packet (DI 09, data 0001) on link 1 in the same word slot. The FS is
+  sent, but the generic packet and the 3840-pixel line that follows
+  (44.24 to 55.62 us) are never sent, and MISALIGN0 reads 3 at the end of
+  the run. Pair 1 loses its FS (DI 80, frame 2) and generic packet (DI
+  89) of 44.13 us in the same way. The packets are lost in the same way
+  when the next align pair follows 200 words after the corrupted one, and
+  the run passes when the corrupted align word is left out. This fits a
+  lone align word that is kept for the next pairing: idle words do not
+  enter the FIFOs, so it would meet the partner link's next align word
+  however far apart the two were sent, and leave the pair one align word
+  out of step. The RTL has not been read to confirm it.
+- registers: frame 4 of link 0 starts with its FS at 54.33 us. LINK0 is
+  written with 0x001B0023 (LS/LE on, RAW10, VC map 0x1B) at 56.50 us, while
+  the first line of the frame is being sent. That line comes out at core
+  cycle 4472 preceded by an LS (02 01 00 11, VC 0, line 1) and followed by
+  an LE, and the next two lines of the frame get LS and LE with lines 2
+  and 3. The line itself keeps RAW12 and VC 0, so the format and VC map
+  wait for the FS of frame 5 (68.66 us) as they should. The lsle run,
+  which turns the LS/LE enable of link 0 off and that of link 3 on inside
+  a frame, passes.

@@ -53,6 +53,11 @@ Every miss is listed in `signoff/pending` with its figure. The main ones:
   clock trees, routing, scan stitching and the whole sign-off run follow
   it.
 - The bench fails its bonded and registers runs; both stay in, listed.
+  The bonded loss may come from the alignment window itself: idle words
+  never enter the FIFOs, so a window counted in FIFO words is not bounded
+  in link words, and a kept lone align word can pair with a far later
+  align word on the other link. This is a finding to check against the
+  plan's Bonded alignment section, not yet confirmed.
 - The gearbox converts one group of four samples a cycle. That keeps up
   with one link in every format, but a bonded pair that converts narrow
   input (RAW8 to RAW12, YUV) is limited to one group a cycle, short of
