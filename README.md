@@ -92,4 +92,5 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and the
 | `make latency` | header-path latency from the RTL |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`.
+calls `make ci`. On a clean clone with an empty HOME it passed in 16
+minutes at commit 2a9f44b.
