@@ -14,8 +14,9 @@ them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 and the flow through global placement are in place. Detailed
 placement, the clock trees, routing and the whole sign-off run have not
 been reached, so no timing, skew, IR or DRC figure exists yet. The bench,
-latency and reset figures come from the commit that carries this README,
-and the rows marked run r01 from the flow at commit 75c23be.
+latency, reset and early sign-off figures come from the clean-clone CI
+run at commit 2a9f44b, and the rows marked run r01 from the flow at
+commit 75c23be. The RTL is the same at both.
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ and the rows marked run r01 from the flow at commit 75c23be.
 | ahb_hclk skew / insertion | 0.8 / 4.0 ns | not reached | | open |
 | Gray pointer bits: path / spread | 5.0 / 1.0 ns | not measured (no routed database) | | open |
 | Static IR drop per rail | 3% or less | not reached | | open |
-| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early`, run r01 database | met |
+| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on the CI run's global-placement database | met |
 
 The synthesized count is near twice the estimate because the plan's
 registers dominate: 13,727 flops, of which the FIFO entries, the pools'
