@@ -70,6 +70,12 @@ export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+# Repair and the tree added buffers in place, and run G reached 80 to 89% cell density in
+# 50 um bins, where detailed routing found 40,000 met1 shorts and did not converge. Padding
+# in global placement leaves room for them. With padding in detailed placement as well,
+# cells against a macro edge or in the read capture fences failed its check (DPL-0033).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # CLOCK TREE
 # Port budgets follow the built tree, so the SDC is read again before timing repair.
