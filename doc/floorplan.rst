@@ -300,7 +300,12 @@ Placement
 ---------
 
 Global placement runs at a target density of 0.5 and is driven by wirelength
-alone. The timing-driven mode repairs the netlist inside the placer, and on
+alone. Every cell is padded by two sites on each side during global
+placement. Without padding, the resizer's buffers and the tree packed
+some 50 um squares to 80 to 89% cell area, and detailed routing stalled
+there with tens of thousands of met1 shorts (run G, r07); with it, run H
+routed clean. The whole die is only a quarter filled by cells, so the
+padding costs no room. The timing-driven mode repairs the netlist inside the placer, and on
 this netlist that step made no progress in 10 minutes, so timing repair
 follows placement in the resizer instead. The resizer rebuilds the Steiner
 tree of every net on a cell that it changes, and a single ``scan_en`` net

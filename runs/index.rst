@@ -97,6 +97,24 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 275 (trial 130)
      - not reached
      - 568,614 synthesized
+   * - r07 run G detailed route
+     - ba6d2bd
+     - two routing iterations, then stopped
+     - as r06
+     - as r06
+     - as r06
+     - 275
+     - 62,448 router violations (42,636 met1 shorts)
+     - 568,614 synthesized
+   * - r07 run H
+     - 0a28dfd (padding), 13b1c43 otherwise
+     - GDS and whole sign-off
+     - -0.022 extracted (ahb_hclk)
+     - -0.027 extracted
+     - -0.88 (shift removal, ss); func hold met
+     - 85 (trial 12)
+     - 0 router violations; DRC and LVS pass
+     - 568,614 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -111,3 +129,5 @@ Records:
   simulation found (r05_signoff_run_b.rst)
 - r06: channel congestion, reset trees and the designed core_clk tree,
   runs C to G (r06_placement_and_tree.rst)
+- r07: run G's detailed routing, cell padding, and run H to GDS
+  (r07_routing_run_h.rst)

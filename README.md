@@ -8,20 +8,24 @@ are pooled in eight 512x32 SRAM macros, and two port schedulers send
 them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 50 MHz AHB-Lite port.
 
-![placement of run G, capture fences in green, channel keep-outs in orange (r06)](runs/r06_placement_g.png)
+![routing of run H, macros in pink (r07)](runs/r07_routing_h.png)
 
 **Status: not signed off.** The RTL is frozen (commit bc63067) with one
 later fix that gate-level simulation called for (commit fdd7414, the
-gearbox's byte rotation, see the verification plan). Run B (r04) went to
-a GDS, and the whole sign-off on it (r05) put every class of violation on
-the table. Runs C to G (r06) then removed the placement faults behind
-run B's routing: run G's global routing after the clock tree overflows by
-275 (run B: 3,382), and its placed timing after the tree is within the
-margins of every clock. Run G's detailed routing was still running when
-these figures were written (88,327 violations after its first
-optimization iteration), and run G has not been signed off. Function
-figures come from the CI run at the commit named below, layout figures
-from the runs named in each row.
+gearbox's byte rotation, see the verification plan). Run H (r07) is the
+first run whose detailed route is clean: cell padding in global
+placement removed the dense spots where run G's router stalled, and run
+H routed with no violation in 16 iterations. The whole sign-off on run
+H's GDS passes the bench on both netlists, equivalence, the RTL match,
+crossings, placement, macros, routing, DRC, LVS, power, the SDC and
+constraint checks. Open on run H: a 22 ps setup miss on the AHB read
+path, shift-mode removal and hold at two reset synchronizers, slew
+(the unbuffered `test_mode` net and many pins slightly over 0.5 ns at
+ss), clock pin slew at tt on nine pins, two antenna nets, the supply
+pins of the designed clock tree (fixed in the flow after run H, so IR
+drop was not measured), and the core clock's skew and insertion.
+Function figures come from the CI run at the commit named below, layout
+figures from the runs named in each row.
 
 The outline was fixed at RTL freeze from that netlist (70,001 cells,
 566,079 um2 beside the eight macros' 2,276,308 um2): the 48% rule at
@@ -32,9 +36,9 @@ the gearbox fix has 71,030 cells and 568,614 um2, 48.08% of the same core.
 
 Figures name the run and commit that made them. Timing and clock figures
 at the slow corner rest on the SRAM's typical-only Liberty (with its 10%
-derate), so they are estimates for paths through a macro. Run G ran at
-commit 9cbb588 through global routing and at ba6d2bd (routing bounds)
-from detailed routing on.
+derate), so they are estimates for paths through a macro. Run H was
+built from synthesis at commit 13b1c43 with the placement padding of
+0a28dfd, and its whole sign-off ran at commit fcb3ab9's configuration.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -43,49 +47,59 @@ from detailed routing on.
 | Pins to request on an idle port | 40 cycles or fewer | 22 cycles | bench run latency | met |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one corrupted align word | bench run bonded | met in the bench; see review case 16 |
 | Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI | met |
-| Gate-level runs on both netlists | every run passes | 8 of 10 failed on run B (gearbox rotation); fixed RTL not yet run there | whole sign-off, r05 | open |
+| Gate-level runs on both netlists | every run passes | 10 of 10 on both, from three random starts and all ones | whole sign-off, run H (r07) | met |
 | Coverage of lines and branches | 90% | 99.4% / 98.7% | `signoff --only coverage` | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` | met |
-| Equivalence, RTL against netlist | pass | pass (scan_en at 0) | whole sign-off, r05 | met on run B |
+| Equivalence and RTL match of the final netlist | pass | pass (scan_en at 0) | whole sign-off, run H | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist) | met |
-| Scan chains | one domain each, about 500 flops | 32 chains, 312 to 497 flops, none ending on a first stage | `check_floorplan.tcl`, run G | met |
-| Scan shift through every chain | pass | 32 of 32, 128 bits each | `scan_shift.sh` on run G's global-route netlist, colliding delay cell names renamed in a copy | met there; the netlist as written does not compile (fixed for later runs, 43bd757) |
-| Utilization at floorplan | 48% | 48.08% (outline of RTL freeze) | run G | met |
-| Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run G | met |
-| Cells | about 37,000 (estimate) | 71,030 synthesized, EB_DEPTH 16 | run G | reported; under the 74,000 ceiling of the limits |
-| Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk 0.00 ns, links +2.90 ns, ahb_hclk -0.10 ns | run G, func SDC, placement parasitics | met at placement |
-| Hold at ss, placed, after the tree | no negative slack | func -0.00 ns; shift -1.04 ns (core_rst_n to the reset synchronizer) and -0.68 ns | run G, placement parasitics | open in shift |
-| Setup and hold, extracted, both modes | no negative slack | func setup -3.07 ns, shift hold -2.35 ns | run B, whole sign-off (r05) | open |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 1.565 / 4.633 ns (slow), 0.468 / 1.791 ns (fast) | `clock_tree.tcl`, run G | open at the slow corner |
-| Link clock skew / insertion | 0.5 / 3.0 ns | 0.291 / 2.380 ns worst (slow) | `clock_tree.tcl`, run G | met before extraction |
-| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.179 / 2.908 ns (slow) | `clock_tree.tcl`, run G | met before extraction |
-| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.18 / 0.30 ns (slow), 0.37 / 0.10 ns (fast) | `gray_paths.tcl`, run G after the tree | met before extraction |
-| Global-route overflow | none | 275 after the tree (trial at placement 130) | run G | open |
-| Detailed-route violations | none | 12,601 after three bounded iterations (run B); 88,327 after the first optimization iteration (run G, still routing) | runs B and G | open |
-| Antenna rules | none | 504 nets | run B, whole sign-off | open |
-| DRC and LVS | clean | 15 of 18 DRC rules fail; 562 shorts | run B, whole sign-off | open |
-| Static IR drop per rail | 3% or less | not measured (the workload failed at gate level) | run B, whole sign-off | open |
-| Channel track budget | peak under 70% of tracks, no overflow | 5 of 10 channels fail (peak 121% in port 0's upper read channel, 43 overflow in all) | `channel_budget.tcl`, run G global route | open |
+| Scan chains | one domain each, about 500 flops | 32 chains, at most 497 flops, none ending on a first stage | `check_floorplan.tcl`, run H | met |
+| Scan shift through every chain | pass | 32 of 32, 128 bits each | `scan_shift.sh` on run H's final netlist | met |
+| Utilization at floorplan | 48% | 48.08% (outline of RTL freeze) | run H | met |
+| Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
+| Cells | about 37,000 (estimate) | 71,030 synthesized, EB_DEPTH 16 | run H | reported; under the 74,000 ceiling of the limits |
+| Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.41 ns, links +2.87 ns, ahb_hclk -1.09 ns | run H, func SDC, placement parasitics | ahb_hclk just over its 1.0 ns margin; closed by repair at global route |
+| Setup and hold, extracted, both modes | no negative slack | func setup -0.022 ns (3 endpoints); func hold met; shift removal -0.882 ns and shift hold -0.777 ns at two reset synchronizers | whole sign-off, run H | open |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 1.216 / 4.375 ns (slow), 0.512 / 1.769 ns (fast) | `clock_tree.tcl`, run H after the tree | open at the slow corner |
+| Link clock skew / insertion | 0.5 / 3.0 ns | 0.218 / 2.399 ns worst (slow) | `clock_tree.tcl`, run H | met before extraction |
+| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.313 / 3.132 ns (slow) | `clock_tree.tcl`, run H | met before extraction |
+| Port register skew and clock pin slew | sign-off's limits | port skew met; 9 clock pins at 247 ps against 150 at tt | whole sign-off, run H | open |
+| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.20 / 0.39 ns (slow), 0.38 / 0.11 ns (fast) | `gray_paths.tcl`, run H after the tree | met before extraction |
+| Global-route overflow | none | 85 after the tree (trial at placement 12) | run H | open |
+| Detailed-route violations | none | 0 after 16 iterations | run H | met |
+| Routing and LVS | clean | pass | whole sign-off, run H | met |
+| Antenna rules | none | 2 nets (ratios 435 and 549 against 400) | whole sign-off, run H | open |
+| DRC | clean | pass (the kit's deck; density not checked, SRAM inside not checked) | whole sign-off, run H | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 2,855 pins over 0.5 ns slew at ss (worst 10.9 ns on `test_mode`), 18 over their capacitance limit | whole sign-off, run H | open |
+| Power | measured on the workload | 167.6 mW at tt (65.4 mW in the macros, 35.6 mW in the clock network) | whole sign-off, run H | measured |
+| Static IR drop per rail | 3% or less | not measured (clock tree inverters' supply pins on no net) | whole sign-off, run H | open |
+| Channel track budget | peak under 70% of tracks, no overflow | 6 of 10 channels fail (peak 105% in port 0's middle channel, 16 overflow in all) | `channel_budget.tcl`, run H global route | open |
 | Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement | met |
-| Crossings | every crossing listed with its scheme | pass | whole sign-off, r05 | met on run B |
+| Crossings | every crossing listed with its scheme | pass | whole sign-off, run H | met |
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and reason.
 The main ones:
 
-- Run G has to be detailed-routed and signed off whole. Its remaining
-  global-route overflow (275) sits at the east mouth of column 0's middle
-  channel, beside the held link 2 depacketizer and on the core clock's
-  trunk.
-- The core clock tree: the designed upper tree halves the stock tree's
-  excess (4.63 ns against 6.27 ns insertion on run E's and G's
-  placements) but misses 3.5 / 0.6 ns at the slow corner. The gearbox
-  clock gates (474 registers each) are the latest sinks, and macro clock
-  pins on short branches the earliest.
-- Shift-mode removal at the core reset synchronizer (-1.04 ns): the short
-  path from `core_rst_n` to its first stages is not lengthened by the
-  flow's hold repair.
+- Reset timing in shift: the flow's SDC charged func's 5 ns reset bound
+  with the clock latency, so timing repair removed the delay cells that
+  keep the reset synchronizers' removal and hold checks met. The flow
+  SDC is fixed (0a28dfd) but not yet run through a layout.
+- Slew: `test_mode` is held by case analysis in the flow, so nothing
+  buffers its 163 loads (10.9 ns at ss). Many other pins end slightly
+  over 0.5 ns after routing, where the flow's repair worked on global
+  route parasitics.
+- A timing ECO on the routed database is not yet part of the flow: the
+  first attempt (r07) repaired hold but its routing stopped on wires
+  read after extraction in the same session.
+- The designed clock tree's supply pins (fixed in the flow, fcb3ab9, not
+  yet run), and with them the IR drop figure.
+- The core clock tree: 4.38 ns insertion and 1.22 ns skew at the slow
+  corner against 3.5 / 0.6 ns. The gearbox clock gates (474 registers
+  each) are the latest sinks, and macro clock pins on short branches the
+  earliest.
+- The channel track budget in the middle and read channels, and the
+  global route's 85 overflow that detailed routing resolved.
 - The deskew window: after a wrong pairing while not aligned, a backlog
   can drop true pairs for several align periods in dense traffic
   (design review case 16). Not fixed, and not in the bench.
@@ -129,5 +143,6 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone with an empty HOME it passed in 21
-minutes at commit 7ce3e9d, while a routing run shared the machine.
+calls `make ci`. On a clean clone with an empty HOME it passed in 24
+minutes at commit fcb3ab9, while a whole sign-off run shared the
+machine.
