@@ -101,6 +101,15 @@ utilization:
 scan-shift:
 	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v $(CHECKS)/scan_shift
 
+# ROUTED-DATABASE ECO
+# Repairs the timing that the whole sign-off leaves, on the final database with the
+# sign-off's extracted parasitics, and writes 6_eco.odb beside it. The GDS and the
+# sign-off are not yet rebuilt from it.
+.PHONY: eco
+
+eco:
+	ECO_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
 # HAND-OFF VIEWS
 # Each corner gets an openroad session of its own, since with both corners loaded the
 # fast model takes the slow clock-to-output.

@@ -157,9 +157,19 @@ Detailed routing then reported 111 ``DRT-1010`` errors (``Unsupported
 non-orthogonal wire``) on nets that the ECO had not touched, for example
 ``reset_tree_1_1_128`` and ``ppi0_data[28]``, and stopped in its first
 iteration. The wires were read after extraction in the same session,
-which the flow never does, so the next attempt loads the routed
-database afresh and reads the extracted parasitics from a file. The
-script is not part of the flow yet.
+which the flow never does.
+
+A second attempt loaded run H's ``6_final.odb`` afresh, read the whole
+sign-off's extracted parasitics for both corners, and removed the fill
+cells before the repair. With the flow SDC of 0a28dfd, setup went from
+-0.032 to +0.063 ns (the AHB read path, 5 cells resized, 2 buffers, one
+clone) and hold to +0.101 ns with one buffer. Detailed routing of the 26
+changed nets ended with no violation after four iterations, the same two
+antenna nets remained, and fill was placed again (25 minutes in all, 12
+threads). That script is ``flow/eco.tcl``, with the trial's paths taken
+from the environment, and ``make eco`` runs it on the final database and
+the parasitics of ``make signoff``. Neither ``make eco`` as committed nor
+a GDS and sign-off of the repaired database have been run.
 
 Whole sign-off of run H
 -----------------------

@@ -89,9 +89,10 @@ The main ones:
   buffers its 163 loads (10.9 ns at ss). Many other pins end slightly
   over 0.5 ns after routing, where the flow's repair worked on global
   route parasitics.
-- A timing ECO on the routed database is not yet part of the flow: the
-  first attempt (r07) repaired hold but its routing stopped on wires
-  read after extraction in the same session.
+- The timing ECO on the routed database (`make eco`, `flow/eco.tcl`)
+  met setup and hold with the flow SDC on a copy of run H and routed
+  its 26 changed nets clean (r07), but no GDS or sign-off has been built
+  from its database yet.
 - The designed clock tree's supply pins (fixed in the flow, fcb3ab9, not
   yet run), and with them the IR drop figure.
 - The core clock tree: 4.38 ns insertion and 1.22 ns skew at the slow
@@ -140,6 +141,7 @@ PASS signs the block off. `make` targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, under `build/flow/` |
 | `make signoff` | rebuilds to GDS, runs `signoff run signoff/csitx.toml` whole, writes the hand-off views and runs the project's own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, SDC of both modes, pin order and the Gray pointer report, under `build/views/` |
+| `make eco` | repairs the timing that the sign-off leaves on the final database, with the sign-off's parasitics, into `6_eco.odb` |
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
