@@ -19,14 +19,10 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en]
 
 # RESETS
 # In shift the reset pins are timed against their domain's clock, and their removal
-# checks want hold repair on the short paths into the reset synchronizers. The flow
-# gives them an early arrival at the clock's mean arrival at the slow corner, which is
-# measured when this file is read, so it is read once the parasitics are estimated. The
-# late arrival stays at zero, as func has it, so that func's 5 ns bound is not charged
-# the clock latency: with both arrivals at the mean, timing repair removed the reset
-# delay cells to meet the bound, and the removal checks then failed (run H). A -min
-# delay alone would leave the ports without a late arrival, and the bound would then
-# time nothing.
+# checks want hold repair. The flow gives them an early arrival at the slow corner's
+# mean clock arrival, measured when this file is read, and a late arrival of zero as
+# in func. At the mean for both, func's 5 ns bound was charged the clock latency and
+# timing repair removed the reset delay cells (run H).
 unset_path_exceptions -hold -from $resets
 foreach {port clock} $reset_clocks {
     set_input_delay -clock $clock -max 0.0 [get_ports $port]

@@ -262,8 +262,7 @@ foreach group $gate_groups {
 
 # The resizer clones every clock inverter next to each of its loads unless it is
 # dont_touch, and the repair steps would resize them, so each one is fixed once connected.
-# global_connect skips dont_touch cells (ODB-0383), so the supplies are joined first:
-# run H's 55 tree inverters reached sign-off with their supply pins on no net.
+# global_connect skips dont_touch cells (ODB-0383), so the supplies are joined first.
 global_connect
 foreach inst $::clock_tree_inverters { $inst setDoNotTouch 1 }
 
