@@ -115,6 +115,15 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 85 (trial 12)
      - 0 router violations; DRC and LVS pass
      - 568,614 synthesized
+   * - r07 timing ECO on run H (trial)
+     - 9a34c90 (script as tried, paths from the environment)
+     - routed ECO database, no GDS
+     - +0.063 (flow SDC, sign-off parasitics before rerouting)
+     - 0.00
+     - +0.101
+     - incremental only
+     - 0 router violations, 2 antenna nets
+     - 568,614 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.

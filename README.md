@@ -22,8 +22,9 @@ constraint checks. Open on run H: a 22 ps setup miss on the AHB read
 path, shift-mode removal and hold at two reset synchronizers, slew
 (the unbuffered `test_mode` net and many pins slightly over 0.5 ns at
 ss), clock pin slew at tt on nine pins, two antenna nets, the supply
-pins of the designed clock tree (fixed in the flow after run H, so IR
-drop was not measured), and the core clock's skew and insertion.
+pins of the designed clock tree (fixed in the flow after run H) and
+with them the IR drop, which was not measured, and the core clock's
+skew and insertion.
 Function figures come from the CI run at the commit named below, layout
 figures from the runs named in each row.
 
@@ -46,10 +47,10 @@ built from synthesis at commit 13b1c43 with the placement padding of
 | Header path, line complete to request on an idle port | 8 cycles or fewer | 6 cycles | `make latency` (RTL) | met |
 | Pins to request on an idle port | 40 cycles or fewer | 22 cycles | bench run latency | met |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one corrupted align word | bench run bonded | met in the bench; see review case 16 |
-| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI | met |
+| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at fcb3ab9 | met |
 | Gate-level runs on both netlists | every run passes | 10 of 10 on both, from three random starts and all ones | whole sign-off, run H (r07) | met |
-| Coverage of lines and branches | 90% | 99.4% / 98.7% | `signoff --only coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` | met |
+| Coverage of lines and branches | 90% | 99.1% / 98.6% | `signoff --only coverage`, CI at fcb3ab9 and whole sign-off of run H | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, CI at fcb3ab9 | met |
 | Equivalence and RTL match of the final netlist | pass | pass (scan_en at 0) | whole sign-off, run H | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist) | met |
 | Scan chains | one domain each, about 500 flops | 32 chains, at most 497 flops, none ending on a first stage | `check_floorplan.tcl`, run H | met |
