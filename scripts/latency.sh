@@ -4,7 +4,7 @@ set -euo pipefail
 
 out=${1:-build/latency}
 plusarg=${2:-}
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+sram=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p "$out"
 
 # The SRAM model prints every access unless VERBOSE is cleared.

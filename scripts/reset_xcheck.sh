@@ -5,8 +5,8 @@ set -euo pipefail
 netlist=${1:?usage: reset_xcheck.sh NETLIST [OUT_DIR] [PLUSARG]}
 out=${2:-build/reset_xcheck}
 plusarg=${3:-}
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p "$out"
 
 # The SRAM model's access messages index its memory in a way that Icarus can't

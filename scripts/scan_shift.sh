@@ -4,8 +4,8 @@ set -euo pipefail
 
 netlist=${1:?usage: scan_shift.sh NETLIST OUTDIR}
 out=${2:?usage: scan_shift.sh NETLIST OUTDIR}
-cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 mkdir -p "$out"
 
 fail() { echo "SCAN SHIFT FAIL: $*"; exit 1; }
