@@ -47,10 +47,10 @@ built from synthesis at commit 13b1c43 with the placement padding of
 | Header path, line complete to request on an idle port | 8 cycles or fewer | 6 cycles | `make latency` (RTL) | met |
 | Pins to request on an idle port | 40 cycles or fewer | 22 cycles | bench run latency | met |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one corrupted align word | bench run bonded | met in the bench; see review case 16 |
-| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at fcb3ab9 | met |
+| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 5e0490b | met |
 | Gate-level runs on both netlists | every run passes | 10 of 10 on both, from three random starts and all ones | whole sign-off, run H (r07) | met |
-| Coverage of lines and branches | 90% | 99.1% / 98.6% | `signoff --only coverage`, CI at fcb3ab9 and whole sign-off of run H | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, CI at fcb3ab9 | met |
+| Coverage of lines and branches | 90% | 99.1% / 98.6% | `signoff --only coverage`, CI at 5e0490b and whole sign-off of run H | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, CI at 5e0490b | met |
 | Equivalence and RTL match of the final netlist | pass | pass (scan_en at 0) | whole sign-off, run H | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist) | met |
 | Scan chains | one domain each, about 500 flops | 32 chains, at most 497 flops, none ending on a first stage | `check_floorplan.tcl`, run H | met |
@@ -146,6 +146,5 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone with an empty HOME it passed in 24
-minutes at commit fcb3ab9, while a whole sign-off run shared the
-machine.
+calls `make ci`. On a clean clone, with an empty HOME and no other
+environment (PDK_ROOT unset), it passed in 21 minutes at commit 5e0490b.
