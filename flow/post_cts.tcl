@@ -27,7 +27,13 @@ lassign [fanout_tree $test_pins test_mode_tree [tree_keepouts] $core {{24 900} {
 [lindex $root 2] connect $test_net
 puts "test_mode tree: [llength $test_pins] pins, [join $level_sizes /] clustered buffers"
 
+# SLEW AND CAPACITANCE
+# Repair at global route took 105 of run L's 154 minutes, resizing 9,655 cells and
+# buffering 3,408 nets to meet its fifth of margin, at about half a second a change with
+# global-route parasitics. The same margin is met here with the placement estimate, at a
+# tenth of that cost, so that global route repairs only what its detours add.
 estimate_parasitics -placement
+repair_design -verbose -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement
 check_placement -verbose
