@@ -3,9 +3,11 @@ source [file join [file dirname [info script]] padding.tcl]
 # REPAIR MARGINS
 # After run H's routing, antenna diodes and longer wires put 2,855 pins over the 0.5 ns
 # slew limit at sign-off, half of them by under 30 ps, and SRAM read outputs over their
-# capacitance limit, so the repair at global route aims a fifth below both limits.
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
+# capacitance limit, so the repair at global route aims a tenth below both limits. The
+# tree stage has already met a fifth with the placement estimate, and the ECO on the
+# routed database repairs what extraction still finds, at a far lower cost a change.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 
 # LAYER ADJUSTMENTS
 # met1 and met2 keep the stock 0.2 for the cells' pins and rails, and met3 and met4 are
