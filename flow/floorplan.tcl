@@ -146,11 +146,14 @@ puts "Macro bottom edges: $macro_bottoms um; columns at x = $column_x(0), $colum
 # CHANNEL KEEP-OUTS
 # Soft blockages keep global placement out of the channels, whose mouths otherwise
 # overflow in global routing. In a write channel a band of rows along each pin edge stays
-# open for the write drivers. A read channel is closed whole: its capture registers are
+# open for the write drivers, as far east as the write pins reach (296 um from the macro's
+# west edge). Open to the east mouth, the bands drew depacketizer and scheduler logic
+# into the channels (run L). A read channel is closed whole: its capture registers are
 # fenced at its east mouth, and logic left in its pin bands (the next-block table of
 # port 0, run F) drew nets across the macros. Halos around the macros are cut from the
 # rows when the taps go in.
 set pin_band [expr {3 * $row_height}]
+set write_band_length 340.0
 set channel_edges [concat $core_ly $macro_top_edges]
 set channel_tops [concat $macro_bottoms $core_uy]
 foreach port {0 1} {
@@ -163,6 +166,10 @@ foreach port {0 1} {
         if {$y2 - $y1 < $row_height} continue
         set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
         $blockage setSoft
+        if {$band > 0.0} {
+            set blockage [odb::dbBlockage_create $block [dbu [expr {$x1 + $write_band_length}]] [dbu $lower] [dbu $x2] [dbu $upper]]
+            $blockage setSoft
+        }
     }
 }
 
