@@ -154,6 +154,24 @@ records which link completed each one. Eight is more than the pool can
 hold in long packets at 23 blocks, and leaves room for the frame and
 generic short packets between them.
 
+The queues sit west of the SRAM column and the scheduler east of it, so
+the scheduler first copies the oldest descriptor into a staging
+register and takes it from there. The pop depends on the order queue's
+count and the scheduler's state but on no descriptor bit. The stage
+refills in the cycle in which it is taken, so short packets still go out
+one a cycle. We treat a staged descriptor as still queued:
+
+- It is popped only while the port is enabled, so a port enable still
+  takes effect at the next packet.
+- It keeps ``pool_empty`` low, so bonding is not applied under it.
+- Only a core reset clears it, as it clears the queues. A link disable
+  or link reset leaves it, as it leaves the link's complete packets.
+
+For the same reason the scheduler reads the next-block table one cycle
+ahead into a register. A block stays current for at least 15 issued
+words before its successor is needed at word 15, and every link of a
+line is written before the line's descriptor.
+
 Header path latency
 ~~~~~~~~~~~~~~~~~~~
 
@@ -164,15 +182,17 @@ The target is at most 8 cycles from a descriptor being written to
 Cycle  Step
 =====  ===============================================================
 0      descriptor and order entry written
-1      scheduler takes the oldest descriptor, computes the header ECC
-2      first payload address to the macros
-3      macros read after the falling edge, ``rdata_q`` captures
-4      header and first 4 payload bytes merged into one PPI word
-5      ``ppi_data_q`` and ``ppi_request_q`` loaded
+1      oldest descriptor popped into the scheduler's staging register
+2      scheduler takes the staged descriptor and issues its first word
+3      first payload address at the macros, header ECC
+4      macros read after the falling edge, ``rdata_q`` captures
+5      header and first 4 payload bytes merged into one PPI word
+6      ``ppi_data_q`` and ``ppi_request_q`` loaded
+7      ``ppi<p>_request`` high with the first word
 =====  ===============================================================
 
-That leaves 3 cycles of margin. The PHY's own ready delay comes after
-this point and is not counted.
+The latency is 7 cycles, which leaves 1 cycle of margin. The PHY's own
+ready delay comes after this point and is not counted.
 
 D-PHY burst model
 ~~~~~~~~~~~~~~~~~

@@ -284,9 +284,10 @@ The scheduler reads through port 1. The macros register the read
 address at a rising edge and put the data out after the falling edge
 that follows, and ``rdata_q`` in each ``line_ram`` captures it at the
 next rising edge, so ``read_data`` holds the word two cycles after
-``read_address`` is driven. The scheduler looks up the next block in the
-table as it crosses a block boundary, and returns each block to the free
-list once its last word has been read.
+``read_address`` is driven. The scheduler reads the successor of its
+current block from the table a cycle ahead into a register, moves to it
+as it crosses a block boundary, and returns each block to the free list
+once its last word has been read.
 
 =========================  =====  =================================================
 Scheduler side signal      Width  Meaning
@@ -295,6 +296,7 @@ Scheduler side signal      Width  Meaning
 ``descriptor``             32     the oldest descriptor (fields above)
 ``descriptor_link``        1      its link (0 lower, 1 upper)
 ``descriptor_pop``         1      from the scheduler
+``descriptor_staged``      1      from the scheduler, a descriptor is staged
 ``read_enable``            1      read the pool
 ``read_address``           10     ``{block, word}``
 ``read_data``              64     the word, two cycles after the address
@@ -357,7 +359,8 @@ marker reaches the head.
 The next-block entry of a block is written one or two cycles after its
 successor is taken, always before the descriptor of the packet.
 ``pool_empty`` is high while every block is free, both descriptor queues
-are empty and both writers' queues are empty.
+are empty, ``descriptor_staged`` is low and both writers' queues are
+empty.
 
 port_scheduler
 --------------
@@ -383,21 +386,26 @@ read pointer. Reads go on every cycle while ready stays high, and a
 Cycle  Step
 =====  =================================================================
 0      descriptor written in the line buffer
-1      descriptor taken (``descriptor_pop``), its first word issued
-2      read address at the macros, header ECC and byte layout of the word
-3      macros read after the falling edge, ``rdata_q`` captures
-4      payload CRC over the word, output word into the prefetch buffer
-5      CRC bytes merged, lanes dealt, ``ppi_data_q`` and
+1      descriptor popped (``descriptor_pop``) into the staging register
+2      descriptor taken from the stage, its first word issued
+3      read address at the macros, header ECC and byte layout of the word
+4      macros read after the falling edge, ``rdata_q`` captures
+5      payload CRC over the word, output word into the prefetch buffer
+6      CRC bytes merged, lanes dealt, ``ppi_data_q`` and
        ``ppi_request_q`` loaded
-6      ``ppi_request`` high with the first word
+7      ``ppi_request`` high with the first word
 =====  =================================================================
 
-On an idle port the header path latency is therefore 6 cycles, for every
+On an idle port the header path latency is therefore 7 cycles, for every
 kind of packet. When LS/LE applies, the LS word is the first word.
 
-- A descriptor is taken only while ``enable`` is high, and its LS, long
-  packet and LE are then sent together, so a port enable takes effect at
-  the next descriptor.
+- The staging register holds one descriptor. It is filled whenever it is
+  empty or being taken, so the scheduler can take a descriptor every
+  cycle, and the pop depends on no descriptor bit. Only ``rst_n``
+  clears it.
+- A descriptor is popped and taken only while ``enable`` is high, and
+  its LS, long packet and LE are then sent together, so a port enable
+  takes effect at the next descriptor.
 - ``lsle_enable`` of a link is sampled when the link's FS descriptor is
   taken. The line counters are 16 bits wide, are 1 after reset and after
   each FS of their link, and advance after each LE. LS and LE carry the
@@ -408,7 +416,7 @@ kind of packet. When LS/LE applies, the LS word is the first word.
 - ``chained`` is sampled when a burst starts. A packet joins the burst
   only if its first word is in the prefetch buffer when the last word of
   the packet before it is taken. With ready high, that holds when its
-  descriptor was written at least 5 cycles before that word was taken.
+  descriptor was written at least 6 cycles before that word was taken.
   Otherwise the burst ends and the packet starts the next burst.
 - The footer CRC is inverted when the descriptor's ``crc_error`` is set.
 - A block is returned (``free_enable``) in the cycle in which the read

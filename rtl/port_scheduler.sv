@@ -11,6 +11,7 @@ module port_scheduler
   input  logic [31:0] descriptor,
   input  logic        descriptor_link,
   output logic        descriptor_pop,
+  output logic        descriptor_staged,
   output logic        read_enable,
   output logic [9:0]  read_address,
   input  logic [63:0] read_data,
@@ -85,10 +86,19 @@ module port_scheduler
   logic               main_first_q;
   logic signed [13:0] remaining_q;     // payload bytes from the next word on
   logic [5:0]         block_q;
+  logic [5:0]         next_block_q;    // successor of block_q, a cycle late
   logic [3:0]         word_q;
   logic [1:0]         lsle_active_q;
   logic [15:0]        line_number_q [2];
   logic [2:0]         outstanding_q;
+
+  // DESCRIPTOR STAGE
+  // The descriptor queues sit across the SRAM column, so the oldest descriptor
+  // is registered here before it is taken, and the pop depends on no descriptor
+  // bit. A staged descriptor still counts as queued for pool_empty.
+  logic               staged_valid_q;
+  logic [31:0]        staged_descriptor_q;
+  logic               staged_link_q;
 
   // CURRENT DESCRIPTOR
   // A descriptor is taken and its first word issued in the same cycle.
@@ -111,13 +121,30 @@ module port_scheduler
   logic [3:0]         current_word;
 
   assign credit = outstanding_q != 3'(PREFETCH_DEPTH);
-  assign take = ~held_q & descriptor_valid & enable & credit;
+  assign take = ~held_q & staged_valid_q & enable & credit;
   assign issue = (held_q & credit) | take;
-  assign descriptor_pop = take;
+  assign descriptor_pop = descriptor_valid & enable & (~staged_valid_q | take);
+  assign descriptor_staged = staged_valid_q;
 
-  assign incoming_image = (descriptor[6:1] >= 6'h18) & (descriptor[6:1] <= 6'h2F);
-  assign incoming_lsle = lsle_active_q[descriptor_link] & ~descriptor[0] & incoming_image;
-  assign incoming_frame_start = descriptor[0] & (descriptor[6:1] == DT_FS);
+  // Stage register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid_q <= 1'b0;
+    end else begin
+      staged_valid_q <= descriptor_pop | (staged_valid_q & ~take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_pop) begin
+      staged_descriptor_q <= descriptor;
+      staged_link_q <= descriptor_link;
+    end
+  end
+
+  assign incoming_image = (staged_descriptor_q[6:1] >= 6'h18) & (staged_descriptor_q[6:1] <= 6'h2F);
+  assign incoming_lsle = lsle_active_q[staged_link_q] & ~staged_descriptor_q[0] & incoming_image;
+  assign incoming_frame_start = staged_descriptor_q[0] & (staged_descriptor_q[6:1] == DT_FS);
 
   // Word counts above 8,191 never reach the scheduler, the line buffer drops them.
   always_comb begin
@@ -134,16 +161,16 @@ module port_scheduler
       current_block = block_q;
       current_word = word_q;
     end else begin
-      current_link = descriptor_link;
-      current_identifier = descriptor[8:1];
-      current_field = descriptor[24:9];
-      current_short = descriptor[0];
-      current_crc_error = descriptor[31];
+      current_link = staged_link_q;
+      current_identifier = staged_descriptor_q[8:1];
+      current_field = staged_descriptor_q[24:9];
+      current_short = staged_descriptor_q[0];
+      current_crc_error = staged_descriptor_q[31];
       current_lsle = incoming_lsle;
       current_phase = incoming_lsle ? PHASE_LS : PHASE_MAIN;
       current_first = 1'b1;
-      current_remaining = $signed({1'b0, descriptor[21:9]});
-      current_block = descriptor[30:25];
+      current_remaining = $signed({1'b0, staged_descriptor_q[21:9]});
+      current_block = staged_descriptor_q[30:25];
       current_word = 4'd0;
     end
   end
@@ -188,11 +215,11 @@ module port_scheduler
     end else if (issue) begin
       held_q <= ~descriptor_end;
       if (take) begin
-        link_q <= descriptor_link;
-        identifier_q <= descriptor[8:1];
-        field_q <= descriptor[24:9];
-        short_q <= descriptor[0];
-        crc_error_q <= descriptor[31];
+        link_q <= staged_link_q;
+        identifier_q <= staged_descriptor_q[8:1];
+        field_q <= staged_descriptor_q[24:9];
+        short_q <= staged_descriptor_q[0];
+        crc_error_q <= staged_descriptor_q[31];
         lsle_q <= incoming_lsle;
       end
       if (current_phase == PHASE_LS) begin
@@ -209,7 +236,7 @@ module port_scheduler
         remaining_q <= current_remaining - 14'sd8;
         word_q <= current_word + 4'd1;
         if (current_word == 4'd15) begin
-          block_q <= next_block;
+          block_q <= next_block_q;
         end else begin
           block_q <= current_block;
         end
@@ -217,8 +244,16 @@ module port_scheduler
     end
   end
 
-  // Only a held descriptor crosses a block boundary.
+  // NEXT BLOCK
+  // The table lookup across the column ends in a register. A block stays in
+  // block_q for at least 15 issues before its successor is used at word 15,
+  // and its table entry is written before the descriptor, so the registered
+  // value is never stale.
   assign next_block_of = block_q;
+
+  always_ff @(posedge clk) begin
+    next_block_q <= next_block;
+  end
 
   // LINE NUMBERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,8 +263,8 @@ module port_scheduler
       line_number_q[1] <= 16'd1;
     end else begin
       if (take & incoming_frame_start) begin
-        lsle_active_q[descriptor_link] <= descriptor[31];
-        line_number_q[descriptor_link] <= 16'd1;
+        lsle_active_q[staged_link_q] <= staged_descriptor_q[31];
+        line_number_q[staged_link_q] <= 16'd1;
       end
       if (issue & (current_phase == PHASE_LE)) begin
         line_number_q[current_link] <= line_number_q[current_link] + 16'd1;
