@@ -98,7 +98,10 @@ Keep-outs
   so no cell sits against a macro edge.
 - A soft placement blockage over each channel. A write channel keeps a
   band of three rows (8.16 um) open along every edge that carries pins,
-  for the write drivers. A read channel is closed whole, since its
+  for the write drivers, from the column's west edge for 340 um. The
+  write pins end 296 um from the macro's west edge, and bands open to the
+  east mouth drew depacketizer and scheduler logic into the middle
+  channels (run L). A read channel is closed whole, since its
   capture registers are fenced at its mouth: logic left in its pin bands
   drew nets across the macros (run F, trial global route overflow 3,254,
   against 130 with the read channels closed in run G). Without any
@@ -202,7 +205,19 @@ form one loop with the two writers every cycle. They are held beside the
 column's write side, 40 um west of it at mid height, during global
 placement. Left free, the placer put the free list on the read side of
 the column, and the grant path crossed the column four times (-1.3 ns
-after the tree in run B).
+after the tree in run B). The descriptor queues, the order queue and the
+next-block table are written from those registers and are held with them.
+In run L port 0's queues were split across column 0 and both tables sat
+on the read side, so that their writes and reads crossed the column,
+48 nets at the peak of port 0's middle channel and 90 at its upper read channel.
+Only the scheduler's staged descriptor, its pop and the next-block
+lookup cross now, each between registers.
+
+The registers of ``u_scheduler_1``, apart from its PPI output registers,
+are held in the east strip at mid height during global placement. Left
+free, the placer pulled its descriptor registers into the spine beside
+the queues, and its sequencer path crossed column 1 twice (-0.700 ns at
+global route in run L).
 
 Links 2 and 3 enter on the west edge but are parsed in the spine. The
 registers of ``u_depacketizer_2`` and ``u_depacketizer_3`` are held in
