@@ -356,4 +356,8 @@ b47d27a    arrival stamps on the link FIFO words, and  74,404 cells (14,477
            cases 16 to 18. core_clk needs a 23rd       593,131 um2, 48.50% of
            scan chain for them, so the block has 33    the frozen core
            scan port pairs
+299cdd6    the scheduler stages the oldest descriptor  74,552 cells (14,557
+           in a register and reads the next block a    flip-flops),
+           cycle ahead; both paths crossed an SRAM     595,754 um2, 48.54% of
+           column, -1.61 ns at run M's global route    the frozen core
 =========  ==========================================  ========================

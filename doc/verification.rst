@@ -239,6 +239,17 @@ specification defines:
   synchronizer is still in reset, so the write logic does the same with
   either value.
 
+Two changes to the scheduler's descriptor stage, made by hand outside
+the draw, pass every run. Neither changes an output that the
+specification defines, and both are listed here as gaps:
+
+- The pop without ``enable``. A disabled port then holds one more
+  descriptor in its stage, and the specification gives no queue depth
+  that a test could see.
+- The pop without ``take``, so that the stage refills only when it is
+  empty. Back-to-back short packets then leave one a cycle less often,
+  and no run measures that rate.
+
 The errors run now catches ``u_gearbox_0.next_abort`` with a constant
 inverted. With port 0's ready held low, seven lines of 1,152 bytes take
 63 of the 64 blocks, and a RAW12 packet converted to RAW8 on link 0 is
