@@ -240,8 +240,8 @@ specification defines:
   either value.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
-the draw, pass every run. Neither changes an output that the
-specification defines, and both are listed here as gaps:
+the draw, pass every run. Neither changes the bytes on the PPI, and
+both are listed here as gaps:
 
 - The pop without ``enable``. A disabled port then holds one more
   descriptor in its stage, and the specification gives no queue depth
