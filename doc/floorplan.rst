@@ -28,18 +28,21 @@ with W rounded to the 0.46 um site and H to the 2.72 um row. One SRAM is
 ==============================  ==================  ====================  ====================
 Figure                          Plan estimate       RTL freeze            Current netlist
 ==============================  ==================  ====================  ====================
-Standard-cell area              about 400,000 um2   566,079 um2           568,614 um2
-Cells                           about 37,000        70,001                71,030
+Standard-cell area              about 400,000 um2   566,079 um2           595,754 um2
+Cells                           about 37,000        70,001                74,552
 Core area                       5.58 mm2            5.92 mm2              5.92 mm2
 Core (W x H)                    2,890 x 1,930 um    2,979.88 x 1,985.60   2,979.88 x 1,985.60
 Die (W x H)                     \-                  2,998.28 x 2,007.36   2,998.28 x 2,007.36
-Utilization at the floorplan    48%                 48.03%                48.08%
+Utilization at the floorplan    48%                 48.04%                48.54%
 ==============================  ==================  ====================  ====================
 
 The outline was fixed at RTL freeze (commit bc63067) from that day's
 netlist, and ``flow/die_area.tcl`` keeps it: 6,478 sites by 730 rows. The
-gearbox fix after the freeze (commit fdd7414) added 1,029 cells and
-2,535 um2, which raises the starting utilization to 48.08%.
+changes after the freeze (the plan's table) raise the starting
+utilization of the current netlist to 48.54%. The floorplan and
+utilization checks therefore hold the freeze netlist's figure to 48%
+within half a point, which is what sized the outline, and report the
+current netlist's figure beside it.
 
 The current netlist is the flat synthesis of the RTL with EB_DEPTH 16.
 The die has a margin of 20 sites (9.20 um) east and west and four rows

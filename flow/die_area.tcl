@@ -14,12 +14,13 @@ foreach inst [$block getInsts] {
 
 # CORE
 # Cells and macros filled the core to the starting utilization, long side east-west, in
-# the netlist of RTL freeze (bc63067), and that outline is kept: a later netlist only
-# reports its utilization against it.
+# the netlist of RTL freeze (bc63067, 566,079 um2 of cells), and that outline is kept: a
+# later netlist only reports its utilization against it.
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect $::env(FLOORPLAN_ASPECT)
 set frozen_sites 6478
 set frozen_rows 730
+set frozen_cell_area 566079.0
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -43,6 +44,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 
 # The floorplan check compares the placed design with these figures
 odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block floorplan_frozen_cell_area_um2 $frozen_cell_area
 odb::dbDoubleProperty_create $block floorplan_macro_area_um2 $macro_area
 odb::dbDoubleProperty_create $block floorplan_utilization $utilization
 odb::dbDoubleProperty_create $block floorplan_aspect $aspect

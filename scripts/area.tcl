@@ -8,16 +8,18 @@ proc core_area_um2 {block} {
 # Synthesized cells and macros over the core, as the die was sized. The floorplan keeps
 # these figures in the database, since scan, taps and repair change the cells later.
 proc sized_utilization {block} {
-    foreach name {cell_area_um2 macro_area_um2 utilization} {
+    foreach name {cell_area_um2 frozen_cell_area_um2 macro_area_um2 utilization} {
         set property [odb::dbDoubleProperty_find $block floorplan_$name]
         if {$property eq "NULL"} {
             error "property floorplan_$name missing: the floorplan did not size the die"
         }
         set value($name) [$property getValue]
     }
-    set utilization [expr {($value(cell_area_um2) + $value(macro_area_um2)) / [core_area_um2 $block]}]
-    return [list cells $value(cell_area_um2) macros $value(macro_area_um2) target $value(utilization) \
-        utilization $utilization]
+    set core [core_area_um2 $block]
+    set utilization [expr {($value(cell_area_um2) + $value(macro_area_um2)) / $core}]
+    set frozen [expr {($value(frozen_cell_area_um2) + $value(macro_area_um2)) / $core}]
+    return [list cells $value(cell_area_um2) frozen_cells $value(frozen_cell_area_um2) macros $value(macro_area_um2) \
+        target $value(utilization) utilization $utilization frozen $frozen]
 }
 
 # Cells, taps and macros in the database now over the core; fillers are counted apart

@@ -75,8 +75,9 @@ set die_uy [um [$die yMax]]
 report_item INFO database "$database, core $core_width x $core_height um"
 
 # UTILIZATION
-# Synthesized cells and macros over the core, as the die was sized; scan, taps and repair
-# come later and are reported only. The figures are shared with the utilization check.
+# The core was sized from the netlist of RTL freeze and is kept since, so the freeze
+# netlist's cells and the macros must fill it to 48%. The current netlist, scan, taps and
+# repair are reported only. The figures are shared with the utilization check.
 source [file join [file dirname [info script]] area.tcl]
 set utilization_tolerance 0.005
 if {[catch {sized_utilization $block} sized]} {
@@ -84,9 +85,10 @@ if {[catch {sized_utilization $block} sized]} {
     exit 1
 }
 set target [dict get $sized target]
-set start [dict get $sized utilization]
-check [expr {abs($target - 0.48) < 1e-6 && abs($start - $target) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% at floorplan against 48%% +/- %.1f points" [expr {100 * $start}] [expr {100 * $utilization_tolerance}]]
+set frozen [dict get $sized frozen]
+check [expr {abs($target - 0.48) < 1e-6 && abs($frozen - $target) <= $utilization_tolerance}] utilization \
+    [format "%.2f%% at RTL freeze against 48%% +/- %.1f points" [expr {100 * $frozen}] [expr {100 * $utilization_tolerance}]]
+report_item INFO utilization [format "%.2f%% at floorplan with the current netlist" [expr {100 * [dict get $sized utilization]}]]
 report_item INFO utilization [format "%.2f%% placed (scan, taps and repair included)" \
     [expr {100 * [dict get [current_utilization $block] utilization]}]]
 

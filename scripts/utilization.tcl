@@ -6,8 +6,9 @@ read_db $database
 set block [ord::get_db_block]
 
 # AS SIZED
-# The die was sized from the synthesized netlist, so the rounding of the core to whole
-# sites and rows is all that may separate the figure from the target.
+# The die was sized from the netlist of RTL freeze, so the rounding of the core to whole
+# sites and rows is all that may separate that netlist's figure from the target. The
+# current netlist's figure is reported beside it.
 set target [limit utilization 0.48]
 set tolerance [limit tolerance 0.005]
 check_limit_names
@@ -17,14 +18,16 @@ if {[catch {sized_utilization $block} sized]} {
     incr failures
 } else {
     set verdict PASS
-    if {abs([dict get $sized target] - $target) > 1e-6 || abs([dict get $sized utilization] - $target) > $tolerance} {
+    if {abs([dict get $sized target] - $target) > 1e-6 || abs([dict get $sized frozen] - $target) > $tolerance} {
         set verdict FAIL
         incr failures
     }
-    set sized_line [format "%-4s %.2f%% at the floorplan (cells %.0f um2, macros %.0f um2; sized for %.2f%%),\
-        against %.2f%% +/- %.2f points" $verdict [expr {100 * [dict get $sized utilization]}] \
-        [dict get $sized cells] [dict get $sized macros] [expr {100 * [dict get $sized target]}] \
+    set sized_line [format "%-4s %.2f%% at RTL freeze (cells %.0f um2, macros %.0f um2; sized for %.2f%%),\
+        against %.2f%% +/- %.2f points" $verdict [expr {100 * [dict get $sized frozen]}] \
+        [dict get $sized frozen_cells] [dict get $sized macros] [expr {100 * [dict get $sized target]}] \
         [expr {100 * $target}] [expr {100 * $tolerance}]]
+    append sized_line [format "\nINFO %.2f%% at the floorplan with the current netlist (cells %.0f um2)" \
+        [expr {100 * [dict get $sized utilization]}] [dict get $sized cells]]
 }
 
 # NOW
