@@ -117,7 +117,7 @@ registers      Reset value and access type of every register,      Registers,   
                fill the pool, format, VC map and LS/LE changes
                inside a frame, bonding refused while the links
                are enabled or the pool holds lines
-latency        Idle port, from the last word of a line at the      Output                 passes; latency_cycles 22
+latency        Idle port, from the last word of a line at the      Output                 passes; latency_cycles 23
                pins to the request, at least 28 lines over
                several link clock phases. Prints ``FIGURE
                latency_cycles``
@@ -225,9 +225,9 @@ Choices where the specification is open
 Coverage and mutants
 --------------------
 
-We ran ``signoff run signoff/csitx.toml --only bench,coverage,mutants``
+CI at commit 444b2f6 ran ``signoff run signoff/csitx.toml --only bench,coverage,mutants``
 with the ten runs, and every run passed. The coverage check reached
-99.4% of lines (1,491 of 1,500) and 98.76% of branches (557 of 564), and
+99.4% of lines (1,502 of 1,511) and 98.77% of branches (561 of 568), and
 the mutants check caught 29 of 30 in the draw over all modules (6 more
 were proved equivalent) and 20 of 20 in the control draw. One mutant
 survives, and it was not found to change an output that the
