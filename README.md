@@ -50,21 +50,21 @@ built from synthesis at commit 13b1c43 with the placement padding of
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 8cc1081 | met |
-| Header path, line complete to request on an idle port | 8 cycles or fewer | 6 cycles | `make latency` (RTL), CI at 8cc1081 | met |
-| Pins to request on an idle port | 40 cycles or fewer | 22 cycles | bench run latency, CI at 8cc1081 | met |
-| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned | bench run bonded, CI at 8cc1081 | met in the bench |
-| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 8cc1081 | met |
+| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 444b2f6 | met |
+| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 444b2f6 | met |
+| Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 444b2f6 | met |
+| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned | bench run bonded, CI at 444b2f6 | met in the bench |
+| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 444b2f6 | met |
 | Gate-level runs on both netlists | every run passes | 10 of 10 on both, from three random starts and all ones | whole sign-off, run H (r07) | met |
-| Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 8cc1081 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 8cc1081 | met |
+| Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 444b2f6 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 444b2f6 | met |
 | Equivalence and RTL match of the final netlist | pass | pass (scan_en at 0) | whole sign-off, run H | met |
-| No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 8cc1081 | met |
-| Scan chains | one domain each, about 500 flops | 33 chains, at most 493 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 8cc1081 | met |
+| No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 444b2f6 | met |
+| Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 444b2f6 | met |
 | Scan shift through every chain | pass | 33 of 33, 128 bits each (run H: 32 of 32 on its final netlist) | `scan_shift.sh` on the netlist of CI's stitched placement at 4e79d74 | met before the tree; not yet on a final netlist at 33 chains |
-| Utilization at floorplan | 48% | 48.50% (outline of RTL freeze) | `check_floorplan.tcl`, CI at 8cc1081 (run H 48.08%) | met |
+| Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `check_floorplan.tcl`, CI at 444b2f6 | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
-| Cells | about 37,000 (estimate) | 74,404 synthesized at b47d27a (71,030 at run H), EB_DEPTH 16 | synthesis at b47d27a | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
+| Cells | about 37,000 (estimate) | 74,552 synthesized at 299cdd6 (74,404 at b47d27a, 71,030 at run H), EB_DEPTH 16 | synthesis of run N at a333a16 | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
 | Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met | run L (301beca), func SDC, placement parasitics | met |
 | Setup and hold, extracted, both modes | no negative slack | func setup -0.022 ns (3 endpoints); func hold met; shift removal -0.882 ns and shift hold -0.777 ns at two reset synchronizers | whole sign-off, run H | open |
 | core_clk skew / insertion | 0.6 / 3.5 ns | 0.570 / 3.734 ns (slow), 0.262 / 1.591 ns (fast); run L's own tree 0.769 / 3.932 ns, run H's 1.216 / 4.375 ns | `clock_tree.tcl` after the tree stage: c394430's balance on run L's placement (trial K8, r08) | skew met at the tree stage; insertion open |
@@ -81,7 +81,7 @@ built from synthesis at commit 13b1c43 with the placement padding of
 | Power | measured on the workload | 167.6 mW at tt (65.4 mW in the macros, 35.6 mW in the clock network) | whole sign-off, run H | measured |
 | Static IR drop per rail | 3% or less | not measured (clock tree inverters' supply pins on no net) | whole sign-off, run H | open |
 | Channel track budget | peak under 70% of tracks, no overflow | 7 of 10 channels fail (peak 117% in port 0's middle channel, 28 overflow in the channels); run H 6 of 10 | `channel_budget.tcl`, run L (301beca) global route | open |
-| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 8cc1081 | met |
+| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 444b2f6 | met |
 | Crossings | every crossing listed with its scheme | pass | whole sign-off, run H | met |
 
 ## Open items
@@ -166,4 +166,4 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 24 minutes at commit 8cc1081.
+environment (PDK_ROOT unset), it passed in 23 minutes at commit 444b2f6.
