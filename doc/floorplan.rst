@@ -208,19 +208,12 @@ form one loop with the two writers every cycle. They are held beside the
 column's write side, 40 um west of it at mid height, during global
 placement. Left free, the placer put the free list on the read side of
 the column, and the grant path crossed the column four times (-1.3 ns
-after the tree in run B). The descriptor queues, the order queue and the
-next-block table are written from those registers and are held with them.
-In run L port 0's queues were split across column 0 and both tables sat
-on the read side, so that their writes and reads crossed the column,
-48 nets at the peak of port 0's middle channel and 90 at its upper read channel.
-Only the scheduler's staged descriptor, its pop and the next-block
-lookup cross now, each between registers.
-
-The registers of ``u_scheduler_1``, apart from its PPI output registers,
-are held in the east strip at mid height during global placement. Left
-free, the placer pulled its descriptor registers into the spine beside
-the queues, and its sequencer path crossed column 1 twice (-0.700 ns at
-global route in run L).
+after the tree in run B). Run N also held the descriptor queues, the
+order queue and the next-block table with those registers, and port 1's
+scheduler in the east strip, to keep their nets out of the channels. The
+logic around the held registers then spread along the strips, the
+placed wirelength rose by 24% and global routing overflowed by 29,144
+(r09), so neither is held.
 
 Links 2 and 3 enter on the west edge but are parsed in the spine. The
 registers of ``u_depacketizer_2`` and ``u_depacketizer_3`` are held in

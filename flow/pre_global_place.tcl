@@ -58,18 +58,13 @@ dict for {name capture} [read_capture_sets] {
 # writers each cycle, while the scheduler returns a block only now and then. Left free,
 # the placer put the free list on the read side of the column, and the grant path crossed
 # the column four times (-1.3 ns after the tree). These registers are held beside the
-# column's write side at mid height during global placement. The descriptor queues and
-# the next-block table are written from the same registers, so they are held with them.
-# Left free, port 0's queues were split across column 0 and both tables sat on the read
-# side, so their writes and reads crossed the column (run L). Only the scheduler's staged
-# descriptor and its next-block lookup then cross.
+# column's write side at mid height during global placement.
 set allocation_patterns {
     free_q* partial_q* candidate_q* candidate_valid_q* current_block_q* first_block_q*
     descriptor_in* has_block_q* dropping_q* occupancy_q* link_pending_q* link_from_q*
     link_to_q* stage_write_q* stage_source_q* u_writer_*.read_pointer_q* u_writer_*.queue_count_q*
     u_writer_*.word_count_q* u_writer_*.word_entry_q* u_writer_*.count_entry_q*
     u_writer_*.operation_q* u_writer_*.word_q* u_writer_*.identifier_q*
-    g_queue* queue_read_q* queue_write_q* order_* next_block_table*
 }
 set core [$block getCoreArea]
 set core_middle [expr {([um [$core yMin]] + [um [$core yMax]]) / 2}]
@@ -124,28 +119,3 @@ foreach {unit height} [list u_depacketizer_2 $core_middle u_depacketizer_3 [um [
     puts [format "Spine %s: %d registers held at x %.1f to %.1f, y %.1f to %.1f um" \
         $unit [llength $registers] $x1 [expr {$x1 + $side}] $y1 [expr {$y1 + $side}]]
 }
-
-# PORT 1 SCHEDULER
-# Left free, the placer split port 1's scheduler across column 1, with its descriptor
-# registers in the spine next to the queues, and its sequencer path crossed the column
-# twice (-0.700 ns at global route, run L). Its registers are held in the east strip at
-# mid height during global placement. The PPI output registers are left to follow their
-# pins, and registers already held (read capture) stay where they are.
-set registers {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match u_scheduler_1.* $name] || [string match u_scheduler_1.ppi_* $name]} continue
-    if {![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} continue
-    if {[$inst getPlacementStatus] eq "FIRM"} continue
-    lappend registers $inst
-}
-if {[llength $registers] < 200} {
-    utl::error FLW 963 "Found [llength $registers] registers in u_scheduler_1."
-}
-set x1 [expr {[lindex [column_edges 1] 1] + 40.0}]
-set x2 [expr {[um [$core xMax]] - 20.0}]
-set height [expr {[cell_area $registers] / $spine_density / ($x2 - $x1)}]
-set y1 [expr {$core_middle - $height / 2}]
-hold_in_box $registers $x1 $y1 $x2 [expr {$y1 + $height}] $row_height
-puts [format "East strip u_scheduler_1: %d registers held at x %.1f to %.1f, y %.1f to %.1f um" \
-    [llength $registers] $x1 $x2 $y1 [expr {$y1 + $height}]]
