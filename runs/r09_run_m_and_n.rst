@@ -88,3 +88,57 @@ reached no violation in its 14th iteration (88 minutes, 12 threads):
    [INFO DRT-0199]   Number of violations = 0.
    [INFO GRT-0012] Found 136 antenna violations.
    [INFO GRT-0015] Inserted 264 diodes.
+
+Run N: the scheduler stage and held queues
+------------------------------------------
+
+A read-only count of run L's global route classified the nets at the
+peak boundary of each failing channel by the registers at their ends.
+Port 0's upper read channel held 54 descriptor queue reads and 23 queue
+writes besides the 70 read nets of its macros, because the placer had
+split port 0's queues across column 0 (368 of 512 entries west, 144 in
+the spine). Port 1's scheduler was split across column 1, so its worst
+path crossed twice. The middle channels' pin bands, open to the east
+mouth, held depacketizer 2 and scheduler 1 logic. The count also showed
+that column 0 is near its capacity: its channels' own pin nets take
+about 338 tracks at the peak boundaries, which leaves about 215 for the
+223 nets that cross it.
+
+Run N took three fixes from that count, built from synthesis at a333a16
+with 3 threads a stage:
+
+- The scheduler stages the oldest descriptor in a register and reads the
+  next block a cycle ahead (299cdd6), so that both crossings of column 1
+  end in registers. The header path grows from 6 to 7 cycles. The bench,
+  coverage and mutants pass (CI at 444b2f6).
+- The descriptor queues, the order queue and the next-block tables were
+  held with the allocation registers, and port 1's scheduler registers in
+  the east strip at mid height (b55ccf1).
+- The write channels' pin bands are open only for 340 um from the
+  column's west edge, since the write pins end at 296 um (b55ccf1).
+
+Synthesis gave 74,552 cells (14,557 flops) and 595,754 um2, 48.54% of
+the frozen core. After the tree, setup met at +0.005 ns (the AHB read
+path), and core_clk read 4.017 ns insertion and 0.475 ns skew at the
+slow corner. The scheduler path no longer appeared among the worst. But
+the placement had spread:
+
+=================================  ================  ================
+Figure                             Run M             Run N
+=================================  ================  ================
+Repair at placement, resized       16,572 (run L)    20,266
+Repair at placement, buffers       12,690 (run L)    16,168
+Placed wirelength (HPWL)           4.93 m (run L)    6.10 m
+Global route demand, met2          308,225           420,400
+Global route overflow              109               29,144
+=================================  ================  ================
+
+Run N was stopped in its global route. Net bounding boxes summed by the
+registers at their ends (run L's placement against run N's) put most of
+the growth on nets between unnamed gates (+0.59 m, mostly north-south)
+and on the held structures themselves: the next-block tables (+0.08 and
++0.07 m), the descriptor queues (+0.07 m each) and scheduler 1's
+prefetch buffer (+0.05 m). Held at half density, 1,325 registers beside
+each column and 769 in the 150 um east strip left their decode and
+multiplexer logic no room beside them, and it spread along the strips.
+The holds of the queues, tables and scheduler were removed (5b55ebf).
