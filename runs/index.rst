@@ -179,6 +179,34 @@ func mode. A stage that a run did not reach is marked "not reached".
      - not reached
      - 593,131 synthesized
 
+   * - r09 run M
+     - run L's placement with the tree and routing stages of 63a4f87
+     - GDS and sign-off checks (no ECO)
+     - -1.513 extracted (30 endpoints, func)
+     - -22.96 (endpoints, func)
+     - func met; shift removal -0.209
+     - 109 before repair
+     - 0 router violations; 4 antenna nets
+     - 593,131 synthesized
+   * - r09 run N
+     - a333a16 (scheduler stage, held queues and scheduler)
+     - global route (stopped)
+     - +0.005 after the tree
+     - not read
+     - met after the tree (1,242 buffers)
+     - 29,144 before repair
+     - not reached
+     - 595,754 synthesized
+   * - r09 run N2
+     - 5b55ebf (holds removed)
+     - placement, trial global route; tree stage started
+     - not read
+     - not read
+     - not read
+     - 24 (trial, before the tree)
+     - not reached
+     - 595,754 synthesized
+
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
 
@@ -196,3 +224,5 @@ Records:
   (r07_routing_run_h.rst)
 - r08: the test_mode tree, repair margins, the ECO trial on run H, runs
   I, J and L, and the core_clk tree trials (r08_repair_and_eco.rst)
+- r09: repair margins at the tree stage, run M to GDS and its sign-off
+  checks, runs N and N2 with the scheduler stage (r09_run_m_and_n.rst)

@@ -142,3 +142,94 @@ prefetch buffer (+0.05 m). Held at half density, 1,325 registers beside
 each column and 769 in the 150 um east strip left their decode and
 multiplexer logic no room beside them, and it spread along the strips.
 The holds of the queues, tables and scheduler were removed (5b55ebf).
+
+Two antenna rounds followed (264 and 39 diodes, each routed again to no
+violation) and left 4 nets. The routing stage took 2 hours 36 minutes,
+fill, the final report and the GDS 8 minutes.
+
+.. image:: r09_routing_m.png
+   :width: 600
+
+Sign-off checks of run M
+------------------------
+
+With the session's time left, the sign-off ran as two ``--only`` runs on
+run M's final database (``-D variant=base``, commit 63a4f87's
+configuration, before any ECO), each with its own folder: the timing,
+electrical, power and layout checks (-j 9, 28 minutes) and the rest (-j
+5). Between them they cover every check of a whole run except its
+``record``.
+
+============  ======  ======================================================
+Check         Result  Figure
+============  ======  ======================================================
+bench         pass    18 of 18 items
+gatesim       pass    20 of 20 items, both netlists
+equiv         pass    scan_en at 0
+structure     pass
+size          pass
+coverage      pass
+mutants       pass
+crossings     pass
+placement     pass
+macros        pass
+grid          pass    the tree inverters' supply pins are on the grid now
+routing       pass
+antenna       open    4 nets (ratios 403.6 against 400 on met2, and three
+                      on met4 at SRAM pins)
+power         pass    172.98 mW on the workload at tt
+ir            pass    0.42% worst static drop on VDD and on VSS, from the
+                      146 met5 pin shapes of each supply
+parasitics    pass
+corners       pass
+slack         open    func setup -1.513 ns at ss, 30 endpoints in port 1's
+                      scheduler; shift removal -0.209 ns at ss (link 0's
+                      read-pointer synchronizer, 66 endpoints)
+clocks        open    13 clock pins at 236 ps against 150 at tt
+electrical    open    928 pins over 0.5 ns slew at ss (95 at tt, 19 at ff),
+                      2 over capacitance
+sdc           pass
+constrained   pass
+exceptions    pass
+============  ======  ======================================================
+
+The grid and IR rows of the pending list were removed, since their
+checks reported nothing failing under them. The setup miss is the
+descriptor path of the global route, lengthened by routing: run M's
+netlist predates the scheduler stage (299cdd6), which ends that path in
+a register. The worst slew pin is the input of the ``test_mode`` tree's
+root buffer (2.19 ns at ss), on the net from the pin with its antenna
+diodes. Against run H (r07), slew misses at ss fell from 2,855 to 928,
+and the worst from 10.88 to 2.19 ns.
+
+Run N2: the scheduler stage and the write bands
+-----------------------------------------------
+
+Run N2 placed run N's floorplan again (the same netlist and write bands)
+without the holds, at 5b55ebf with 4 threads. Placement repair came back
+to run L's size (16,580 cells resized, 12,200 buffers) and the placed
+wirelength to 4.82 m. A trial global route of each placement before the
+tree (the flow's layer adjustments, ``scripts/channel_budget.tcl`` on the
+result) compares it with run L's:
+
+=====================================  ================  ================
+Trial global route of the placement    Run L (301beca)   Run N2 (5b55ebf)
+=====================================  ================  ================
+Demand (met1 to met4)                  790,130           769,665
+Overflow                               22                24
+Port 0 lower read channel (peak use)   89%, 2 overflow   85%, 2 overflow
+Port 0 middle channel                  113%              79%
+Port 0 upper read channel              94%               75%
+Port 1 lower read channel              42%, 1 overflow   42%
+Port 1 middle channel                  87%               71%
+Port 1 upper read channel              108%              103%
+Channels failing                       6 of 10           5 of 10
+=====================================  ================  ================
+
+The middle channels and port 0's upper read channel gained most. The
+shorter write bands and the descriptor stage are the two changes, but the
+nets that left each channel were not counted, so we cannot yet say how
+much each one gave. Port 1's upper read channel still carries port 0's
+PPI bus (66 nets in run L) beside its read data, and in column 0 only the
+outer channels meet the 70% rule. Run N2's tree stage was started at the end of the
+session.
