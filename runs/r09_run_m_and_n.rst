@@ -166,6 +166,8 @@ Check         Result  Figure
 bench         pass    18 of 18 items
 gatesim       pass    20 of 20 items, both netlists
 equiv         pass    scan_en at 0
+rtl           pass    14 of 44,417 compare points rest on random cycles
+lvs           pass    SRAM as a black box
 structure     pass
 size          pass
 coverage      pass

@@ -60,7 +60,7 @@ configuration on the database before any ECO.
 | Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | sign-off checks, run M (r09) | met |
 | Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 444b2f6 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 444b2f6 | met |
-| Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match RTLMATCH | sign-off checks, run M | RTLSTATE |
+| Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (14 of 44,417 compare points rest on random cycles) | sign-off checks, run M | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 444b2f6 | met |
 | Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 444b2f6 | met |
 | Scan shift through every chain | pass | 33 of 33, 128 bits each (run H: 32 of 32 on its final netlist) | `scan_shift.sh` on the netlist of CI's stitched placement at 4e79d74 | met before the tree; not yet on a final netlist at 33 chains |
@@ -76,7 +76,7 @@ configuration on the database before any ECO.
 | Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.20 / 0.43 ns (slow), 0.38 / 0.14 ns (fast) | `gray_paths.tcl`, run L after the tree | met before extraction |
 | Global-route overflow | none | 109 before repair (run L 130, run H 85) | run M global route | open |
 | Detailed-route violations | none | 0 after 14 iterations, and after both antenna rounds | run M | met |
-| Routing and LVS | clean | routing pass; LVS LVSRESULT | sign-off checks, run M | LVSSTATE |
+| Routing and LVS | clean | pass (LVS with the SRAM as a black box) | sign-off checks, run M | met |
 | Antenna rules | none | 4 nets (403.6 against 400 on met2, three on met4 at SRAM pins) | sign-off checks, run M | open |
 | DRC | clean | DRCRESULT | sign-off checks, run M | DRCSTATE |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 928 pins over 0.5 ns slew at ss (worst 2.19 ns at the `test_mode` tree's root), 2 over their capacitance limit (run H 2,855 and 18) | sign-off checks, run M before the ECO | open |
