@@ -40,10 +40,11 @@ foreach clock [all_clocks] {
 if {$clock_tree_built} { set_propagated_clock [all_clocks] }
 
 # PARASITICS
-# A SPEF name may hold {corner}, for extraction done once per corner
+# A SPEF name may hold {corner}, which stands for the Liberty corner's name
+# (ss_100C_1v60), as the sign-off names its extraction of each corner
 set spef [env_or CHECK_SPEF ""]
 if {$spef ne ""} {
-    set spef [string map [list "{corner}" $corner] $spef]
+    set spef [string map [list "{corner}" [dict get $corner_libs $corner]] $spef]
     read_spef $spef
     set parasitics "SPEF $spef"
 } else {

@@ -63,7 +63,7 @@ configuration on the database before any ECO.
 | Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (14 of 44,417 compare points rest on random cycles) | sign-off checks, run M | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 444b2f6 | met |
 | Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 444b2f6 | met |
-| Scan shift through every chain | pass | 33 of 33, 128 bits each (run H: 32 of 32 on its final netlist) | `scan_shift.sh` on the netlist of CI's stitched placement at 4e79d74 | met before the tree; not yet on a final netlist at 33 chains |
+| Scan shift through every chain | pass | 33 of 33 chains, 128 bits each (chains of 312 to 493 flops) | `scan_shift.sh` on run M's final netlist (r09) | met |
 | Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `check_floorplan.tcl`, CI at 444b2f6 | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
 | Cells | about 37,000 (estimate) | 74,552 synthesized at 299cdd6 (74,404 at b47d27a, 71,030 at run H), EB_DEPTH 16 | synthesis of run N at a333a16 | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
