@@ -21,7 +21,8 @@ source $flow_home/platforms/sky130hd/setRC.tcl
 
 # CLOCKS
 # Clocks are propagated once a tree is built, which shows as clock ports that drive only
-# buffers or inverters. Before that they stay ideal.
+# buffers or inverters. Before that they stay ideal. Antenna diodes that routing adds to
+# a clock port's net are not loads of the tree.
 proc is_repeater {master} {
     set cell [get_lib_cells -quiet [$master getName]]
     return [expr {[llength $cell] && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
@@ -33,7 +34,9 @@ foreach clock [all_clocks] {
         set term [[ord::get_db_block] findBTerm [get_full_name $source]]
         if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
         foreach load [[$term getNet] getITerms] {
-            if {[$load isInputSignal] && ![is_repeater [[$load getInst] getMaster]]} { set clock_tree_built 0 }
+            set master [[$load getInst] getMaster]
+            if {[$master getType] eq "CORE_ANTENNACELL"} continue
+            if {[$load isInputSignal] && ![is_repeater $master]} { set clock_tree_built 0 }
         }
     }
 }

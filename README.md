@@ -73,7 +73,7 @@ configuration on the database before any ECO.
 | Link clock skew / insertion | 0.5 / 3.0 ns | 0.298 / 2.709 ns worst (slow) | `clock_tree.tcl`, run M after the tree | met before extraction |
 | ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.216 / 2.873 ns (slow) | `clock_tree.tcl`, run M after the tree | met before extraction |
 | Port register skew and clock pin slew | sign-off's limits | port skew met; 13 clock pins at 236 ps against 150 at tt | sign-off checks, run M | open |
-| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.20 / 0.43 ns (slow), 0.38 / 0.14 ns (fast) | `gray_paths.tcl`, run L after the tree | met before extraction |
+| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.210 / 0.438 ns (slow), 0.372 / 0.133 ns (fast) | `gray_paths.tcl` on run M's final database with the sign-off's extraction (r09) | met |
 | Global-route overflow | none | 109 before repair (run L 130, run H 85) | run M global route | open |
 | Detailed-route violations | none | 0 after 14 iterations, and after both antenna rounds | run M | met |
 | Routing and LVS | clean | pass (LVS with the SRAM as a black box) | sign-off checks, run M | met |
