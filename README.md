@@ -25,7 +25,8 @@ static IR drop, the SDC and constraint checks. Open on run M: func setup
 -1.513 ns on the descriptor path that the scheduler stage cuts, shift-mode
 removal of -0.209 ns at link 0's read-pointer synchronizer, 928 slew and
 2 capacitance misses at ss, clock pin slew at tt on 13 pins, 4 antenna
-nets, the core clock's insertion (3.734 ns against 3.5), and 7 of 10
+nets, the core clock's insertion and skew (3.939 and 0.633 ns extracted,
+against 3.5 and 0.6), and 7 of 10
 channels over their track budget. The ECO on the routed database, which
 repairs slew, capacitance, clock leaves and timing, has not been run on
 run M. Run N, with the scheduler stage and placement holds for the
@@ -67,14 +68,14 @@ configuration on the database before any ECO.
 | Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `check_floorplan.tcl`, CI at 444b2f6 | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
 | Cells | about 37,000 (estimate) | 74,552 synthesized at 299cdd6 (74,404 at b47d27a, 71,030 at run H), EB_DEPTH 16 | synthesis of run N at a333a16 | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
-| Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met | run L (301beca), func SDC, placement parasitics | met |
+| Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met (run L); worst +0.005 ns with the scheduler stage (run N) | runs L (301beca) and N (a333a16), func SDC, placement parasitics | met |
 | Setup and hold, extracted, both modes | no negative slack | func setup -1.513 ns at ss (30 endpoints, the descriptor path that 299cdd6 cuts); func hold met; shift removal -0.209 ns at ss (66 endpoints) | sign-off checks, run M before the ECO | open |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 0.571 / 3.734 ns (slow), 0.262 / 1.591 ns (fast); run N's placement 0.475 / 4.017 ns, run H's 1.216 / 4.375 ns | `clock_tree.tcl` after run M's tree stage (r09) | skew met at the tree stage; insertion open |
-| Link clock skew / insertion | 0.5 / 3.0 ns | 0.298 / 2.709 ns worst (slow) | `clock_tree.tcl`, run M after the tree | met before extraction |
-| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.216 / 2.873 ns (slow) | `clock_tree.tcl`, run M after the tree | met before extraction |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.633 / 3.939 ns (slow), 0.303 / 1.539 ns (fast) extracted; 0.571 / 3.734 ns (slow) after the tree stage; run H's 1.216 / 4.375 ns | `clock_tree.tcl` on run M's final database with the sign-off's extraction (r09) | open |
+| Link clock skew / insertion | 0.5 / 3.0 ns | 0.369 / 2.661 ns worst (slow, extracted) | `clock_tree.tcl`, run M's final database | met |
+| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.196 / 2.791 ns (slow, extracted) | `clock_tree.tcl`, run M's final database | met |
 | Port register skew and clock pin slew | sign-off's limits | port skew met; 13 clock pins at 236 ps against 150 at tt | sign-off checks, run M | open |
 | Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.210 / 0.438 ns (slow), 0.372 / 0.133 ns (fast) | `gray_paths.tcl` on run M's final database with the sign-off's extraction (r09) | met |
-| Global-route overflow | none | 109 before repair (run L 130, run H 85) | run M global route | open |
+| Global-route overflow | none | 109 before repair (run L 130, run H 85); 24 in a trial of run N2's placement before the tree | run M global route, r09 trial | open |
 | Detailed-route violations | none | 0 after 14 iterations, and after both antenna rounds | run M | met |
 | Routing and LVS | clean | pass (LVS with the SRAM as a black box) | sign-off checks, run M | met |
 | Antenna rules | none | 4 nets (403.6 against 400 on met2, three on met4 at SRAM pins) | sign-off checks, run M | open |
@@ -102,9 +103,10 @@ The main ones:
   4 antenna nets on run M. The ECO on the routed database (`make eco`)
   repairs these classes and has so far run only as a trial on run H
   (r08); it was not run on run M.
-- The core clock's insertion: 3.734 ns against 3.5 at the slow corner
-  after run M's tree stage, with 0.571 ns of skew. The far strip's taps
-  arrive at up to 2.2 ns.
+- The core clock: 3.939 ns insertion and 0.633 ns skew at the slow corner
+  on run M's final database with the sign-off's extraction, against 3.5
+  and 0.6 ns (3.734 and 0.571 ns after the tree stage). The far strip's
+  taps arrive at up to 2.2 ns.
 - The channel track budget: run M's global route fails 7 of 10 channels
   (port 0's middle channel peaks at 117%). Column 0's own pin nets leave
   about 215 tracks at the peak boundaries for the 223 nets that cross it,
