@@ -235,3 +235,24 @@ much each one gave. Port 1's upper read channel still carries port 0's
 PPI bus (66 nets in run L) beside its read data, and in column 0 only the
 outer channels meet the 70% rule. Run N2's tree stage was started at the end of the
 session.
+
+The project's own checks on run M's final database, with the sign-off's
+extraction of each corner:
+
+===========================  =========================  =========================
+Check                        Slow corner                Fast corner
+===========================  =========================  =========================
+core_clk insertion / skew    3.939 / 0.633 ns (fail)    1.539 / 0.303 ns
+Link clocks, worst           2.661 / 0.369 ns           0.949 / 0.113 ns
+ahb_hclk                     2.791 / 0.196 ns           1.007 / 0.057 ns
+Gray bits, worst / spread    1.210 / 0.438 ns           0.372 / 0.133 ns
+===========================  =========================  =========================
+
+``scripts/scan_shift.sh`` on the final netlist shifted 128 bits through
+each of the 33 chains (312 to 493 flops) with no wrong or unknown bit.
+Two faults of our own scripts showed on this database and were fixed: a
+``{corner}`` in a SPEF name became ``slow`` or ``fast``, while the
+sign-off names its files by Liberty corner, so ``make signoff`` would
+have read no file (the check then fails); and the antenna diodes on a
+clock port's net made the clocks count as ideal, so the clock check
+measured nothing and failed.
