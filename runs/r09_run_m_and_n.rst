@@ -157,8 +157,9 @@ With the session's time left, the sign-off ran as two ``--only`` runs on
 run M's final database (``-D variant=base``, commit 63a4f87's
 configuration, before any ECO), each with its own folder: the timing,
 electrical, power and layout checks (-j 9, 28 minutes) and the rest (-j
-5). Between them they cover every check of a whole run except its
-``record``.
+5). Between them they ran every check of a whole run except ``record``
+and ``goals``: the second run's ``goals`` stopped with an error, since it
+judges the bench's figures and the bench had run in the first.
 
 ============  ======  ======================================================
 Check         Result  Figure
@@ -193,6 +194,9 @@ electrical    open    928 pins over 0.5 ns slew at ss (95 at tt, 19 at ff),
 sdc           pass
 constrained   pass
 exceptions    pass
+drc           pass    the kit's deck; density not checked, SRAM inside not
+                      checked
+goals         error   not judged (see above)
 ============  ======  ======================================================
 
 The grid and IR rows of the pending list were removed, since their

@@ -19,9 +19,10 @@ descriptor at each scheduler, whose path across an SRAM column failed
 setup (299cdd6). Run M (r09) is the latest run with a routed GDS. It was
 built with the flow of 63a4f87 from run L's placement, so its netlist
 predates the scheduler stage. Its sign-off checks, run as two `--only`
-runs that together cover every check, pass the bench on both netlists,
-equivalence, crossings, placement, macros, the power grid, routing, power,
-static IR drop, the SDC and constraint checks. Open on run M: func setup
+runs that between them ran every check but `record` and `goals`, pass the
+bench on both netlists, equivalence, the RTL match, crossings, placement,
+macros, the power grid, routing, DRC, LVS, power, static IR drop, the SDC
+and constraint checks. Open on run M: func setup
 -1.513 ns on the descriptor path that the scheduler stage cuts, shift-mode
 removal of -0.209 ns at link 0's read-pointer synchronizer, 928 slew and
 2 capacitance misses at ss, clock pin slew at tt on 13 pins, 4 antenna
@@ -79,7 +80,7 @@ configuration on the database before any ECO.
 | Detailed-route violations | none | 0 after 14 iterations, and after both antenna rounds | run M | met |
 | Routing and LVS | clean | pass (LVS with the SRAM as a black box) | sign-off checks, run M | met |
 | Antenna rules | none | 4 nets (403.6 against 400 on met2, three on met4 at SRAM pins) | sign-off checks, run M | open |
-| DRC | clean | DRCRESULT | sign-off checks, run M | DRCSTATE |
+| DRC | clean | pass (the kit's deck; density not checked, SRAM inside not checked) | sign-off checks, run M | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 928 pins over 0.5 ns slew at ss (worst 2.19 ns at the `test_mode` tree's root), 2 over their capacitance limit (run H 2,855 and 18) | sign-off checks, run M before the ECO | open |
 | Power | measured on the workload | 172.98 mW at tt | sign-off checks, run M | measured |
 | Static IR drop per rail | 3% or less | 0.42% worst on VDD and on VSS, from the block's met5 supply pins, 4 mW a macro | sign-off checks, run M | met |
