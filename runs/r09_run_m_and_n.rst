@@ -237,8 +237,21 @@ shorter write bands and the descriptor stage are the two changes, but the
 nets that left each channel were not counted, so we cannot yet say how
 much each one gave. Port 1's upper read channel still carries port 0's
 PPI bus (66 nets in run L) beside its read data, and in column 0 only the
-outer channels meet the 70% rule. Run N2's tree stage was started at the end of the
-session.
+outer channels meet the 70% rule. Run N2's tree stage (4 threads, 22 minutes) then gave:
+
+.. code-block:: text
+
+   core_clk balance after legalization, pass 3: latest 3.733 ns, 0 swapped, 0 removed
+   [INFO RSZ-0034] Found 6209 slew violations.
+       final |  ...  |   -0.016 |  ...  | u_csr.ahb_hrdata\[3\]$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 1484 hold buffers.
+
+Setup after the tree is -0.016 ns, on the AHB read path (ahb_hclk), and
+the scheduler's paths are not among the worst. ``scripts/clock_tree.tcl``
+reads core_clk at 3.739 ns insertion and 0.448 ns skew at the slow corner
+(1.591 and 0.270 ns fast), the link clocks at 2.617 / 0.225 ns worst and
+``ahb_hclk`` at 2.916 / 0.254 ns. Run N2's global route and routing were
+not run in this session.
 
 The project's own checks on run M's final database, with the sign-off's
 extraction of each corner:
