@@ -1,5 +1,5 @@
-r09: repair margins at the tree stage, run M to GDS, and run N with the scheduler stage and the held queues
-==========================================================================================================
+r09: repair margins at the tree stage, run M to GDS, and runs N and N2 with the scheduler stage
+===============================================================================================
 
 Run L's global route (r08) spent 105 of its 154 minutes repairing slew
 and capacitance. We moved the margin to the tree stage, took run L's
@@ -89,60 +89,6 @@ reached no violation in its 14th iteration (88 minutes, 12 threads):
    [INFO GRT-0012] Found 136 antenna violations.
    [INFO GRT-0015] Inserted 264 diodes.
 
-Run N: the scheduler stage and held queues
-------------------------------------------
-
-A read-only count of run L's global route classified the nets at the
-peak boundary of each failing channel by the registers at their ends.
-Port 0's upper read channel held 54 descriptor queue reads and 23 queue
-writes besides the 70 read nets of its macros, because the placer had
-split port 0's queues across column 0 (368 of 512 entries west, 144 in
-the spine). Port 1's scheduler was split across column 1, so its worst
-path crossed twice. The middle channels' pin bands, open to the east
-mouth, held depacketizer 2 and scheduler 1 logic. The count also showed
-that column 0 is near its capacity: its channels' own pin nets take
-about 338 tracks at the peak boundaries, which leaves about 215 for the
-223 nets that cross it.
-
-Run N took three fixes from that count, built from synthesis at a333a16
-with 3 threads a stage:
-
-- The scheduler stages the oldest descriptor in a register and reads the
-  next block a cycle ahead (299cdd6), so that both crossings of column 1
-  end in registers. The header path grows from 6 to 7 cycles. The bench,
-  coverage and mutants pass (CI at 444b2f6).
-- The descriptor queues, the order queue and the next-block tables were
-  held with the allocation registers, and port 1's scheduler registers in
-  the east strip at mid height (b55ccf1).
-- The write channels' pin bands are open only for 340 um from the
-  column's west edge, since the write pins end at 296 um (b55ccf1).
-
-Synthesis gave 74,552 cells (14,557 flops) and 595,754 um2, 48.54% of
-the frozen core. After the tree, setup met at +0.005 ns (the AHB read
-path), and core_clk read 4.017 ns insertion and 0.475 ns skew at the
-slow corner. The scheduler path no longer appeared among the worst. But
-the placement had spread:
-
-=================================  ================  ================
-Figure                             Run M             Run N
-=================================  ================  ================
-Repair at placement, resized       16,572 (run L)    20,266
-Repair at placement, buffers       12,690 (run L)    16,168
-Placed wirelength (HPWL)           4.93 m (run L)    6.10 m
-Global route demand, met2          308,225           420,400
-Global route overflow              109               29,144
-=================================  ================  ================
-
-Run N was stopped in its global route. Net bounding boxes summed by the
-registers at their ends (run L's placement against run N's) put most of
-the growth on nets between unnamed gates (+0.59 m, mostly north-south)
-and on the held structures themselves: the next-block tables (+0.08 and
-+0.07 m), the descriptor queues (+0.07 m each) and scheduler 1's
-prefetch buffer (+0.05 m). Held at half density, 1,325 registers beside
-each column and 769 in the 150 um east strip left their decode and
-multiplexer logic no room beside them, and it spread along the strips.
-The holds of the queues, tables and scheduler were removed (5b55ebf).
-
 Two antenna rounds followed (264 and 39 diodes, each routed again to no
 violation) and left 4 nets. The routing stage took 2 hours 36 minutes,
 fill, the final report and the GDS 8 minutes.
@@ -208,6 +154,81 @@ root buffer (2.19 ns at ss), on the net from the pin with its antenna
 diodes. Against run H (r07), slew misses at ss fell from 2,855 to 928,
 and the worst from 10.88 to 2.19 ns.
 
+The project's own checks on run M's final database, with the sign-off's
+extraction of each corner:
+
+===========================  =========================  =========================
+Check                        Slow corner                Fast corner
+===========================  =========================  =========================
+core_clk insertion / skew    3.939 / 0.633 ns (fail)    1.539 / 0.303 ns
+Link clocks, worst           2.661 / 0.369 ns           0.949 / 0.113 ns
+ahb_hclk                     2.791 / 0.196 ns           1.007 / 0.057 ns
+Gray bits, worst / spread    1.210 / 0.438 ns           0.372 / 0.133 ns
+===========================  =========================  =========================
+
+``scripts/scan_shift.sh`` on the final netlist shifted 128 bits through
+each of the 33 chains (312 to 493 flops) with no wrong or unknown bit.
+Two faults of our own scripts showed on this database and were fixed: a
+``{corner}`` in a SPEF name became ``slow`` or ``fast``, while the
+sign-off names its files by Liberty corner, so ``make signoff`` would
+have read no file (the check then fails); and the antenna diodes on a
+clock port's net made the clocks count as ideal, so the clock check
+measured nothing and failed.
+
+Run N: the scheduler stage and held queues
+------------------------------------------
+
+A read-only count of run L's global route classified the nets at the
+peak boundary of each failing channel by the registers at their ends.
+Port 0's upper read channel held 54 descriptor queue reads and 23 queue
+writes besides the 70 read nets of its macros, because the placer had
+split port 0's queues across column 0 (368 of 512 entries west, 144 in
+the spine). Port 1's scheduler was split across column 1, so its worst
+path crossed twice. The middle channels' pin bands, open to the east
+mouth, held depacketizer 2 and scheduler 1 logic. The count also showed
+that column 0 is near its capacity: its channels' own pin nets take
+about 338 tracks at the peak boundaries, which leaves about 215 for the
+223 nets that cross it.
+
+Run N took three fixes from that count, built from synthesis at a333a16
+with 3 threads a stage:
+
+- The scheduler stages the oldest descriptor in a register and reads the
+  next block a cycle ahead (299cdd6), so that both crossings of column 1
+  end in registers. The header path grows from 6 to 7 cycles. The bench,
+  coverage and mutants pass (CI at 444b2f6).
+- The descriptor queues, the order queue and the next-block tables were
+  held with the allocation registers, and port 1's scheduler registers in
+  the east strip at mid height (b55ccf1).
+- The write channels' pin bands are open only for 340 um from the
+  column's west edge, since the write pins end at 296 um (b55ccf1).
+
+Synthesis gave 74,552 cells (14,557 flops) and 595,754 um2, 48.54% of
+the frozen core. After the tree, setup met at +0.005 ns (the AHB read
+path), and core_clk read 4.017 ns insertion and 0.475 ns skew at the
+slow corner. The scheduler path no longer appeared among the worst. But
+the placement had spread:
+
+=================================  ================  ================
+Figure                             Run M             Run N
+=================================  ================  ================
+Repair at placement, resized       16,572 (run L)    20,266
+Repair at placement, buffers       12,690 (run L)    16,168
+Placed wirelength (HPWL)           4.93 m (run L)    6.10 m
+Global route demand, met2          308,225           420,400
+Global route overflow              109               29,144
+=================================  ================  ================
+
+Run N was stopped in its global route. Net bounding boxes summed by the
+registers at their ends (run L's placement against run N's) put most of
+the growth on nets between unnamed gates (+0.59 m, mostly north-south)
+and on the held structures themselves: the next-block tables (+0.08 and
++0.07 m), the descriptor queues (+0.07 m each) and scheduler 1's
+prefetch buffer (+0.05 m). Held at half density, 1,325 registers beside
+each column and 769 in the 150 um east strip left their decode and
+multiplexer logic no room beside them, and it spread along the strips.
+The holds of the queues, tables and scheduler were removed (5b55ebf).
+
 Run N2: the scheduler stage and the write bands
 -----------------------------------------------
 
@@ -252,24 +273,3 @@ reads core_clk at 3.739 ns insertion and 0.448 ns skew at the slow corner
 (1.591 and 0.270 ns fast), the link clocks at 2.617 / 0.225 ns worst and
 ``ahb_hclk`` at 2.916 / 0.254 ns. Run N2's global route and routing were
 not run in this session.
-
-The project's own checks on run M's final database, with the sign-off's
-extraction of each corner:
-
-===========================  =========================  =========================
-Check                        Slow corner                Fast corner
-===========================  =========================  =========================
-core_clk insertion / skew    3.939 / 0.633 ns (fail)    1.539 / 0.303 ns
-Link clocks, worst           2.661 / 0.369 ns           0.949 / 0.113 ns
-ahb_hclk                     2.791 / 0.196 ns           1.007 / 0.057 ns
-Gray bits, worst / spread    1.210 / 0.438 ns           0.372 / 0.133 ns
-===========================  =========================  =========================
-
-``scripts/scan_shift.sh`` on the final netlist shifted 128 bits through
-each of the 33 chains (312 to 493 flops) with no wrong or unknown bit.
-Two faults of our own scripts showed on this database and were fixed: a
-``{corner}`` in a SPEF name became ``slow`` or ``fast``, while the
-sign-off names its files by Liberty corner, so ``make signoff`` would
-have read no file (the check then fails); and the antenna diodes on a
-clock port's net made the clocks count as ideal, so the clock check
-measured nothing and failed.
