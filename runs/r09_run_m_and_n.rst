@@ -3,10 +3,11 @@ r09: repair margins at the tree stage, run M to GDS, and runs N and N2 with the 
 
 Run L's global route (r08) spent 105 of its 154 minutes repairing slew
 and capacitance. We moved the margin to the tree stage, took run L's
-placement through run M to GDS and a whole sign-off, and read the
+placement through run M to GDS and the sign-off checks, and read the
 channels and the scheduler path of its global route. The fixes that
-followed went into run N, which was built from synthesis and judged at
-global route.
+followed went into run N, built from synthesis, which overflowed in
+global routing and was stopped. Run N2 placed the same netlist without
+run N's placement holds and was judged by a trial global route.
 
 Run M: the margin at the tree stage
 -----------------------------------
@@ -273,3 +274,31 @@ reads core_clk at 3.739 ns insertion and 0.448 ns skew at the slow corner
 (1.591 and 0.270 ns fast), the link clocks at 2.617 / 0.225 ns worst and
 ``ahb_hclk`` at 2.916 / 0.254 ns. Run N2's global route and routing were
 not run in this session.
+
+CI and the utilization check
+----------------------------
+
+CI at f0919ae, the first commit with the scheduler stage, passed the
+bench, coverage, mutants and latency and then failed the floorplan check:
+
+.. code-block:: text
+
+   FAIL utilization        48.54% at floorplan against 48% +/- 0.5 points
+
+The outline has been fixed since RTL freeze, and ``flow/die_area.tcl``
+already said that a later netlist only reports its utilization against
+it, but both utilization checks still held the current netlist to 48%
+within half a point. They now hold the freeze netlist's figure, which
+sized the outline (48.04%), and report the current one beside it
+(444b2f6). ``make utilization`` passed on run N's floorplan and failed
+with ``LIMITS=utilization=0.45``. CI then passed at 444b2f6 (23 minutes)
+and at b1a9c61 (17 minutes).
+
+Not run
+-------
+
+- The ECO on run M's routed database, and with it a sign-off of an ECO
+  database.
+- A whole ``signoff run`` in one piece, and so ``goals`` and ``record``.
+- Run N2's global route and routing, and any layout of the scheduler
+  stage past the tree stage.
