@@ -290,7 +290,7 @@ already said that a later netlist only reports its utilization against
 it, but both utilization checks still held the current netlist to 48%
 within half a point. They now hold the freeze netlist's figure, which
 sized the outline (48.04%), and report the current one beside it
-(444b2f6). ``make utilization`` passed on run N's floorplan and failed
+(444b2f6). ``make utilization`` passed on a floorplan of run N's netlist and failed
 with ``LIMITS=utilization=0.45``. CI then passed at 444b2f6 (23 minutes)
 and at b1a9c61 (17 minutes).
 
