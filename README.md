@@ -54,19 +54,19 @@ configuration on the database before any ECO.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 444b2f6 | met |
-| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 444b2f6 | met |
-| Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 444b2f6 | met |
-| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned | bench run bonded, CI at 444b2f6 | met in the bench |
-| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 444b2f6 | met |
+| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 73ed8e3 | met |
+| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 73ed8e3 | met |
+| Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 73ed8e3 | met |
+| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned | bench run bonded, CI at 73ed8e3 | met in the bench |
+| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 73ed8e3 | met |
 | Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | sign-off checks, run M (r09) | met |
-| Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 444b2f6 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 444b2f6 | met |
+| Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 73ed8e3 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 73ed8e3 | met |
 | Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (14 of 44,417 compare points rest on random cycles) | sign-off checks, run M | met |
-| No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 444b2f6 | met |
-| Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 444b2f6 | met |
+| No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 73ed8e3 | met |
+| Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 73ed8e3 | met |
 | Scan shift through every chain | pass | 33 of 33 chains, 128 bits each (chains of 312 to 493 flops) | `scan_shift.sh` on run M's final netlist (r09) | met |
-| Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `check_floorplan.tcl`, CI at 444b2f6 | met at freeze |
+| Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `check_floorplan.tcl`, CI at 73ed8e3 | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
 | Cells | about 37,000 (estimate) | 74,552 synthesized at 299cdd6 (74,404 at b47d27a, 71,030 at run H), EB_DEPTH 16 | synthesis of run N at a333a16 | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
 | Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met (run L); worst +0.005 ns with the scheduler stage (run N) | runs L (301beca) and N (a333a16), func SDC, placement parasitics | met |
@@ -85,7 +85,7 @@ configuration on the database before any ECO.
 | Power | measured on the workload | 172.98 mW at tt | sign-off checks, run M | measured |
 | Static IR drop per rail | 3% or less | 0.42% worst on VDD and on VSS, from the block's met5 supply pins, 4 mW a macro | sign-off checks, run M | met |
 | Channel track budget | peak under 70% of tracks, no overflow | 7 of 10 channels fail on run M's global route (peak 117% in port 0's middle channel); a trial global route of run N2's placement fails 5 of 10 (peak 103%, port 1's upper read channel), against 6 of 10 for run L's placement | `channel_budget.tcl`, run M and the trials of r09 | open |
-| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 444b2f6 | met |
+| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 73ed8e3 | met |
 | Crossings | every crossing listed with its scheme | pass | sign-off checks, run M | met |
 
 ## Open items
@@ -162,4 +162,4 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 23 minutes at commit 444b2f6.
+environment (PDK_ROOT unset), it passed in 18 minutes at commit 73ed8e3; the commits after it change only the records.
