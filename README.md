@@ -111,7 +111,7 @@ The main ones:
 - The channel track budget: run M's global route fails 7 of 10 channels
   (port 0's middle channel peaks at 117%). Column 0's own pin nets leave
   about 215 tracks at the peak boundaries for the 223 nets that cross it,
-  so placement alone cannot meet the budget there (r09). Run N's holds of
+  so we do not expect placement alone to meet the budget there (r09). Run N's holds of
   the descriptor queues and port 1's scheduler made routing far worse and
   were removed.
 - Runtime: with the margin at the tree stage, run M's global route took
