@@ -320,7 +320,7 @@ Line limit            2,880 / 5,760 B    1920 pixels of RAW12, 3840 bonded
 Descriptor queue      8 per link         23 blocks a line, short packets between
 Order queue           16 per port        both links' queues
 Error counters        26 x 16 bits       6 classes x 4 links, and 2 pairs
-Scan chains           32                 one domain each, 500 flops at most
+Scan chains           33                 one domain each, 500 flops at most
 ====================  =================  =================================================
 
 RTL freeze

@@ -230,6 +230,13 @@ each column and 769 in the 150 um east strip left their decode and
 multiplexer logic no room beside them, and it spread along the strips.
 The holds of the queues, tables and scheduler were removed (5b55ebf).
 
+.. image:: r09_placement_n.png
+   :width: 600
+
+Run N's detailed placement: the held allocation boxes beside each column
+and the scheduler box in the east strip, with the logic around them
+spread north and south along the strips.
+
 Run N2: the scheduler stage and the write bands
 -----------------------------------------------
 
