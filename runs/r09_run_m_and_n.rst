@@ -233,9 +233,8 @@ The holds of the queues, tables and scheduler were removed (5b55ebf).
 .. image:: r09_placement_n.png
    :width: 600
 
-Run N's detailed placement: the held allocation boxes beside each column
-and the scheduler box in the east strip, with the logic around them
-spread north and south along the strips.
+Run N's detailed placement, with the macro columns outlined and the
+channel blockages in orange.
 
 Run N2: the scheduler stage and the write bands
 -----------------------------------------------
