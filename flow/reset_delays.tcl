@@ -3,7 +3,9 @@
 # flops near a pin see it after a buffer or two, up to 1.0 ns before their late clock
 # (run G). The resizer's hold repair does not lengthen these removal and crossing paths,
 # so each flop pin that a reset port reaches through plain buffers (the port buffer and
-# repeaters, not the reset trees) gets two delay cells.
+# repeaters, not the reset trees) gets two delay cells. So does the pin's input of each
+# synchronizer's test-mode bypass mux, whose output resets the domain in shift: without
+# it, run M's link 0 pointer synchronizer missed removal by 0.209 ns at the slow corner.
 set block [ord::get_db_block]
 set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set delayed 0
@@ -20,6 +22,8 @@ foreach port {core_rst_n link0_rst_n link1_rst_n link2_rst_n link3_rst_n ahb_hre
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {[string match sky130_fd_sc_hd__*df* $master] && [[$pin getMTerm] getName] in {RESET_B SET_B D}} {
                 lappend loads "[$inst getName]/[[$pin getMTerm] getName]"
+            } elseif {[regexp {__mux2i?_[0-9]+$} $master] && [[$pin getMTerm] getName] in {A0 A1}} {
+                lappend loads "[$inst getName]/[[$pin getMTerm] getName]"
             }
         }
         if {![llength $loads]} continue
@@ -34,4 +38,4 @@ foreach port {core_rst_n link0_rst_n link1_rst_n link2_rst_n link3_rst_n ahb_hre
         incr delayed [llength $loads]
     }
 }
-puts "Reset pin delays: $delayed flop pins behind two $delay_cell each"
+puts "Reset pin delays: $delayed pins behind two $delay_cell each"
