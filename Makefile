@@ -8,28 +8,37 @@ FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/csitx/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
+# A new checkout is newer than any kept result, so ORFS alone would redo every stage.
+# Each stage's result therefore carries a digest of its inputs' content, and results
+# whose digest still matches are touched before ORFS runs and stamped after it.
+STAMPS = python3 scripts/flow_stamps.py --work $(FLOW_WORK)
+define orfs_stage
+	$(STAMPS) restore
+	$(ORFS) $(1); status=$$?; $(STAMPS) record; exit $$status
+endef
+
 .PHONY: synth floorplan place cts global-route route finish check-floorplan layout-image
 
 synth:
-	$(ORFS) synth
+	$(call orfs_stage,synth)
 
 floorplan:
-	$(ORFS) floorplan
+	$(call orfs_stage,floorplan)
 
 place:
-	$(ORFS) place
+	$(call orfs_stage,place)
 
 cts:
-	$(ORFS) cts
+	$(call orfs_stage,cts)
 
 global-route:
-	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(call orfs_stage,$(FLOW_RESULTS)/5_1_grt.odb)
 
 route:
-	$(ORFS) route
+	$(call orfs_stage,route)
 
 finish:
-	$(ORFS) finish
+	$(call orfs_stage,finish)
 
 check-floorplan: place
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) \
@@ -46,7 +55,7 @@ PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
 .PHONY: global-place check-floorplan-gp early bench latency reset-xcheck ci
 
 global-place:
-	$(ORFS) $(PLACED_GP)
+	$(call orfs_stage,$(PLACED_GP))
 
 check-floorplan-gp: global-place
 	CHECK_DB=$(PLACED_GP) openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -112,12 +121,14 @@ ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/csitx/eco
 .PHONY: eco
 
 eco: finish
-	signoff run signoff/csitx.toml -D variant=base --only parasitics --out $(ECO_PARASITICS)
-	ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	if $(STAMPS) fresh --stage eco; then echo "eco: current"; exit 0; fi; \
+	signoff run signoff/csitx.toml -D variant=base --only parasitics --out $(ECO_PARASITICS) && \
+	ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl && \
+	mkdir -p $(ECO_RESULTS) && \
+	cp $(FLOW_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/ && \
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+	$(STAMPS) record
 
 # HAND-OFF VIEWS
 # Each corner gets an openroad session of its own, since with both corners loaded the
