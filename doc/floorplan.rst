@@ -262,8 +262,8 @@ Clock        Enters           Tree
 ===========  ===============  =================================================
 core_clk     east, middle     inverter root, hubs and ribs along the middle channel,
                               taps on a 220 um grid, clock gates a level above the
-                              registers; the 16 SRAM clock pins join the register
-                              taps
+                              registers; the 16 SRAM clock pins on taps of their
+                              own
 link<k>_clk  west, link k     inside the west strip, next to link k's pins
 ahb_hclk     south, spine     inside the csr area at the south of the spine
 ===========  ===============  =================================================
@@ -281,13 +281,25 @@ stock tree's nine levels:
   the long run west alone;
 - a rib for each tap column on each side of the channel;
 - register taps (clkinv_8) on a 220 um grid, at the centre of their
-  registers and macro clock pins;
+  registers, with at most 200 registers a tap, since the tree builder
+  puts a net of more than 200 sinks behind one more level of cluster
+  buffers (0.3 to 0.5 ns at the slow corner); a fuller cell is cut
+  across its longer side;
+- SRAM taps (clkinv_4) for the SRAM clock pins of each grid cell, placed
+  by the pins rather than the macro, which drive their one or two pins
+  with no tree below;
 - gate taps for clock gates within 150 um of each other, so that each
   gate stands a level above the register trees;
 - gates with more than 200 registers, or with registers spread over more
   than 800 um, on their side's hub instead of a gate tap, since their
   trees are the deepest and widest (the gearbox gates with 474 registers
   each, the csr's snapshot and configuration gates).
+
+A hub that drives only the rib beside it is a clkinv_4, which takes load
+off the root net. The tree builder works below the taps and gates without
+sink clustering, which with taps of at most 200 registers would reach
+only the gearbox and snapshot trees, where its cluster buffers hung on
+branch buffers of 10 to 20 loads.
 
 Every path has four inversions. The inverters are marked dont_touch, so
 that neither the flow's clock inverter cloning nor repair changes them.
@@ -296,9 +308,11 @@ The link and fabric clocks get the stock tree. After the tree,
 that ends more than 0.2 ns earlier, one delay cell a round: a clkbuf_8
 after a register tap, ahead of the tap's register trees only, a clkbuf_2
 ahead of a gate, and a clkbuf_4 beside an SRAM clock pin, outside the
-macro. The tree builder hangs a tap's SRAM clock pins on a small tree of
-their own, so each pin is a branch of its own, padded no later than the
-earliest register that captures its read data, less 0.05 ns. A cell that
+macro. Each SRAM clock pin is a branch of its own, padded no later than
+the earliest register that captures its read data, less 0.05 ns. Those
+registers are found through the repair buffers on the read nets; before
+run C the padding looked at the direct loads only, found none, and left
+SRAM clock pins of run N2 up to 0.149 ns after their capture registers. A cell that
 carries its branch more than 0.05 ns past the latest is swapped for a
 stronger one, which is quicker into the same load, and removed if the
 strongest still does. The cells stand at their branch heads until the

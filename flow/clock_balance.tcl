@@ -66,7 +66,29 @@ proc branch_arrivals {} {
 }
 
 # An SRAM's read data is captured by the registers at its dout1 pins, so neither of
-# its clock pins is padded past the earliest of them
+# its clock pins is padded past the earliest of them. Placement repair buffers the read
+# outputs, so the registers are found through buffers. Reading the direct loads only,
+# the padding found none and set the SRAM pins of run C up to 0.23 ns after them.
+proc capture_clock_pins {net depth} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+        if {$depth < 4 && [llength $cell] && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[capture_clock_pins [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+            continue
+        }
+        set clock_pin [get_pins -quiet [$inst getName]/CLK]
+        if {[llength $clock_pin]} { lappend pins $clock_pin }
+    }
+    return $pins
+}
+
 proc capture_limits {} {
     set limits {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -74,11 +96,7 @@ proc capture_limits {} {
         set earliest ""
         foreach iterm [$inst getITerms] {
             if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                set capture [$load getInst]
-                set clock_pin [get_pins -quiet [$capture getName]/CLK]
-                if {![llength $clock_pin]} continue
+            foreach clock_pin [capture_clock_pins [$iterm getNet] 0] {
                 set arrival [get_property $clock_pin arrival_max_rise]
                 if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
             }
@@ -96,7 +114,7 @@ proc branch_target {head target limits} {
     return $target
 }
 
-# The tree builder gives the SRAM clock pins of a tap a small tree of their own
+# Whether a tree pin leads to registers
 proc feeds_registers {iterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} { return 0 }
@@ -117,8 +135,7 @@ proc insert_delay {head master} {
     set x [expr {double([lindex $location 0]) / $dbu}]
     set y [expr {double([lindex $location 1]) / $dbu}]
     if {$kind eq "tap"} {
-        # after the tap, ahead of its register trees, since the SRAM clock pins on the
-        # tap's net are branches of their own
+        # after the tap, ahead of its register trees
         set net [$iterm getNet]
         set loads {}
         foreach other [$net getITerms] {

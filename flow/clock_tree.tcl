@@ -104,9 +104,12 @@ set ::clock_tree_inverters {}
 set root_net [$port getNet]
 set gates {}
 set sinks {}
+set macro_pins {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
         lappend gates $iterm
     } else {
         lappend sinks $iterm
@@ -140,8 +143,11 @@ foreach iterm $gates {
     }
 }
 
+# An SRAM clock pin is placed by the pin, not by the macro, since the two clock pins of
+# one macro are on different edges, 650 um or more apart
 proc location_of {iterm} {
     set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] }
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -167,12 +173,11 @@ foreach strip $strips {
     }
 }
 
-set members {}
-foreach iterm $sinks {
+proc nearest_cell {iterm} {
     lassign [location_of $iterm] x y
     set best ""
     set index 0
-    foreach cell $cells {
+    foreach cell $::clock_tree_grid {
         set distance [expr {abs([lindex $cell 2] - $x) + abs([lindex $cell 3] - $y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
@@ -180,7 +185,17 @@ foreach iterm $sinks {
         }
         incr index
     }
-    dict lappend members $nearest $iterm
+    return $nearest
+}
+
+set ::clock_tree_grid $cells
+set members {}
+foreach iterm $sinks {
+    dict lappend members [nearest_cell $iterm] $iterm
+}
+set macro_members {}
+foreach iterm $macro_pins {
+    dict lappend macro_members [nearest_cell $iterm] $iterm
 }
 
 # Clock gates within the gate reach of one another share a tap
@@ -212,7 +227,7 @@ foreach iterm $shallow_gates {
 # driven by hubs of their own.
 set inward [expr {$pin_x > ($core_left + $core_right) / 2 ? -10000 : 10000}]
 set root [place_inverter core_clk_root $trunk_master [expr {$pin_x + $inward}] $trunk_y]
-foreach iterm [concat $sinks $gates] { $iterm disconnect }
+foreach iterm [concat $sinks $macro_pins $gates] { $iterm disconnect }
 [input_of $root] connect $root_net
 
 set hubs {}
@@ -245,6 +260,17 @@ foreach strip $strips {
     incr index
 }
 
+# A hub that drives only the rib beside it is a clkinv_4, to lighten the root. On run N2
+# the root drove 0.50 pF, and its slew of about 0.53 ns at the hub inputs slowed every hub.
+set light_hub_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+foreach hub [dict values $hubs] {
+    set loads 0
+    foreach iterm [[output_net $hub] getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 1} { $hub swapMaster $light_hub_master }
+}
+
 # TAPS
 proc centre_of {iterms} {
     set sum_x 0
@@ -257,14 +283,60 @@ proc centre_of {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# The tree builder gathers the sinks of a net of more than 200 into clusters behind buffers
+# of their own, which is one level more (0.3 to 0.5 ns at the slow corner), so a fuller
+# cell is cut across its longer side into taps of at most 200 registers. On run N2 every
+# register tap of 220 or more had that level, and none of 190 or fewer.
+set tap_size 200
 set tap_nets {}
 dict for {cell_index cell_sinks} $members {
     set column [lindex $cells $cell_index 1]
-    lassign [centre_of $cell_sinks] x y
-    set tap [place_inverter core_clk_tap_${cell_index}_registers $tap_master $x $y]
+    set parts [expr {([llength $cell_sinks] + $tap_size - 1) / $tap_size}]
+    set groups [list $cell_sinks]
+    if {$parts > 1} {
+        set xs {}
+        set ys {}
+        foreach iterm $cell_sinks {
+            lassign [location_of $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set keyed {}
+        foreach iterm $cell_sinks { lappend keyed [list [lindex [location_of $iterm] $axis] $iterm] }
+        set sorted {}
+        foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+        set size [expr {([llength $sorted] + $parts - 1) / $parts}]
+        set groups {}
+        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+            lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+        }
+    }
+    set part 0
+    foreach group $groups {
+        set name [expr {[llength $groups] > 1 ? "core_clk_tap_${cell_index}_${part}_registers" : "core_clk_tap_${cell_index}_registers"}]
+        lassign [centre_of $group] x y
+        set tap [place_inverter $name $tap_master $x $y]
+        [input_of $tap] connect [output_net [dict get $ribs $column]]
+        foreach iterm $group { $iterm connect [output_net $tap] }
+        lappend tap_nets [[output_net $tap] getName]
+        incr part
+    }
+}
+
+# SRAM clock pins get taps of their own, which drive their one or two pins without a
+# tree. On a register tap the tree builder moves the registers behind a buffer of their
+# own, and the tap, placed between them and the SRAM pins, drove a 450 um net. On run N2
+# the four such taps beside column 0 were the latest branches (3.50 to 3.70 ns). An SRAM
+# tap is a clkinv_4 to spare its rib, since on run C the ribs beside the macro columns
+# had up to 0.56 ns of slew.
+set macro_tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+dict for {cell_index pins} $macro_members {
+    set column [lindex $cells $cell_index 1]
+    lassign [centre_of $pins] x y
+    set tap [place_inverter core_clk_tap_${cell_index}_macros $macro_tap_master $x $y]
     [input_of $tap] connect [output_net [dict get $ribs $column]]
-    foreach iterm $cell_sinks { $iterm connect [output_net $tap] }
-    lappend tap_nets [[output_net $tap] getName]
+    foreach iterm $pins { $iterm connect [output_net $tap] }
 }
 
 # A gate tap hangs on the rib nearest its gates, so that the gate stands a level above
@@ -325,7 +397,11 @@ set_cts_config -skip_nets core_clk
 clock_tree_synthesis {*}$tree_args
 reset_cts_config
 
-puts "core_clk: root, [dict size $hubs] hubs, [dict size $ribs] ribs, [llength $tap_nets] register taps, [llength $gated_names] clock gates, [llength $deep_gates] of them on hubs"
+puts "core_clk: root, [dict size $hubs] hubs, [dict size $ribs] ribs, [llength $tap_nets] register taps, [dict size $macro_members] SRAM taps, [llength $gated_names] clock gates, [llength $deep_gates] of them on hubs"
 # A second run of the tree builder in one session crashed while placing dummy loads, so
-# the core taps go without them
-set ::env(CTS_ARGS) [concat $tree_args [list -dont_use_dummy_load -clk_nets [join [concat $tap_nets $gated_names] " "]]]
+# the core taps go without them. The taps hold at most 200 registers, so sink clustering
+# would reach only the gated trees of the gearboxes and the csr snapshot (474 and 444
+# registers). On run N2 their cluster buffers hung on branch buffers of 10 to 20 loads,
+# which took 0.55 to 0.71 ns, so the core trees are built without clustering.
+set core_args [lsearch -all -inline -not -exact $tree_args -sink_clustering_enable]
+set ::env(CTS_ARGS) [concat $core_args [list -dont_use_dummy_load -clk_nets [join [concat $tap_nets $gated_names] " "]]]
