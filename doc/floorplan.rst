@@ -310,10 +310,10 @@ after a register tap, ahead of the tap's register trees only, a clkbuf_2
 ahead of a gate, and a clkbuf_4 beside an SRAM clock pin, outside the
 macro. Each SRAM clock pin is a branch of its own, padded no later than
 the earliest register that captures its read data, less 0.05 ns. Those
-registers are found through the repair buffers on the read nets; before
-run C the padding looked at the direct loads only, found none, and left
-SRAM clock pins of run N2 up to 0.149 ns after their capture registers. A cell that
-carries its branch more than 0.05 ns past the latest is swapped for a
+registers are found through the repair buffers on the read nets. Before
+run Q the padding looked at the direct loads only, found none, and left
+SRAM clock pins of run N2 up to 0.149 ns after their capture registers.
+A cell that carries its branch more than 0.05 ns past the latest is swapped for a
 stronger one, which is quicker into the same load, and removed if the
 strongest still does. The cells stand at their branch heads until the
 design is legalized, which moves them apart and lengthens their wires,

@@ -68,7 +68,7 @@ proc branch_arrivals {} {
 # An SRAM's read data is captured by the registers at its dout1 pins, so neither of
 # its clock pins is padded past the earliest of them. Placement repair buffers the read
 # outputs, so the registers are found through buffers. Reading the direct loads only,
-# the padding found none and set the SRAM pins of run C up to 0.23 ns after them.
+# the padding found none and set the SRAM pins of run Q up to 0.23 ns after them.
 proc capture_clock_pins {net depth} {
     set pins {}
     foreach load [$net getITerms] {

@@ -328,7 +328,7 @@ dict for {cell_index cell_sinks} $members {
 # tree. On a register tap the tree builder moves the registers behind a buffer of their
 # own, and the tap, placed between them and the SRAM pins, drove a 450 um net. On run N2
 # the four such taps beside column 0 were the latest branches (3.50 to 3.70 ns). An SRAM
-# tap is a clkinv_4 to spare its rib, since on run C the ribs beside the macro columns
+# tap is a clkinv_4 to spare its rib, since on run Q the ribs beside the macro columns
 # had up to 0.56 ns of slew.
 set macro_tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
 dict for {cell_index pins} $macro_members {

@@ -86,7 +86,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # clocks get the stock tree, with clustering. After the tree, early branches are padded
 # with delay cells up to the latest branch. On run J's placement the 220 um grid took the
 # latest branch before padding from 3.94 to 3.77 ns, with the gates on hubs, and on run
-# N2's the SRAM taps and the 200-register cap took it from 3.70 to 3.36 ns (run C).
+# N2's the SRAM taps and the 200-register cap took it from 3.70 to 3.36 ns (run Q).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export CLOCK_TAP_PITCH        = 220

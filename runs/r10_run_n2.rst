@@ -96,3 +96,60 @@ descriptor-queue nets that the pins do not move.
 
 .. image:: r10_placement_p.png
    :width: 600
+
+Run Q: the core_clk tree on run N2's placement
+----------------------------------------------
+
+Run N2's tree stage gave core_clk 3.739 ns of insertion at the slow
+corner (3.5 ns allowed), and run M's routed database 3.939 ns extracted.
+We read run N2's tree database branch by branch. The latest branches
+before padding were four register taps beside column 0 (3.50 to 3.70 ns),
+and the cause was below the taps, not in the trunk:
+
+- The SRAM clock pins were assigned to taps by the macro's centre, so
+  those taps stood between their registers and the macros and drove a
+  450 um net (0.43 to 0.45 ns, against 0.13 to 0.17 ns for a tap with
+  registers only), and the tree builder put the registers behind one
+  more buffer.
+- Every register tap with 220 or more registers had one more level of
+  cluster buffers (the tree builder clusters nets of more than 200
+  sinks), and none with 190 or fewer. Tap 69 (323 registers) took
+  1.30 ns below the tap.
+- The gated gearbox and snapshot trees (474 and 444 registers) hung
+  their cluster buffers on branch buffers of 10 to 20 loads, at 0.55 to
+  0.71 ns a level.
+- The balance found no capture registers behind the buffered SRAM read
+  nets, so it never held the SRAM clock pins to them: six SRAMs of run N2
+  were clocked up to 0.149 ns after their capture registers.
+
+The fix (5f08177) gives the SRAM clock pins taps of their own, caps a
+register tap at 200 registers, makes a hub that drives one rib a
+clkinv_4, builds the core trees without sink clustering and traces the
+capture registers through buffers. Run Q is the tree stage alone from run
+N2's placement with 3 threads. Its first trial (SRAM taps clkinv_8,
+without the balance fix) left six SRAMs up to 0.229 ns late and ribs
+beside the columns at 0.56 ns of slew; the second, with the fix and
+clkinv_4 SRAM taps, is the one committed.
+
+=====================================  ==================  ==================
+Tree stage (placement estimate)        Run N2              Run Q
+=====================================  ==================  ==================
+Latest branch before padding           3.697 ns            3.361 ns
+core_clk insertion / skew, slow        3.739 / 0.448 ns    3.389 / 0.424 ns
+core_clk insertion / skew, fast        1.591 / 0.270 ns    1.411 / 0.272 ns
+Link and fabric clocks                 pass                pass, unchanged
+Setup after repair                     -0.016 ns           -0.016 ns
+Hold buffers                           1,484               992
+Latest SRAM clock past its capture     0.149 ns            none
+core_clk tree pins over 0.5 ns slew    40 (worst 0.60)     65 (worst 0.60)
+Tree stage                             22 min, 4 threads   24 min, 3 threads
+=====================================  ==================  ==================
+
+``make clock-tree`` passed at both corners on run Q's database. Run M's
+extraction added 0.2 ns to its tree-stage insertion, so run Q's tree is
+expected near 3.6 ns once routed; that was not run. The latest branches
+are now the line buffer 0 queue gates behind their gate tap and the
+gearbox 0 tree, whose 474 registers behind one gate set a floor near
+3.3 ns unless the gate is split. 25 more tree pins exceed the 0.5 ns slew
+limit, on the branch buffers of the gated trees built without clustering.
+Run Q was not routed, extracted or signed off.
