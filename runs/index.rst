@@ -199,11 +199,38 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 595,754 synthesized
    * - r09 run N2
      - 5b55ebf (holds removed)
-     - placement, trial global route; tree stage started
+     - placement, trial global route; tree stage
+     - -0.016 after the tree
      - not read
-     - not read
-     - not read
+     - met after the tree (1,484 buffers)
      - 24 (trial, before the tree)
+     - not reached
+     - 595,754 synthesized
+   * - r10 run N2 to GDS
+     - 6861326 (route and finish)
+     - GDS and a whole sign-off
+     - +0.006 at global route; -0.166 extracted (4 endpoints, func)
+     - -0.252 extracted (func)
+     - func met; shift removal -0.158
+     - 115 before repair
+     - 0 router violations, 0 antenna nets; DRC pass
+     - 595,754 synthesized
+   * - r10 run P (PPI pins swapped)
+     - 6861326 with ppi0 south
+     - placement, trial global route
+     - not read
+     - not read
+     - not read
+     - 7 (trial, before the tree)
+     - not reached
+     - 595,754 synthesized
+   * - r10 run Q (core_clk tree)
+     - 5f08177 on run N2's placement
+     - tree stage
+     - -0.016 after the tree
+     - not read
+     - met after the tree (992 buffers)
+     - not run
      - not reached
      - 595,754 synthesized
 
@@ -226,3 +253,5 @@ Records:
   I, J and L, and the core_clk tree trials (r08_repair_and_eco.rst)
 - r09: repair margins at the tree stage, run M to GDS and its sign-off
   checks, runs N and N2 with the scheduler stage (r09_run_m_and_n.rst)
+- r10: run N2 to GDS and its whole sign-off, run P with the PPI pin
+  halves swapped, and run Q's core_clk tree (r10_run_n2.rst)

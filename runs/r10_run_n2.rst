@@ -60,6 +60,88 @@ The channel budget on run N2's global route (``make channel-budget``):
    1      2           182        5   135    74%        0  FAIL
    1      3           184       47   197   107%        1  FAIL
 
+Run N2: detailed routing and GDS
+--------------------------------
+
+Detailed routing started from that global route and reached no violation
+in its 11th iteration, after 57 minutes with 12 threads (run M: 14
+iterations, 88 minutes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 65338.   (0th iteration)
+   [INFO DRT-0199]   Number of violations = 6173.    (3rd iteration)
+   [INFO DRT-0199]   Number of violations = 27.      (8th iteration)
+   [INFO DRT-0199]   Number of violations = 0.       (11th iteration)
+   [INFO GRT-0012] Found 134 antenna violations.
+   [INFO GRT-0015] Inserted 253 diodes.
+   [INFO GRT-0012] Found 6 antenna violations.
+   [INFO GRT-0015] Inserted 8 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+Each antenna round was routed again to no violation, and none was left.
+The routing stage took 2 hours 4 minutes, fill, the final report and the
+GDS 10 minutes. The stage's own final report, with its own extraction,
+gave a worst setup slack of +0.06 ns.
+
+.. image:: r10_routing_n2.png
+   :width: 600
+
+Run N2: whole sign-off
+----------------------
+
+``signoff run signoff/csitx.toml -D variant=base -j 8 --record`` ran
+whole on run N2's final database before the ECO, in both modes at the
+three corners, in 62 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL csitx (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical
+   fail pending/*: nothing fails under the pending row csitx:antenna: remove the row
+   fail setup/func/ss_100C_1v60: -0.16591 ns (at least 0), ahb_haddr[10] to u_csr.ahb_hrdata[25]$_DFF_PN0_/D; 4 of 29672 endpoints miss
+   fail removal/shift/ss_100C_1v60: -0.15846 ns (at least 0), link3_rst_n to u_ingress_3.wr_gray[3]$_DFFE_PN0P_/RESET_B; 36 of 2866 endpoints miss
+   fail slew/func/ss_100C_1v60: 829 pins over; worst _106614_/B 1.854 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 3 pins over; worst u_line_buffer_0.u_ram_3.u_sram/dout1[30] 58.47 fF (at most 27.56)
+   fail slew/func/tt_025C_1v80: 150.46 ps (at most 150), u_scheduler_0.ppi_data[6]$_DFFE_PN0N_/CLK; 1 of 14557 pins over
+
+The antenna check itself passed: its one failure is our pending row for
+run M's four nets, which the tool asks us to remove, and we did. The
+other 24 checks passed: lock, design, size, structure, bench, equiv
+(scan_en at 0), coverage, gatesim, placement, crossings, grid, macros,
+mutants, parasitics, corners, power (172.42 mW at tt), ir (0.42% on VDD,
+0.41% on VSS), routing, lvs (SRAM as a black box), rtl (14 of 44,657
+compare points on random cycles), exceptions, constrained, sdc, drc (the
+kit's deck, density not checked) and goals. The figures went to
+``runs/signoff.csv``.
+
+=============================  ===========================  ===========================
+Sign-off figure (ss)           Run M (r09, split run)       Run N2 (whole run)
+=============================  ===========================  ===========================
+func setup                     -1.513 ns, 30 endpoints      -0.166 ns, 4 endpoints
+shift removal                  -0.209 ns, 66 endpoints      -0.158 ns, 36 endpoints
+Slew / capacitance pins        928 / 2                      829 / 3
+Clock pins over 150 ps (tt)    13                           1 (150.46 ps)
+Antenna nets                   4                            0
+=============================  ===========================  ===========================
+
+The setup misses are AHB read-data registers behind an 11 ns input
+budget. The removal misses run from ``link3_rst_n`` through the reset
+synchronizer's test-mode bypass mux to link 3's write pointer, which
+the bypass delay cells of c0ecda0 cover and run N2's tree stage
+predates. The worst slew is a gearbox skid register of depacketizer 3
+that drives 126.4 fF against its 102.5 fF limit.
+
+The project's own checks on the final database with the sign-off's
+extraction:
+
+- ``make clock-tree``: core_clk 3.837 ns insertion and 0.663 ns skew at
+  the slow corner (fail), 1.489 and 0.292 ns at the fast; the link clocks
+  at most 2.543 / 0.270 ns and ahb_hclk 2.846 / 0.236 ns (pass).
+- ``make gray-paths``: every Gray bit within 1.192 ns and 0.378 ns of
+  spread at the slow corner, 0.363 and 0.113 ns at the fast (pass).
+- ``scripts/scan_shift.sh`` on the final netlist: 33 of 33 chains, 128
+  bits each (pass).
+
 Run P: PPI pins swapped
 -----------------------
 

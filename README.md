@@ -8,7 +8,7 @@ are pooled in eight 512x32 SRAM macros, and two port schedulers send
 them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 50 MHz AHB-Lite port.
 
-![routing of run M, macros in pink (r09)](runs/r09_routing_m.png)
+![routing of run N2, macros in pink (r10)](runs/r10_routing_n2.png)
 
 **Status: not signed off.** The RTL is frozen (commit bc63067) with three
 later changes: the gearbox's byte rotation, which gate-level simulation
@@ -16,23 +16,19 @@ called for (fdd7414), arrival stamps on the link FIFO words, by which the
 deskew pairs align words, for design review case 16 (b47d27a, with a 23rd
 core_clk scan chain in 99659c5), and a register stage for the oldest line
 descriptor at each scheduler, whose path across an SRAM column failed
-setup (299cdd6). Run M (r09) is the latest run with a routed GDS. It was
-built with the flow of 63a4f87 from run L's placement, so its netlist
-predates the scheduler stage. Its sign-off checks, run as two `--only`
-runs that between them ran every check but `record` and `goals`, pass the
-bench on both netlists, equivalence, the RTL match, crossings, placement,
-macros, the power grid, routing, DRC, LVS, power, static IR drop, the SDC
-and constraint checks. Open on run M: func setup
--1.513 ns on the descriptor path that the scheduler stage cuts, shift-mode
-removal of -0.209 ns at link 0's read-pointer synchronizer, 928 slew and
-2 capacitance misses at ss, clock pin slew at tt on 13 pins, 4 antenna
-nets, the core clock's insertion and skew (3.939 and 0.633 ns extracted,
-against 3.5 and 0.6), and 7 of 10
-channels over their track budget. The ECO on the routed database, which
-repairs slew, capacitance, clock leaves and timing, has not been run on
-run M. Run N, with the scheduler stage and placement holds for the
-descriptor queues, overflowed in global routing and was stopped, and the
-holds were removed (r09).
+setup (299cdd6). Run N2 (r10) is the latest run with a routed GDS and
+the first with the current netlist: placed at 5b55ebf, routed with the
+flow of 6861326 and signed off by one whole `signoff run` on its final
+database before the ECO. Passing there: the bench on RTL and both
+netlists, equivalence, the RTL match, coverage, mutants, crossings,
+placement, macros, the power grid, routing, antennas, LVS, power, static
+IR drop, parasitics and the SDC and constraint checks. Open on run N2:
+func setup -0.166 ns on 4 AHB read-data endpoints, shift-mode removal of
+-0.158 ns at link 3's write pointer (36 endpoints, through the reset
+synchronizer's test-mode bypass), 829 slew and 3 capacitance misses at
+ss, one clock pin at 150.46 ps against 150 at tt, the core clock's
+insertion and skew (3.837 and 0.663 ns extracted, against 3.5 and 0.6),
+and 6 of 10 channels over their track budget.
 Function figures come from the CI run at the commit named below, layout
 figures from the runs named in each row.
 
@@ -47,10 +43,11 @@ and with the scheduler stage 74,552 cells and 595,754 um2, 48.54%.
 
 Figures name the run and commit that made them. Timing and clock figures
 at the slow corner rest on the SRAM's typical-only Liberty (with its 10%
-derate), so they are estimates for paths through a macro. Run M was
-built from run L's placement (synthesis at 301beca) with the tree and
-routing stages of 63a4f87, and its sign-off checks ran at 63a4f87's
-configuration on the database before any ECO.
+derate), so they are estimates for paths through a macro. Run N2 was
+synthesized and placed at 5b55ebf (on run N's floorplan of a333a16),
+with the tree stage of 5b55ebf and the routing and finishing stages of
+6861326, and its whole sign-off ran at 5f08177's configuration, whose
+sign-off files equal 6861326's, on the database before any ECO.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -59,65 +56,68 @@ configuration on the database before any ECO.
 | Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 73ed8e3 | met |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned | bench run bonded, CI at 73ed8e3 | met in the bench |
 | Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 73ed8e3 | met |
-| Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | sign-off checks, run M (r09) | met |
+| Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run N2 (r10) | met |
 | Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 73ed8e3 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 73ed8e3 | met |
-| Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (14 of 44,417 compare points rest on random cycles) | sign-off checks, run M | met |
+| Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (14 of 44,657 compare points rest on random cycles) | whole sign-off, run N2 | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 73ed8e3 | met |
 | Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 73ed8e3 | met |
-| Scan shift through every chain | pass | 33 of 33 chains, 128 bits each (chains of 312 to 493 flops) | `scan_shift.sh` on run M's final netlist (r09) | met |
+| Scan shift through every chain | pass | 33 of 33 chains, 128 bits each | `scan_shift.sh` on run N2's final netlist (r10) | met |
 | Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `check_floorplan.tcl`, CI at 73ed8e3 | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
 | Cells | about 37,000 (estimate) | 74,552 synthesized at 299cdd6 (74,404 at b47d27a, 71,030 at run H), EB_DEPTH 16 | synthesis of run N at a333a16 | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
 | Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met (run L); worst +0.005 ns with the scheduler stage (run N) | runs L (301beca) and N (a333a16), func SDC, placement parasitics | met |
-| Setup and hold, extracted, both modes | no negative slack | func setup -1.513 ns at ss (30 endpoints, the descriptor path that 299cdd6 cuts); func hold met; shift removal -0.209 ns at ss (66 endpoints) | sign-off checks, run M before the ECO | open |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 0.633 / 3.939 ns (slow), 0.303 / 1.539 ns (fast) extracted; 0.571 / 3.734 ns (slow) after the tree stage; run H's 1.216 / 4.375 ns | `clock_tree.tcl` on run M's final database with the sign-off's extraction (r09) | open |
-| Link clock skew / insertion | 0.5 / 3.0 ns | 0.369 / 2.661 ns worst (slow, extracted) | `clock_tree.tcl`, run M's final database | met |
-| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.196 / 2.791 ns (slow, extracted) | `clock_tree.tcl`, run M's final database | met |
-| Port register skew and clock pin slew | sign-off's limits | port skew met; 13 clock pins at 236 ps against 150 at tt | sign-off checks, run M | open |
-| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.210 / 0.438 ns (slow), 0.372 / 0.133 ns (fast) | `gray_paths.tcl` on run M's final database with the sign-off's extraction (r09) | met |
-| Global-route overflow | none | 109 before repair (run L 130, run H 85); 24 in a trial of run N2's placement before the tree | run M global route, r09 trial | open |
-| Detailed-route violations | none | 0 after 14 iterations, and after both antenna rounds | run M | met |
-| Routing and LVS | clean | pass (LVS with the SRAM as a black box) | sign-off checks, run M | met |
-| Antenna rules | none | 4 nets (403.6 against 400 on met2, three on met4 at SRAM pins) | sign-off checks, run M | open |
-| DRC | clean | pass (the kit's deck; density not checked, SRAM inside not checked) | sign-off checks, run M | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 928 pins over 0.5 ns slew at ss (worst 2.19 ns at the `test_mode` tree's root), 2 over their capacitance limit (run H 2,855 and 18) | sign-off checks, run M before the ECO | open |
-| Power | measured on the workload | 172.98 mW at tt | sign-off checks, run M | measured |
-| Static IR drop per rail | 3% or less | 0.42% worst on VDD and on VSS, from the block's met5 supply pins, 4 mW a macro | sign-off checks, run M | met |
-| Channel track budget | peak under 70% of tracks, no overflow | 7 of 10 channels fail on run M's global route (peak 117% in port 0's middle channel); a trial global route of run N2's placement fails 5 of 10 (peak 103%, port 1's upper read channel), against 6 of 10 for run L's placement | `channel_budget.tcl`, run M and the trials of r09 | open |
+| Setup and hold, extracted, both modes | no negative slack | func setup -0.166 ns at ss (4 AHB read-data endpoints); func hold met; shift removal -0.158 ns at ss (36 endpoints, link 3's write pointer through the reset bypass) | whole sign-off, run N2 before the ECO (r10) | open |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.663 / 3.837 ns (slow), 0.292 / 1.489 ns (fast) extracted on run N2; 0.424 / 3.389 ns (slow) at the tree stage with the tree of 5f08177 (run Q, not routed) | `clock_tree.tcl` on run N2's final database with the sign-off's extraction, and on run Q (r10) | open |
+| Link clock skew / insertion | 0.5 / 3.0 ns | 0.270 / 2.543 ns worst (slow, extracted) | `clock_tree.tcl`, run N2's final database | met |
+| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.236 / 2.846 ns (slow, extracted) | `clock_tree.tcl`, run N2's final database | met |
+| Port register skew and clock pin slew | sign-off's limits | port skew met; 1 clock pin at 150.46 ps against 150 at tt | whole sign-off, run N2 | open |
+| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.192 / 0.378 ns (slow), 0.363 / 0.113 ns (fast) | `gray_paths.tcl` on run N2's final database with the sign-off's extraction (r10) | met |
+| Global-route overflow | none | 115 before repair (run M 109); 7 in a trial of run P's placement, 24 of run N2's | run N2 global route, r10 trial | open |
+| Detailed-route violations | none | 0 after 11 iterations, and after both antenna rounds | run N2 | met |
+| Routing and LVS | clean | pass (LVS with the SRAM as a black box) | whole sign-off, run N2 | met |
+| Antenna rules | none | 0 nets (the check's only failure is the stale pending row, now removed) | whole sign-off, run N2 | met |
+| DRC | clean | pass (the kit's deck; density not checked, SRAM inside not checked) | whole sign-off, run N2 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 829 pins over 0.5 ns slew at ss (worst 1.854 ns on a depacketizer 3 skid register's net), 3 over their capacitance limit | whole sign-off, run N2 before the ECO | open |
+| Power | measured on the workload | 172.42 mW at tt | whole sign-off, run N2 | measured |
+| Static IR drop per rail | 3% or less | 0.42% on VDD and 0.41% on VSS, from the block's met5 supply pins, 4 mW a macro | whole sign-off, run N2 | met |
+| Channel track budget | peak under 70% of tracks, no overflow | 6 of 10 channels fail on run N2's global route (peak 107% in port 1's upper read channel, 20 overflow in port 0's middle channel); trials of the placements: run N2 5 of 10, run P (PPI pins swapped) 4 of 10 | `channel_budget.tcl`, run N2 and the trials of r10 | open |
 | Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 73ed8e3 | met |
-| Crossings | every crossing listed with its scheme | pass | sign-off checks, run M | met |
+| Crossings | every crossing listed with its scheme | pass | whole sign-off, run N2 | met |
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and reason.
 The main ones:
 
-- Setup: run M's netlist predates the scheduler stage, and its descriptor
-  path across column 1 misses func setup by 1.513 ns after routing. The
-  stage (299cdd6) passes the bench, coverage and mutants, and after run
-  N's tree the path was no longer among the worst (setup +0.005 ns), but
-  no layout with it has been routed.
-- Shift-mode removal at link 0's read-pointer synchronizer (-0.209 ns at
-  ss, 66 endpoints), slew (928 pins at ss, worst at the `test_mode` tree's
-  root), 2 capacitance misses, 13 clock pins over the slew limit at tt and
-  4 antenna nets on run M. The ECO on the routed database (`make eco`)
-  repairs these classes and has so far run only as a trial on run H
-  (r08); it was not run on run M.
-- The core clock: 3.939 ns insertion and 0.633 ns skew at the slow corner
-  on run M's final database with the sign-off's extraction, against 3.5
-  and 0.6 ns (3.734 and 0.571 ns after the tree stage). The far strip's
-  taps arrive at up to 2.2 ns.
-- The channel track budget: run M's global route fails 7 of 10 channels
-  (port 0's middle channel peaks at 117%). Column 0's own pin nets leave
-  about 215 tracks at the peak boundaries for the 223 nets that cross it,
-  so we do not expect placement alone to meet the budget there (r09). Run N's holds of
-  the descriptor queues and port 1's scheduler made routing far worse and
-  were removed.
-- Runtime: with the margin at the tree stage, run M's global route took
-  53 minutes (run L 154), detailed routing with its antenna rounds 2 hours
-  36 minutes. A rebuild takes about five hours to GDS on this machine,
-  and about eight with the ECO and the sign-off.
+- Timing on run N2 before the ECO: func setup -0.166 ns on 4 AHB
+  read-data endpoints, and shift-mode removal -0.158 ns at link 3's write
+  pointer (36 endpoints), reached from the reset pin through the
+  synchronizer's test-mode bypass mux. The bypass now gets delay cells at
+  the tree stage and in the ECO (c0ecda0); run N2's tree stage predates
+  that.
+- Slew (829 pins at ss), 3 capacitance misses and one clock pin at
+  150.46 ps at tt on run N2. The ECO on the routed database (`make eco`)
+  repairs these classes; its first run on run N2 is recorded in r10.
+- The core clock: 3.837 ns insertion and 0.663 ns skew at the slow corner
+  on run N2's final database with the sign-off's extraction, against 3.5
+  and 0.6 ns. The tree of 5f08177 (SRAM clock pins on taps of their own,
+  taps of at most 200 registers) gave 3.389 / 0.424 ns at the tree stage
+  on run N2's placement (run Q); with run N2's extraction adding about
+  0.1 to 0.2 ns, that is expected near the limit, not shown.
+- The channel track budget: run N2's global route fails 6 of 10 channels
+  (port 1's upper read channel peaks at 107%, port 0's middle channel has
+  20 overflow). Column 0's own pin nets leave about 215 tracks at the
+  peak boundaries for the 223 nets that cross it, so we do not expect
+  placement alone to meet the budget there (r09). Swapping the PPI pin
+  halves moved port 0's PPI bus into port 1's lower read channel and was
+  not adopted (run P, r10).
+- Runtime: run N2's global route took 33 minutes and detailed routing
+  with its antenna rounds 2 hours 4 minutes at 12 threads, the whole
+  sign-off 62 minutes. A rebuild takes about four and a half hours to
+  GDS on this machine, and about seven with the ECO and the sign-off.
+  `make` keeps each stage whose inputs' content is unchanged (bc1648b),
+  so a rebuild over a kept `build/` restarts at the first changed stage.
 - The gearbox converts one group of four samples a cycle. That keeps up
   with one link in every format, but a bonded pair that converts narrow
   input (RAW8 to RAW12, YUV) is limited to one group a cycle, short of
