@@ -162,4 +162,4 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 18 minutes at commit 79ff2f1 (and at 73ed8e3, whose figures the table cites; the commits between change only the records).
+environment (PDK_ROOT unset), it passed in 17 minutes at commit cfa11d2 (and at bc1648b and 73ed8e3; the table's function figures are 73ed8e3's, and the RTL and testbench are unchanged since).
