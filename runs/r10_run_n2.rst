@@ -142,6 +142,32 @@ extraction:
 - ``scripts/scan_shift.sh`` on the final netlist: 33 of 33 chains, 128
   bits each (pass).
 
+Run N2: the routed-database ECO
+-------------------------------
+
+The ECO of the Makefile's ``eco`` recipe (``flow/eco.tcl`` of 5f08177,
+6 threads) ran on run N2's final database with the sign-off's
+extraction, beside the whole sign-off:
+
+.. code-block:: text
+
+   ECO before repair: setup -0.167 ns, hold 0.133 ns
+   [INFO RSZ-0034] Found 731 slew violations.
+   [INFO RSZ-0039] Resized 505 instances.
+   [INFO RSZ-0038] Inserted 75 buffers in 376 nets.
+   ECO: 2 clock leaf buffers on 2 pin groups
+   Reset pin delays: 5 pins behind two sky130_fd_sc_hd__dlygate4sd3_1 each
+   [INFO RSZ-0094] Found 7 endpoints with setup violations.
+   [INFO RSZ-0033] No hold violations found.
+   ECO: 1729 nets rerouted on 601 new, resized or moved cells
+
+Timing repair ended at +0.046 ns, short of its 0.05 ns margin on one AHB
+read-data endpoint. Detailed routing of the changed nets went from
+14,737 violations to none in 14 iterations, and the antenna check then
+found 71 nets, where the routing stage had left none; we have not traced
+which of the changed nets they are. The ECO's first antenna round
+inserted 239 diodes and routed again, from 7,256 violations down to 1,180
+after four iterations, when the session's time ran out.
 Run P: PPI pins swapped
 -----------------------
 
@@ -235,3 +261,19 @@ gearbox 0 tree, whose 474 registers behind one gate set a floor near
 3.3 ns unless the gate is split. 25 more tree pins exceed the 0.5 ns slew
 limit, on the branch buffers of the gated trees built without clustering.
 Run Q was not routed, extracted or signed off.
+
+Not run
+-------
+
+- The ECO's result: no ``eco`` variant was built, so the sign-off, the
+  own checks and the hand-off views of this record all read run N2's
+  database before the ECO.
+- Run Q's tree was not routed or extracted, and run P went no further
+  than the trial global route of its placement.
+- ``make signoff`` from a clean checkout was not run as one command. Run
+  N2's stages were run one by one with the flow's targets, and its
+  global-route stage ran twice (the second run, which ``do-route``
+  starts, was stopped after 7 minutes before it wrote anything; the
+  first run's log is the one quoted).
+- The utilization check cannot read run N2's floorplan, which predates
+  the frozen-area property.
