@@ -237,7 +237,10 @@ The flow closes both modes with one SDC, the functional one with
 ``scan_en`` freed and timed as in shift against every clock at its mean
 arrival (30% of the functional period for setup), so that the scan enable
 tree gets hold repair. ``test_mode`` is a constant in both modes and stays
-at 0 in the flow, which buffers it by a tree of its own.
+at 0 in the flow, which buffers it by a tree of its own. The flow
+therefore never times a reset pin's path through a synchronizer's
+test-mode bypass, so the flops and bypass muxes that a reset pin reaches
+through plain buffers get two delay cells each, for removal in shift.
 
 Read data from a macro changes after the falling edge, so only half a
 cycle is left to the capture register, which takes dout1 with no logic in
