@@ -138,7 +138,7 @@ The main ones:
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | ORFS configuration and the floorplan, power grid, scan, placement and routing hooks |
-| `scripts/`, `tests/` | the project's own checks, the hand-off view writer and their harnesses |
+| `scripts/`, `tests/` | the project's own checks, the hand-off view writer, the flow's stage digests and their harnesses |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | plan, interface specification, unit notes, floorplan, design review, verification plan |
 | `runs/` | the run table and a record of each run that decided something |
