@@ -1,13 +1,14 @@
-r10: run N2 to GDS, and a trial of the PPI pin halves
-=====================================================
+r10: run N2 to GDS and its sign-off, the PPI pin trial and a new core_clk tree
+==============================================================================
 
 Run N2 (r09) had placed the netlist with the scheduler stage (299cdd6)
 and built its tree, and its global route had not been run. We took it
 through global and detailed routing to GDS, with 12 threads a stage, and
-ran the sign-off on its final database. Beside it, run P placed the same
-netlist with the two ports' PPI pins swapped between the halves of the
-east edge, to see whether port 0's PPI bus leaves column 1's upper read
-channel.
+ran the sign-off whole on its final database, with the ECO beside it.
+Alongside, run P placed the same netlist with the two ports' PPI pins swapped
+between the halves of the east edge, to see whether port 0's PPI bus
+leaves column 1's upper read channel, and run Q rebuilt run N2's tree
+stage with a changed core_clk tree.
 
 The flow files that run N2's global route and later stages read are
 those of 6861326. Its floorplan is run N's (a333a16), which predates the
