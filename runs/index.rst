@@ -226,11 +226,11 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 595,754 synthesized
    * - r10 run Q (core_clk tree)
      - 5f08177 on run N2's placement
-     - tree stage
-     - -0.016 after the tree
+     - global route
+     - +0.004 at global route
      - not read
-     - met after the tree (992 buffers)
-     - not run
+     - met after the tree (992 buffers) and at global route (88)
+     - 123 before repair
      - not reached
      - 595,754 synthesized
 

@@ -261,7 +261,12 @@ are now the line buffer 0 queue gates behind their gate tap and the
 gearbox 0 tree, whose 474 registers behind one gate set a floor near
 3.3 ns unless the gate is split. 25 more tree pins exceed the 0.5 ns slew
 limit, on the branch buffers of the gated trees built without clustering.
-Run Q was not routed, extracted or signed off.
+At the end of the session run Q's global route ran from that database
+(8 threads, 30 minutes): 123 overflow before repair (run N2 115), setup
++0.004 ns after repair (run N2 +0.006), 88 hold buffers (run N2 114), and
+the same 6 of 10 channels over the budget, with port 0's middle channel
+at 86% and 3 overflow (run N2 20). Run Q was not routed in detail,
+extracted or signed off.
 
 Not run
 -------
@@ -269,8 +274,8 @@ Not run
 - The ECO's result: no ``eco`` variant was built, so the sign-off, the
   own checks and the hand-off views of this record all read run N2's
   database before the ECO.
-- Run Q's tree was not routed or extracted, and run P went no further
-  than the trial global route of its placement.
+- Run Q's tree was not routed in detail or extracted, and run P went no
+  further than the trial global route of its placement.
 - ``make signoff`` from a clean checkout was not run as one command. Run
   N2's stages were run one by one with the flow's targets, and its
   global-route stage ran twice (the second run, which ``do-route``
