@@ -167,8 +167,11 @@ read-data endpoint. Detailed routing of the changed nets went from
 14,737 violations to none in 14 iterations, and the antenna check then
 found 71 nets, where the routing stage had left none; we have not traced
 which of the changed nets they are. The ECO's first antenna round
-inserted 239 diodes and routed again, from 7,256 violations down to 1,180
-after four iterations, when the session's time ran out.
+inserted 239 diodes and routed again to no violation (7,256 violations
+at its first iteration, 0 at its 14th), and 10 nets were still over
+the rule. The second round had inserted 26 diodes for them when we
+stopped the ECO at the end of the session, 2 hours 4 minutes after it
+started, before it wrote a database.
 Run P: PPI pins swapped
 -----------------------
 
@@ -271,9 +274,10 @@ extracted or signed off.
 Not run
 -------
 
-- The ECO's result: no ``eco`` variant was built, so the sign-off, the
-  own checks and the hand-off views of this record all read run N2's
-  database before the ECO.
+- The ECO was stopped in its second antenna round and no ``eco``
+  variant was built, so the sign-off and the own checks of this record
+  read run N2's database before the ECO, and no hand-off views were
+  written.
 - Run Q's tree was not routed in detail or extracted, and run P went no
   further than the trial global route of its placement.
 - ``make signoff`` from a clean checkout was not run as one command. Run

@@ -98,7 +98,10 @@ The main ones:
   that.
 - Slew (829 pins at ss), 3 capacitance misses and one clock pin at
   150.46 ps at tt on run N2. The ECO on the routed database (`make eco`)
-  repairs these classes; its first run on run N2 is recorded in r10.
+  repairs these classes. On run N2 it repaired 731 slew misses and the
+  setup paths (+0.046 ns) and added the reset bypass delays, but its
+  rerouted nets broke the antenna rule on 71 nets, and it was stopped
+  in its second antenna round with 10 nets left (r10).
 - The core clock: 3.837 ns insertion and 0.663 ns skew at the slow corner
   on run N2's final database with the sign-off's extraction, against 3.5
   and 0.6 ns. The tree of 5f08177 (SRAM clock pins on taps of their own,
