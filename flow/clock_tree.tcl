@@ -173,11 +173,11 @@ foreach strip $strips {
     }
 }
 
-proc nearest_cell {iterm} {
+proc nearest_cell {iterm cells} {
     lassign [location_of $iterm] x y
     set best ""
     set index 0
-    foreach cell $::clock_tree_grid {
+    foreach cell $cells {
         set distance [expr {abs([lindex $cell 2] - $x) + abs([lindex $cell 3] - $y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
@@ -188,14 +188,13 @@ proc nearest_cell {iterm} {
     return $nearest
 }
 
-set ::clock_tree_grid $cells
 set members {}
 foreach iterm $sinks {
-    dict lappend members [nearest_cell $iterm] $iterm
+    dict lappend members [nearest_cell $iterm $cells] $iterm
 }
 set macro_members {}
 foreach iterm $macro_pins {
-    dict lappend macro_members [nearest_cell $iterm] $iterm
+    dict lappend macro_members [nearest_cell $iterm $cells] $iterm
 }
 
 # Clock gates within the gate reach of one another share a tap
@@ -294,22 +293,17 @@ dict for {cell_index cell_sinks} $members {
     set parts [expr {([llength $cell_sinks] + $tap_size - 1) / $tap_size}]
     set groups [list $cell_sinks]
     if {$parts > 1} {
-        set xs {}
-        set ys {}
-        foreach iterm $cell_sinks {
-            lassign [location_of $iterm] x y
-            lappend xs $x
-            lappend ys $y
+        set located [lmap iterm $cell_sinks { concat [location_of $iterm] [list $iterm] }]
+        set by_x [lsort -integer -index 0 $located]
+        set by_y [lsort -integer -index 1 $located]
+        set sorted $by_y
+        if {[lindex $by_x end 0] - [lindex $by_x 0 0] >= [lindex $by_y end 1] - [lindex $by_y 0 1]} {
+            set sorted $by_x
         }
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set keyed {}
-        foreach iterm $cell_sinks { lappend keyed [list [lindex [location_of $iterm] $axis] $iterm] }
-        set sorted {}
-        foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
         set size [expr {([llength $sorted] + $parts - 1) / $parts}]
         set groups {}
         for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-            lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+            lappend groups [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $entry 2 }]
         }
     }
     set part 0

@@ -116,13 +116,19 @@ def stage_files(work):
 
 
 KEY_FILES = {
-    "synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb", "cts": "4_cts.odb",
-    "grt": "5_1_grt.odb", "route": "5_route.odb", "finish": "6_final.gds", "eco": "../eco/6_final.gds",
+    "synth": "base/1_synth.odb", "floorplan": "base/2_floorplan.odb", "place": "base/3_place.odb",
+    "cts": "base/4_cts.odb", "grt": "base/5_1_grt.odb", "route": "base/5_route.odb",
+    "finish": "base/6_final.gds", "eco": "eco/6_final.gds",
 }
 
 
 def key_file(work, stage):
-    return work / "results/sky130hd/csitx/base" / KEY_FILES[stage]
+    return work / "results/sky130hd/csitx" / KEY_FILES[stage]
+
+
+def matches(work, stamps, stage, digest):
+    stamp = stamps / stage
+    return stamp.is_file() and stamp.read_text().strip() == digest and key_file(work, stage).is_file()
 
 
 # RESTORE
@@ -134,13 +140,11 @@ def restore(work, stamps):
     fresh = []
     stale = False
     for stage, _, _ in STAGES:
-        stamp = stamps / stage
-        if not stale and stamp.is_file() and stamp.read_text().strip() == current[stage] \
-                and key_file(work, stage).is_file():
+        if not stale and matches(work, stamps, stage, current[stage]):
             fresh.append(stage)
             continue
         stale = True
-        stamp.unlink(missing_ok=True)
+        (stamps / stage).unlink(missing_ok=True)
     files = stage_files(work)
     kept = sorted((path for stage in fresh for path in files[stage]), key=lambda path: path.stat().st_mtime_ns)
     start = time.time_ns()
@@ -169,11 +173,6 @@ def record(work, stamps):
     print(f"flow_stamps: recorded {' '.join(recorded) or 'none'}")
 
 
-def fresh(stamps, stage, work):
-    stamp = stamps / stage
-    return stamp.is_file() and stamp.read_text().strip() == digests()[stage] and key_file(work, stage).is_file()
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["restore", "record", "fresh"])
@@ -186,7 +185,7 @@ def main():
     elif args.action == "record":
         record(args.work, stamps)
     else:
-        sys.exit(0 if fresh(stamps, args.stage, args.work) else 1)
+        sys.exit(0 if matches(args.work, stamps, args.stage, digests()[args.stage]) else 1)
 
 
 main()
