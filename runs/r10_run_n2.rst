@@ -127,9 +127,9 @@ Antenna nets                   4                            0
 
 The setup misses are AHB read-data registers behind an 11 ns input
 budget. The removal misses run from ``link3_rst_n`` through the reset
-synchronizer's test-mode bypass mux to link 3's write pointer, which
-the bypass delay cells of c0ecda0 cover and run N2's tree stage
-predates. The worst slew is a gearbox skid register of depacketizer 3
+synchronizer's test-mode bypass mux to link 3's write pointer.
+c0ecda0 adds delay cells at the bypass, which run N2's tree stage
+predates, so that fix is not yet shown. The worst slew is a skid register of depacketizer 3
 that drives 126.4 fF against its 102.5 fF limit.
 
 The project's own checks on the final database with the sign-off's
@@ -269,7 +269,11 @@ At the end of the session run Q's global route ran from that database
 +0.004 ns after repair (run N2 +0.006), 88 hold buffers (run N2 114), and
 the same 6 of 10 channels over the budget, with port 0's middle channel
 at 86% and 3 overflow (run N2 20). Run Q was not routed in detail,
-extracted or signed off.
+extracted or signed off. Its cells after global route, on run N2's
+placement:
+
+.. image:: r10_global_route_q.png
+   :width: 600
 
 Not run
 -------
