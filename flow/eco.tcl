@@ -80,7 +80,7 @@ dict for {key members} $leaf_groups {
 puts "ECO: $leaf_index clock leaf buffers on [llength [dict keys $leaf_groups]] pin groups"
 
 # RESET PIN DELAYS
-# Shift-mode removal is not timed in this session, whose constraints hold test_mode at 0.
+# Shift-mode removal is not timed here, since the flow's constraints hold test_mode at 0.
 # The script adds delay cells only where a reset pin still reaches a flop or a bypass mux
 # through plain buffers, so on a database whose tree stage already ran it nothing changes.
 source [file join [file dirname [info script]] reset_delays.tcl]

@@ -118,7 +118,8 @@ The main ones:
 - Runtime: run N2's global route took 33 minutes and detailed routing
   with its antenna rounds 2 hours 4 minutes at 12 threads, the whole
   sign-off 62 minutes. A rebuild takes about four and a half hours to
-  GDS on this machine, and about seven with the ECO and the sign-off.
+  GDS on this machine. The ECO ran for over two hours on run N2 without
+  finishing, so a whole `make signoff` takes longer than one session.
   `make` keeps each stage whose inputs' content is unchanged (bc1648b),
   so a rebuild over a kept `build/` restarts at the first changed stage.
 - The gearbox converts one group of four samples a cycle. That keeps up
