@@ -166,4 +166,4 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 17 minutes at commit cfa11d2 (and at bc1648b and 73ed8e3; the table's function figures are 73ed8e3's, and the RTL and testbench are unchanged since).
+environment (PDK_ROOT unset), it passed in 20 minutes at commit da66016 (and at cfa11d2, bc1648b and 73ed8e3; the table's function figures are 73ed8e3's, and the RTL and testbench are unchanged since). The commits after da66016 change only the records and a comment in the ECO script.
