@@ -114,7 +114,8 @@ scan-shift:
 # Repairs the slew, capacitance, timing and antenna misses that routing leaves, on the
 # final database with the sign-off's own extraction of it, and writes 6_eco.odb beside
 # it. The eco variant then takes that database as its filled one and writes its final
-# database, netlist and GDS, which the sign-off and the hand-off views read.
+# database, netlist and GDS, which the sign-off and the hand-off views read. Where the
+# ECO's final report is worse than its input's, the input's final files take its place.
 ECO_PARASITICS = build/signoff/eco_parasitics
 ECO_RESULTS    = $(FLOW_WORK)/results/sky130hd/csitx/eco
 
@@ -128,6 +129,7 @@ eco: finish
 	cp $(FLOW_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/ && \
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
+	python3 scripts/eco_choice.py --logs $(FLOW_WORK)/logs/sky130hd/csitx --results $(FLOW_WORK)/results/sky130hd/csitx && \
 	$(STAMPS) record
 
 # HAND-OFF VIEWS

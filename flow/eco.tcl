@@ -123,6 +123,33 @@ dict for {name net} $nets {
 puts "ECO: [dict size $nets] nets rerouted on $changed new, resized or moved cells"
 global_route -end_incremental -allow_congestion
 
+# On run R a net of 100 um that the ECO buffered came out of this global route 4 mm long
+# (798 fF on a clkbuf_1), so rerouted nets that run far past their pins are listed
+set detours {}
+dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy]) / 1000.0}]
+    }
+    if {$length > 3 * $span + 100} { lappend detours [list $name $length $span] }
+}
+puts "ECO: [llength $detours] rerouted nets run over three times their pin span in the global route"
+foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
+    puts [format "  %s %.0f um of guides for %.0f um of pins" {*}$detour]
+}
+
 # ROUTING AND ANTENNAS
 # Rerouted nets can break an antenna rule again, and two nets of run H kept theirs
 # through the routing stage's two rounds, so the ECO repeats the rounds. The diodes'
@@ -136,14 +163,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
 
 # On run R the ECO's first route stopped with DRT-1231 at an unchanged register whose
 # reset pin had no access point, 33 seconds into its first pass. The route is then
-# repeated from the guides with every signal wire destroyed.
-utl::teeStringBegin
-set route_failed [catch {detailed_route {*}$route_args} route_error]
-set route_log [utl::teeStringEnd]
-if {$route_failed} {
-    if {![regexp {does not have access point} $route_log]} { error $route_error }
+# repeated with the wires of every net on that cell and its neighbours destroyed, and,
+# if it stops again, from the guides with every signal wire destroyed.
+proc strip_wires {nets} {
     set stripped 0
-    foreach net [$block getNets] {
+    foreach net $nets {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -151,8 +175,45 @@ if {$route_failed} {
             incr stripped
         }
     }
+    return $stripped
+}
+
+proc route_logged {route_args} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} error]
+    set log [utl::teeStringEnd]
+    if {$failed && ![regexp {does not have access point} $log]} { error $error }
+    return [list $failed $log]
+}
+
+lassign [route_logged $route_args] route_failed route_log
+if {$route_failed} {
+    set neighbourhood [expr {10 * [$block getDbUnitsPerMicron]}]
+    set nets [dict create]
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        if {$inst eq "NULL"} { error "ECO: no cell for the pin without access, $pin" }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $neighbourhood}]
+        set y0 [expr {[$box yMin] - $neighbourhood}]
+        set x1 [expr {[$box xMax] + $neighbourhood}]
+        set y1 [expr {[$box yMax] + $neighbourhood}]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} { dict set nets [$net getName] $net }
+            }
+        }
+    }
     set inaccessible [regexp -all {does not have access point} $route_log]
-    puts "ECO: $inaccessible pins without access, $stripped nets routed again from their guides"
+    puts "ECO: $inaccessible pins without access, [strip_wires [dict values $nets]] nets near them routed again"
+    lassign [route_logged $route_args] route_failed route_log
+}
+if {$route_failed} {
+    set inaccessible [regexp -all {does not have access point} $route_log]
+    puts "ECO: $inaccessible pins without access, [strip_wires [$block getNets]] nets routed again from their guides"
     detailed_route {*}$route_args
 }
 set antenna_round 0

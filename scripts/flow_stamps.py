@@ -26,7 +26,7 @@ STAGES = [
     ("grt", ["flow/pre_global_route.tcl", "flow/post_global_route.tcl"], ["ROUTING"]),
     ("route", [], []),
     ("finish", [], []),
-    ("eco", ["flow/eco.tcl", "signoff/csitx.toml", "signoff/csitx.limits.toml"], []),
+    ("eco", ["flow/eco.tcl", "scripts/eco_choice.py", "signoff/csitx.toml", "signoff/csitx.limits.toml"], []),
 ]
 UNTRACKED_SECTIONS = {"STAGE INPUTS"}
 
