@@ -52,7 +52,7 @@ layout-image: place
 # to the early sign-off checks.
 PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: global-place check-floorplan-gp early bench latency reset-xcheck ci
+.PHONY: global-place check-floorplan-gp early bench latency gearbox-rate reset-xcheck ci
 
 global-place:
 	$(call orfs_stage,$(PLACED_GP))
@@ -70,6 +70,10 @@ early: global-place
 
 latency:
 	scripts/latency.sh build/latency
+
+# Fails on the present RTL: a bonded pair that converts RAW12 falls behind at the full rate
+gearbox-rate:
+	scripts/gearbox_rate.sh build/gearbox_rate
 
 reset-xcheck: synth
 	scripts/reset_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v build/reset_xcheck
@@ -168,4 +172,5 @@ signoff: eco
 	$(MAKE) --no-print-directory clock-tree CLOCK_DB=$(FINAL_DB) SPEF='$(FINAL_SPEF)' || status=1; \
 	$(MAKE) --no-print-directory channel-budget utilization || status=1; \
 	$(MAKE) --no-print-directory scan-shift latency reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory gearbox-rate || status=1; \
 	exit $$status
