@@ -9,10 +9,11 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # REPAIR WITH THE DIODES
-# The stage's own repair ran before the diodes went in. Run R's sign-off had 59 nets over
-# the slew limit with more than 100 fF of wire, and 47 of them carried diodes (up to 66,
-# at about 1 fF each), so slew and capacitance are repaired again with them, and the
-# nets that this changes are routed again.
+# The stage's own repair runs before its timing repair and before the diodes go in. Run
+# R's global route ended with 117 pins over the slew limit, and its sign-off had 59 nets
+# over the limit with more than 100 fF of wire, 47 of them with diodes (up to 66, at
+# about 1 fF each), so slew and capacitance are repaired again here, and the nets that
+# this changes are routed again.
 estimate_parasitics -global_routing
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental

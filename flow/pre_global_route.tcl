@@ -3,12 +3,13 @@ source [file join [file dirname [info script]] padding.tcl]
 # REPAIR MARGINS
 # After run H's routing, antenna diodes and longer wires put 2,855 pins over the 0.5 ns
 # slew limit at sign-off, half of them by under 30 ps, and SRAM read outputs over their
-# capacitance limit, so the repair at global route aimed a tenth below both limits. Run R
-# still had 891 pins over at sign-off, on 207 nets, 164 of them at 0.6 ns or less, so the
-# slew margin is 30% and the capacitance margin 20%. The ECO on the routed database
-# repairs what extraction still finds.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 20
+# capacitance limit, so the repair at global route aims a tenth below both limits. The
+# tree stage has already met a fifth with the placement estimate, and the ECO on the
+# routed database repairs what extraction still finds, at a far lower cost a change.
+# Margins of 30% and 20% made this repair over 30 times slower (first try of run S: 7,000
+# of 93,600 nets in 12 minutes, 800 cells resized, against 5 minutes for all of run R's).
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 
 # LAYER ADJUSTMENTS
 # met1 and met2 keep the stock 0.2 for the cells' pins and rails, and met3 and met4 are
