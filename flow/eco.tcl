@@ -32,7 +32,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [placement_of $inst]
 }
-global_route -start_incremental
 
 # Slew and capacitance first, since their buffers change the timing. The margins keep
 # rerouted nets under the limits. The SRAM read nets run in the most crowded channels,
@@ -103,8 +102,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires and is routed again
+# TOUCHED NETS
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -116,15 +114,29 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
 }
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $nets] nets rerouted on $changed new, resized or moved cells"
-global_route -end_incremental -allow_congestion
+puts "ECO: [dict size $nets] nets touched by $changed new, resized or moved cells"
 
-# On run R a net of 100 um that the ECO buffered came out of this global route 4 mm long
-# (798 fF on a clkbuf_1), so rerouted nets that run far past their pins are listed
+# GLOBAL ROUTE
+# Global routing of only the touched nets sees the routed wires of all others, which
+# fill the spine and the channels: on run R, 297 to 323 of the 1,653 touched nets got
+# guides over three times their pin span, up to 8 mm for 425 um of pins, with the
+# incremental global route and with one that routed only the unrouted nets. The ECO
+# therefore routes every signal net again from a new global route, with the routing
+# stage's layer adjustments and overflow rule.
+set stripped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+    }
+}
+puts "ECO: wires of $stripped nets destroyed"
+source [file join [file dirname [info script]] pre_global_route.tcl]
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Touched nets that run far past their pins
 set detours {}
 dict for {name net} $nets {
     set xs {}
@@ -145,7 +157,7 @@ dict for {name net} $nets {
     }
     if {$length > 3 * $span + 100} { lappend detours [list $name $length $span] }
 }
-puts "ECO: [llength $detours] rerouted nets run over three times their pin span in the global route"
+puts "ECO: [llength $detours] touched nets run over three times their pin span in the global route"
 foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
     puts [format "  %s %.0f um of guides for %.0f um of pins" {*}$detour]
 }
@@ -161,61 +173,7 @@ foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
-# On run R the ECO's first route stopped with DRT-1231 at an unchanged register whose
-# reset pin had no access point, 33 seconds into its first pass. The route is then
-# repeated with the wires of every net on that cell and its neighbours destroyed, and,
-# if it stops again, from the guides with every signal wire destroyed.
-proc strip_wires {nets} {
-    set stripped 0
-    foreach net $nets {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr stripped
-        }
-    }
-    return $stripped
-}
-
-proc route_logged {route_args} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} error]
-    set log [utl::teeStringEnd]
-    if {$failed && ![regexp {does not have access point} $log]} { error $error }
-    return [list $failed $log]
-}
-
-lassign [route_logged $route_args] route_failed route_log
-if {$route_failed} {
-    set neighbourhood [expr {10 * [$block getDbUnitsPerMicron]}]
-    set nets [dict create]
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-        if {$inst eq "NULL"} { error "ECO: no cell for the pin without access, $pin" }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $neighbourhood}]
-        set y0 [expr {[$box yMin] - $neighbourhood}]
-        set x1 [expr {[$box xMax] + $neighbourhood}]
-        set y1 [expr {[$box yMax] + $neighbourhood}]
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL"} { dict set nets [$net getName] $net }
-            }
-        }
-    }
-    set inaccessible [regexp -all {does not have access point} $route_log]
-    puts "ECO: $inaccessible pins without access, [strip_wires [dict values $nets]] nets near them routed again"
-    lassign [route_logged $route_args] route_failed route_log
-}
-if {$route_failed} {
-    set inaccessible [regexp -all {does not have access point} $route_log]
-    puts "ECO: $inaccessible pins without access, [strip_wires [$block getNets]] nets routed again from their guides"
-    detailed_route {*}$route_args
-}
+detailed_route {*}$route_args
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
     repair_antennas -allow_congestion
