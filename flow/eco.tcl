@@ -34,9 +34,10 @@ foreach inst [$block getInsts] {
 }
 
 # Slew and capacitance first, since their buffers change the timing. Every net is routed
-# again below, so the margins are a fifth, as at the tree stage. The SRAM read nets run in the most crowded channels,
-# and a buffer that repair added to one on run H's routed database was routed through
-# its macro (9 shorts), so they keep the buffers of the repair at global route.
+# again below, so the margins are a fifth, as at the tree stage. The SRAM read nets run
+# in the most crowded channels, and a buffer that repair added to one on run H's routed
+# database was routed through its macro (9 shorts), so they keep the buffers of the
+# repair at global route.
 set read_nets [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical *u_sram] -filter "name =~ dout1*"]]
 set_dont_touch $read_nets
 repair_design -slew_margin 20 -cap_margin 20 -verbose
