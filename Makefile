@@ -133,7 +133,8 @@ eco: finish
 	cp $(FLOW_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb && \
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/ && \
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
-	python3 scripts/eco_choice.py --logs $(FLOW_WORK)/logs/sky130hd/csitx --results $(FLOW_WORK)/results/sky130hd/csitx && \
+	python3 scripts/eco_choice.py --logs $(FLOW_WORK)/logs/sky130hd/csitx --results $(FLOW_WORK)/results/sky130hd/csitx \
+	    --drc $(FLOW_WORK)/reports/sky130hd/csitx/base/eco_drc.rpt && \
 	$(STAMPS) record
 
 # HAND-OFF VIEWS

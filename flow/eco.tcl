@@ -163,6 +163,13 @@ foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
     puts [format "  %s %.0f um of guides for %.0f um of pins" {*}$detour]
 }
 
+# ANTENNAS BEFORE ROUTING
+# As in the routing stage's hook. Run S's ECO went without this round, met 457 antenna
+# nets after its first detailed route, and the reroute of their 675 diodes still had 199
+# violations in its 15th iteration.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+
 # ROUTING AND ANTENNAS
 # Rerouted nets can break an antenna rule again, and two nets of run H kept theirs
 # through the routing stage's two rounds, so the ECO repeats the rounds. The diodes'

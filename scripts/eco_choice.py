@@ -7,6 +7,7 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("--logs", required=True, help="the flow's log folder for the design, holding base/ and eco/")
 parser.add_argument("--results", required=True, help="the flow's results folder for the design")
+parser.add_argument("--drc", required=True, help="the ECO's last detailed-route violation report")
 args = parser.parse_args()
 
 # FINAL REPORT FIGURES
@@ -44,6 +45,14 @@ for name in ("setup", "hold"):
 for name in ("slew", "capacitance"):
     if eco[name] > base[name]:
         worse.append(f"{name} misses {eco[name]:.0f} against {base[name]:.0f}")
+
+# A clean detailed route leaves its violation report empty
+drc = Path(args.drc)
+if not drc.is_file():
+    sys.exit(f"eco choice: no detailed-route report {drc}")
+violations = drc.read_text().count("violation type")
+if violations:
+    worse.append(f"{violations} detailed-route violations left")
 
 line = ", ".join(f"{name} {eco[name]:g} (input {base[name]:g})" for name in KEYS)
 refusal = Path(args.results) / "eco" / "eco_refused.txt"
