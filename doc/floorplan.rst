@@ -414,31 +414,37 @@ capacitance to 20% below their limits with the placement estimate, and
 the repair at global route to 10% below with global-route parasitics,
 since on run H detailed routing and the antenna diodes put 2,855 pins
 over the 0.5 ns slew limit at sign-off, half of them by under 30 ps.
-Timing repair at both stages aims 0.2 ns above zero slack, because run
-N2's final database met setup by 0.06 ns in the flow's own extraction
-and missed it by 0.166 ns in the sign-off's. Hold repair aims 0.15 ns
-above zero. Antennas are repaired after global routing with a 30% ratio
-margin, and twice more after detailed routing.
+The global-route hook repairs slew and capacitance once more after the
+stage's timing repair, which on run R had left 117 pins over the limit.
+Margins of 30% and 20% at global route made its repair over 30 times
+slower and were dropped. Timing repair at both stages aims 0.2 ns above
+zero slack, because run N2's final database met setup by 0.06 ns in the
+flow's own extraction and missed it by 0.166 ns in the sign-off's. Hold
+repair aims 0.15 ns above zero. Antennas are repaired after global
+routing with a 30% ratio margin, and twice more after detailed routing.
 
 The last misses are repaired on the routed database by ``flow/eco.tcl``
 (``make eco``), with the parasitics that the sign-off extracts from that
 database:
 
-- slew and capacitance with 10% margins, then setup and hold with
+- slew and capacitance with 20% margins, then setup and hold with
   0.05 ns margins;
 - clock pins over 0.22 ns of slew at the slow corner (the sign-off's
   150 ps at the typical corner) get a clock buffer beside them;
-- the changed cells are legalized with every other cell locked, their
-  nets lose their wires and are routed again, and antenna repair without
-  a ratio margin and detailed routing are repeated up to three times;
-- where that route stops on a pin without an access point (DRT-1231, as
-  on run R), every signal wire is destroyed and the block is routed again
-  from its guides;
+- the changed cells are legalized with every other cell locked;
+- every signal wire is destroyed and the block is routed again from a
+  new global route with the routing stage's settings, antennas are
+  repaired with its 30% ratio margin, and antenna repair without a
+  margin and detailed routing are repeated up to three times;
 - fill goes back in, and the ``eco`` variant of the flow writes the final
-  database, netlist and GDS from the result.
+  database, netlist and GDS from the result;
+- where the ``eco`` variant's final report is worse than the base's in
+  setup or hold slack, slew or capacitance misses, or the route left
+  violations, the base's final files take its place.
 
-The sign-off and the hand-off views read the ``eco`` variant. On run R
-the ECO's incremental global route sent some of its new nets on long
-detours (one of two pins 100 um apart over 201 guide boxes, 798 fF), and
-its database missed setup by 7.3 ns, so run R's base database remains
-the best one (r11).
+We route every net again because routing only the touched nets among
+the others' wires sent a fifth of them on detours of up to 8 mm, as the
+global router saw the spine and the channels full (run R, r12). On run S
+the full route was clean in 13 iterations, but the antenna repair after
+the ECO's global route was not yet in, and the reroute of 675 diodes did
+not converge before we stopped it (r12).

@@ -251,6 +251,24 @@ func mode. A stage that a run did not reach is marked "not reached".
      - not read
      - 0 router violations, 0 antenna nets; DRC pass
      - 1,023,200 final (sign-off)
+   * - r12 run S (second slew repair at global route)
+     - 235139b
+     - GDS and whole sign-off
+     - -0.206 extracted (func, one AHB read path)
+     - -0.206 extracted
+     - met in both modes (+0.049)
+     - 101 before repair
+     - 0 router violations, 1 antenna net; DRC pass
+     - 1,020,920 final (sign-off)
+   * - r12 run S ECO
+     - 34061fd on run S's final database
+     - ECO stopped in its first antenna round
+     - +0.063 after repair (sign-off extraction, before routing)
+     - not read
+     - not read
+     - 77 (ECO's new global route)
+     - 0 after its full route; 585 in the antenna reroute when stopped
+     - not reached
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -275,3 +293,6 @@ Records:
   halves swapped, and run Q's core_clk tree (r10_run_n2.rst)
 - r11: run R rebuilt to GDS with the setup margin, the reset bypass
   delays and run Q's tree, its whole sign-off and the ECO (r11_run_r.rst)
+- r12: run S with a second slew repair at global route, its whole
+  sign-off, the ECO's detours and its full reroute, and the bonded
+  conversion rate check (r12_run_s.rst)

@@ -8,7 +8,7 @@ are pooled in eight 512x32 SRAM macros, and two port schedulers send
 them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 50 MHz AHB-Lite port.
 
-![routing of run R, macros in pink (r11)](runs/r11_routing_r.png)
+![routing of run S, macros in pink (r12)](runs/r12_routing_s.png)
 
 **Status: not signed off.** The RTL is frozen (commit bc63067) with three
 later changes: the gearbox's byte rotation, which gate-level simulation
@@ -16,24 +16,27 @@ called for (fdd7414), arrival stamps on the link FIFO words, by which the
 deskew pairs align words, for design review case 16 (b47d27a, with a 23rd
 core_clk scan chain in 99659c5), and a register stage for the oldest line
 descriptor at each scheduler, whose path across an SRAM column failed
-setup (299cdd6). Run R (r11) is the latest run, rebuilt from a clean
-checkout of a56419f to GDS in 2 hours 5 minutes at 12 threads, and
-signed off by one whole `signoff run` on its final database before the
-ECO. Passing there: setup and hold in both modes at every corner (setup
-+0.047 ns at ss, hold +0.091 ns), the bench on RTL and both netlists,
-equivalence, the RTL match, coverage, mutants, crossings, placement,
-macros, the power grid, routing, LVS, DRC, power, static IR drop,
-parasitics and the SDC and constraint checks. Open on run R: 891 slew
-and 4 capacitance misses at ss, 9 clock pins up to 154.94 ps against 150
-at tt, one antenna net into an SRAM write-data pin, the core clock's
-insertion and skew (3.508 and 0.651 ns extracted, against 3.5 and 0.6),
-and 6 of 10 channels over their track budget. The hand-off views
-(`make views`) were written from that database. The ECO's database is
-worse (setup -7.3 ns) and is not used. `signoff/pending` is written
-against run R's base database, so its sign-off of record is
-`signoff run signoff/csitx.toml -D variant=base`; on the `eco` variant
-the antenna and clock rows have nothing under them and its setup miss
-is not listed.
+setup (299cdd6). Run S (r12) is the latest run. It was built at
+235139b from the tree stage to GDS at 10 threads, on run R's placement,
+whose inputs are unchanged, and signed off by one whole `signoff
+run` on its final database. Passing there: hold in both modes at every
+corner (+0.049 ns), setup in the shift mode and at the other corners, the
+bench on RTL and both netlists, equivalence, the RTL match, coverage,
+mutants, crossings, placement, macros, the power grid, routing, LVS,
+DRC, power, static IR drop, parasitics and the SDC and constraint
+checks. Open on run S: func setup at ss (-0.206 ns on one AHB read path
+from an address pin), 758 slew and 2 capacitance misses at ss, one clock
+pin at 150.87 ps against 150 at tt, one antenna net, the core clock's
+insertion and skew (3.547 and 0.673 ns extracted, against 3.5 and 0.6),
+6 of 10 channels over their track budget, and the bonded conversion
+rate. Run R (r11), built at a56419f with the earlier global-route hook,
+met setup (+0.047 ns) with more electrical misses (891 slew pins, 9
+clock pins). `signoff/pending` is written against run S's base
+database, so its sign-off of record is
+`signoff run signoff/csitx.toml -D variant=base`. The ECO on run S was
+stopped after 106 minutes with its first antenna round still rerouting,
+so no `eco` database exists for run S and `make signoff`, which signs
+off the `eco` variant, has not given a whole report on it (r12).
 Function figures come from the CI run at the commit named below, layout
 figures from the runs named in each row.
 
@@ -48,10 +51,9 @@ and with the scheduler stage 74,552 cells and 595,754 um2, 48.54%.
 
 Figures name the run and commit that made them. Timing and clock figures
 at the slow corner rest on the SRAM's typical-only Liberty (with its 10%
-derate), so they are estimates for paths through a macro. Run R was
-built whole at a56419f, and its whole sign-off ran at 2b837c5's
-configuration, whose sign-off files equal a56419f's, on the database
-before any ECO.
+derate), so they are estimates for paths through a macro. Run S was
+built at 235139b and signed off whole on its final database before the
+ECO; run R's figures (a56419f, r11) are given where they differ.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -60,73 +62,91 @@ before any ECO.
 | Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 73ed8e3 | met |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned | bench run bonded, CI at 73ed8e3 | met in the bench |
 | Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 73ed8e3 | met |
-| Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run R (r11) | met |
+| Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run S (r12) | met |
 | Coverage of lines and branches | 90% | 99.4% / 98.8% | `signoff --only coverage`, CI at 73ed8e3 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (6 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 73ed8e3 | met |
-| Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (19 of 44,657 compare points rest on random cycles) | whole sign-off, run R | met |
+| Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0); RTL match pass (19 of 44,657 compare points rest on random cycles) | whole sign-off, run S | met |
 | No control output unknown after reset | none | none in 100 samples | `make reset-xcheck` (synthesized netlist), CI at 73ed8e3 | met |
 | Scan chains | one domain each, about 500 flops | 33 chains, at most 496 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 73ed8e3 | met |
-| Scan shift through every chain | pass | 33 of 33 chains, 128 bits each | `scan_shift.sh` on run R's final netlist (r11) | met |
+| Scan shift through every chain | pass | 33 of 33 chains, 128 bits each | `scan_shift.sh` on run S's final netlist (r12) | met |
 | Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 48.54% with the current netlist | `make utilization` on run R's floorplan (r11), and `check_floorplan.tcl` in CI | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
 | Cells | about 37,000 (estimate) | 74,552 synthesized at 299cdd6 (74,404 at b47d27a, 71,030 at run H), EB_DEPTH 16 | synthesis of run N at a333a16 | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
 | Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met (run L); worst +0.005 ns with the scheduler stage (run N) | runs L (301beca) and N (a333a16), func SDC, placement parasitics | met |
-| Setup and hold, extracted, both modes | no negative slack | func setup +0.047 ns at ss; hold +0.091 ns (ff); shift setup +0.852 ns; every recovery and removal check met | whole sign-off, run R before the ECO (r11) | met |
-| core_clk skew / insertion | 0.6 / 3.5 ns | 0.651 / 3.508 ns (slow), 0.294 / 1.341 ns (fast) extracted; 0.424 / 3.389 ns at the tree stage | `clock_tree.tcl` on run R's final database with the sign-off's extraction (r11) | open |
-| Link clock skew / insertion | 0.5 / 3.0 ns | 0.270 / 2.517 ns worst (slow, extracted) | `clock_tree.tcl`, run R's final database | met |
-| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.243 / 2.859 ns (slow, extracted) | `clock_tree.tcl`, run R's final database | met |
-| Port register skew and clock pin slew | sign-off's limits | port skew met; 9 clock pins over 150 ps at tt, worst 154.94 ps | whole sign-off, run R | open |
-| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.193 / 0.379 ns (slow), 0.363 / 0.114 ns (fast) | `gray_paths.tcl` on run R's final database with the sign-off's extraction (r11) | met |
-| Global-route overflow | none | 110 before repair (run N2 115); 7 in a trial of run P's placement | run R global route (r11), r10 trial | open |
-| Detailed-route violations | none | 0 after 10 iterations, and after both antenna rounds | run R | met |
-| Routing and LVS | clean | pass (LVS with the SRAM as a black box) | whole sign-off, run R | met |
-| Antenna rules | none | 1 net over the rule on met4 into an SRAM write-data pin (4,832 against 4,704), left by the routing stage's two rounds | whole sign-off, run R | open |
-| DRC | clean | pass (the kit's deck; density not checked, SRAM inside not checked) | whole sign-off, run R | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 891 pins over 0.5 ns slew at ss on 207 nets (worst 1.732 ns), 4 over their capacitance limit | whole sign-off, run R before the ECO | open |
-| Power | measured on the workload | 172.17 mW at tt | whole sign-off, run R | measured |
-| Static IR drop per rail | 3% or less | 0.43% on VDD and 0.42% on VSS, from the block's met5 supply pins, 4 mW a macro | whole sign-off, run R | met |
-| Channel track budget | peak under 70% of tracks, no overflow | 6 of 10 channels fail on run R's global route (peak 106% in port 1's upper read channel, 24 overflow in port 0's middle channel); trials of the placements: run N2 5 of 10, run P (PPI pins swapped) 4 of 10 | `channel_budget.tcl`, run R and the trials of r10 | open |
+| Setup and hold, extracted, both modes | no negative slack | func setup -0.206 ns at ss on 1 of 29,672 endpoints (ahb_haddr[10] to an AHB read-data register); hold +0.049 ns (ff); shift setup +0.881 ns; every recovery and removal check met. Run R: func setup +0.047 ns | whole sign-off, run S (r12); run R (r11) | open |
+| core_clk skew / insertion | 0.6 / 3.5 ns | 0.673 / 3.547 ns (slow), 0.318 / 1.372 ns (fast) extracted; run R 0.651 / 3.508 ns; 0.424 / 3.389 ns at run R's tree stage | `clock_tree.tcl` on run S's final database with the sign-off's extraction (r12) | open |
+| Link clock skew / insertion | 0.5 / 3.0 ns | 0.274 / 2.510 ns worst (slow, extracted) | `clock_tree.tcl`, run S's final database | met |
+| ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.241 / 2.838 ns (slow, extracted) | `clock_tree.tcl`, run S's final database | met |
+| Port register skew and clock pin slew | sign-off's limits | port skew met; 1 clock pin over 150 ps at tt, 150.87 ps (run R: 9, 154.94 ps) | whole sign-off, run S | open |
+| Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.183 / 0.368 ns (slow), 0.360 / 0.111 ns (fast) | `gray_paths.tcl` on run S's final database with the sign-off's extraction (r12) | met |
+| Global-route overflow | none | 101 before repair (run R 110); 7 in a trial of run P's placement | run S global route (r12), r10 trial | open |
+| Detailed-route violations | none | 0 after 13 iterations, and after both antenna rounds | run S | met |
+| Routing and LVS | clean | pass (LVS with the SRAM as a black box) | whole sign-off, run S | met |
+| Antenna rules | none | 1 net over the rule on met3 into a depacketizer register (ratio 763.82 against 400), left by the routing stage's two rounds | whole sign-off, run S | open |
+| DRC | clean | pass (the kit's deck; density not checked, SRAM inside not checked) | whole sign-off, run S | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 758 pins over 0.5 ns slew at ss on 176 nets (worst 1.716 ns), 2 over their capacitance limit (run R: 891 and 4) | whole sign-off, run S | open |
+| Power | measured on the workload | 172.2 mW at tt | whole sign-off, run S | measured |
+| Static IR drop per rail | 3% or less | 0.43% on VDD and 0.42% on VSS, from the block's met5 supply pins, 4 mW a macro | whole sign-off, run S | met |
+| Channel track budget | peak under 70% of tracks, no overflow | 6 of 10 channels fail on run S's global route (peak 106% in port 1's upper read channel, 20 overflow in port 0's middle channel), as on run R; trials of the placements: run N2 5 of 10, run P (PPI pins swapped) 4 of 10 | `channel_budget.tcl`, run S and the trials of r10 | open |
 | Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 73ed8e3 | met |
-| Crossings | every crossing listed with its scheme | pass | whole sign-off, run R | met |
+| Crossings | every crossing listed with its scheme | pass | whole sign-off, run S | met |
+| Bonded pair at the full rate with conversion | every line out | 0 of 8 lines with RAW12 converted to RAW10 at 6.79 bytes a cycle (36 FIFO overflows); 8 of 8 passed unchanged; converted lines keep up at 5.54 bytes a cycle | `make gearbox-rate` (RTL) at 053d719 | open |
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and reason.
 The main ones:
 
-- Slew (891 pins at ss on 207 nets), 4 capacitance misses, 9 clock pins
-  over 150 ps at tt and one antenna net on run R before the ECO. The ECO
-  on the routed database (`make eco`) repairs these classes. Some of the
-  slew nets are ones that the resizer leaves alone: the far strip's
-  core_clk hubs (0.81 ns) and the `test_mode` pin's net to its tree root
-  (1.12 ns), which 7d4c129 splits with a buffer (0.44 ns at the tree
-  stage, not yet routed). On run R the ECO (79 minutes) cleared the antenna net and
-  the clock pins, but its incremental global route sent some new nets on
-  long detours (798 fF on one net whose pins stand 100 um apart), and its
-  database missed setup by 7.3 ns at ss. Run R's base database is
-  therefore the best routed one, and `make signoff`, which signs off the
-  `eco` variant, fails on it (r11).
-- The core clock: 3.508 ns insertion and 0.651 ns skew at the slow corner
-  on run R's final database with the sign-off's extraction, against 3.5
-  and 0.6 ns (3.389 and 0.424 ns at the tree stage). The earliest sinks
-  are four SRAM clock pins, held under the registers that capture their
-  read data; without them the spread is 0.49 ns (r11).
-- The channel track budget: run R's global route fails 6 of 10 channels
+- Setup: one AHB read path from an address pin (11 ns input budget)
+  misses by 0.206 ns at ss on run S. Run R met it by 0.047 ns, and run
+  N2 missed the same class of path by 0.166 ns, so it moves with each
+  route (r12).
+- Slew (758 pins at ss on 176 nets), 2 capacitance misses, one clock
+  pin at 150.87 ps and one antenna net on run S. The second slew repair
+  at global route (235139b) took them down from run R's 891 slew pins
+  and 9 clock pins. Among the slew nets are ones that the resizer leaves
+  alone: the far strip's core_clk hubs (0.76 ns) and the `test_mode`
+  tree root (0.77 ns). The `test_mode` pin's own net, 1.12 ns on run R,
+  is split by 7d4c129 and off the list.
+- The ECO (`make eco`) repairs these classes with the sign-off's
+  extraction. On run R its routing of only the touched nets gave a fifth
+  of them detours of up to 8 mm, and its database missed setup by 7.3 ns.
+  From 4d4effd the ECO routes every net again from a new global route,
+  and `scripts/eco_choice.py` keeps the base's final files in the `eco`
+  variant when the ECO's final report is worse or its route is not clean.
+  On run S its repair met setup (+0.063 ns with the sign-off's
+  extraction) and its new route was clean in 13 iterations, but with no
+  antenna repair after its global route it met 457 antenna nets, and the
+  reroute of their 675 diodes did not converge (585 violations in its
+  17th iteration), so it was stopped. 1803bfc adds that repair, which
+  has not run yet (r12).
+- The core clock: 3.547 ns insertion and 0.673 ns skew at the slow corner
+  on run S's final database with the sign-off's extraction, against 3.5
+  and 0.6 ns (run R 3.508 and 0.651). The earliest sinks are SRAM clock
+  pins, held under the registers that capture their read data; on run R
+  the spread without them was 0.49 ns (r11). A clock buffer halfway along
+  the far strip's hub nets made the latest branch 0.4 ns later at the
+  tree stage and was not adopted (r12).
+- The channel track budget: run S's global route fails 6 of 10 channels
   (port 1's upper read channel peaks at 106%, port 0's middle channel has
-  24 overflow), as run N2's did. Column 0's own pin nets leave about 215
-  tracks at the peak boundaries for the 223 nets that cross it, so we do
-  not expect placement alone to meet the budget there (r09). Swapping the
-  PPI pin halves moved port 0's PPI bus into port 1's lower read channel
-  and was not adopted (run P, r10).
-- Runtime: run R took 2 hours 5 minutes from synthesis to GDS at 12
-  threads (global route 13 minutes, detailed routing with its antenna
-  rounds 64 minutes) and its whole sign-off 34 minutes. `make` keeps each
-  stage whose inputs' content is unchanged (bc1648b), so a rebuild over a
-  kept `build/` restarts at the first changed stage.
-- The gearbox converts one group of four samples a cycle. That keeps up
-  with one link in every format, but a bonded pair that converts narrow
-  input (RAW8 to RAW12, YUV) is limited to one group a cycle, short of
-  the 8 bytes a cycle that the specification names for the unpacker.
+  20 overflow), as runs R and N2 did. Column 0's own pin nets leave about
+  215 tracks at the peak boundaries for the 223 nets that cross it, so we
+  do not expect placement alone to meet the budget there (r09). Swapping
+  the PPI pin halves moved port 0's PPI bus into port 1's lower read
+  channel and was not adopted (run P, r10).
+- The bonded conversion rate: the gearbox converts one group of four
+  samples a cycle, which keeps up with one link in every format. A
+  bonded pair at the full rate that converts RAW12 to RAW10 loses every
+  line in `make gearbox-rate` (0 of 8, with 36 FIFO overflows counted and
+  no dropped line), and keeps up at 5.54 bytes a cycle. The same stream
+  passed unchanged delivers 8 of 8. The lost lines are counted only as
+  overflows.
+- Runtime: run S took 1 hour 30 minutes from the tree stage to GDS at 10
+  threads (detailed routing with its antenna rounds 58 minutes), run R 2
+  hours 5 minutes from synthesis at 12, and a whole sign-off 26 to 34
+  minutes. `make` keeps each stage whose inputs' content is unchanged
+  (bc1648b), so a rebuild over a kept `build/` restarts at the first
+  changed stage.
 - One mutant survives: the reset of a link's second core-active
   synchronizer stage. Its stale value lasts one link cycle after the
   link reset ends, while the write logic does the same with either value
@@ -162,9 +182,13 @@ PASS signs the block off. `make` targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, under `build/flow/`; a stage is kept while a digest of its inputs' content (RTL, constraints, its hooks and its section of `flow/config.mk`) still matches the one stamped beside its results, so a new checkout over a kept `build/` restarts at the first stage whose inputs changed |
 | `make signoff` | rebuilds to GDS, runs the ECO, runs `signoff run signoff/csitx.toml` whole on the `eco` variant, writes the hand-off views and runs the project's own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, SDC of both modes, pin order and the Gray pointer report, under `build/views/` |
-| `make eco` | repairs slew, capacitance, clock pin slew, timing and antennas on the routed database, with the sign-off's own extraction of it, and builds the `eco` variant's final database and GDS, which the sign-off and the views read |
-| `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
+| `make eco` | repairs slew, capacitance, clock pin slew and timing on the routed database, with the sign-off's own extraction of it, routes every net again from a new global route, repairs antennas, and builds the `eco` variant's final database and GDS, which the sign-off and the views read; where its final report is worse than the base's, the base's final files take the `eco` variant's place |
+| `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure; `gearbox-rate` fails on the present RTL (bonded conversion rate) |
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 10 minutes at commit 87d2695 (and at b380f11, da66016, cfa11d2, bc1648b and 73ed8e3; the table's function figures are 73ed8e3's, and the RTL and testbench are unchanged since). The commits after 87d2695 change the records, the pending list and, with the same behaviour, the tree stage's hook and the ECO, which CI does not reach.
+environment (PDK_ROOT unset), it passed in 9 minutes 20 seconds at
+commit 235139b (and at 87d2695, b380f11, da66016, cfa11d2, bc1648b and
+73ed8e3; the table's function figures are 73ed8e3's, and the RTL and
+testbench are unchanged since). The commits after 235139b change the
+records, the pending list, the README and the ECO, which CI does not reach.
