@@ -111,6 +111,9 @@ Own checks on the final database, with the sign-off's extraction:
 - ``make gray-paths``: every Gray bit within 1.183 ns and 0.368 ns of
   spread at the slow corner, 0.360 and 0.111 ns at the fast (pass).
 - ``scripts/scan_shift.sh`` on the final netlist: 33 of 33 chains (pass).
+- ``make views`` with ``FINAL_DB`` set to this database, in 5 minutes:
+  ``ppi0_data[0]`` clock-to-output 4.07 ns in the slow model and 1.51 ns
+  in the fast one at the smallest load.
 
 The far strip's hubs
 --------------------

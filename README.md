@@ -36,7 +36,9 @@ database, so its sign-off of record is
 `signoff run signoff/csitx.toml -D variant=base`. The ECO on run S was
 stopped after 106 minutes with its first antenna round still rerouting,
 so no `eco` database exists for run S and `make signoff`, which signs
-off the `eco` variant, has not given a whole report on it (r12).
+off the `eco` variant, has not given a whole report on it (r12). The
+hand-off views (`make views FINAL_DB=...`) were written from run S's
+base database.
 Function figures come from the CI run at the commit named below, layout
 figures from the runs named in each row.
 
