@@ -198,7 +198,10 @@ minutes to land, so it left no database and no final report, and the
 ``eco`` variant of run S was not built or signed off. 1803bfc adds the
 routing stage's antenna repair after the ECO's global route and makes
 the eco choice refuse a database with detailed-route violations left.
-Neither has run in an ECO yet.
+A trial of 1803bfc's ECO on run S's database, stopped before detailed
+routing, ran the new antenna repair without error: 1,046 nets over the
+rule with the 30% margin, 912 diodes in five iterations, and 1 net left.
+The full ECO with it has not run.
 
 Bonded conversion rate
 ----------------------

@@ -120,8 +120,9 @@ The main ones:
   extraction) and its new route was clean in 13 iterations, but with no
   antenna repair after its global route it met 457 antenna nets, and the
   reroute of their 675 diodes did not converge (585 violations in its
-  17th iteration), so it was stopped. 1803bfc adds that repair, which
-  has not run yet (r12).
+  17th iteration), so it was stopped. 1803bfc adds that repair; a trial
+  stopped before detailed routing ran it (912 diodes, 1 net left), and
+  the full ECO with it has not run (r12).
 - The core clock: 3.547 ns insertion and 0.673 ns skew at the slow corner
   on run S's final database with the sign-off's extraction, against 3.5
   and 0.6 ns (run R 3.508 and 0.651). The earliest sinks are SRAM clock
@@ -189,8 +190,7 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 9 minutes 20 seconds at
-commit 235139b (and at 87d2695, b380f11, da66016, cfa11d2, bc1648b and
+environment (PDK_ROOT unset), it passed in 10 minutes at commit 9b588ee
+(and at 235139b, 87d2695, b380f11, da66016, cfa11d2, bc1648b and
 73ed8e3; the table's function figures are 73ed8e3's, and the RTL and
-testbench are unchanged since). The commits after 235139b change the
-records, the pending list, the README and the ECO, which CI does not reach.
+testbench are unchanged since).
