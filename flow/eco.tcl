@@ -150,7 +150,9 @@ dict for {name net} $nets {
         }
     }
     if {[llength $xs] < 2} continue
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {($width + $height) / 1000.0}]
     set length 0
     foreach guide [$net getGuides] {
         set box [$guide getBox]

@@ -3,16 +3,7 @@
 set -euo pipefail
 
 out=${1:-build/gearbox_rate}
-sram=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-mkdir -p "$out"
-
-# The SRAM model prints every access unless VERBOSE is cleared.
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$out/sram_model.v"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module gearbox_rate_tb --Mdir "$out/obj" \
-  tests/models/sky130_fd_sc_hd__sdlclkp_2.v "$out/sram_model.v" $rtl tests/gearbox_rate_tb.sv > "$out/build.log" 2>&1 \
-  || { tail -20 "$out/build.log"; echo "GEARBOX RATE FAIL: the testbench does not build"; exit 1; }
+scripts/rtl_harness.sh "$out" gearbox_rate_tb || { echo "GEARBOX RATE FAIL: the testbench does not build"; exit 1; }
 
 # A case passes only on its PASS line and a clean exit, so a crash or a timeout fails.
 failed=0

@@ -4,16 +4,7 @@ set -euo pipefail
 
 out=${1:-build/latency}
 plusarg=${2:-}
-sram=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-mkdir -p "$out"
-
-# The SRAM model prints every access unless VERBOSE is cleared.
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$out/sram_model.v"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module latency_tb --Mdir "$out/obj" \
-  tests/models/sky130_fd_sc_hd__sdlclkp_2.v "$out/sram_model.v" $rtl tests/latency_tb.sv > "$out/build.log" 2>&1 \
-  || { tail -20 "$out/build.log"; echo "LATENCY FAIL: the harness does not build"; exit 1; }
+scripts/rtl_harness.sh "$out" latency_tb || { echo "LATENCY FAIL: the harness does not build"; exit 1; }
 
 timeout 300 "$out/obj/Vlatency_tb" $plusarg > "$out/run.log" 2>&1 || true
 tail -7 "$out/run.log"
