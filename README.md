@@ -190,7 +190,7 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment (PDK_ROOT unset), it passed in 10 minutes at commit 9b588ee
-(and at 235139b, 87d2695, b380f11, da66016, cfa11d2, bc1648b and
+environment (PDK_ROOT unset), it passed in 10 minutes 35 seconds at
+commit 48b7f39 (and at 9b588ee, 235139b, 87d2695, b380f11, da66016, cfa11d2, bc1648b and
 73ed8e3; the table's function figures are 73ed8e3's, and the RTL and
 testbench are unchanged since).
