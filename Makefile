@@ -71,7 +71,7 @@ early: global-place
 latency:
 	scripts/latency.sh build/latency
 
-# Fails on the present RTL: a bonded pair that converts RAW12 falls behind at the full rate
+# A bonded pair at the full rate, RAW12 converted to RAW10 and passed unchanged
 gearbox-rate:
 	scripts/gearbox_rate.sh build/gearbox_rate
 

@@ -128,12 +128,10 @@ bytes, as in the CSI-2 data type table). A packet that needs conversion
 and whose word count is not a whole number of input groups is counted as
 malformed and dropped.
 
-The gearbox converts one group a cycle. That keeps up with one link at
-2.0 Gb/s in every format, and with a bonded pair at up to 4.0 Gb/s when
-its packets pass unchanged or convert from RAW14 or RAW16. A bonded pair
-that converts narrower input is limited to one group a cycle, for
-example 6 bytes a cycle (3.6 Gb/s) of RAW12, and a faster stream backs
-up into its FIFOs.
+The gearbox converts up to two groups a cycle. It takes in 8 bytes a
+cycle when the output is no wider than the input, and writes 8 bytes a
+cycle when it is wider. A bonded pair at 4.0 Gb/s (6.67 bytes a cycle
+before and after conversion) therefore keeps up in every format.
 
 Line buffering and limits
 -------------------------

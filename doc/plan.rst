@@ -42,10 +42,31 @@ are not idle. That is 64.5 M words/s against the 75 M words/s at which
 the core reads each FIFO, a margin of 16%. A bonded pair is read in
 lock-step at the same rate, 8 bytes a cycle.
 
-The gearbox handles one group of four samples a cycle, which is at
-least 4 input bytes. The video rate of 2.0 Gb/s is 3.33 bytes a
-``core_clk`` cycle, so one group a cycle keeps up with any input format,
-and on the output side 8 bytes a cycle is 4.8 Gb/s.
+The video rate of 2.0 Gb/s is 3.33 bytes a ``core_clk`` cycle, and a
+bonded pair brings 6.67 bytes a cycle into one gearbox. One group of four
+samples a cycle (4 to 8 bytes) would keep up with a single link but not
+with a bonded pair converting RAW8, RAW10, RAW12 or YUV422. The gearbox
+therefore cuts two groups a cycle whenever both lie in its first two
+input tokens and their output fits in one 8-byte token beside the bytes
+left over. Both limits bound the rate at 8 bytes a cycle, on the input
+side when the output is no wider than the input and on the output side
+when it is wider, and either is above 6.67 bytes a cycle.
+
+=============  ====================  =====================
+Group bytes    Input bytes a cycle   Output bytes a cycle
+in to out      (full queue)          (full queue)
+=============  ====================  =====================
+4 to 5         6.40                  8.00
+4 to 8         4.00                  8.00
+5 to 4         8.00                  6.40
+6 to 5         8.00                  6.67
+6 to 8         6.00                  8.00
+7 to 4         8.00                  4.57
+8 to any       8.00                  4.00 to 7.00
+=============  ====================  =====================
+
+The table gives a few of the cases, with the queue never empty and the
+line buffer always ready.
 
 Each port sends 8 bytes a cycle. A 1920-pixel RAW12 line is 2,880 bytes,
 and with its 4-byte header and 2-byte footer it takes 361 PPI cycles.

@@ -577,7 +577,14 @@ pixel_gearbox
 Each link's gearbox sits between its depacketizer and its line buffer
 writer. It drops every packet until the link's first FS and drops input
 LS and LE. It maps the VC of every head and converts the payload of RAW8
-to RAW16 and YUV422 packets one group of four samples a cycle. A packet
+to RAW16 and YUV422 packets one or two groups of four samples a cycle.
+Two groups are cut when the offset plus both groups stays within 15
+bytes of the first two queue entries, so that at most one entry leaves
+the queue a cycle, and when the bytes left over at the output plus both
+output groups come to 15 or fewer, so that the output side writes at
+most one token a cycle. The output fill that the second rule needs is
+kept one stage early (``fill_ahead``), since the accumulator's own fill
+is known only after the item ahead has merged. A packet
 that is not converted takes the same path with the 16-bit layout on both
 sides, which leaves its bytes unchanged, at 8 bytes a cycle. The VC map
 and the depth fields are latched when an FS leaves the input queue, and
@@ -588,13 +595,14 @@ and ``yuv_depth`` value 3 act as 0.
 Cycle  Register      Work
 =====  ============  ==========================================================
 0      input queue   three tokens, ``in_ready`` while the third entry is free
-1      conversion    group cut from the first two entries at the byte offset,
-                     unpacked to four 16-bit samples aligned to the most
-                     significant bit and packed at the output depth, or the
-                     head with its output DI and word count
-2      output        group appended behind the bytes left over, and an 8-byte
-                     token, or the packet's last bytes, loaded for the line
-                     buffer
+1      conversion    one or two groups cut from the first two entries at the
+                     byte offset, each unpacked to four 16-bit samples
+                     aligned to the most significant bit and packed at the
+                     output depth, or the head with its output DI and word
+                     count
+2      output        groups appended behind the bytes left over, and an
+                     8-byte token, or the packet's last bytes, loaded for
+                     the line buffer
 =====  ============  ==========================================================
 
 A token that finds the unit empty reaches the output register two cycles

@@ -88,7 +88,7 @@ module pixel_gearbox (
   assign advance = !out_valid || out_ready;
 
   // INPUT QUEUE
-  // Three entries let in_ready come from a register at one group a cycle.
+  // Three entries let in_ready come from a register at one token a cycle.
   logic [2:0]  entry_valid;
   logic [1:0]  entry_kind [3];
   logic [63:0] entry_data [3];
@@ -144,7 +144,9 @@ module pixel_gearbox (
   logic [2:0] packet_in_depth;
   logic [2:0] packet_out_depth;
   logic [3:0] packet_group;
+  logic [3:0] packet_out_group;
   logic [2:0] offset;
+  logic [2:0] fill_ahead;       // output fill once the packed item is merged
 
   // Which input formats the frame converts, worked out once at its FS.
   logic       raw_target;
@@ -306,16 +308,18 @@ module pixel_gearbox (
   assign head_malformed = head_convert && !(whole_groups && !count_work[16]);
 
   // GROUP EXTRACTION
-  // A group is cut from the first two queue entries at the byte offset.
-  // Every data token but the last of a packet holds 8 bytes, so a group
-  // that runs past the first entry continues at byte 0 of the second,
-  // and a data token behind the first always completes the group. The
-  // offset carried into the second entry is kept within its bytes, so
-  // that a short token in mid-packet garbles that packet but can't hang
-  // the queue.
+  // One group, or two of a converted packet, is cut from the first two
+  // queue entries at the byte offset. Every data token but the last of a
+  // packet holds 8 bytes, so a group that runs past the first entry
+  // continues at byte 0 of the second, and a data token behind the first
+  // always completes one group. The offset carried into the second entry
+  // is kept within its bytes, so that a short token in mid-packet garbles
+  // that packet but can't hang the queue.
   logic [127:0] window;
-  logic [63:0]  extracted;
+  logic [119:0] extracted;      // 15 bytes from the offset
+  logic [63:0]  second_group;
   logic [3:0]   avail_first;
+  logic [4:0]   avail_both;
   logic [2:0]   advanced_offset;
   logic [2:0]   spill_offset;
   logic         next_data;
@@ -324,20 +328,39 @@ module pixel_gearbox (
   logic         first_done;
 
   assign window = {entry_data[1], entry_data[0]};
-  assign extracted = 64'(window >> {offset, 3'b000});
+  assign extracted = 120'(window >> {offset, 3'b000});
+  assign second_group = 64'(extracted >> {packet_group[2:0], 3'b000});
   assign avail_first = entry_count[0] - {1'b0, offset};
   assign next_data = entry_valid[1] && entry_kind[1] == KIND_DATA;
   assign next_abort = entry_valid[1] && entry_kind[1] == KIND_TAIL && entry_data[1][1];
+  assign avail_both = {1'b0, avail_first} + (next_data ? {1'b0, entry_count[1]} : 5'd0);
   assign group_ready = avail_first >= packet_group || next_data;
-  assign first_done = avail_first <= packet_group;
-  assign advanced_offset = offset + packet_group[2:0];
+
+  // Two groups are cut when both lie within the two entries, so that at
+  // most one entry is taken a cycle, and when their output bytes fit in
+  // one token beside the bytes left over, so that the output side writes
+  // at most one token a cycle. This keeps up with 8 input bytes a cycle
+  // in every conversion whose output is not wider than its input.
+  logic       pair_in_fits;
+  logic       pair_out_fits;
+  logic       pair_cut;
+  logic [3:0] cut_bytes;
+
+  assign pair_in_fits = {2'b00, offset} + {packet_group, 1'b0} <= 5'd15;
+  assign pair_out_fits = {2'b00, fill_ahead} + {packet_out_group, 1'b0} <= 5'd15;
+  assign pair_cut = pair_in_fits && pair_out_fits && avail_both >= {packet_group, 1'b0};
+  assign cut_bytes = pair_cut ? {packet_group[2:0], 1'b0} : packet_group;
+  assign first_done = avail_first <= cut_bytes;
+  assign advanced_offset = offset + cut_bytes[2:0];
   assign spill_offset = {1'b0, advanced_offset - entry_count[0][2:0]} < entry_count[1] ? advanced_offset - entry_count[0][2:0] : entry_count[1][2:0];
 
   logic       emit;
   logic [1:0] item_kind;
   logic [3:0] item_count;
   logic       item_full;
+  logic       item_pair;
   logic       item_last;
+  logic [3:0] item_bytes;
   logic [2:0] item_in_depth;
   logic [2:0] item_out_depth;
   logic [2:0] offset_next;
@@ -352,6 +375,7 @@ module pixel_gearbox (
     item_kind = entry_kind[0];
     item_count = packet_group;
     item_full = 1'b0;
+    item_pair = 1'b0;
     item_last = 1'b0;
     item_in_depth = packet_in_depth;
     item_out_depth = packet_out_depth;
@@ -375,6 +399,7 @@ module pixel_gearbox (
           end else if (group_ready) begin
             emit = 1'b1;
             item_full = 1'b1;
+            item_pair = pair_cut;
             take = first_done;
             offset_next = first_done ? spill_offset : advanced_offset;
           end else if (entry_valid[1]) begin
@@ -423,6 +448,16 @@ module pixel_gearbox (
     end
   end
 
+  always_comb begin
+    if (!item_full) begin
+      item_bytes = item_count;
+    end else if (item_pair) begin
+      item_bytes = {packet_out_group[2:0], 1'b0};
+    end else begin
+      item_bytes = packet_out_group;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_wait <= 1'b1;
@@ -430,6 +465,7 @@ module pixel_gearbox (
       packet_drop <= 1'b0;
       packet_flushed <= 1'b0;
       offset <= 3'd0;
+      fill_ahead <= 3'd0;
       head_step <= 3'd0;
       error_malformed <= 1'b0;
     end else if (flush) begin
@@ -438,6 +474,7 @@ module pixel_gearbox (
       packet_drop <= 1'b0;
       packet_flushed <= 1'b0;
       offset <= 3'd0;
+      fill_ahead <= 3'd0;
       head_step <= 3'd0;
       error_malformed <= 1'b0;
     end else begin
@@ -450,6 +487,9 @@ module pixel_gearbox (
       if (advance) begin
         offset <= offset_next;
         packet_flushed <= flushed_next;
+        if (emit) begin
+          fill_ahead <= item_kind == KIND_DATA && !item_last ? fill_ahead + item_bytes[2:0] : 3'd0;
+        end
         if (head_taken) begin
           packet_open <= head_long;
           packet_drop <= !head_pass || head_malformed;
@@ -469,6 +509,7 @@ module pixel_gearbox (
       packet_in_depth <= head_convert ? head_in_depth : DEPTH_16;
       packet_out_depth <= head_convert ? head_out_depth : DEPTH_16;
       packet_group <= head_convert ? group_size(head_in_depth) : 4'd8;
+      packet_out_group <= head_convert ? group_size(head_out_depth) : 4'd8;
       if (head_frame_start) begin
         frame_vc_map <= vc_map;
         frame_raw_depth <= raw_depth;
@@ -479,15 +520,19 @@ module pixel_gearbox (
   end
 
   // CONVERSION
-  // The group goes from the queue through unpack and pack into one
-  // register. Tails and pass packets use the 16-bit layout on both sides,
-  // which leaves their bytes unchanged, and a head is put together here.
-  logic [63:0] samples;
-  logic [63:0] converted;
+  // Each group goes from the queue through unpack and pack, and the two
+  // results are joined in one register. Tails and pass packets use the
+  // 16-bit layout on both sides, which leaves their bytes unchanged, and a
+  // head is put together here.
+  logic [63:0]  samples;
+  logic [63:0]  converted;
+  logic [63:0]  second_samples;
+  logic [63:0]  second_converted;
+  logic [119:0] pair_converted;
 
   sample_unpack u_sample_unpack (
     .depth       (item_in_depth),
-    .group_bytes (extracted),
+    .group_bytes (extracted[63:0]),
     .samples     (samples)
   );
 
@@ -497,11 +542,25 @@ module pixel_gearbox (
     .group_bytes (converted)
   );
 
-  logic        packed_valid;
-  logic [1:0]  packed_kind;
-  logic [63:0] packed_data;
-  logic [3:0]  packed_count;
-  logic        packed_last;
+  sample_unpack u_second_unpack (
+    .depth       (item_in_depth),
+    .group_bytes (second_group),
+    .samples     (second_samples)
+  );
+
+  sample_pack u_second_pack (
+    .depth       (item_out_depth),
+    .samples     (second_samples),
+    .group_bytes (second_converted)
+  );
+
+  assign pair_converted = {56'h0, converted} | 120'({56'h0, second_converted} << {packet_out_group[2:0], 3'b000});
+
+  logic         packed_valid;
+  logic [1:0]   packed_kind;
+  logic [119:0] packed_data;
+  logic [3:0]   packed_count;
+  logic         packed_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,47 +576,40 @@ module pixel_gearbox (
     if (advance) begin
       packed_kind <= item_kind;
       if (entry_kind[0] == KIND_HEAD) begin
-        packed_data <= {39'h0, head_frame_start & lsle_enable, head_convert ? count_work[15:0] : head_word_count, head_di};
+        packed_data <= {95'h0, head_frame_start & lsle_enable, head_convert ? count_work[15:0] : head_word_count, head_di};
+      end else if (item_pair) begin
+        packed_data <= pair_converted;
       end else begin
-        packed_data <= converted;
+        packed_data <= {56'h0, converted};
       end
-      packed_count <= item_full ? group_size(item_out_depth) : item_count;
+      packed_count <= item_bytes;
       packed_last <= item_last;
     end
   end
 
   // OUTPUT ACCUMULATOR
-  // New bytes are rotated up by the fill so that they follow the bytes
-  // left over. What spills past the token stays in the rotated low bytes.
-  logic [55:0] leftover_data;
-  logic [2:0]  leftover_fill;
-  logic [2:0]  merge_shift;
-  logic [63:0] rotated;
-  logic [63:0] merged;
-  logic [3:0]  total;
-  logic        write;
-  logic [3:0]  write_count;
-  logic [2:0]  fill_next;
+  // New bytes are placed behind the bytes left over. A data item never
+  // brings the total past 15 bytes (see the pair cut), so one token is
+  // written at most, and up to 7 bytes stay for the next.
+  logic [55:0]  leftover_data;
+  logic [2:0]   leftover_fill;
+  logic [2:0]   merge_shift;
+  logic [119:0] placed;
+  logic [119:0] merged;
+  logic [3:0]   total;
+  logic         write;
+  logic [3:0]   write_count;
+  logic [2:0]   fill_next;
 
   assign merge_shift = packed_kind == KIND_DATA ? leftover_fill : 3'd0;
   assign total = {1'b0, leftover_fill} + packed_count;
-
-  // Keep the source byte in three bits so that it wraps. Written inside the
-  // select, the difference is 32 bits wide, which synthesis takes as out of
-  // range (zero) and Verilator silently truncates.
-  always_comb begin
-    logic [2:0] source_byte;
-    for (int i = 0; i < 8; i++) begin
-      source_byte = 3'(i) - merge_shift;
-      rotated[8*i +: 8] = packed_data[8*source_byte +: 8];
-    end
-  end
+  assign placed = 120'(packed_data << {merge_shift, 3'b000});
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      merged[8*i +: 8] = i < merge_shift ? leftover_data[8*i +: 8] : rotated[8*i +: 8];
+      merged[8*i +: 8] = i < merge_shift ? leftover_data[8*i +: 8] : placed[8*i +: 8];
     end
-    merged[63:56] = rotated[63:56];
+    merged[119:56] = placed[119:56];
   end
 
   always_comb begin
@@ -587,7 +639,7 @@ module pixel_gearbox (
 
   always_ff @(posedge gated_clk) begin
     if (advance && packed_valid) begin
-      leftover_data <= total >= 4'd8 ? rotated[55:0] : merged[55:0];
+      leftover_data <= total >= 4'd8 ? merged[119:64] : merged[55:0];
     end
   end
 
@@ -614,7 +666,7 @@ module pixel_gearbox (
 
   always_ff @(posedge gated_clk) begin
     if (advance && write) begin
-      out_data <= merged;
+      out_data <= merged[63:0];
     end
   end
 
