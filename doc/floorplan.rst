@@ -401,10 +401,11 @@ until the chains are stitched each scan input takes its own flop's
 output. Today that is 13,727 flops. Chains are stitched after placement,
 one clock domain a chain, at most about 500 flops, never ending on a
 synchronizer's first stage. Each domain gets as many chains as its flops
-need at 500 a chain: two for each link clock and for ahb_hclk, and 23 for
+need at 500 a chain: two for each link clock and for ahb_hclk, and 24 for
 core_clk. The arrival stamps that the deskew gained after the freeze
 (review case 16) raised core_clk's scan flops by 414 to 11,328, more than
-22 chains hold, so the block has 33 scan port pairs.
+22 chains hold, and the gearbox's second group raised them to 11,660,
+more than 23 hold, so the block has 34 scan port pairs.
 
 Routing and repair
 ------------------

@@ -328,7 +328,7 @@ Test
 
 Every flip-flop becomes a mux-D scan flop after floorplan. Chains are
 stitched by placement, one clock domain each, at most about 500 flops
-long, and end on no synchronizer's first stage. There are 33 chains. In
+long, and end on no synchronizer's first stage. There are 34 chains. In
 ``test_mode`` the clock gates are open and the reset synchronizers are
 bypassed.
 
@@ -344,7 +344,7 @@ Line limit            2,880 / 5,760 B    1920 pixels of RAW12, 3840 bonded
 Descriptor queue      8 per link         23 blocks a line, short packets between
 Order queue           16 per port        both links' queues
 Error counters        26 x 16 bits       6 classes x 4 links, and 2 pairs
-Scan chains           33                 one domain each, 500 flops at most
+Scan chains           34                 one domain each, 500 flops at most
 ====================  =================  =================================================
 
 RTL freeze
@@ -384,4 +384,9 @@ b47d27a    arrival stamps on the link FIFO words, and  74,404 cells (14,477
            in a register and reads the next block a    flip-flops),
            cycle ahead; both paths crossed an SRAM     595,754 um2, 48.54% of
            column, -1.61 ns at run M's global route    the frozen core
+42971e3    the gearbox cuts two groups a cycle; a      83,173 cells (14,809
+           bonded pair converting RAW12 to RAW10 at    flip-flops),
+           the full rate lost every line (make         636,433 um2, 49.23% of
+           gearbox-rate). core_clk needs a 24th scan   the frozen core
+           chain, so the block has 34 scan port pairs
 =========  ==========================================  ========================

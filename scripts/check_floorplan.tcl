@@ -346,7 +346,7 @@ proc clock_port {net} {
     return ""
 }
 
-set chain_count 33
+set chain_count 34
 set chain_limit 500
 set complete 0
 set longest 0

@@ -72,7 +72,7 @@ def reach(net):
 problems = []
 lengths = []
 owner = {}
-for chain in range(33):
+for chain in range(34):
     net = f'scan_in[{chain}]'
     length = 0
     while True:
@@ -107,7 +107,7 @@ with open(f'{out}/chains.txt', 'w') as listing:
 with open(f'{out}/chain_lengths.hex', 'w') as memory:
     for length in lengths:
         memory.write(f'{length:x}\n')
-print(f'traced {len(owner)} of {scan_flops} scan flops on 33 chains, {min(lengths)} to {max(lengths)} long')
+print(f'traced {len(owner)} of {scan_flops} scan flops on 34 chains, {min(lengths)} to {max(lengths)} long')
 if len(owner) != scan_flops:
     problems.append(f'{scan_flops - len(owner)} scan flops are on no chain')
 for problem in problems:

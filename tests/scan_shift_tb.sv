@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  localparam int CHAINS = 33;
+  localparam int CHAINS = 34;
   localparam int LIMIT = 1024;          // longest chain the history holds
   localparam int PATTERN = 128;         // bits compared at each scan output
 
