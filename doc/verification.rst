@@ -81,20 +81,26 @@ workload       All four links at 2.0 Gb/s with +/-300 ppm:         Output, Line 
                short packets. No line may be dropped. Prints
                ``FIGURE line_cycles``, and gives the activity
                for power
-bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs           passes
-               skew swept over -4 to +4 words, +/-300 ppm, pad
-               words, packets starting on the upper link, one
-               align word corrupted while aligned, a link reset
+bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs, Link     fails on the present RTL:
+               skew swept over -4 to +4 words, +/-300 ppm, pad     words, Format          pair 1 sends 0 of 8
+               words, packets starting on the upper link, one      conversion             converted lines (COUNT2_5
+               align word corrupted while aligned, a link reset                           30), pair 0 all 11
                on one link of a pair, and short embedded packets
                whose last word falls on the upper link, then 22
                align words corrupted while the pair is not
-               aligned, at the full link rate (see below)
-formats        Every RAW depth to every RAW depth, YUV422 8 and    Format conversion      passes
-               10 bits both ways, pass-through, RGB888, embedded
-               and user long packets, generic short packets,
-               input LS/LE dropped, then 640-pixel RAW12 lines at
+               aligned, at the full link rate (see below). Pair 1
+               converts these lines to RAW10 (4,800 bytes) and
+               pair 0 passes them unchanged. The run prints for
+               each pair the lines sent against those expected,
+               the input rate and the FIFO overflow counters
+formats        Every RAW depth to every RAW depth, YUV422 8 and    Format conversion,     fails on the present RTL:
+               10 bits both ways, pass-through, RGB888, embedded   Link words             pair 0 sends 0 of 4
+               and user long packets, generic short packets,                              converted lines (COUNT0_5
+               input LS/LE dropped, then 640-pixel RAW12 lines at                         19)
                full rate on both links of each port in chained
-               mode
+               mode, then 1920-pixel YUV422 8-bit lines converted
+               to 10 bits (4,800 bytes) on bonded pair 0 at the
+               full rate
 errors         Every single header bit wrong (corrected), double   Packet handling,       passes
                bit errors (dropped), CRC errors with and without   Registers, Line
                conversion (sent with the CRC inverted), packets    buffering and limits
@@ -136,6 +142,12 @@ dense          Six frames of 24 short converted packets a link,    Packet handli
                fields changed every frame
 =============  ==================================================  =====================  ================================
 
+The bonded and formats runs hold a converting bonded pair to the 2.0 Gb/s
+that Link words sets for every link after conversion. The gearbox converts
+one group a cycle (Format conversion), which is fewer bytes a cycle than
+such a pair delivers in RAW12 to RAW10 or in YUV422 8 to 10 bits, so both
+runs fail on the present RTL.
+
 The bench is run by ``signoff run signoff/csitx.toml --only
 design,bench``, and CI adds coverage and mutants. A build outside that command needs behavioural models of
 the clock gate cell and of the SRAM macro, with the SRAM model's
@@ -174,11 +186,11 @@ one there. Each case checks the following:
 
 - MISALIGNp, read after the link reset and again after the realigning
   pair, rises by exactly one.
-- COUNTk_5 stays 0 on both links of the pair.
+- COUNTk_5 does not rise on either link of the pair.
 - A frame (FS, a 200-byte embedded packet that starts on the upper link,
-  a 640-pixel RAW12 line and FE) starts in the slot after the realigning
-  pair, and every packet of it is sent as the model gives it within
-  10 us.
+  a 640-pixel RAW12 line that both pairs pass unchanged, and FE) starts
+  in the slot after the realigning pair, and every packet of it is sent
+  as the model gives it within 10 us.
 
 The run then compares all counters with the model, as every run does. The
 lost words are all data words outside a packet, so no counter can change
@@ -224,6 +236,9 @@ Choices where the specification is open
 
 Coverage and mutants
 --------------------
+
+Both checks need every run to pass, so the sign-off measures neither
+while the bonded and formats runs fail.
 
 CI at commit 444b2f6 ran ``signoff run signoff/csitx.toml --only bench,coverage,mutants``
 with the ten runs, and every run passed. The coverage check reached

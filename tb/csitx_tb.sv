@@ -204,6 +204,15 @@ module csitx_tb;
   int overflow_max[4] = '{0, 0, 0, 0};
   int misalign_expected[2] = '{0, 0};
 
+  // lines of one format counted on each bonded pair
+  int rate_input_bytes[2] = '{0, 0};     // payload of a counted line, 0 for none
+  bit [5:0] rate_output_type[2];
+  int rate_output_bytes[2];
+  real rate_low[2];                      // input bytes a core_clk cycle
+  real rate_high[2];
+  csitx_packet rate_lines[2][$];
+  bit rate_sent[int];                    // serials of counted lines that were sent
+
   // bench copies of the registers
   bit [31:0] shadow_ctrl = 0;
   bit [31:0] shadow_link[4] = '{0, 0, 0, 0};
@@ -220,6 +229,8 @@ module csitx_tb;
       packet.serial = serial++;
       packet.optional = end_time < uncertain_until[k];
       packet.droppable = droppable_mode[k];
+      if (k % 2 == 0 && is_rate_line(k / 2, packet.bytes[0], packet.word_count(), packet.bytes.size()))
+        rate_lines[k / 2].push_back(packet);
       if (trace)
         $display("trace %0.1f expect %0d %s%s", end_time, packet.serial, packet.describe(),
                  packet.optional ? " optional" : "");
@@ -437,6 +448,38 @@ module csitx_tb;
     end
   endfunction
 
+  // BONDED LINE RATE
+  real pair_packet_start[2] = '{0.0, 0.0};
+
+  // counts lines of one input format and size on a bonded pair, converted
+  // under the lower link's format fields as they are written now
+  function automatic void watch_rate(int p, bit [5:0] dt, int pixels);
+    link_cfg_t cfg = model[2 * p].cfg;
+    rate_input_bytes[p] = line_bytes(dt, pixels);
+    rate_output_type[p] = output_dt(dt, cfg);
+    rate_output_bytes[p] = output_bytes(dt, rate_input_bytes[p], cfg);
+    rate_low[p] = 1.0e9;
+    rate_high[p] = 0.0;
+    rate_lines[p].delete();
+  endfunction
+
+  function automatic bit is_rate_line(int p, bit [7:0] di, bit [15:0] word_count, int length);
+    return rate_input_bytes[p] > 0 && pair_source[p] && length > 4 && di[5:0] == rate_output_type[p]
+           && word_count == 16'(rate_output_bytes[p]);
+  endfunction
+
+  // input bytes of a counted line a core_clk cycle, header to last word
+  function automatic void note_rate(int p, source_packet packet, real end_time);
+    real rate;
+    if (rate_input_bytes[p] == 0 || packet.payload.size() != rate_input_bytes[p])
+      return;
+    rate = 4.0 * packet.word_kind.size() * core_period / (end_time - pair_packet_start[p] + link_period[2 * p]);
+    if (rate < rate_low[p])
+      rate_low[p] = rate;
+    if (rate > rate_high[p])
+      rate_high[p] = rate;
+  endfunction
+
   // Bonded pair: word 2i on the lower link and 2i+1 on the upper link of
   // each slot, idle and align words in the same slots on both.
   function automatic bit pair_next_word(int p, real send_time, output bit [1:0] kind, output bit [31:0] data);
@@ -445,12 +488,15 @@ module csitx_tb;
       if (tx_queue[lower].size() == 0 || pair_needs_align[p] || !packet_may_start(lower, send_time))
         return 0;
       start_packet(lower, lower);
+      pair_packet_start[p] = send_time;
     end
     kind = current[lower].word_kind[word_index[lower]];
     data = current[lower].word_data[word_index[lower]];
     word_index[lower]++;
-    if (word_index[lower] == current[lower].word_kind.size())
+    if (word_index[lower] == current[lower].word_kind.size()) begin
+      note_rate(p, current[lower], send_time);
       current[lower] = null;
+    end
     return 1;
   endfunction
 
@@ -770,6 +816,8 @@ module csitx_tb;
       end
     end
 
+    if (best_link % 2 == 0 && is_rate_line(p, got[0], {got[2], got[1]}, got.size()))
+      rate_sent[expected[best_link][best_index].serial] = 1;
     for (int i = 0; i < best_index; i++) begin
       csitx_packet skipped = expected[best_link].pop_front();
       if (skipped.droppable && !skipped.optional)
@@ -1599,6 +1647,51 @@ module csitx_tb;
     $display("FIGURE line_cycles %0d", line_cycles);
   endtask
 
+  // Counted lines of a bonded pair expected against lines sent, with the
+  // pair's FIFO overflow and misalignment counters. A pair whose datapath
+  // falls behind the link rate loses words in its link FIFOs, and the lines
+  // that held them are never sent.
+  task automatic check_rate(input string what, input int p);
+    int lower = 2 * p;
+    int required = 0;
+    int required_sent = 0;
+    int optional_lines = 0;
+    int optional_sent = 0;
+    bit [31:0] overflow_lower;
+    bit [31:0] overflow_upper;
+    bit [31:0] misalign;
+    string text;
+    foreach (rate_lines[p][i]) begin
+      bit sent = rate_sent.exists(rate_lines[p][i].serial);
+      if (rate_lines[p][i].optional) begin
+        optional_lines++;
+        optional_sent += int'(sent);
+      end else begin
+        required++;
+        required_sent += int'(sent);
+      end
+    end
+    reg_read(reg_count(lower, COUNT_OVERFLOW), overflow_lower);
+    reg_read(reg_count(lower + 1, COUNT_OVERFLOW), overflow_upper);
+    reg_read(reg_misalign(p), misalign);
+    text = $sformatf("%s, pair %0d: %0d of %0d lines sent (DT %02h, %0d bytes, from %0d input bytes", what, p,
+                     required_sent, required, rate_output_type[p], rate_output_bytes[p], rate_input_bytes[p]);
+    text = {text, $sformatf(" at %0.2f to %0.2f bytes a core_clk cycle)", rate_low[p], rate_high[p])};
+    text = {text, $sformatf(", FIFO overflow COUNT%0d_5 %0d and COUNT%0d_5 %0d", lower, overflow_lower, lower + 1,
+                            overflow_upper)};
+    text = {text, $sformatf(", MISALIGN%0d %0d", p, misalign)};
+    if (optional_lines > 0)
+      text = {text, $sformatf(", %0d of %0d optional lines sent", optional_sent, optional_lines)};
+    $display("%s", text);
+    if (required == 0)
+      fail($sformatf("%s, pair %0d: no line of %0d input bytes was counted", what, p, rate_input_bytes[p]));
+    else if (required_sent < required)
+      fail($sformatf("%s, pair %0d: %0d of %0d lines of %0d bytes (DT %02h) never sent, %s", what, p,
+                     required - required_sent, required, rate_output_bytes[p], rate_output_type[p],
+                     $sformatf("FIFO overflow COUNT%0d_5 %0d and COUNT%0d_5 %0d", lower, overflow_lower, lower + 1,
+                               overflow_upper)));
+  endtask
+
   // TEST: BONDED
   task automatic test_bonded();
     int skews[11] = '{-4, -3, -2, -1, 0, 1, 2, 3, 4, 0, 2};
@@ -1630,6 +1723,14 @@ module csitx_tb;
                     link_value(1, 0, 0, 0, 8'hE6), link_value(1, 0, 3, 0, 8'h1B), 32'h33);
     pair_needs_align = '{1, 1};
     corrupt_at_start();
+
+    // Pair 1 converts RAW12 to RAW10 at the full rate in these frames only.
+    // The recovery frames of the unaligned cases pass unchanged, so that
+    // those cases are judged on the deskew alone.
+    reg_write(reg_link(2), link_value(1, 0, 2, 0, 8'hE6));
+    wait_config();
+    watch_rate(0, DT_RAW12, 3840);
+    watch_rate(1, DT_RAW12, 3840);
 
     for (int frame = 0; frame < 4; frame++) begin
       for (int p = 0; p < 2; p++) begin
@@ -1674,6 +1775,8 @@ module csitx_tb;
       end
     end
     drain("bonded");
+    for (int p = 0; p < 2; p++)
+      check_rate("bonded", p);
     misalign_loose[1] = 1;
     check_counters("bonded");
     check_irq("bonded");
@@ -1681,6 +1784,8 @@ module csitx_tb;
     if (pad_words[0] == 0 || pad_words[1] == 0)
       fail("no pad word was sent");
 
+    reg_write(reg_link(2), link_value(1, 0, 0, 0, 8'hE6));
+    wait_config();
     fixed_align = '{32, 32, 32, 32};
     corrupt_while_unaligned();
     check_counters("align word corrupted while not aligned");
@@ -1696,6 +1801,16 @@ module csitx_tb;
     send_frame_end(k, 0, 0);
   endtask
 
+  // Overflow counts at the start of a case. A bonded conversion that fell
+  // behind earlier in the run leaves them above 0, and each case checks only
+  // its own words.
+  bit [31:0] overflow_before[4];
+
+  task automatic read_overflow_before(input int p);
+    reg_read(reg_count(2 * p, COUNT_OVERFLOW), overflow_before[2 * p]);
+    reg_read(reg_count(2 * p + 1, COUNT_OVERFLOW), overflow_before[2 * p + 1]);
+  endtask
+
   // A data word on one link turns into an align word a few words ahead of a
   // real align pair while the pair is not aligned. Counting the skew, the
   // corrupted word always lies within 4 words of the real align word on the
@@ -1706,6 +1821,7 @@ module csitx_tb;
     #600.0;
     for (int p = 0; p < 2; p++) begin
       reg_read(reg_misalign(p), misalign_before[p]);
+      read_overflow_before(p);
       send_recovery_frame(2 * p);
       received_before[p] = received[2 * p];
       filler_state[p] = FILLER_ARMED;
@@ -1739,14 +1855,15 @@ module csitx_tb;
     reg_read(reg_count(lower, COUNT_OVERFLOW), overflow_lower);
     reg_read(reg_count(lower + 1, COUNT_OVERFLOW), overflow_upper);
     missing = mandatory_waiting(lower);
-    $display("%s: MISALIGN%0d %0d to %0d, COUNT%0d_5 %0d, COUNT%0d_5 %0d, %0d of %0d packets sent", label, p,
-             misalign_before, misalign_after, lower, overflow_lower, lower + 1, overflow_upper,
-             received[lower] - received_before, received[lower] - received_before + missing);
+    $display("%s: MISALIGN%0d %0d to %0d, COUNT%0d_5 %0d to %0d, COUNT%0d_5 %0d to %0d, %0d of %0d packets sent",
+             label, p, misalign_before, misalign_after, lower, overflow_before[lower], overflow_lower, lower + 1,
+             overflow_before[lower + 1], overflow_upper, received[lower] - received_before,
+             received[lower] - received_before + missing);
     if (misalign_after != misalign_before + 1)
       fail($sformatf("%s: MISALIGN%0d went from %0d to %0d", label, p, misalign_before, misalign_after));
-    if (overflow_lower != 0 || overflow_upper != 0)
-      fail($sformatf("%s: FIFO overflow counted, COUNT%0d_5 %0d and COUNT%0d_5 %0d", label, lower, overflow_lower,
-                     lower + 1, overflow_upper));
+    if (overflow_lower != overflow_before[lower] || overflow_upper != overflow_before[lower + 1])
+      fail($sformatf("%s: FIFO overflow counted, COUNT%0d_5 %0d to %0d and COUNT%0d_5 %0d to %0d", label, lower,
+                     overflow_before[lower], overflow_lower, lower + 1, overflow_before[lower + 1], overflow_upper));
     if (missing > 0) begin
       fail($sformatf("%s: %0d packets after the realigning pair never sent, the first %s", label, missing,
                      expected[lower][0].describe()));
@@ -1790,6 +1907,7 @@ module csitx_tb;
       fs_guard_until[lower] = release_time[reset_link] + 500.0;
       #600.0;
       reg_read(reg_misalign(p), misalign_before);
+      read_overflow_before(p);
 
       send_recovery_frame(lower);
       received_before = received[lower];
@@ -1883,6 +2001,26 @@ module csitx_tb;
     drain("formats");
     check_counters("formats");
     check_irq("formats");
+
+    // YUV422 8 to 10 bits at the full rate on bonded pair 0, in lines over
+    // the single-link limit
+    reg_write(reg_link(0), 32'h0);
+    reg_write(reg_link(1), 32'h0);
+    #6000.0;
+    link_period[1] = link_period[0];     // a bonded pair shares one frequency
+    reg_write(REG_CTRL, 32'h313);
+    wait_status(32'h3, 32'h1, "bonding of pair 0");
+    set_pair_source(0, 1);
+    reg_write(reg_link(0), link_value(1, 0, 0, 2, 8'hE4));
+    reg_write(reg_link(1), link_value(1, 0, 0, 1, 8'h1B));
+    wait_config();
+    pair_needs_align[0] = 1;
+    watch_rate(0, DT_YUV8, 1920);
+    send_frame(0, 0, DT_YUV8, 1920, 4);
+    drain("formats, bonded");
+    check_rate("formats, bonded", 0);
+    check_counters("formats, bonded");
+    check_irq("formats, bonded");
   endtask
 
   // TEST: ERRORS
