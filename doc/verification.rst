@@ -81,10 +81,10 @@ workload       All four links at 2.0 Gb/s with +/-300 ppm:         Output, Line 
                short packets. No line may be dropped. Prints
                ``FIGURE line_cycles``, and gives the activity
                for power
-bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs, Link     fails on the present RTL:
-               skew swept over -4 to +4 words, +/-300 ppm, pad     words, Format          pair 1 sends 0 of 8
-               words, packets starting on the upper link, one      conversion             converted lines (COUNT2_5
-               align word corrupted while aligned, a link reset                           30), pair 0 all 11
+bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs, Link     passes
+               skew swept over -4 to +4 words, +/-300 ppm, pad     words, Format
+               words, packets starting on the upper link, one      conversion
+               align word corrupted while aligned, a link reset
                on one link of a pair, and short embedded packets
                whose last word falls on the upper link, then 22
                align words corrupted while the pair is not
@@ -93,10 +93,10 @@ bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs,
                pair 0 passes them unchanged. The run prints for
                each pair the lines sent against those expected,
                the input rate and the FIFO overflow counters
-formats        Every RAW depth to every RAW depth, YUV422 8 and    Format conversion,     fails on the present RTL:
-               10 bits both ways, pass-through, RGB888, embedded   Link words             pair 0 sends 0 of 4
-               and user long packets, generic short packets,                              converted lines (COUNT0_5
-               input LS/LE dropped, then 640-pixel RAW12 lines at                         19)
+formats        Every RAW depth to every RAW depth, YUV422 8 and    Format conversion,     passes
+               10 bits both ways, pass-through, RGB888, embedded   Link words
+               and user long packets, generic short packets,
+               input LS/LE dropped, then 640-pixel RAW12 lines at
                full rate on both links of each port in chained
                mode, then 1920-pixel YUV422 8-bit lines converted
                to 10 bits (4,800 bytes) on bonded pair 0 at the
@@ -143,10 +143,10 @@ dense          Six frames of 24 short converted packets a link,    Packet handli
 =============  ==================================================  =====================  ================================
 
 The bonded and formats runs hold a converting bonded pair to the 2.0 Gb/s
-that Link words sets for every link after conversion. The gearbox converts
-one group a cycle (Format conversion), which is fewer bytes a cycle than
-such a pair delivers in RAW12 to RAW10 or in YUV422 8 to 10 bits, so both
-runs fail on the present RTL.
+that Link words sets for every link after conversion. Both failed while
+the gearbox converted one group a cycle (pair 1 of the bonded run sent 0
+of 8 converted lines with 30 FIFO overflows on link 2). With two groups a
+cycle, commit 9270862 sends every line (8 of 8 and 4 of 4, no overflow).
 
 The bench is run by ``signoff run signoff/csitx.toml --only
 design,bench``, and CI adds coverage and mutants. A build outside that command needs behavioural models of
@@ -237,9 +237,6 @@ Choices where the specification is open
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass, so the sign-off measures neither
-while the bonded and formats runs fail.
-
 CI at commit 444b2f6 ran ``signoff run signoff/csitx.toml --only bench,coverage,mutants``
 with the ten runs, and every run passed. The coverage check reached
 99.4% of lines (1,502 of 1,511) and 98.77% of branches (561 of 568), and
@@ -253,6 +250,17 @@ specification defines:
   in that cycle the captured word type is still idle and the enable
   synchronizer is still in reset, so the write logic does the same with
   either value.
+
+With the gearbox's second group (commit 9270862), ``signoff run --only
+lock,design,bench,coverage,mutants`` gave 99.41% of lines and 98.79% of
+branches, 29 of 30 mutants in the draw over all modules (7 more proved
+equivalent) and 20 of 20 in the control draw. The draw differs from the
+one above, and its one survivor is equivalent by arithmetic:
+
+- Bit 3 of ``offset + 2 x packet_group`` stuck at 1 in
+  ``u_gearbox_1.pair_in_fits``. The sum is 8 to 23, since a group is 4
+  to 8 bytes. Where bit 3 is 0 the sum is 16 or more, and with bit 3 set
+  it is 24 or more, so the comparison with 15 is false either way.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
 the draw, pass every run. Neither changes the bytes on the PPI, and
