@@ -269,6 +269,24 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 77 (ECO's new global route)
      - 0 after its full route; 585 in the antenna reroute when stopped
      - not reached
+   * - r13 run S ECO with the antenna repair after its global route
+     - e7f89b5 on run S's final database
+     - ECO database, refused by the eco choice
+     - +0.037 (flow's extraction)
+     - not read
+     - +0.063
+     - 77 (ECO's new global route)
+     - 0 after its full route and three antenna rounds
+     - not read
+   * - r13 run T (gearbox two groups a cycle, 34 scan chains)
+     - 912e3e1
+     - GDS and whole sign-off
+     - -0.167 extracted (func, AHB read paths)
+     - -0.29 extracted
+     - met in both modes (+0.093)
+     - 149 before repair
+     - 0 router violations, 4 antenna nets; DRC pass
+     - 1,096,830 final (sign-off)
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -296,3 +314,6 @@ Records:
 - r12: run S with a second slew repair at global route, its whole
   sign-off, the ECO's detours and its full reroute, and the bonded
   conversion rate check (r12_run_s.rst)
+- r13: the gearbox's second group a cycle, the ECO with its antenna
+  repair on run S, and run T from synthesis to GDS with its whole
+  sign-off (r13_run_t.rst)
