@@ -189,6 +189,11 @@ Own checks on the final database, with the sign-off's extraction:
 - ``make utilization``: 48.04% at RTL freeze, 49.23% with this netlist,
   51.78% placed.
 - ``make channel-budget``: 6 of 10 channels fail (above).
+- ``make views`` with ``FINAL_DB`` set to this database: ``ppi0_data[0]``
+  clock-to-output 5.17 ns in the slow model and 1.86 ns in the fast one
+  at the smallest load, against 4.07 and 1.51 ns on run S. The PPI
+  output budget is still met at sign-off (13.333 ns less 5.3 ns), and we
+  did not trace where the 1.1 ns was added.
 
 Not run on run T: the ECO (the same ECO on run S was refused, above), and
 ``make signoff`` as a whole.
