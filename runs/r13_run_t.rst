@@ -204,10 +204,15 @@ What follows
 - The AHB read path missed setup at sign-off on runs N2, S and T and
   met on run R, each time by less than 0.21 ns, while the flow's own
   extraction met it. The address decode and the read multiplexer sit
-  between an 11 ns input budget and the read-data register, and
-  placement pulls that register away from the multiplexer. The read path
-  needs a change of structure, for example decoding from a registered
-  address in the data phase, before the next run.
+  between an 11 ns input budget and the read-data register. On run T's
+  placed database the address pins and the read-data registers sit at
+  the south edge (y near 0), while the read multiplexer sits with the
+  csr's other registers about 460 um north (their median y is 473 um), so
+  the path crosses that distance twice. The read path needs a change of
+  structure, for example decoding from a registered address in the data
+  phase so that only the way back to the pins remains, before the next
+  run. A placement region for the csr was not tried, because the
+  flattened netlist names only its registers.
 - Slew: the ECO's repair is undone by its own full reroute, and routing
   only the touched nets detours a fifth of them (r12). Neither way
   closes the 0.5 ns limit, so the slew row stays open.
