@@ -346,7 +346,10 @@ proc clock_port {net} {
     return ""
 }
 
-set chain_count 34
+set chain_count 0
+foreach term [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$term getName]]} { incr chain_count }
+}
 set chain_limit 500
 set complete 0
 set longest 0

@@ -72,7 +72,15 @@ def reach(net):
 problems = []
 lengths = []
 owner = {}
-for chain in range(34):
+match = re.search(r'input\s*\[(\d+):0\]\s*scan_in\s*[;,]', text)
+if not match:
+    print('SCAN SHIFT FAIL: the netlist declares no scan_in bus')
+    sys.exit(1)
+chains = int(match.group(1)) + 1
+with open(f'{out}/chain_count', 'w') as count:
+    count.write(f'{chains}\n')
+
+for chain in range(chains):
     net = f'scan_in[{chain}]'
     length = 0
     while True:
@@ -107,7 +115,7 @@ with open(f'{out}/chains.txt', 'w') as listing:
 with open(f'{out}/chain_lengths.hex', 'w') as memory:
     for length in lengths:
         memory.write(f'{length:x}\n')
-print(f'traced {len(owner)} of {scan_flops} scan flops on 34 chains, {min(lengths)} to {max(lengths)} long')
+print(f'traced {len(owner)} of {scan_flops} scan flops on {chains} chains, {min(lengths)} to {max(lengths)} long')
 if len(owner) != scan_flops:
     problems.append(f'{scan_flops - len(owner)} scan flops are on no chain')
 for problem in problems:
@@ -120,7 +128,7 @@ EOF
 # elaborate, so the run-time copy has empty statements in their place.
 sed 's/\$display(.*);/;/' "$sram" > "$out/sram_model.v"
 
-iverilog -g2012 -o "$out/shift.vvp" -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb \
+iverilog -g2012 -o "$out/shift.vvp" -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -Pscan_shift_tb.CHAINS="$(cat "$out/chain_count")" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/sram_model.v" "$netlist" tests/scan_shift_tb.sv \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "the netlist does not compile"; }
 

@@ -1661,6 +1661,7 @@ module csitx_tb;
     bit [31:0] overflow_upper;
     bit [31:0] misalign;
     string text;
+    string overflow;
     foreach (rate_lines[p][i]) begin
       bit sent = rate_sent.exists(rate_lines[p][i].serial);
       if (rate_lines[p][i].optional) begin
@@ -1674,11 +1675,11 @@ module csitx_tb;
     reg_read(reg_count(lower, COUNT_OVERFLOW), overflow_lower);
     reg_read(reg_count(lower + 1, COUNT_OVERFLOW), overflow_upper);
     reg_read(reg_misalign(p), misalign);
+    overflow = $sformatf("FIFO overflow COUNT%0d_5 %0d and COUNT%0d_5 %0d", lower, overflow_lower, lower + 1,
+                         overflow_upper);
     text = $sformatf("%s, pair %0d: %0d of %0d lines sent (DT %02h, %0d bytes, from %0d input bytes", what, p,
                      required_sent, required, rate_output_type[p], rate_output_bytes[p], rate_input_bytes[p]);
-    text = {text, $sformatf(" at %0.2f to %0.2f bytes a core_clk cycle)", rate_low[p], rate_high[p])};
-    text = {text, $sformatf(", FIFO overflow COUNT%0d_5 %0d and COUNT%0d_5 %0d", lower, overflow_lower, lower + 1,
-                            overflow_upper)};
+    text = {text, $sformatf(" at %0.2f to %0.2f bytes a core_clk cycle), %s", rate_low[p], rate_high[p], overflow)};
     text = {text, $sformatf(", MISALIGN%0d %0d", p, misalign)};
     if (optional_lines > 0)
       text = {text, $sformatf(", %0d of %0d optional lines sent", optional_sent, optional_lines)};
@@ -1687,9 +1688,7 @@ module csitx_tb;
       fail($sformatf("%s, pair %0d: no line of %0d input bytes was counted", what, p, rate_input_bytes[p]));
     else if (required_sent < required)
       fail($sformatf("%s, pair %0d: %0d of %0d lines of %0d bytes (DT %02h) never sent, %s", what, p,
-                     required - required_sent, required, rate_output_bytes[p], rate_output_type[p],
-                     $sformatf("FIFO overflow COUNT%0d_5 %0d and COUNT%0d_5 %0d", lower, overflow_lower, lower + 1,
-                               overflow_upper)));
+                     required - required_sent, required, rate_output_bytes[p], rate_output_type[p], overflow));
   endtask
 
   // TEST: BONDED
