@@ -180,8 +180,8 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment than PATH, it passed in 11 minutes 38 seconds at commit
-a5f5d4e, and with NUM_CORES=3 in 10 minutes 46 seconds at 65e5575 (and
-earlier at 48b7f39, 9b588ee, 235139b, 87d2695, b380f11, da66016, cfa11d2,
+environment than PATH, it passed in 9 minutes 52 seconds at commit
+6dad706 and in 11 minutes 38 seconds at a5f5d4e, and with NUM_CORES=3 in
+10 minutes 46 seconds at 65e5575 (and earlier at 48b7f39, 9b588ee, 235139b, 87d2695, b380f11, da66016, cfa11d2,
 bc1648b and 73ed8e3); the table's function figures are 65e5575's, and the
 RTL and testbench are unchanged since.
