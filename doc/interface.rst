@@ -103,11 +103,14 @@ payload CRC fails are counted, stored and sent with the footer CRC
 inverted, so that the receiver sees the error too.
 
 After its link is enabled, and after any reset that touches it, a link
-discards packets until its first frame start (FS). FS and FE are sent on
-with their frame numbers. An FS already carries the VC map that it
-brings into effect. Input LS and LE are discarded. Generic short
-packets (0x08 to 0x0F) and long packets of other data types are sent on
-unchanged, apart from the virtual channel.
+discards packets until its first frame start (FS). Their header, CRC,
+cut-packet and overflow errors are still counted, and their conversion
+and line-limit errors are not. FS and FE are sent on with their frame
+numbers. An FS already carries the VC map that it
+brings into effect. Input LS and LE are discarded. Short packets of the
+reserved types 0x04 to 0x07, generic short packets (0x08 to 0x0F) and
+long packets of other data types are sent on unchanged, apart from the
+virtual channel.
 
 Format conversion
 -----------------
@@ -186,7 +189,7 @@ Registers
 The registers are 32 bits wide on the AHB-Lite port. The block inserts
 no wait states. A read returns the register as it is in the read's data
 phase, so a read in the data phase of a write returns the written value.
-A write with ``ahb_hsize`` other than 32 bits gets a
+A write with ``ahb_hsize`` other than 32 bits, at any address, gets a
 two-cycle ERROR response and changes nothing. Reads of any size return
 the whole register. Reserved bits read 0, unmapped addresses read 0, and
 writes to them and to read-only registers are ignored with an OKAY
@@ -204,7 +207,8 @@ Address                  Name        Type   Contents
 0x00C                    IRQ_STATUS  W1C    [6k+c] link k counter c increased,
                                             [24+p] pair p misalignment counter increased
 0x010                    IRQ_ENABLE  RW     same layout
-0x014                    CLEAR       WO     [0] write 1 to clear every error counter
+0x014                    CLEAR       WO     [0] write 1 to clear every error counter,
+                                            reads 0
 0x020 + 0x10k            LINKk       RW     [0] enable, [1] LS/LE enable,
                                             [6:4] raw_depth (0 keep, 1 RAW8, 2 RAW10,
                                             3 RAW12, 4 RAW14, 5 RAW16),
@@ -220,11 +224,15 @@ are 0 corrected header (ECC corrected one bit), 1 bad header (two or more
 bits wrong), 2 payload CRC error, 3 malformed packet (cut short, or a
 word count that the conversion can't hold), 4 dropped line (over the
 limit, no free block or a full descriptor queue) and 5 FIFO overflow
-(words lost at the link input). A packet cut short is counted as
-malformed. When it is converted, the part of a group that waits in the
-gearbox at the cut is discarded, so the cut adds no dropped line. When it
-passes unchanged, each beat is written as it arrives, so a last beat that
-needs a new block when none is free also counts a dropped line. Counters are
+(words lost at the link input). On a bonded pair every error of the
+stream, a FIFO overflow on either link included, is counted in link 2p's
+counters, and link 2p+1's counters count nothing. A packet cut short is
+counted as malformed. When it is converted, the part of a group that
+waits in the gearbox at the cut is discarded, so the cut adds no dropped
+line. When it passes unchanged, each beat is written as it arrives, so a
+last beat that needs a new block when none is free also counts a dropped
+line. A packet with a word count that the conversion can't hold that is
+also cut short counts one or two malformed packets. Counters are
 16 bits and stop at 0xFFFF.
 A core-side event is counted even while a value is crossing to the
 fabric clock, so no event is lost. A read returns the value as it was at
@@ -245,7 +253,9 @@ pending or under way.
   words and discards its partial packet, and its complete packets are
   still sent.
 - The VC map, the format fields and the LS/LE enable of a link take
-  effect at that link's next FS, so a frame is never mixed.
+  effect at that link's next FS, so a frame is never mixed. Whether a
+  write that races a frame start applies from that frame or from the
+  next is free, and either way the frame uses one configuration.
 - A port enable takes effect at the next packet. A disabled port sends
   nothing, and its links keep filling the pool.
 - Bonding of a pair is applied only while both links of the pair are
@@ -268,10 +278,10 @@ on its flip-flops.
 Reset alone        Outcome
 =================  ==========================================================================
 ``link<k>_rst_n``  Link k's FIFO is emptied on both sides. The partial packet of link k (of
-                   both links if bonded) is discarded without an error, the pair realigns, and
-                   the link waits for an FS. Lines already complete are sent. Words in the
-                   first cycles after the release are dropped until both halves of the FIFO
-                   are out of reset.
+                   both links if bonded) is discarded without an error, the pair realigns
+                   without counting a misalignment, and the link waits for an FS. Lines
+                   already complete are sent. Words in the first cycles after the release
+                   are dropped until both halves of the FIFO are out of reset.
 ``core_rst_n``     Every core-side unit, every FIFO's core half (and through them the link
                    halves), the pools, the queues and the error counters are cleared.
                    ``ppi<p>_request`` falls at once. After the release the csr sends its whole

@@ -406,8 +406,9 @@ kind of packet. When LS/LE applies, the LS word is the first word.
 - A descriptor is popped and taken only while ``enable`` is high, and
   its LS, long packet and LE are then sent together, so a port enable
   takes effect at the next descriptor.
-- ``lsle_enable`` of a link is sampled when the link's FS descriptor is
-  taken. The line counters are 16 bits wide, are 1 after reset and after
+- The gearbox puts its link's ``lsle_enable`` into the FS head as the FS
+  passes it, and the scheduler applies that bit when it takes the FS
+  descriptor. The line counters are 16 bits wide, are 1 after reset and after
   each FS of their link, and advance after each LE. LS and LE carry the
   virtual channel of their line.
 - Every packet starts on lane 0 of a new word. By default

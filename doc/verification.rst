@@ -224,15 +224,17 @@ Choices where the specification is open
   words sent beyond the link rate, because the specification does not say
   whether it counts words or events.
 - The line limit holds for every long packet type.
-- CLEAR reads 0, and the LINKk fields read back any written value.
+- The LINKk fields read back any written value.
 - After a fabric reset, IRQ_STATUS is checked only once it has been
   cleared, because the first counter crossing after the reset may set the
   bits of counters that counted before it.
-- The specification does not say whether a link reset of a bonded pair
-  counts a misalignment. After the link reset in mid-packet MISALIGN is
-  checked only as a lower bound, and each case with a corrupted align
-  word reads it again after its own link reset.
-- No error is injected before a link's first FS or on a bonded pair.
+
+The bench checks two settled points more weakly than the specification
+states them. After the link reset in mid-packet on a bonded pair,
+MISALIGN is checked only as a lower bound, and each case with a
+corrupted align word reads it again after its own link reset. No error
+is injected before a link's first FS, or on a bonded pair apart from
+the align words.
 
 Coverage and mutants
 --------------------
@@ -301,9 +303,7 @@ packet reached its abort without asking for one.
 Seven branches are not reached. Two are on a bonded pair: the
 depacketizer's handling of a packet cut short by a header on the upper
 link, and the deskew branch where a FIFO overflow falls on an align word.
-The bench injects no error there besides the corrupted align words,
-because the specification does not say which link's counter counts
-errors on a bonded pair. The other five are the gearbox's and the pool
+The bench injects no error there besides the corrupted align words. The other five are the gearbox's and the pool
 writer's branches for a fourth token kind, the pool writer's branches for
 a head inside an open packet and a tail outside one, which the units in
 front of it do not send, and the test-mode bypass of the reset

@@ -60,25 +60,23 @@ at the slow corner rest on the SRAM's typical-only Liberty (with its 10%
 derate), so they are estimates for paths through a macro. Run U was
 built at 37cb6b3 and signed off whole on its final database; run T's
 figures (912e3e1, r13) are given where they differ. Function rows name
-CI at 65e5575; CI also passed on a clean clone of 37cb6b3 with an empty
-HOME in 10 minutes 8 seconds (3 threads), with the same bench, coverage
-99.41% / 98.77% and mutants 29 of 30 and 20 of 20, and on a clean clone
-of 67ca40d in 9 minutes 10 seconds and of 84203d0 in 10 minutes 23
-seconds (8 threads).
+CI on a clean clone of 37cb6b3 with an empty HOME (10 minutes 8 seconds
+at 3 threads), the first CI run on the present RTL (csr read path,
+4fae5bd); CI passed again on clean clones of 67ca40d and 84203d0.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 65e5575 | met |
-| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 65e5575 | met |
-| Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 65e5575 | met |
-| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned, pair 1 converting RAW12 to RAW10 | bench run bonded, CI at 65e5575 | met in the bench |
-| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 65e5575 | met |
+| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 37cb6b3 | met |
+| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 37cb6b3 | met |
+| Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 37cb6b3 | met |
+| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned, pair 1 converting RAW12 to RAW10 | bench run bonded, CI at 37cb6b3 | met in the bench |
+| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 37cb6b3 | met |
 | Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run U (r14) | met |
-| Coverage of lines and branches | 90% | 99.41% / 98.79% | `signoff --only coverage`, CI at 65e5575 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (7 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 65e5575 | met |
+| Coverage of lines and branches | 90% | 99.41% / 98.77% | `signoff --only coverage`, CI at 37cb6b3 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (7 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 37cb6b3 | met |
 | Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0, 14,793 of 14,793 registers); RTL match pass | whole sign-off, run U | met |
-| No control output unknown after reset | none | none in 100 samples of 7 outputs | `make reset-xcheck` (synthesized netlist), CI at 65e5575 | met |
-| Scan chains | one domain each, about 500 flops | 34 chains, at most 486 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 65e5575 | met |
+| No control output unknown after reset | none | none in 100 samples of 7 outputs | `make reset-xcheck` (synthesized netlist), CI at 37cb6b3 | met |
+| Scan chains | one domain each, about 500 flops | 34 chains, at most 486 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 37cb6b3 | met |
 | Scan shift through every chain | pass | 34 of 34 chains, 128 bits each | `scan_shift.sh` on run U's final netlist (r14) | met |
 | Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 49.23% with the current netlist | `make utilization` on run U's floorplan (r14), and `check_floorplan.tcl` in CI | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
@@ -99,9 +97,9 @@ seconds (8 threads).
 | Power | measured on the workload | 177.15 mW at tt | whole sign-off, run U | measured |
 | Static IR drop per rail | 3% or less | 0.43% on VDD and 0.42% on VSS, from the block's met5 supply pins, 4 mW a macro | whole sign-off, run U | met |
 | Channel track budget | peak under 70% of tracks, no overflow | 6 of 10 channels fail on run U's global route (peak 113% in port 1's upper read channel, 25 overflow in port 0's middle channel), as on runs R, S and T; trials of the placements: run N2 5 of 10, run P (PPI pins swapped) 4 of 10 | `channel_budget.tcl`, run U and the trials of r10 | open |
-| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 65e5575 | met |
+| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 37cb6b3 | met |
 | Crossings | every crossing listed with its scheme | pass | whole sign-off, run U | met |
-| Bonded pair at the full rate with conversion | every line out | 8 of 8 lines with RAW12 converted to RAW10 at 6.79 bytes a cycle, and 8 of 8 passed unchanged (0 of 8 converted with the one-group gearbox at 053d719) | `make gearbox-rate` (RTL) at 65e5575 | met |
+| Bonded pair at the full rate with conversion | every line out | 8 of 8 lines with RAW12 converted to RAW10 at 6.79 bytes a cycle, and 8 of 8 passed unchanged (0 of 8 converted with the one-group gearbox at 053d719) | `make gearbox-rate` (RTL) at e870145 | met |
 
 ## Open items
 
@@ -175,8 +173,6 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment than PATH, it passed in 9 minutes 52 seconds at commit
-6dad706 and in 11 minutes 38 seconds at a5f5d4e, and with NUM_CORES=3 in
-10 minutes 46 seconds at 65e5575 (and earlier at 48b7f39, 9b588ee, 235139b, 87d2695, b380f11, da66016, cfa11d2,
-bc1648b and 73ed8e3); the table's function figures are 65e5575's, and the
-RTL and testbench are unchanged since.
+environment than PATH, it passed in 10 minutes 8 seconds at 37cb6b3
+(NUM_CORES=3), in 9 minutes 10 seconds at 67ca40d and in 10 minutes 23
+seconds at 84203d0 (8 threads).
