@@ -48,6 +48,7 @@ module deskew
   localparam int SKEW_WORDS = EB_DEPTH / 4;
   localparam int WINDOW_CYCLES = ((SKEW_WORDS + 1) * 4 + 4) / 5 + 2;
   localparam logic [STAMP_BITS-1:0] WINDOW = STAMP_BITS'(WINDOW_CYCLES);
+  localparam logic [STAMP_BITS-1:0] WINDOW_BACK = STAMP_BITS'(2 ** STAMP_BITS - WINDOW_CYCLES);
 
   logic                  locked;
   logic [STAMP_BITS-1:0] cycle_count;          // stamp of the present cycle
@@ -99,6 +100,27 @@ module deskew
   assign lower_expired = upper_valid ? upper_later : lower_age > WINDOW;
   assign upper_expired = lower_valid ? lower_later : upper_age > WINDOW;
 
+  // Lone align words while aligned
+  // An align head beside an empty FIFO is lone once its partner can no longer
+  // come, by the rule of the search. Two align heads are partners when their
+  // stamps differ by at most the window either way, taken modulo 64 and not
+  // from the ages, so that a true pair that stood 64 cycles or more behind a
+  // port stall is never split. Of two that are not partners, the earlier one
+  // is lone.
+  logic [STAMP_BITS-1:0] stamp_gap;            // lower stamp minus upper stamp
+  logic                  stamps_close;
+  logic                  lower_first;
+  logic                  lower_lone;
+  logic                  upper_lone;
+
+  assign stamp_gap = lower_stamp - upper_stamp;
+  assign stamps_close = stamp_gap <= WINDOW || stamp_gap >= WINDOW_BACK;
+  assign lower_first = stamp_gap[STAMP_BITS-1];
+  assign lower_lone = lower_align
+                      && (upper_word || (!upper_valid && lower_expired) || (upper_align && !stamps_close && lower_first));
+  assign upper_lone = upper_align
+                      && (lower_word || (!lower_valid && upper_expired) || (lower_align && !stamps_close && !lower_first));
+
   // HANDSHAKE AND ALIGNMENT
   logic locked_next;
   logic misaligned_next;
@@ -131,22 +153,20 @@ module deskew
         lower_pop = lower_word || (lower_align && lower_expired);
         upper_pop = upper_word || (upper_align && upper_expired);
       end
-    end else if (lower_valid && upper_valid) begin
-      if (lower_align && upper_align) begin
-        lower_pop = 1'b1;
-        upper_pop = 1'b1;
-      end else if (lower_align || upper_align) begin
-        // A lone align word while aligned is dropped at once. Held for a new pairing,
-        // it would leave the other FIFO unread on top of its skew and burst backlog.
-        lower_pop = lower_align;
-        upper_pop = upper_align;
-        locked_next = 1'b0;
-        misaligned_next = 1'b1;
-      end else begin
-        out0_valid = 1'b1;
-        lower_pop = out0_ready;
-        upper_pop = out0_ready;
-      end
+    end else if (lower_align && upper_align && stamps_close) begin
+      lower_pop = 1'b1;
+      upper_pop = 1'b1;
+    end else if (lower_word && upper_word) begin
+      out0_valid = 1'b1;
+      lower_pop = out0_ready;
+      upper_pop = out0_ready;
+    end else if (lower_lone || upper_lone) begin
+      // A lone align word while aligned is dropped at once. Held for a new pairing,
+      // it would leave the other FIFO unread on top of its skew and burst backlog.
+      lower_pop = lower_lone;
+      upper_pop = upper_lone;
+      locked_next = 1'b0;
+      misaligned_next = 1'b1;
     end
   end
 
