@@ -146,6 +146,7 @@ module csitx
   logic [31:0] beat_word1 [4];
   logic [1:0]  beat_kind1 [4];
   logic [3:0]  beat_lost;
+  logic [1:0]  pair_cut;                       // by pair, to its lower link's depacketizer
 
   logic [3:0]  packet_valid;
   logic [3:0]  packet_ready;
@@ -208,6 +209,7 @@ module csitx
     .beat_word1      (beat_word1[0]),
     .beat_kind1      (beat_kind1[0]),
     .beat_lost       (beat_lost[0]),
+    .beat_cut        (pair_cut[0]),
     .pkt_valid       (packet_valid[0]),
     .pkt_ready       (packet_ready[0]),
     .pkt_kind        (packet_kind[0]),
@@ -280,6 +282,7 @@ module csitx
     .beat_word1      (beat_word1[1]),
     .beat_kind1      (beat_kind1[1]),
     .beat_lost       (beat_lost[1]),
+    .beat_cut        (1'b0),
     .pkt_valid       (packet_valid[1]),
     .pkt_ready       (packet_ready[1]),
     .pkt_kind        (packet_kind[1]),
@@ -352,6 +355,7 @@ module csitx
     .beat_word1      (beat_word1[2]),
     .beat_kind1      (beat_kind1[2]),
     .beat_lost       (beat_lost[2]),
+    .beat_cut        (pair_cut[1]),
     .pkt_valid       (packet_valid[2]),
     .pkt_ready       (packet_ready[2]),
     .pkt_kind        (packet_kind[2]),
@@ -424,6 +428,7 @@ module csitx
     .beat_word1      (beat_word1[3]),
     .beat_kind1      (beat_kind1[3]),
     .beat_lost       (beat_lost[3]),
+    .beat_cut        (1'b0),
     .pkt_valid       (packet_valid[3]),
     .pkt_ready       (packet_ready[3]),
     .pkt_kind        (packet_kind[3]),
@@ -517,6 +522,7 @@ module csitx
     .out0_word1  (beat_word1[0]),
     .out0_kind1  (beat_kind1[0]),
     .out0_lost   (beat_lost[0]),
+    .out0_cut    (pair_cut[0]),
     .out1_valid  (beat_valid[1]),
     .out1_ready  (beat_ready[1]),
     .out1_count  (beat_count[1]),
@@ -613,6 +619,7 @@ module csitx
     .out0_word1  (beat_word1[2]),
     .out0_kind1  (beat_kind1[2]),
     .out0_lost   (beat_lost[2]),
+    .out0_cut    (pair_cut[1]),
     .out1_valid  (beat_valid[3]),
     .out1_ready  (beat_ready[3]),
     .out1_count  (beat_count[3]),

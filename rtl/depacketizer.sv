@@ -13,6 +13,7 @@ module depacketizer
   input  logic [31:0] beat_word1,
   input  logic [1:0]  beat_kind1,
   input  logic        beat_lost,
+  input  logic        beat_cut,
   output logic        pkt_valid,
   input  logic        pkt_ready,
   output logic [1:0]  pkt_kind,
@@ -194,6 +195,7 @@ module depacketizer
   logic        check_bad0;
   logic        check_bad1;
   logic        check_lost;
+  logic        check_cut;
   header_fix_t fix0;
   header_fix_t fix1;
 
@@ -211,6 +213,7 @@ module depacketizer
       check_bad0 <= 1'b0;
       check_bad1 <= 1'b0;
       check_lost <= 1'b0;
+      check_cut <= 1'b0;
     end else if (clear) begin
       check_valid <= 1'b0;
     end else if (advance) begin
@@ -223,6 +226,7 @@ module depacketizer
       check_bad0 <= fix0.bad;
       check_bad1 <= fix1.bad;
       check_lost <= beat_lost;
+      check_cut <= beat_cut;
     end
   end
 
@@ -249,10 +253,10 @@ module depacketizer
   assign quads0 = check_word0[23:10];
   assign quads1 = check_word1[23:10];
 
-  // Overflow ends the open packet before the beat's own words
+  // Overflow or a misalignment ends the open packet before the beat's own words
   always_comb begin
     packet_start = packet;
-    if (check_lost) begin
+    if (check_lost || check_cut) begin
       packet_start.open = 1'b0;
     end
   end
@@ -298,6 +302,7 @@ module depacketizer
   role_t       track_role1;
   logic        track_lost;
   logic        track_lost_abort;
+  logic        track_cut_abort;                // counted as malformed, unlike an overflow
   logic [15:0] track_crc_word0;                // CRC terms of the words from a zero start
   logic [15:0] track_crc_word1;
   logic [15:0] track_crc_pair;
@@ -316,6 +321,7 @@ module depacketizer
       track_role1 <= '0;
       track_lost <= 1'b0;
       track_lost_abort <= 1'b0;
+      track_cut_abort <= 1'b0;
     end else if (clear) begin
       packet <= '0;
       words_left <= '0;
@@ -328,7 +334,8 @@ module depacketizer
         track_role0 <= step0.role;
         track_role1 <= step1.role;
         track_lost <= check_lost;
-        track_lost_abort <= check_lost && packet.open;
+        track_lost_abort <= (check_lost || check_cut) && packet.open;
+        track_cut_abort <= check_cut && packet.open;
       end
     end
   end
@@ -541,7 +548,7 @@ module depacketizer
       emit_bytes1 <= track_role1.bytes;
       emit_corrected0 <= track_role0.corrected;
       emit_corrected1 <= track_role1.corrected;
-      emit_malformed0 <= track_role0.truncates;
+      emit_malformed0 <= track_role0.truncates || track_cut_abort;
     end
   end
 

@@ -30,6 +30,7 @@ module deskew
   output logic [31:0]           out0_word1,
   output logic [1:0]            out0_kind1,
   output logic                  out0_lost,
+  output logic                  out0_cut,
   output logic                  out1_valid,
   input  logic                  out1_ready,
   output logic                  out1_count,
@@ -54,6 +55,7 @@ module deskew
   logic [STAMP_BITS-1:0] cycle_count;          // stamp of the present cycle
   logic                  lower_lost_pending;   // also the pair's flag when bonded
   logic                  upper_lost_pending;
+  logic                  cut_pending;          // a misalignment cuts the pair's open packet
 
   logic                  lower_align;
   logic                  lower_word;
@@ -72,6 +74,7 @@ module deskew
   assign out0_word1 = upper_data;
   assign out0_kind1 = upper_kind;
   assign out0_lost = lower_lost_pending || lower_lost || (bonded && upper_lost);
+  assign out0_cut = cut_pending;
 
   assign out1_count = 1'b0;
   assign out1_word0 = upper_data;
@@ -198,18 +201,33 @@ module deskew
     end
   end
 
+  // The cut rides on the pair's next beat, so that it stays in order with the
+  // words before the misalignment. A clear empties the depacketizer anyway.
+  logic cut_next;
+
+  always_comb begin
+    cut_next = cut_pending;
+    if (!bonded || lower_clear || upper_clear || (out0_valid && out0_ready)) begin
+      cut_next = 1'b0;
+    end else if (misaligned_next) begin
+      cut_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
       cycle_count <= '0;
       lower_lost_pending <= 1'b0;
       upper_lost_pending <= 1'b0;
+      cut_pending <= 1'b0;
       misaligned <= 1'b0;
     end else begin
       locked <= locked_next;
       cycle_count <= next_cycle;
       lower_lost_pending <= lower_lost_next;
       upper_lost_pending <= upper_lost_next;
+      cut_pending <= cut_next;
       misaligned <= misaligned_next;
     end
   end
