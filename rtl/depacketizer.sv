@@ -146,18 +146,89 @@ module depacketizer
     return step;
   endfunction
 
-  function automatic logic at_most_one(input logic [9:0] mask);
-    logic seen;
-    logic many;
-    seen = 1'b0;
-    many = 1'b0;
-    for (int slot = 0; slot < 10; slot++) begin
-      if (mask[slot]) begin
-        many = many || seen;
-        seen = 1'b1;
-      end
+  // One quotient bit of a division by a small odd modulus. The remainder
+  // is one-hot, so that each bit of it is a single mux on the next bit.
+  function automatic logic [7:0] modulo_step(input int modulus, input logic [6:0] remainder, input logic next_bit);
+    logic [6:0] next;
+    logic       quotient_bit;
+    next = '0;
+    quotient_bit = 1'b0;
+    for (int r = 0; r < modulus; r++) begin
+      next[(2 * r) % modulus] = next[(2 * r) % modulus] | (remainder[r] & !next_bit);
+      next[(2 * r + 1) % modulus] = next[(2 * r + 1) % modulus] | (remainder[r] & next_bit);
+      quotient_bit = quotient_bit | (remainder[r] & (next_bit ? 2 * r + 1 >= modulus : 2 * r >= modulus));
     end
-    return !many;
+    return {quotient_bit, next};
+  endfunction
+
+  // Odd factor of the conversion group of a data type, one-hot 3, 5, 7.
+  // A group of 6 bytes divides the halved word count by 3.
+  function automatic logic [2:0] group_divisor(input logic [5:0] data_type);
+    logic [2:0] divisor;
+    divisor[0] = data_type == DT_RAW12;
+    divisor[1] = data_type == DT_RAW10 || data_type == DT_YUV422_10;
+    divisor[2] = data_type == DT_RAW14;
+    return divisor;
+  endfunction
+
+  function automatic logic [15:0] group_dividend(input logic [31:0] word);
+    return group_divisor(word[5:0]) == 3'b001 ? {1'b0, word[23:9]} : word[23:8];
+  endfunction
+
+  // Eight quotient bits and the one-hot remainder after them
+  function automatic logic [14:0] divide_digits(input logic [2:0] divisor, input logic [6:0] remainder,
+                                                input logic [7:0] digits);
+    logic [6:0] by_3;
+    logic [6:0] by_5;
+    logic [6:0] by_7;
+    logic [7:0] by_3_step;
+    logic [7:0] by_5_step;
+    logic [7:0] by_7_step;
+    logic [7:0] quotient;
+    by_3 = remainder;
+    by_5 = remainder;
+    by_7 = remainder;
+    for (int k = 7; k >= 0; k--) begin
+      by_3_step = modulo_step(3, by_3, digits[k]);
+      by_5_step = modulo_step(5, by_5, digits[k]);
+      by_7_step = modulo_step(7, by_7, digits[k]);
+      by_3 = by_3_step[6:0];
+      by_5 = by_5_step[6:0];
+      by_7 = by_7_step[6:0];
+      quotient[k] = (divisor[0] && by_3_step[7]) || (divisor[1] && by_5_step[7]) || (divisor[2] && by_7_step[7]);
+    end
+    return {quotient, ({7{divisor[0]}} & by_3) | ({7{divisor[1]}} & by_5) | ({7{divisor[2]}} & by_7)};
+  endfunction
+
+  // Group count of a header for the gearbox, and whether the word count is
+  // a whole number of groups. Groups of 4 and 8 bytes are a shift.
+  function automatic logic [14:0] header_groups(input logic [31:0] word, input logic [7:0] quotient_high,
+                                                input logic [6:0] remainder_high);
+    logic [2:0]  divisor;
+    logic [14:0] low;
+    logic        four;
+    logic        eight;
+    logic [15:0] dividend;
+    logic [15:0] quotient;
+    logic        whole;
+    logic [13:0] groups;
+    divisor = group_divisor(word[5:0]);
+    dividend = group_dividend(word);
+    low = divide_digits(divisor, remainder_high, dividend[7:0]);
+    quotient = {quotient_high, low[14:7]};
+    four = word[5:0] == DT_RAW8 || word[5:0] == DT_YUV422_8;
+    eight = word[5:0] == DT_RAW16;
+    if (four) begin
+      groups = word[23:10];
+      whole = word[9:8] == 2'b00;
+    end else if (eight) begin
+      groups = {1'b0, word[23:11]};
+      whole = word[10:8] == 3'b000;
+    end else begin
+      groups = quotient[13:0];
+      whole = low[0] && !(divisor[0] && word[8]);
+    end
+    return {whole, groups};
   endfunction
 
   // Token slots of a beat, in output order
@@ -178,7 +249,6 @@ module depacketizer
   // deskew starts at a flop.
   logic       advance;
   logic [9:0] emit_mask;
-  logic       skid_valid;
 
   assign advance = beat_ready;
 
@@ -304,6 +374,21 @@ module depacketizer
   logic [15:0] crc_word0;
   logic [15:0] crc_word1;
 
+  // Upper half of each header's group division
+  logic [15:0] dividend0;
+  logic [15:0] dividend1;
+  logic [14:0] divide_high0;
+  logic [14:0] divide_high1;
+  logic [7:0]  track_quotient0;
+  logic [7:0]  track_quotient1;
+  logic [6:0]  track_remainder0;
+  logic [6:0]  track_remainder1;
+
+  assign dividend0 = group_dividend(check_word0);
+  assign dividend1 = group_dividend(check_word1);
+  assign divide_high0 = divide_digits(group_divisor(check_word0[5:0]), 7'd1, dividend0[15:8]);
+  assign divide_high1 = divide_digits(group_divisor(check_word1[5:0]), 7'd1, dividend1[15:8]);
+
   assign crc_word0 = crc_bytes(16'h0000, {32'h0, check_word0}, 4'd4);
   assign crc_word1 = crc_bytes(16'h0000, {32'h0, check_word1}, 4'd4);
 
@@ -340,6 +425,10 @@ module depacketizer
       track_crc_word0 <= crc_word0;
       track_crc_word1 <= crc_word1;
       track_crc_pair <= crc_bytes(crc_word0, 64'h0, 4'd4) ^ crc_word1;
+      track_quotient0 <= divide_high0[14:7];
+      track_quotient1 <= divide_high1[14:7];
+      track_remainder0 <= divide_high0[6:0];
+      track_remainder1 <= divide_high1[6:0];
     end
   end
 
@@ -414,6 +503,8 @@ module depacketizer
   logic [31:0] emit_word0;
   logic [31:0] emit_word1;
   logic [31:0] emit_hold;
+  logic [14:0] emit_groups0;                   // whole flag and group count of a header
+  logic [14:0] emit_groups1;
   logic        emit_paired0;
   logic        emit_paired1;
   logic [2:0]  emit_bytes0;
@@ -425,76 +516,73 @@ module depacketizer
 
   assign crc_bad = crc != crc_pad;
 
-  // Lowest slot goes out first
-  logic [9:0]  slot;
-  logic        token_push;
-  logic [1:0]  token_kind;
-  logic [63:0] token_data;
-  logic [3:0]  token_count;
+  // A word gives at most two tokens (an abort and a head, or a data token
+  // and the tail), and both go into the queue in one cycle. Their error
+  // pulses are of different classes, so none is lost. The beat's words
+  // leave in order, one a cycle.
   logic        emit;
+  logic        emit_upper;
+  logic [4:0]  word_slots;                     // abort, data, tail, head, bad
+  logic [31:0] slot_word;
+  logic [63:0] head_data;
+  logic [63:0] data_value;
+  logic [3:0]  data_count;
+  logic        first_push;
+  logic [1:0]  first_kind;
+  logic [63:0] first_data;
+  logic [3:0]  first_count;
+  logic        second_push;
+  logic [1:0]  second_kind;
+  logic [63:0] second_data;
   logic        corrected_pulse;
   logic        header_pulse;
   logic        crc_pulse;
   logic        malformed_pulse;
+  logic [2:0]  queue_count;
+
+  assign emit_upper = emit_mask[4:0] == 5'd0;
+  assign word_slots = emit_upper ? emit_mask[9:5] : emit_mask[4:0];
+  assign slot_word = emit_upper ? emit_word1 : emit_word0;
+  assign head_data = {25'h0, emit_upper ? emit_groups1 : emit_groups0, slot_word[23:0]};
 
   always_comb begin
-    slot = '0;
-    token_push = 1'b1;
-    token_kind = KIND_TAIL;
-    token_data = '0;
-    token_count = '0;
-    corrected_pulse = 1'b0;
-    header_pulse = 1'b0;
-    crc_pulse = 1'b0;
-    malformed_pulse = 1'b0;
-    if (emit_mask[SLOT_ABORT0]) begin
-      slot[SLOT_ABORT0] = 1'b1;
-      token_data[1] = 1'b1;
-      malformed_pulse = emit_malformed0;
-    end else if (emit_mask[SLOT_DATA0]) begin
-      slot[SLOT_DATA0] = 1'b1;
-      token_kind = KIND_DATA;
-      token_data = emit_paired0 ? {emit_word0, emit_hold} : {32'h0, emit_word0};
-      token_count = {1'b0, emit_paired0, 2'd0} + {1'b0, emit_bytes0};
-    end else if (emit_mask[SLOT_TAIL0]) begin
-      slot[SLOT_TAIL0] = 1'b1;
-      token_data[0] = crc_bad;
-      crc_pulse = crc_bad;
-    end else if (emit_mask[SLOT_HEAD0]) begin
-      slot[SLOT_HEAD0] = 1'b1;
-      token_kind = KIND_HEAD;
-      token_data[23:0] = emit_word0[23:0];
-      corrected_pulse = emit_corrected0;
-    end else if (emit_mask[SLOT_BAD0]) begin
-      slot[SLOT_BAD0] = 1'b1;
-      token_push = 1'b0;
-      header_pulse = 1'b1;
-    end else if (emit_mask[SLOT_ABORT1]) begin
-      slot[SLOT_ABORT1] = 1'b1;
-      token_data[1] = 1'b1;
-      malformed_pulse = 1'b1;
-    end else if (emit_mask[SLOT_DATA1]) begin
-      slot[SLOT_DATA1] = 1'b1;
-      token_kind = KIND_DATA;
-      token_data = emit_paired1 ? {emit_word1, emit_word0} : {32'h0, emit_word1};
-      token_count = {1'b0, emit_paired1, 2'd0} + {1'b0, emit_bytes1};
-    end else if (emit_mask[SLOT_TAIL1]) begin
-      slot[SLOT_TAIL1] = 1'b1;
-      token_data[0] = crc_bad;
-      crc_pulse = crc_bad;
-    end else if (emit_mask[SLOT_HEAD1]) begin
-      slot[SLOT_HEAD1] = 1'b1;
-      token_kind = KIND_HEAD;
-      token_data[23:0] = emit_word1[23:0];
-      corrected_pulse = emit_corrected1;
+    if (emit_upper) begin
+      data_value = emit_paired1 ? {emit_word1, emit_word0} : {32'h0, emit_word1};
+      data_count = {1'b0, emit_paired1, 2'd0} + {1'b0, emit_bytes1};
     end else begin
-      slot[SLOT_BAD1] = 1'b1;
-      token_push = 1'b0;
-      header_pulse = 1'b1;
+      data_value = emit_paired0 ? {emit_word0, emit_hold} : {32'h0, emit_word0};
+      data_count = {1'b0, emit_paired0, 2'd0} + {1'b0, emit_bytes0};
     end
   end
 
-  assign emit = emit_mask != '0 && !skid_valid;
+  always_comb begin
+    first_push = word_slots[3:0] != 4'd0;
+    first_kind = KIND_HEAD;
+    first_data = head_data;
+    first_count = '0;
+    if (word_slots[0]) begin
+      first_kind = KIND_TAIL;
+      first_data = 64'h2;
+    end else if (word_slots[1]) begin
+      first_kind = KIND_DATA;
+      first_data = data_value;
+      first_count = data_count;
+    end else if (word_slots[2]) begin
+      first_kind = KIND_TAIL;
+      first_data = {63'h0, crc_bad};
+    end
+    second_push = (word_slots[0] && word_slots[3]) || (word_slots[1] && word_slots[2]);
+    second_kind = word_slots[2] ? KIND_TAIL : KIND_HEAD;
+    second_data = word_slots[2] ? {63'h0, crc_bad} : head_data;
+    malformed_pulse = word_slots[0] && (emit_upper || emit_malformed0);
+    crc_pulse = word_slots[2] && crc_bad;
+    corrected_pulse = word_slots[3] && (emit_upper ? emit_corrected1 : emit_corrected0);
+    header_pulse = word_slots[4];
+  end
+
+  // A word is emitted only while the queue has room for two tokens, so the
+  // push never waits for the pop.
+  assign emit = emit_mask != '0 && queue_count <= 3'd2;
 
   logic [9:0] emit_mask_next;
 
@@ -502,7 +590,7 @@ module depacketizer
     if (advance) begin
       emit_mask_next = track_valid ? track_mask : '0;
     end else if (emit) begin
-      emit_mask_next = emit_mask & ~slot;
+      emit_mask_next = emit_upper ? '0 : {emit_mask[9:5], 5'd0};
     end else begin
       emit_mask_next = emit_mask;
     end
@@ -511,13 +599,6 @@ module depacketizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_mask <= '0;
-      emit_paired0 <= 1'b0;
-      emit_paired1 <= 1'b0;
-      emit_bytes0 <= '0;
-      emit_bytes1 <= '0;
-      emit_corrected0 <= 1'b0;
-      emit_corrected1 <= 1'b0;
-      emit_malformed0 <= 1'b0;
     end else if (clear) begin
       emit_mask <= '0;
     end else begin
@@ -550,6 +631,8 @@ module depacketizer
       emit_word0 <= track_word0;
       emit_word1 <= track_word1;
       emit_hold <= hold_word;
+      emit_groups0 <= header_groups(track_word0, track_quotient0, track_remainder0);
+      emit_groups1 <= header_groups(track_word1, track_quotient1, track_remainder1);
     end
   end
 
@@ -577,65 +660,78 @@ module depacketizer
   end
 
   // OUTPUT QUEUE
-  // Two entries: the token on the outputs and one behind it. A token still
-  // held when clear rises is not offered.
-  logic        queue_valid;
-  logic [1:0]  skid_kind;
-  logic [63:0] skid_data;
-  logic [3:0]  skid_count;
-  logic        push;
+  // Four entries packed from entry 0, which drives the outputs. A token
+  // still held when clear rises is not offered.
+  logic [1:0]  queue_kind [4];
+  logic [63:0] queue_data [4];
+  logic [3:0]  queue_count_of [4];
+  logic        push_first;
+  logic        push_second;
   logic        pop;
+  logic [2:0]  queue_base;                     // entries kept after the pop
+  logic [2:0]  queue_count_next;
 
-  logic        skid_valid_next;
-
-  assign pkt_valid = queue_valid && !clear;
-  assign push = emit && token_push;
+  assign pkt_valid = queue_count != 3'd0 && !clear;
+  assign pkt_kind = queue_kind[0];
+  assign pkt_data = queue_data[0];
+  assign pkt_count = queue_count_of[0];
+  assign push_first = emit && first_push;
+  assign push_second = emit && second_push;
   assign pop = pkt_valid && pkt_ready;
-  assign skid_valid_next = skid_valid ? !pop : push && queue_valid && !pop;
+  assign queue_base = queue_count - 3'(pop);
+  assign queue_count_next = queue_base + 3'(push_first) + 3'(push_second);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_ready <= 1'b0;
     end else begin
-      beat_ready <= clear || emit_mask_next == '0 || (at_most_one(emit_mask_next) && !skid_valid_next);
+      beat_ready <= clear || emit_mask_next == '0 || ((emit_mask_next[4:0] == 5'd0 || emit_mask_next[9:5] == 5'd0) && queue_count_next <= 3'd2);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= 1'b0;
-      pkt_kind <= KIND_HEAD;
-      pkt_count <= '0;
-      skid_valid <= 1'b0;
-      skid_kind <= KIND_HEAD;
-      skid_count <= '0;
+      queue_count <= '0;
     end else if (clear) begin
-      queue_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (pop && skid_valid) begin
-      pkt_kind <= skid_kind;
-      pkt_count <= skid_count;
-      skid_valid <= 1'b0;
-    end else if (push && (pop || !queue_valid)) begin
-      queue_valid <= 1'b1;
-      pkt_kind <= token_kind;
-      pkt_count <= token_count;
-    end else if (push) begin
-      skid_valid <= 1'b1;
-      skid_kind <= token_kind;
-      skid_count <= token_count;
-    end else if (pop) begin
-      queue_valid <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // The second token of a word goes behind the first, and an entry that
+  // neither push fills moves up on a pop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        queue_kind[i] <= KIND_HEAD;
+        queue_count_of[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (push_first && queue_base == 3'(i)) begin
+          queue_kind[i] <= first_kind;
+          queue_count_of[i] <= first_count;
+        end else if (push_second && queue_base + 3'd1 == 3'(i)) begin
+          queue_kind[i] <= second_kind;
+          queue_count_of[i] <= '0;
+        end else if (pop && i < 3) begin
+          queue_kind[i] <= queue_kind[(i + 1) % 4];
+          queue_count_of[i] <= queue_count_of[(i + 1) % 4];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && skid_valid) begin
-      pkt_data <= skid_data;
-    end else if (push && (pop || !queue_valid)) begin
-      pkt_data <= token_data;
-    end else if (push) begin
-      skid_data <= token_data;
+    for (int i = 0; i < 4; i++) begin
+      if (push_first && queue_base == 3'(i)) begin
+        queue_data[i] <= first_data;
+      end else if (push_second && queue_base + 3'd1 == 3'(i)) begin
+        queue_data[i] <= second_data;
+      end else if (pop && i < 3) begin
+        queue_data[i] <= queue_data[(i + 1) % 4];
+      end
     end
   end
 
