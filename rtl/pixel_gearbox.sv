@@ -36,21 +36,6 @@ module pixel_gearbox (
     return {1'b0, depth} + 4'd3;
   endfunction
 
-  // One quotient bit of a division by a small odd modulus. The remainder
-  // is one-hot, so that each bit of it is a single mux on the next bit.
-  function automatic logic [7:0] modulo_step(input int modulus, input logic [6:0] remainder, input logic next_bit);
-    logic [6:0] next;
-    logic       quotient_bit;
-    next = '0;
-    quotient_bit = 1'b0;
-    for (int r = 0; r < modulus; r++) begin
-      next[(2 * r) % modulus] = next[(2 * r) % modulus] | (remainder[r] & !next_bit);
-      next[(2 * r + 1) % modulus] = next[(2 * r + 1) % modulus] | (remainder[r] & next_bit);
-      quotient_bit = quotient_bit | (remainder[r] & (next_bit ? 2 * r + 1 >= modulus : 2 * r >= modulus));
-    end
-    return {quotient_bit, next};
-  endfunction
-
   // Flags of a data type: RAW8 to RAW16, YUV422 8 and 10, LS or LE, FS.
   function automatic logic [8:0] type_flags(input logic [5:0] data_type);
     logic [8:0] flags;
@@ -206,55 +191,21 @@ module pixel_gearbox (
   assign head_di = {head_map[2*head_vc +: 2], head_convert ? 6'(head_type - {3'b000, head_in_depth} + {3'b000, head_out_depth}) : head_type};
 
   // HEAD WORD COUNT
-  // A converted head waits at the queue head while its word count is
-  // worked out from registers. Step 0 starts the group count, which is a
-  // shift for groups of 4 and 8 bytes and a division for 5, 6 and 7 bytes,
-  // four quotient bits a cycle up to step 3. Step 4 scales the count by the
-  // output group size and step 5 lets the head go.
-  logic [2:0]  head_step;
-  logic        head_work;
-  logic        head_done;
-  logic [2:0]  divisor;         // one-hot: 3, 5, 7
-  logic [16:0] dividend;
-  logic [3:0]  dividend_digit;
-  logic [6:0]  remainder;       // one-hot
-  logic [6:0]  remainder_next;
-  logic [3:0]  quotient_digit;
-  logic [16:0] count_work;      // group count, then output word count
-  logic [16:0] shifted_groups;
+  // The depacketizer brings each header's group count in [37:24] and its
+  // whole-group flag in [38], so the output word count is only a scaling
+  // by the output group size, done in the cycle in which the head is taken.
+  logic [13:0] head_groups;
+  logic        whole_groups;
   logic [3:0]  scale_by;        // one-hot: 5, 6, 7, 8 bytes, else 4
+  logic [16:0] count_work;      // output word count
 
-  assign head_work = entry_valid[0] && entry_kind[0] == KIND_HEAD && head_pass && head_convert;
-  assign head_done = head_step == 3'd5;
-
-  // A group of 6 bytes divides the halved word count by 3.
-  assign divisor[0] = head_format[2];
-  assign divisor[1] = head_format[1] || head_format[6];
-  assign divisor[2] = head_format[3];
-  assign dividend = {1'b0, head_word_count};
-  assign dividend_digit = dividend[4*(3 - head_step[1:0]) + (divisor[0] ? 1 : 0) +: 4];
-  assign shifted_groups = head_in_depth == DEPTH_8 ? {3'b000, head_word_count[15:2]} : {4'h0, head_word_count[15:3]};
+  assign head_groups = entry_data[0][37:24];
+  assign whole_groups = entry_data[0][38];
 
   always_comb begin
-    logic [6:0] by_3;
-    logic [6:0] by_5;
-    logic [6:0] by_7;
-    logic [7:0] by_3_step;
-    logic [7:0] by_5_step;
-    logic [7:0] by_7_step;
-    by_3 = head_step == 3'd0 ? 7'd1 : remainder;
-    by_5 = by_3;
-    by_7 = by_3;
-    for (int k = 3; k >= 0; k--) begin
-      by_3_step = modulo_step(3, by_3, dividend_digit[k]);
-      by_5_step = modulo_step(5, by_5, dividend_digit[k]);
-      by_7_step = modulo_step(7, by_7, dividend_digit[k]);
-      by_3 = by_3_step[6:0];
-      by_5 = by_5_step[6:0];
-      by_7 = by_7_step[6:0];
-      quotient_digit[k] = (divisor[0] && by_3_step[7]) || (divisor[1] && by_5_step[7]) || (divisor[2] && by_7_step[7]);
+    for (int i = 0; i < 4; i++) begin
+      scale_by[i] = head_out_depth == DEPTH_10 + 3'(i);
     end
-    remainder_next = ({7{divisor[0]}} & by_3) | ({7{divisor[1]}} & by_5) | ({7{divisor[2]}} & by_7);
   end
 
   // Scaling adds two shifted or inverted copies of the count. The upper
@@ -264,46 +215,17 @@ module pixel_gearbox (
   logic [9:0]  scaled_low;
   logic [7:0]  scaled_high;
   logic [7:0]  scaled_high_carry;
-  logic [16:0] scaled;
 
-  assign scale_base = scale_by[2] || scale_by[3] ? {count_work[13:0], 3'b000} : {1'b0, count_work[13:0], 2'b00};
-  assign scale_addend = ({17{scale_by[0]}} & {3'b000, count_work[13:0]}) | ({17{scale_by[1]}} & {2'b00, count_work[13:0], 1'b0}) | ({17{scale_by[2]}} & ~{3'b000, count_work[13:0]});
+  assign scale_base = scale_by[2] || scale_by[3] ? {head_groups, 3'b000} : {1'b0, head_groups, 2'b00};
+  assign scale_addend = ({17{scale_by[0]}} & {3'b000, head_groups}) | ({17{scale_by[1]}} & {2'b00, head_groups, 1'b0}) | ({17{scale_by[2]}} & ~{3'b000, head_groups});
   assign scaled_low = {1'b0, scale_base[8:0]} + {1'b0, scale_addend[8:0]} + {9'd0, scale_by[2]};
   assign scaled_high = scale_base[16:9] + scale_addend[16:9];
   assign scaled_high_carry = scale_base[16:9] + scale_addend[16:9] + 8'd1;
-  assign scaled = {scaled_low[9] ? scaled_high_carry : scaled_high, scaled_low[8:0]};
+  assign count_work = {scaled_low[9] ? scaled_high_carry : scaled_high, scaled_low[8:0]};
 
-  always_ff @(posedge gated_clk) begin
-    if (head_work && !head_done) begin
-      if (head_step == 3'd0) begin
-        for (int i = 0; i < 4; i++) begin
-          scale_by[i] <= head_out_depth == DEPTH_10 + 3'(i);
-        end
-      end
-      if (head_step == 3'd4) begin
-        count_work <= scaled;
-      end else if (divisor != 3'b000) begin
-        count_work <= {count_work[12:0], quotient_digit};
-        remainder <= remainder_next;
-      end else begin
-        count_work <= shifted_groups;
-      end
-    end
-  end
-
-  // The word count must be a whole number of groups, and a carry out of
-  // the scaling means more than 65535 bytes, which the head can't hold.
-  logic whole_groups;
+  // A carry out of the scaling means more than 65535 bytes, which the head
+  // can't hold.
   logic head_malformed;
-
-  always_comb begin
-    case (head_in_depth)
-      DEPTH_8: whole_groups = head_word_count[1:0] == 2'b00;
-      DEPTH_12: whole_groups = remainder[0] && !head_word_count[0];
-      DEPTH_10, DEPTH_14: whole_groups = remainder[0];
-      default: whole_groups = head_word_count[2:0] == 3'b000;
-    endcase
-  end
 
   assign head_malformed = head_convert && !(whole_groups && !count_work[16]);
 
@@ -350,6 +272,15 @@ module pixel_gearbox (
   assign pair_out_fits = {2'b00, fill_ahead} + {packet_out_group, 1'b0} <= 5'd15;
   assign pair_cut = pair_in_fits && pair_out_fits && avail_both >= {packet_group, 1'b0};
   assign cut_bytes = pair_cut ? {packet_group[2:0], 1'b0} : packet_group;
+
+  // The cut that empties the last data token before the tail also flushes
+  // the output, when the bytes left over and the new ones fit in one token,
+  // so that the tail needs no empty item of its own.
+  logic next_tail;
+  logic last_fits;
+
+  assign next_tail = entry_valid[1] && entry_kind[1] == KIND_TAIL;
+  assign last_fits = pair_cut ? {2'b00, fill_ahead} + {packet_out_group, 1'b0} <= 5'd8 : {1'b0, fill_ahead} + packet_out_group <= 4'd8;
   assign first_done = avail_first <= cut_bytes;
   assign advanced_offset = offset + cut_bytes[2:0];
   assign spill_offset = {1'b0, advanced_offset - entry_count[0][2:0]} < entry_count[1] ? advanced_offset - entry_count[0][2:0] : entry_count[1][2:0];
@@ -387,7 +318,7 @@ module pixel_gearbox (
     if (entry_valid[0]) begin
       case (entry_kind[0])
         KIND_HEAD: begin
-          take = !head_work || head_done;
+          take = 1'b1;
           emit = take && head_pass && !head_malformed;
           malformed = take && head_pass && head_malformed;
           flushed_next = 1'b0;
@@ -400,8 +331,10 @@ module pixel_gearbox (
             emit = 1'b1;
             item_full = 1'b1;
             item_pair = pair_cut;
+            item_last = first_done && next_tail && last_fits;
             take = first_done;
             offset_next = first_done ? spill_offset : advanced_offset;
+            flushed_next = first_done && next_tail && last_fits;
           end else if (entry_valid[1]) begin
             // Short of a group before the tail: send what is left as the
             // packet's last item.
@@ -418,7 +351,7 @@ module pixel_gearbox (
           if (!packet_open || packet_drop) begin
             take = 1'b1;
             tail_taken = 1'b1;
-          end else if (entry_data[0][1] || packet_flushed) begin
+          end else if (entry_data[0][1] || packet_flushed || fill_ahead == 3'd0) begin
             emit = 1'b1;
             take = 1'b1;
             tail_taken = 1'b1;
@@ -466,7 +399,6 @@ module pixel_gearbox (
       packet_flushed <= 1'b0;
       offset <= 3'd0;
       fill_ahead <= 3'd0;
-      head_step <= 3'd0;
       error_malformed <= 1'b0;
     end else if (flush) begin
       frame_wait <= 1'b1;
@@ -475,15 +407,9 @@ module pixel_gearbox (
       packet_flushed <= 1'b0;
       offset <= 3'd0;
       fill_ahead <= 3'd0;
-      head_step <= 3'd0;
       error_malformed <= 1'b0;
     end else begin
       error_malformed <= malformed;
-      if (take) begin
-        head_step <= 3'd0;
-      end else if (head_work && !head_done) begin
-        head_step <= head_step == 3'd0 && divisor == 3'b000 ? 3'd4 : head_step + 3'd1;
-      end
       if (advance) begin
         offset <= offset_next;
         packet_flushed <= flushed_next;
