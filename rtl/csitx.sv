@@ -475,7 +475,7 @@ module csitx
 
   // POOL READ SIDE
   logic [1:0]  descriptor_valid;
-  logic [31:0] descriptor [2];
+  logic [33:0] descriptor [2];
   logic [1:0]  descriptor_link;
   logic [1:0]  descriptor_pop;
   logic [1:0]  descriptor_staged;

@@ -20,7 +20,7 @@ module line_buffer
   output logic [1:0]  error_dropped,
   output logic        pool_empty,
   output logic        descriptor_valid,
-  output logic [31:0] descriptor,
+  output logic [33:0] descriptor,
   output logic        descriptor_link,
   input  logic        descriptor_pop,
   input  logic        descriptor_staged,
@@ -128,9 +128,11 @@ module line_buffer
   logic [1:0]  has_block_q;
   logic [1:0]  dropping_q;
   logic [5:0]  next_block_table [64];
+  logic [1:0]  frame_pending_q;      // an FS was dropped, mark the next descriptor
+  logic [1:0]  frame_lsle_q;         // LS/LE enable of that FS
 
   // DESCRIPTOR QUEUES
-  logic [31:0] queue_entry [2][8];
+  logic [33:0] queue_entry [2][8];
   logic [2:0]  queue_write_q [2];
   logic [2:0]  queue_read_q [2];
   logic [3:0]  occupancy_q [2];
@@ -154,7 +156,10 @@ module line_buffer
   logic [1:0]  queue_pop;
   logic [5:0]  new_block [2];
   logic [5:0]  write_block [2];
-  logic [31:0] descriptor_in [2];
+  logic [1:0]  entry_frame_start;
+  logic [1:0]  frame_start_in;
+  logic [1:0]  frame_lsle_in;
+  logic [33:0] descriptor_in [2];
 
   // Row arbitration, lower link first
   always_comb begin
@@ -182,7 +187,31 @@ module line_buffer
       release_blocks[k] = no_block[k] | (entry_commit[k] & ~dropping_q[k] & occupancy_q[k][3]) | entry_abort[k];
       drop_error[k] = no_block[k] | (((entry_commit[k] & ~dropping_q[k]) | entry_short[k]) & occupancy_q[k][3]) | (entry_abort[k] & entry_data[k][0]);
       entry_pop[k] = entry_valid[k] & (~entry_write[k] | dropping_q[k] | no_block[k] | grant[k]);
-      descriptor_in[k] = {entry_data[k][24], first_block_q[k], entry_data[k][23:0], entry_short[k]};
+      entry_frame_start[k] = entry_short[k] & (entry_data[k][5:0] == DT_FS);
+      frame_start_in[k] = entry_frame_start[k] | frame_pending_q[k];
+      frame_lsle_in[k] = entry_frame_start[k] ? entry_data[k][24] : frame_lsle_q[k];
+      descriptor_in[k] = {frame_lsle_in[k], frame_start_in[k], entry_data[k][24], first_block_q[k], entry_data[k][23:0], entry_short[k]};
+    end
+  end
+
+  // DROPPED FRAME STARTS
+  // The scheduler restarts its line count and takes the LS/LE enable at a
+  // frame start. When an FS finds its queue full, the next descriptor that
+  // the link stores is marked as the frame start instead, with that FS's
+  // LS/LE enable, so that the frame is not sent with the old setting.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pending_q <= '0;
+      frame_lsle_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (entry_frame_start[k] & occupancy_q[k][3]) begin
+          frame_pending_q[k] <= 1'b1;
+          frame_lsle_q[k] <= entry_data[k][24];
+        end else if (push_descriptor[k]) begin
+          frame_pending_q[k] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -439,7 +468,7 @@ module line_buffer
     for (genvar slot = 0; slot < 8; slot++) begin : g_entry
       logic        entry_enable;
       logic        entry_clock;
-      logic [31:0] entry_q;
+      logic [33:0] entry_q;
 
       assign entry_enable = push_descriptor[link] & (queue_write_q[link] == 3'(slot));
 

@@ -8,7 +8,7 @@ module port_scheduler
   input  logic        enable,
   input  logic        chained,
   input  logic        descriptor_valid,
-  input  logic [31:0] descriptor,
+  input  logic [33:0] descriptor,
   input  logic        descriptor_link,
   output logic        descriptor_pop,
   output logic        descriptor_staged,
@@ -97,7 +97,7 @@ module port_scheduler
   // is registered here before it is taken, and the pop depends on no descriptor
   // bit. A staged descriptor still counts as queued for pool_empty.
   logic               staged_valid_q;
-  logic [31:0]        staged_descriptor_q;
+  logic [33:0]        staged_descriptor_q;
   logic               staged_link_q;
 
   // CURRENT DESCRIPTOR
@@ -108,6 +108,7 @@ module port_scheduler
   logic               incoming_image;
   logic               incoming_lsle;
   logic               incoming_frame_start;
+  logic               incoming_frame_lsle;
   logic               current_link;
   logic [7:0]         current_identifier;
   logic [15:0]        current_field;
@@ -142,9 +143,12 @@ module port_scheduler
     end
   end
 
+  // A frame start descriptor may be a line whose FS was dropped. It brings its
+  // own LS/LE enable, and its line is number 1.
+  assign incoming_frame_start = staged_descriptor_q[32];
+  assign incoming_frame_lsle = staged_descriptor_q[33];
   assign incoming_image = (staged_descriptor_q[6:1] >= 6'h18) & (staged_descriptor_q[6:1] <= 6'h2F);
-  assign incoming_lsle = lsle_active_q[staged_link_q] & ~staged_descriptor_q[0] & incoming_image;
-  assign incoming_frame_start = staged_descriptor_q[0] & (staged_descriptor_q[6:1] == DT_FS);
+  assign incoming_lsle = (incoming_frame_start ? incoming_frame_lsle : lsle_active_q[staged_link_q]) & ~staged_descriptor_q[0] & incoming_image;
 
   // Word counts above 8,191 never reach the scheduler, the line buffer drops them.
   always_comb begin
@@ -182,8 +186,14 @@ module port_scheduler
   logic        descriptor_end;
   logic        slot_free;
   logic [23:0] slot_header;
+  logic [15:0] slot_line;
 
   always_comb begin
+    if (~held_q & incoming_frame_start) begin
+      slot_line = 16'd1;
+    end else begin
+      slot_line = line_number_q[current_link];
+    end
     short_word = (current_phase != PHASE_MAIN) | current_short;
     slot_read = ~short_word & (current_remaining > 14'sd0);
     packet_end = short_word | (current_remaining <= 14'sd2);
@@ -192,9 +202,9 @@ module port_scheduler
     if (current_phase == PHASE_MAIN) begin
       slot_header = {current_field, current_identifier};
     end else if (current_phase == PHASE_LS) begin
-      slot_header = {line_number_q[current_link], current_identifier[7:6], DT_LS};
+      slot_header = {slot_line, current_identifier[7:6], DT_LS};
     end else begin
-      slot_header = {line_number_q[current_link], current_identifier[7:6], DT_LE};
+      slot_header = {slot_line, current_identifier[7:6], DT_LE};
     end
   end
 
@@ -263,7 +273,7 @@ module port_scheduler
       line_number_q[1] <= 16'd1;
     end else begin
       if (take & incoming_frame_start) begin
-        lsle_active_q[staged_link_q] <= staged_descriptor_q[31];
+        lsle_active_q[staged_link_q] <= incoming_frame_lsle;
         line_number_q[staged_link_q] <= 16'd1;
       end
       if (issue & (current_phase == PHASE_LE)) begin
