@@ -478,7 +478,7 @@ module csitx
   logic [33:0] descriptor [2];
   logic [1:0]  descriptor_link;
   logic [1:0]  descriptor_pop;
-  logic [1:0]  descriptor_staged;
+  logic [1:0]  scheduler_holding;
   logic [1:0]  read_enable;
   logic [9:0]  read_address [2];
   logic [63:0] read_data [2];
@@ -550,7 +550,7 @@ module csitx
     .descriptor        (descriptor[0]),
     .descriptor_link   (descriptor_link[0]),
     .descriptor_pop    (descriptor_pop[0]),
-    .descriptor_staged (descriptor_staged[0]),
+    .scheduler_holding (scheduler_holding[0]),
     .read_enable       (read_enable[0]),
     .read_address      (read_address[0]),
     .read_data         (read_data[0]),
@@ -570,7 +570,7 @@ module csitx
     .descriptor        (descriptor[0]),
     .descriptor_link   (descriptor_link[0]),
     .descriptor_pop    (descriptor_pop[0]),
-    .descriptor_staged (descriptor_staged[0]),
+    .scheduler_holding (scheduler_holding[0]),
     .read_enable       (read_enable[0]),
     .read_address      (read_address[0]),
     .read_data         (read_data[0]),
@@ -646,7 +646,7 @@ module csitx
     .descriptor        (descriptor[1]),
     .descriptor_link   (descriptor_link[1]),
     .descriptor_pop    (descriptor_pop[1]),
-    .descriptor_staged (descriptor_staged[1]),
+    .scheduler_holding (scheduler_holding[1]),
     .read_enable       (read_enable[1]),
     .read_address      (read_address[1]),
     .read_data         (read_data[1]),
@@ -666,7 +666,7 @@ module csitx
     .descriptor        (descriptor[1]),
     .descriptor_link   (descriptor_link[1]),
     .descriptor_pop    (descriptor_pop[1]),
-    .descriptor_staged (descriptor_staged[1]),
+    .scheduler_holding (scheduler_holding[1]),
     .read_enable       (read_enable[1]),
     .read_address      (read_address[1]),
     .read_data         (read_data[1]),

@@ -23,7 +23,7 @@ module line_buffer
   output logic [33:0] descriptor,
   output logic        descriptor_link,
   input  logic        descriptor_pop,
-  input  logic        descriptor_staged,
+  input  logic        scheduler_holding,
   input  logic        read_enable,
   input  logic [9:0]  read_address,
   output logic [63:0] read_data,
@@ -552,6 +552,6 @@ module line_buffer
   end
 
   assign error_dropped = error_dropped_q;
-  assign pool_empty = (&free_q) & (occupancy_q[0] == 4'd0) & (occupancy_q[1] == 4'd0) & ~descriptor_staged & (&writer_empty);
+  assign pool_empty = (&free_q) & (occupancy_q[0] == 4'd0) & (occupancy_q[1] == 4'd0) & ~scheduler_holding & (&writer_empty);
 
 endmodule

@@ -11,7 +11,7 @@ module port_scheduler
   input  logic [33:0] descriptor,
   input  logic        descriptor_link,
   output logic        descriptor_pop,
-  output logic        descriptor_staged,
+  output logic        scheduler_holding,
   output logic        read_enable,
   output logic [9:0]  read_address,
   input  logic [63:0] read_data,
@@ -125,7 +125,6 @@ module port_scheduler
   assign take = ~held_q & staged_valid_q & enable & credit;
   assign issue = (held_q & credit) | take;
   assign descriptor_pop = descriptor_valid & enable & (~staged_valid_q | take);
-  assign descriptor_staged = staged_valid_q;
 
   // Stage register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -495,6 +494,7 @@ module port_scheduler
   logic        buffer_low_enable [PREFETCH_DEPTH];
   logic        buffer_high_enable [PREFETCH_DEPTH];
   logic        buffer_invert [PREFETCH_DEPTH];
+  logic        buffer_first [PREFETCH_DEPTH];
   logic        buffer_last [PREFETCH_DEPTH];
   logic [2:0]  buffer_write_q;
   logic [2:0]  buffer_read_q;
@@ -513,6 +513,7 @@ module port_scheduler
     logic        low_enable_q;
     logic        high_enable_q;
     logic        invert_q;
+    logic        first_q;
     logic        last_q;
 
     assign entry_enable = push & (buffer_write_q == 3'(slot));
@@ -531,6 +532,7 @@ module port_scheduler
       low_enable_q <= command3_low_enable_q;
       high_enable_q <= command3_high_enable_q;
       invert_q <= command3_invert_q;
+      first_q <= command3_first_q;
       last_q <= command3_last_q;
     end
 
@@ -540,6 +542,7 @@ module port_scheduler
     assign buffer_low_enable[slot] = low_enable_q;
     assign buffer_high_enable[slot] = high_enable_q;
     assign buffer_invert[slot] = invert_q;
+    assign buffer_first[slot] = first_q;
     assign buffer_last[slot] = last_q;
   end
 
@@ -596,9 +599,13 @@ module port_scheduler
   logic        ppi_last_q;
   logic        burst_chained_q;
   logic        next_load;
+  logic        head_allowed;
   logic        hold;
 
-  assign next_load = head_valid & (~ppi_request_q | ~ppi_last_q | burst_chained_q);
+  // Packets that are read ahead wait in the buffer while the port is disabled.
+  // Only a packet whose first word is already on the PPI goes on.
+  assign head_allowed = enable | ~buffer_first[buffer_read_q];
+  assign next_load = head_valid & head_allowed & (~ppi_request_q | ~ppi_last_q | burst_chained_q);
   assign hold = ppi_request_q & ~ppi_ready;
   assign pop = ~hold & next_load;
 
@@ -622,5 +629,8 @@ module port_scheduler
 
   assign ppi_data = ppi_data_q;
   assign ppi_request = ppi_request_q;
+
+  // Words taken from the queues and not yet on the PPI count as stored
+  assign scheduler_holding = staged_valid_q | held_q | (outstanding_q != 3'd0);
 
 endmodule
