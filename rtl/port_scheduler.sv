@@ -8,10 +8,10 @@ module port_scheduler
   input  logic        enable,
   input  logic        chained,
   input  logic        descriptor_valid,
-  input  logic [31:0] descriptor,
+  input  logic [33:0] descriptor,
   input  logic        descriptor_link,
   output logic        descriptor_pop,
-  output logic        descriptor_staged,
+  output logic        scheduler_holding,
   output logic        read_enable,
   output logic [9:0]  read_address,
   input  logic [63:0] read_data,
@@ -97,7 +97,7 @@ module port_scheduler
   // is registered here before it is taken, and the pop depends on no descriptor
   // bit. A staged descriptor still counts as queued for pool_empty.
   logic               staged_valid_q;
-  logic [31:0]        staged_descriptor_q;
+  logic [33:0]        staged_descriptor_q;
   logic               staged_link_q;
 
   // CURRENT DESCRIPTOR
@@ -108,6 +108,7 @@ module port_scheduler
   logic               incoming_image;
   logic               incoming_lsle;
   logic               incoming_frame_start;
+  logic               incoming_frame_lsle;
   logic               current_link;
   logic [7:0]         current_identifier;
   logic [15:0]        current_field;
@@ -124,7 +125,6 @@ module port_scheduler
   assign take = ~held_q & staged_valid_q & enable & credit;
   assign issue = (held_q & credit) | take;
   assign descriptor_pop = descriptor_valid & enable & (~staged_valid_q | take);
-  assign descriptor_staged = staged_valid_q;
 
   // Stage register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -142,9 +142,12 @@ module port_scheduler
     end
   end
 
+  // A frame start descriptor may be a line whose FS was dropped. It brings its
+  // own LS/LE enable, and its line is number 1.
+  assign incoming_frame_start = staged_descriptor_q[32];
+  assign incoming_frame_lsle = staged_descriptor_q[33];
   assign incoming_image = (staged_descriptor_q[6:1] >= 6'h18) & (staged_descriptor_q[6:1] <= 6'h2F);
-  assign incoming_lsle = lsle_active_q[staged_link_q] & ~staged_descriptor_q[0] & incoming_image;
-  assign incoming_frame_start = staged_descriptor_q[0] & (staged_descriptor_q[6:1] == DT_FS);
+  assign incoming_lsle = (incoming_frame_start ? incoming_frame_lsle : lsle_active_q[staged_link_q]) & ~staged_descriptor_q[0] & incoming_image;
 
   // Word counts above 8,191 never reach the scheduler, the line buffer drops them.
   always_comb begin
@@ -182,8 +185,14 @@ module port_scheduler
   logic        descriptor_end;
   logic        slot_free;
   logic [23:0] slot_header;
+  logic [15:0] slot_line;
 
   always_comb begin
+    if (~held_q & incoming_frame_start) begin
+      slot_line = 16'd1;
+    end else begin
+      slot_line = line_number_q[current_link];
+    end
     short_word = (current_phase != PHASE_MAIN) | current_short;
     slot_read = ~short_word & (current_remaining > 14'sd0);
     packet_end = short_word | (current_remaining <= 14'sd2);
@@ -192,9 +201,9 @@ module port_scheduler
     if (current_phase == PHASE_MAIN) begin
       slot_header = {current_field, current_identifier};
     end else if (current_phase == PHASE_LS) begin
-      slot_header = {line_number_q[current_link], current_identifier[7:6], DT_LS};
+      slot_header = {slot_line, current_identifier[7:6], DT_LS};
     end else begin
-      slot_header = {line_number_q[current_link], current_identifier[7:6], DT_LE};
+      slot_header = {slot_line, current_identifier[7:6], DT_LE};
     end
   end
 
@@ -263,7 +272,7 @@ module port_scheduler
       line_number_q[1] <= 16'd1;
     end else begin
       if (take & incoming_frame_start) begin
-        lsle_active_q[staged_link_q] <= staged_descriptor_q[31];
+        lsle_active_q[staged_link_q] <= incoming_frame_lsle;
         line_number_q[staged_link_q] <= 16'd1;
       end
       if (issue & (current_phase == PHASE_LE)) begin
@@ -485,6 +494,7 @@ module port_scheduler
   logic        buffer_low_enable [PREFETCH_DEPTH];
   logic        buffer_high_enable [PREFETCH_DEPTH];
   logic        buffer_invert [PREFETCH_DEPTH];
+  logic        buffer_first [PREFETCH_DEPTH];
   logic        buffer_last [PREFETCH_DEPTH];
   logic [2:0]  buffer_write_q;
   logic [2:0]  buffer_read_q;
@@ -503,6 +513,7 @@ module port_scheduler
     logic        low_enable_q;
     logic        high_enable_q;
     logic        invert_q;
+    logic        first_q;
     logic        last_q;
 
     assign entry_enable = push & (buffer_write_q == 3'(slot));
@@ -521,6 +532,7 @@ module port_scheduler
       low_enable_q <= command3_low_enable_q;
       high_enable_q <= command3_high_enable_q;
       invert_q <= command3_invert_q;
+      first_q <= command3_first_q;
       last_q <= command3_last_q;
     end
 
@@ -530,6 +542,7 @@ module port_scheduler
     assign buffer_low_enable[slot] = low_enable_q;
     assign buffer_high_enable[slot] = high_enable_q;
     assign buffer_invert[slot] = invert_q;
+    assign buffer_first[slot] = first_q;
     assign buffer_last[slot] = last_q;
   end
 
@@ -586,9 +599,13 @@ module port_scheduler
   logic        ppi_last_q;
   logic        burst_chained_q;
   logic        next_load;
+  logic        head_allowed;
   logic        hold;
 
-  assign next_load = head_valid & (~ppi_request_q | ~ppi_last_q | burst_chained_q);
+  // Packets that are read ahead wait in the buffer while the port is disabled.
+  // Only a packet whose first word is already on the PPI goes on.
+  assign head_allowed = enable | ~buffer_first[buffer_read_q];
+  assign next_load = head_valid & head_allowed & (~ppi_request_q | ~ppi_last_q | burst_chained_q);
   assign hold = ppi_request_q & ~ppi_ready;
   assign pop = ~hold & next_load;
 
@@ -612,5 +629,8 @@ module port_scheduler
 
   assign ppi_data = ppi_data_q;
   assign ppi_request = ppi_request_q;
+
+  // Words taken from the queues and not yet on the PPI count as stored
+  assign scheduler_holding = staged_valid_q | held_q | (outstanding_q != 3'd0);
 
 endmodule
