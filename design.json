@@ -104,7 +104,8 @@
       "+test=latency",
       "+test=stalls",
       "+test=lsle",
-      "+test=dense"
+      "+test=dense",
+      "+test=misalign"
     ]
   },
   "spec": "doc/interface.rst",

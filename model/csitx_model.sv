@@ -345,6 +345,14 @@ package csitx_model_pkg;
       wait_fs = 1;
     endfunction
 
+    // misalignment of a bonded pair
+    function void cut_packet();
+      if (in_long)
+        add_count(COUNT_MALFORMED);
+      in_long = 0;
+      collected.delete();
+    endfunction
+
     function void set_enable(bit value);
       if (!value)
         restart();

@@ -221,9 +221,21 @@ module csitx_tb;
 
   int output_sync_group = -1;            // sync group of the word being fed
 
+  int discard_outputs[4] = '{0, 0, 0, 0};   // model packets that a full descriptor queue drops
+  bit count_losses = 0;                     // count packets never sent instead of failing on each
+  int lost_packets[4] = '{0, 0, 0, 0};
+  int received_mark[4] = '{0, 0, 0, 0};
+
   function automatic void route_model_output(int k, real end_time);
     while (model[k].output_queue.size() > 0) begin
       csitx_packet packet = model[k].output_queue.pop_front();
+      if (discard_outputs[k] > 0) begin
+        discard_outputs[k]--;
+        pool_drops[k]++;
+        if (trace)
+          $display("trace %0.1f dropped for a full queue: %s", end_time, packet.describe());
+        continue;
+      end
       packet.end_time = end_time;
       packet.sync_group = output_sync_group;
       packet.serial = serial++;
@@ -275,6 +287,11 @@ module csitx_tb;
   bit corrupt_align[2] = '{0, 0};
   bit pair_needs_align[2] = '{0, 0};
   int pad_words[2] = '{0, 0};
+  bit pair_lost[2] = '{0, 0};            // words up to the next align pair are lost
+  bit lone_idle[2] = '{0, 0};            // send a lone align word in the next idle slot
+  int lone_side[2] = '{0, 0};            // 0 lower, 1 upper link
+  int lone_sent[2] = '{0, 0};
+  int lost_headers[2] = '{0, 0};
   int sync_arrived[4] = '{-1, -1, -1, -1};
   real sync_go_time[2] = '{0.0, 0.0};
   int sync_go_group[2] = '{-1, -1};
@@ -500,6 +517,22 @@ module csitx_tb;
     return 1;
   endfunction
 
+  // time at which the DUT samples slot n of a link's queue, from the link's
+  // last rising edge, for a link whose source runs on another clock
+  real last_link_rise[4] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar k = 0; k < 4; k++) begin : g_link_rise
+    always @(posedge link_clk[k])
+      last_link_rise[k] = $realtime;
+  end
+
+  function automatic real slot_time(int k, int n);
+    real next_fall = last_link_rise[k] + link_period[k] / 2.0;
+    if (next_fall <= $realtime)
+      next_fall += link_period[k];
+    return next_fall + link_period[k] / 2.0 + n * link_period[k];
+  endfunction
+
   function automatic void push_pair_slot(int p);
     int lower = 2 * p;
     int upper = 2 * p + 1;
@@ -509,6 +542,8 @@ module csitx_tb;
     bit [31:0] data;
     int cost;
     real send_time = $realtime + (link_slots[lower].size() + 1) * link_period[lower];
+    real upper_time = slot_time(upper, link_slots[upper].size());
+    real pair_time = upper_time > send_time ? upper_time : send_time;   // last word of the slot at the pins
     slot_lower = '{kind: WORD_IDLE, data: rng32(), mark: 0};
     slot_upper = '{kind: WORD_IDLE, data: rng32(), mark: 0};
     if (block_slots[lower] > 0)
@@ -546,11 +581,13 @@ module csitx_tb;
       slot_upper.kind = WORD_ALIGN;
       slot_upper.data = 32'h0;
       align_interval[lower] = next_align_interval(lower);
+      pair_lost[p] = 0;
       if (corrupt_align[p]) begin
         // the upper align word arrives as a data word
         slot_upper.kind = WORD_DATA;
         slot_upper.data = rng32();
         corrupt_align[p] = 0;
+        pair_lost[p] = 1;
         if (trace)
           $display("trace %0.1f pair %0d align word corrupted on link %0d", send_time, p, upper);
         align_interval[lower] = 40;
@@ -565,22 +602,64 @@ module csitx_tb;
     end
     since_align[lower]++;
 
+    // one align word beside an idle slot, away from any align pair
+    if (lone_idle[p] && current[lower] == null && tx_queue[lower].size() == 0 && since_align[lower] >= 32
+        && window_room(lower, 64)) begin
+      lone_idle[p] = 0;
+      if (lone_side[p] == 0)
+        slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+      else
+        slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+      lone_align(p, send_time);
+      window_push(lower, 64);
+      gap_count[lower]++;
+      link_slots[lower].push_back(slot_lower);
+      link_slots[upper].push_back(slot_upper);
+      return;
+    end
+
     cost = current[lower] == null ? 64 : (word_index[lower] == 0 ? 64 : current[lower].data_cost);
-    if (window_room(lower, cost) && pair_next_word(p, send_time, kind, data)) begin
-      slot_lower.kind = kind;
-      slot_lower.data = data;
-      feed_model(lower, kind, data, send_time);
-      if (pair_next_word(p, send_time, kind, data)) begin
-        slot_upper.kind = kind;
-        slot_upper.data = data;
-      end else begin
-        // pause after a packet that ends on the lower link
-        slot_upper.kind = WORD_DATA;
-        slot_upper.data = rng32();
-        pad_words[p]++;
+    if (window_room(lower, cost)) begin
+      // one align word beside a data word, well inside a long packet
+      bit lone = current[lower] != null && current[lower].lone_align_after >= 0.0 && word_index[lower] > 0
+                 && word_index[lower] + 2 < current[lower].word_kind.size()
+                 && send_time - pair_packet_start[p] >= current[lower].lone_align_after && since_align[lower] >= 32;
+      int lone_side_now = lone ? current[lower].lone_align_side : 0;
+      if (lone) begin
+        current[lower].lone_align_after = -1.0;
+        lone_side[p] = lone_side_now;
+        lone_align(p, send_time);
       end
-      feed_model(lower, slot_upper.kind, slot_upper.data, send_time);
-      window_push(lower, cost);
+      if (pair_next_word(p, send_time, kind, data)) begin
+        slot_lower.kind = kind;
+        slot_lower.data = data;
+        if (!pair_lost[p])
+          feed_model(lower, kind, data, pair_time);
+        else if (kind == WORD_HEADER)
+          lost_headers[p]++;
+        if (pair_next_word(p, send_time, kind, data)) begin
+          slot_upper.kind = kind;
+          slot_upper.data = data;
+        end else begin
+          // pause after a packet that ends on the lower link
+          slot_upper.kind = WORD_DATA;
+          slot_upper.data = rng32();
+          pad_words[p]++;
+        end
+        if (lone && lone_side_now == 0)
+          slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+        if (lone && lone_side_now == 1)
+          slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+        if (!pair_lost[p])
+          feed_model(lower, slot_upper.kind, slot_upper.data, pair_time);
+        else if (slot_upper.kind == WORD_HEADER)
+          lost_headers[p]++;
+        window_push(lower, cost);
+      end else begin
+        window_push(lower, 0);
+        if (current[lower] == null)
+          gap_count[lower]++;
+      end
     end else begin
       window_push(lower, 0);
       if (current[lower] == null)
@@ -588,6 +667,20 @@ module csitx_tb;
     end
     link_slots[lower].push_back(slot_lower);
     link_slots[upper].push_back(slot_upper);
+  endfunction
+
+  // A lone align word counts a misalignment and cuts the open packet, and the
+  // words up to the next align pair, which comes at the usual interval, are
+  // lost. The source goes on as before, so a packet that starts in that time
+  // is lost too.
+  function automatic void lone_align(int p, real send_time);
+    if (trace)
+      $display("trace %0.1f pair %0d lone align word on link %0d", send_time, p, 2 * p + lone_side[p]);
+    model[2 * p].cut_packet();
+    pair_lost[p] = 1;
+    since_align[2 * p] = 0;
+    misalign_expected[p]++;
+    lone_sent[p]++;
   endfunction
 
   // Data words at the full rate and outside any packet, so that no packet is
@@ -702,6 +795,10 @@ module csitx_tb;
 
   // PPI RECEIVERS
   bit hold_ready[2] = '{0, 0};
+  int mark_at_words[2] = '{0, 0};        // note when this many words of a long packet are left
+  bit hold_at_mark[2] = '{0, 0};         // and hold ready low from there
+  bit mark_seen[2] = '{0, 0};
+  real no_start_after[2] = '{1.0e30, 1.0e30};   // a disable has arrived
   bit force_ready[2] = '{0, 0};
   bit stall_mode[2] = '{0, 0};
   int stall_left[2] = '{0, 0};
@@ -761,9 +858,13 @@ module csitx_tb;
         foreach (expected[k][i])
           if (expected[k][i].bytes == got) begin
             for (int m = 0; m < i; m++)
-              if (!expected[k][m].optional && !expected[k][m].droppable)
-                fail($sformatf("port %0d never sent %s, sent by the source at t=%0.1f ns, before %s", p,
-                               expected[k][m].describe(), expected[k][m].end_time, expected[k][i].describe()));
+              if (!expected[k][m].optional && !expected[k][m].droppable) begin
+                if (count_losses)
+                  lost_packets[k]++;
+                else
+                  fail($sformatf("port %0d never sent %s, sent by the source at t=%0.1f ns, before %s", p,
+                                 expected[k][m].describe(), expected[k][m].end_time, expected[k][i].describe()));
+              end
             best_link = k;
             best_index = i;
             break;
@@ -846,6 +947,8 @@ module csitx_tb;
           fail($sformatf("port %0d header %02h %02h %02h has ECC %02h, expected %02h", p, word_bytes[0],
                          word_bytes[1], word_bytes[2], word_bytes[3],
                          ecc_parity({word_bytes[2], word_bytes[1], word_bytes[0]})));
+        if ($realtime > no_start_after[p])
+          fail($sformatf("port %0d starts a packet (DI %02h) after its disable arrived", p, word_bytes[0]));
         in_packet[p] = 1;
         packet_bytes[p].delete();
         packet_first_cycle[p] = core_cycle;
@@ -941,8 +1044,15 @@ module csitx_tb;
       ready = 1;
     ppi_ready[p] <= ready;
 
-    if (request && ready)
+    if (request && ready) begin
       take_ppi_word(p, data);
+      if (mark_at_words[p] > 0 && in_packet[p] && packet_length[p] >= 100
+          && (packet_length[p] - packet_bytes[p].size() + 7) / 8 == mark_at_words[p]) begin
+        hold_ready[p] |= hold_at_mark[p];
+        mark_at_words[p] = 0;
+        mark_seen[p] = 1;
+      end
+    end
     previous_request[p] = request;
     previous_ready[p] = ready;
     previous_data[p] = data;
@@ -1376,6 +1486,8 @@ module csitx_tb;
         csitx_packet left = expected[k].pop_front();
         if (left.droppable && !left.optional)
           pool_drops[k]++;
+        else if (!left.optional && count_losses)
+          lost_packets[k]++;
         else if (!left.optional)
           fail($sformatf("%s: packet never sent: %s", what, left.describe()));
       end
@@ -2637,6 +2749,73 @@ module csitx_tb;
       fail("backpressure dropped fewer than two lines");
     check_counters("stalls");
     check_irq("stalls");
+
+    // port 0 disabled while a packet is under way, chained and default
+    send_frame_start(0);
+    drain("frame start before the port disables");
+    for (int i = 0; i < 8; i++)
+      disable_under_packet(i % 2 == 0, i % 4 < 2);
+    reg_write(REG_CTRL, 32'h3);
+    send_frame_end(0);
+    drain("port disables");
+    check_counters("port disables");
+    check_irq("port disables");
+  endtask
+
+  // The packets behind the one under way were read ahead. With hold set, the
+  // PHY holds ready low one to three words before the end of the long packet
+  // until 200 cycles after the disable has arrived. Without it, ready stays
+  // high after the PHY's ready delay and the disable is written 2 to 14 words
+  // before the end. No packet may start once STATUS shows the transfer done.
+  task automatic disable_under_packet(input bit chained, input bit hold);
+    bit [31:0] port_on = chained ? 32'h101 : 32'h1;
+    bit [31:0] port_off = chained ? 32'h100 : 32'h0;
+    int length = rng_range(200, 600);
+    int words_left = hold ? rng_range(1, 3) : rng_range(2, 14);
+    int hold_cycles = rng_range(20, 500);
+    int received_before;
+    string what;
+    if (hold)
+      what = $sformatf("ready low %0d words before the end of a %0d-byte packet for %0d cycles, then port 0 disabled",
+                       words_left, length, hold_cycles);
+    else
+      what = $sformatf("port 0 disabled %0d words before the end of a %0d-byte packet, ready high", words_left,
+                       length);
+    what = {what, chained ? ", chained mode" : ", default mode"};
+    reg_write(REG_CTRL, port_off);
+    wait_config();
+    send(0, new_long(0, DT_EMBED, length, 8));
+    for (int i = 0; i < 4; i++)
+      send(0, new_short(0, 6'h08, 16'(rng32()), 8));
+    send(0, new_long(0, DT_EMBED, 4, 8));
+    wait_source(0);
+    #2000.0;
+
+    received_before = received[0];
+    mark_at_words[0] = words_left;
+    hold_at_mark[0] = hold;
+    mark_seen[0] = 0;
+    reg_write(REG_CTRL, port_on);
+    while (!mark_seen[0])
+      @(negedge core_clk);
+    if (hold)
+      repeat (hold_cycles)
+        @(negedge core_clk);
+    reg_write(REG_CTRL, port_off);
+    wait_config();
+    no_start_after[0] = $realtime;
+    if (hold) begin
+      repeat (200)
+        @(negedge core_clk);
+      hold_ready[0] = 0;
+    end
+    #5000.0;
+    $display("%s: %0d packets sent", what, received[0] - received_before);
+
+    // the rest go out in order once the port is enabled
+    no_start_after[0] = 1.0e30;
+    reg_write(REG_CTRL, port_on);
+    drain(what);
   endtask
 
   // TEST: LS/LE AND CHAINED MODE
@@ -2705,6 +2884,50 @@ module csitx_tb;
     drain("lsle");
     check_counters("lsle");
     check_irq("lsle");
+    frame_start_in_full_queue();
+  endtask
+
+  // An FS dropped for a full descriptor queue still brings in its frame's
+  // configuration. The plan gives each link 8 descriptors, and with the
+  // port disabled none is taken into the scheduler's stage.
+  task automatic frame_start_in_full_queue();
+    string what = "FS dropped for a full descriptor queue";
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(reg_link(0), 32'h00E4_0001);
+    wait_config();
+    reg_read(reg_count(0, COUNT_DROPPED), dropped_before);
+    send_frame_start(0);
+    send(0, new_long(0, DT_RAW12, 600));
+    for (int i = 0; i < 6; i++)
+      send(0, new_short(0, 6'h08, 16'(rng32())));
+    wait_source(0);
+    #2000.0;
+
+    // the FE and FS find the queue full, and the FS's fields still apply
+    reg_write(reg_link(0), 32'h001B_0023);
+    wait_config();
+    discard_outputs[0] = 2;
+    send_frame_end(0);
+    send_frame_start(0);
+    wait_source(0);
+    #2000.0;
+    if (discard_outputs[0] != 0)
+      fail($sformatf("%s: the model gave %0d packets fewer than the FE and FS", what, discard_outputs[0]));
+    reg_write(REG_CTRL, 32'h1);
+    wait_config();
+    while (mandatory_waiting(0) > 0 || ports_busy())
+      #1000.0;
+    for (int i = 0; i < 4; i++)
+      send(0, new_long(0, DT_RAW12, 600));
+    send_frame_end(0);
+    drain(what);
+    check_counters(what);
+    check_irq(what);
+    reg_read(reg_count(0, COUNT_DROPPED), dropped_after);
+    if (dropped_after != dropped_before + 2)
+      fail($sformatf("%s: COUNT0_4 went from %0d to %0d, expected 2 more", what, dropped_before, dropped_after));
   endtask
 
   // a payload of two to four tokens whose last one holds 4 to 7 bytes
@@ -2771,6 +2994,186 @@ module csitx_tb;
     drain("dense");
     check_counters("dense");
     check_irq("dense");
+    short_packets_at_rate();
+  endtask
+
+  task automatic report_losses(input string what, input int k);
+    $display("%s: %0d packets sent, %0d never sent", what, received[k] - received_mark[k], lost_packets[k]);
+    if (lost_packets[k] > 0)
+      fail($sformatf("%s: %0d packets never sent", what, lost_packets[k]));
+    lost_packets[k] = 0;
+    received_mark[k] = received[k];
+  endtask
+
+  // Short packets back to back at 11 of 16 words, with ready always high:
+  // long packets of 0 to 20 bytes and converted lines on link 0 alone, then
+  // converted lines of 40 to 480 bytes on bonded pair 1.
+  task automatic short_packets_at_rate();
+    int sizes[12] = '{0, 1, 2, 3, 4, 5, 6, 10, 14, 16, 18, 20};
+    bit [5:0] raw_types[5] = '{DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_RAW16};
+    force_ready = '{1, 1};
+    count_losses = 1;
+    received_mark = received;
+    for (int k = 0; k < 4; k++)
+      reg_write(reg_link(k), 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(reg_link(0), 32'h00E4_0001);
+    wait_config();
+    send_frame_start(0);
+    foreach (sizes[i])
+      for (int n = 0; n < (sizes[i] == 0 ? 150 : 30); n++)
+        send(0, new_long(0, DT_EMBED, sizes[i], 0));
+    send_frame_end(0);
+    wait_source(0);
+    for (int depth = 1; depth <= 5; depth++) begin
+      reg_write(reg_link(0), link_value(1, 0, depth, 0, 8'hE4));
+      wait_config();
+      send_frame_start(0, 0, 0);
+      for (int n = 0; n < 12; n++) begin
+        bit [5:0] dt = raw_types[rng_range(0, 4)];
+        send(0, new_long(0, dt, group_bytes(dt) * rng_range((40 + group_bytes(dt) - 1) / group_bytes(dt),
+                                                            480 / group_bytes(dt)), 0));
+      end
+      send_frame_end(0, 0, 0);
+      wait_source(0);
+    end
+    drain("short packets at the link rate on link 0");
+    report_losses("short packets at the link rate on link 0", 0);
+    check_counters("short packets at the link rate on link 0");
+
+    // bonded pair 1 on one frequency, no skew
+    reg_write(reg_link(0), 32'h0);
+    #3000.0;
+    link_period[3] = link_period[2];
+    reg_write(REG_CTRL, 32'h23);
+    wait_status(32'h3, 32'h2, "bonding of pair 1");
+    set_pair_source(1, 1);
+    reg_write(reg_link(2), 32'h00E4_0011);
+    reg_write(reg_link(3), 32'h0000_0001);
+    wait_config();
+    pair_needs_align[1] = 1;
+    send_frame_start(2);
+    for (int n = 0; n < 40; n++)
+      send(2, new_long(0, DT_RAW10, 200, 0));
+    send_frame_end(2, 0, 0);
+    wait_source(2);
+    foreach (raw_types[i])
+      for (int depth = 1; depth <= 5; depth++) begin
+        bit [5:0] dt = raw_types[i];
+        reg_write(reg_link(2), link_value(1, 0, depth, 0, 8'hE4));
+        wait_config();
+        send_frame_start(2, 0, 0);
+        for (int n = 0; n < 4; n++)
+          send(2, new_long(0, dt, group_bytes(dt) * rng_range((40 + group_bytes(dt) - 1) / group_bytes(dt),
+                                                              480 / group_bytes(dt)), 0));
+        send_frame_end(2, 0, 0);
+        wait_source(2);
+      end
+    drain("short packets at the link rate on bonded pair 1");
+    report_losses("short packets at the link rate on bonded pair 1", 2);
+    check_counters("short packets at the link rate on bonded pair 1");
+    check_irq("short packets at the link rate");
+  endtask
+
+  // TEST: MISALIGN
+  // Lone align words on an aligned pair: beside an idle slot on pair 0, then
+  // inside converted lines on pair 1.
+  task automatic test_misalign();
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    source_packet packet;
+    set_clocks('{-170.0, -170.0, 230.0, 230.0}, '{2.4, 7.9, 1.1, 6.3});
+    start_clocks();
+    power_on_reset();
+
+    // pair 0, link 1 three words behind link 0
+    reg_write(REG_CTRL, 32'h13);
+    wait_status(32'h3, 32'h1, "bonding of pair 0");
+    set_pair_source(0, 1);
+    skew_target[0] = 3;
+    force_ready[0] = 1;
+    program_links(32'h00E4_0001, 32'h0000_0001, 32'h0, 32'h0, 32'h13);
+    pair_needs_align[0] = 1;
+    send_frame_start(0);
+    for (int i = 0; i < 4; i++) begin
+      string what = $sformatf("lone align word on link %0d beside an idle slot", i % 2);
+      wait_source(0);
+      reg_read(reg_misalign(0), count_before);
+      lone_side[0] = i % 2;
+      lone_idle[0] = 1;
+      while (lone_idle[0])
+        #100.0;
+      #10000.0;
+      reg_read(reg_misalign(0), count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("%s: MISALIGN0 went from %0d to %0d in the 10 us after it", what,
+                       count_before, count_after));
+
+      // the frame after it must be sent whole
+      #5000.0;
+      send_frame_end(0, 0, 0);
+      send_frame_start(0, 0, 0);
+      for (int n = 0; n < 3; n++)
+        send(0, new_long(0, DT_EMBED, rng_range(20, 300), rng_range(0, 2)));
+      wait_source(0);
+      wait_sent(what, 0);
+    end
+    send_frame_end(0);
+    drain("lone align words beside idle slots");
+    force_ready[0] = 0;
+
+    // pair 1 converting, link 3 four words ahead of link 2
+    reg_write(reg_link(0), 32'h0);
+    reg_write(reg_link(1), 32'h0);
+    wait_config();
+    #3000.0;
+    reg_write(REG_CTRL, 32'h23);
+    wait_status(32'h3, 32'h2, "bonding of pair 1");
+    set_pair_source(0, 0);
+    set_pair_source(1, 1);
+    skew_target[1] = -4;
+    program_links(32'h0, 32'h0, 32'h00AB_0051, 32'h0000_0001, 32'h23);
+    pair_needs_align[1] = 1;
+    send_frame_start(2);
+    send(2, new_long(0, DT_EMBED, 100));
+    for (int line = 0; line < 10; line++) begin
+      packet = new_long(0, DT_RAW8, 1116);
+      packet.lone_align_after = 3500.0;
+      packet.lone_align_side = 1;
+      send(2, packet);
+      case (line % 3)
+        0: begin
+          send(2, new_line(0, DT_RAW12, 400));
+          send(2, new_long(0, DT_EMBED, 64));
+        end
+        1: send(2, new_line(0, DT_RAW16, 320));
+        default: send(2, new_line(0, DT_RAW10, 480));
+      endcase
+      if (line % 4 == 3) begin
+        send_frame_end(2);
+        send_frame_start(2);
+      end
+    end
+    send_frame_end(2);
+    drain("lone align words inside converted lines");
+    $display("pair 1: %0d lone align words, %0d headers lost before the next align pair", lone_sent[1],
+             lost_headers[1]);
+    if (lone_sent[1] != 10)
+      fail($sformatf("%0d lone align words sent on pair 1, expected 10", lone_sent[1]));
+    expect_model_count(2, COUNT_MALFORMED, 10);
+    check_counters("misalign");
+    check_irq("misalign");
+  endtask
+
+  task automatic wait_sent(input string what, input int k, input real timeout = 10000.0);
+    real start = $realtime;
+    while (mandatory_waiting(k) > 0 && $realtime - start < timeout)
+      #200.0;
+    if (mandatory_waiting(k) > 0) begin
+      fail($sformatf("%s: %0d packets after it never sent, the first %s", what, mandatory_waiting(k),
+                     expected[k][0].describe()));
+      expected[k].delete();
+    end
   endtask
 
   // RUN CONTROL
@@ -2815,6 +3218,7 @@ module csitx_tb;
       "stalls": test_stalls();
       "lsle": test_lsle();
       "dense": test_dense();
+      "misalign": test_misalign();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

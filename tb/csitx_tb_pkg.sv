@@ -23,6 +23,8 @@ package csitx_tb_pkg;
     int skew = NO_SKEW;          // bonded pair skew in words from this packet on
     bit measure_latency;
     int data_cost = 64;          // rate cost of a data word, 64 for one word
+    real lone_align_after = -1.0; // bonded: one align word this long after the start
+    int lone_align_side = 1;     // 0 lower, 1 upper link
 
     bit [1:0] word_kind[$];
     bit [31:0] word_data[$];
