@@ -34,11 +34,11 @@ module csitx_tb;
   localparam int FULL_RATE = 11 * 64;    // 11 of 16 words, in 1/64 word
   localparam real ORDER_MARGIN = 1000.0; // completion time uncertainty, ns
   localparam int LATENCY_LIMIT = 40;
-  localparam int IDLE_LIMIT = 150;       // port idle cycles with a complete packet waiting
-  localparam real WAIT_LIMIT = 4000.0;   // age of that packet, ns
+  localparam real WINDOW_NS = 1000.0;    // after a CTRL write or a core reset
 
   // RUN STATE
   string test_name = "workload";
+  int skew_limit = 4;                    // EB_DEPTH / 4, from +eb_depth=N
   bit trace = 0;
   int errors = 0;
   bit [31:0] rng_state = 32'h2545_F491;
@@ -189,8 +189,12 @@ module csitx_tb;
     end
   end
 
-  always @(posedge core_clk)
+  real last_core_rise = 0.0;
+
+  always @(posedge core_clk) begin
     core_edges++;
+    last_core_rise = $realtime;
+  end
 
   // MODEL AND SCOREBOARD STATE
   csitx_link_model model[4];
@@ -806,7 +810,6 @@ module csitx_tb;
   bit chained_on[2] = '{0, 0};
   real chained_stable_from[2] = '{0.0, 0.0};
   real port_quiet_from[2] = '{1.0e30, 1.0e30};
-  int idle_cycles[2] = '{0, 0};
 
   logic previous_request[2] = '{0, 0};
   logic previous_ready[2] = '{0, 0};
@@ -1068,23 +1071,56 @@ module csitx_tb;
     end
   end
 
-  // A complete packet must not wait on an idle, enabled port: the
-  // specification allows 40 cycles from the pins to the request.
-  int stuck_serial[4] = '{-1, -1, -1, -1};
+  // Interface specification, Output: from the cycle after the last word of
+  // a packet enters link<k>_data to the rise of ppi<p>_request takes at most
+  // 40 core_clk cycles on an idle port. Every packet that must be sent is held
+  // to that bound while its port's request is low, counted from the latest of
+  // its last word at the pins, the fall of the port's request and the end of
+  // a window in which the specification lets the port wait:
+  // - a disabled port sends nothing (Configuration timing), so a port is not
+  //   checked from the CTRL write that disables it to the one that enables it
+  // - a port enable takes effect at the next packet once its configuration
+  //   transfer has arrived, and a write during a transfer is sent by the next
+  //   one, so every CTRL write opens a window of WINDOW_NS on both ports
+  // - after a core reset every link and port stays disabled until the
+  //   configuration has been sent again, so the release opens a window of
+  //   WINDOW_NS
+  // Packets that end near a link disable or a reset are optional and are not
+  // held. Packets that a full pool may drop are not held either.
+  real idle_from[2] = '{0.0, 0.0};       // request seen low after a burst
+  real open_until[2] = '{0.0, 0.0};
+  bit request_seen[2] = '{0, 0};
+  int late_serial[4] = '{-1, -1, -1, -1};
 
   function automatic void check_waiting(int p, logic request);
-    idle_cycles[p] = request ? 0 : idle_cycles[p] + 1;
-    if (idle_cycles[p] < IDLE_LIMIT || port_quiet_from[p] < 1.0e29 || !ctrl_port_enabled(p))
+    if (request) begin
+      request_seen[p] = 1;
+      return;
+    end
+    if (request_seen[p]) begin
+      request_seen[p] = 0;
+      idle_from[p] = $realtime;
+    end
+    if (!ctrl_port_enabled(p) || port_quiet_from[p] < 1.0e29 || $realtime < open_until[p])
       return;
     for (int j = 0; j < 2; j++) begin
       int k = 2 * p + j;
       foreach (expected[k][i]) begin
+        real start = expected[k][i].end_time;
+        int cycles;
         if (expected[k][i].optional || expected[k][i].droppable)
           continue;
-        if ($realtime - expected[k][i].end_time > WAIT_LIMIT && stuck_serial[k] != expected[k][i].serial) begin
-          stuck_serial[k] = expected[k][i].serial;
-          fail($sformatf("port %0d has been idle for %0d cycles while %s, complete at t=%0.1f ns, waits", p,
-                         idle_cycles[p], expected[k][i].describe(), expected[k][i].end_time));
+        if (idle_from[p] > start)
+          start = idle_from[p];
+        if (open_until[p] > start)
+          start = open_until[p];
+
+        // core_clk rising edges after start, up to this falling edge
+        cycles = start < last_core_rise ? int'($ceil((last_core_rise - start) / core_period)) : 0;
+        if (cycles >= LATENCY_LIMIT && late_serial[k] != expected[k][i].serial) begin
+          late_serial[k] = expected[k][i].serial;
+          fail($sformatf("port %0d idle for %0d core_clk cycles while %s waits, last word at the pins t=%0.1f ns",
+                         p, cycles, expected[k][i].describe(), expected[k][i].end_time));
         end
         break;
       end
@@ -1231,8 +1267,7 @@ module csitx_tb;
         port_quiet_from[p] = now + 1000.0;
       if (value[p])
         port_quiet_from[p] = 1.0e30;
-      if (value[p] && !shadow_ctrl[p])
-        idle_cycles[p] = 0;
+      open_until[p] = now + WINDOW_NS;
       if (shadow_ctrl[8 + p] && !value[8 + p])
         chained_stable_from[p] = now + 2000.0;
       chained_on[p] = value[8 + p];
@@ -1712,8 +1747,8 @@ module csitx_tb;
   task automatic test_workload();
     int group = 0;
     source_packet packet;
-    // links 0 and 1 share a clock and an align schedule, so that their
-    // lines end in the same cycle
+    // Links 0 and 1 share a clock and an align schedule, so that their
+    // lines end in the same cycle. They are bonded later at the same clock.
     set_clocks('{300.0, 300.0, -120.0, -300.0}, '{1.3, 1.3, 4.7, 8.2});
     fixed_align[0] = 200;
     fixed_align[1] = 200;
@@ -1756,6 +1791,44 @@ module csitx_tb;
              paired_lines);
     if (line_cycles == 0)
       fail("no 1920-pixel RAW12 line was received");
+
+    // Both pairs bonded at the full rate, pair 0 at +300 ppm passing
+    // 3840-pixel RAW12 lines and pair 1 at -300 ppm converting RAW10 to RAW12,
+    // with the skew swept over the whole tolerance. The unbonded frames above
+    // keep the lines that end in the same cycle on one port.
+    for (int k = 0; k < 4; k++)
+      reg_write(reg_link(k), 32'h0);
+    wait_config();
+    #3000.0;
+    link_period[2] = link_period[3];
+    reg_write(REG_CTRL, 32'h33);
+    wait_status(32'h3, 32'h3, "bonding of both pairs");
+    set_pair_source(0, 1);
+    set_pair_source(1, 1);
+    program_links(link_value(1, 0, 0, 0, 8'hE4), link_value(1, 0, 0, 0, 8'h00),
+                  link_value(1, 0, 3, 0, 8'hE6), link_value(1, 0, 0, 0, 8'h00), 32'h33);
+    pair_needs_align = '{1, 1};
+    watch_rate(0, DT_RAW12, 3840);
+    watch_rate(1, DT_RAW10, 3840);
+    for (int p = 0; p < 2; p++) begin
+      int k = 2 * p;
+      send_frame_start(k);
+      for (int skew = -skew_limit; skew <= skew_limit; skew++) begin
+        packet = new_line(0, p == 0 ? DT_RAW12 : DT_RAW10, 3840, 12);
+        packet.skew = p == 0 ? skew : -skew;
+        send(k, packet);
+        if (skew == 0) begin
+          send_frame_end(k);
+          send_frame_start(k);
+        end
+      end
+      send_frame_end(k);
+    end
+    drain("workload, bonded");
+    for (int p = 0; p < 2; p++)
+      check_rate("workload, bonded", p);
+    check_counters("workload, bonded");
+    check_irq("workload, bonded");
     $display("FIGURE line_cycles %0d", line_cycles);
   endtask
 
@@ -2393,6 +2466,7 @@ module csitx_tb;
       fs_guard_until[k] = 1.0e30;
     #(rng_range(100, 400) + 0.37);
     core_rst_n = 1;
+    open_until = '{$realtime + WINDOW_NS, $realtime + WINDOW_NS};
     $display("core reset from %0.1f ns to %0.1f ns", start, $realtime);
     foreach (fs_guard_until[k])
       fs_guard_until[k] = $realtime + 3000.0;
@@ -3180,12 +3254,15 @@ module csitx_tb;
   initial begin : main
     string text;
     int seed;
+    int depth;
     real watchdog_ns = 600000.0;
     if ($value$plusargs("test=%s", test_name))
       ;
     trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%s", text))
       core_period = text.atoreal();
+    if ($value$plusargs("eb_depth=%d", depth))
+      skew_limit = depth / 4;
     if ($value$plusargs("seed=%d", seed))
       rng_state ^= seed * 32'h9E37_79B9;
     foreach (test_name[i])
