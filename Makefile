@@ -2,7 +2,8 @@
 # ORFS runs from the project root, so that the constraints' relative paths hold. It
 # restarts from the first stage whose inputs changed.
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Placement and routing repeat exactly only at one thread count, so the count is fixed
+NUM_CORES ?= 12
 FLOW_WORK   ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/csitx/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
