@@ -87,10 +87,13 @@ word, which is discarded. Pauses inside a packet fall only between word
 pairs. The links are frequency-locked with an unknown phase, and up to
 +/-EB_DEPTH/4 words of skew (+/-4 at the depth of 16) is removed by
 pairing align words. An align word on one link alone, once the pair is
-aligned, counts a misalignment and starts a new alignment. A packet that
-is open at that moment is not cut, so it ends with a CRC error or as
-malformed and is counted there too. Words before
-the first pairing are discarded.
+aligned, counts one misalignment and starts a new alignment, also when
+the other link has an idle word in that slot. The pair is aligned again
+at the next align pair. The packet that is open at that moment is cut.
+It is counted as malformed on link 2p and discarded, and it counts no
+FIFO overflow. Words before the first pairing, and words up to the
+next pairing after a misalignment, are discarded. Data words after a
+pairing that lie outside a packet are discarded without an error.
 
 Packet handling
 ---------------
@@ -134,7 +137,16 @@ malformed and dropped.
 The gearbox converts up to two groups a cycle. It takes in 8 bytes a
 cycle when the output is no wider than the input, and writes 8 bytes a
 cycle when it is wider. A bonded pair at 4.0 Gb/s (6.67 bytes a cycle
-before and after conversion) therefore keeps up in every format.
+before and after conversion) therefore keeps up in every format with
+long packets of 139 bytes or more.
+
+Packets travel through the block one token a cycle (a head, each 8
+bytes of payload and a tail), so at the full rate of 11 words in 16 some
+short packets come faster than that. A single link loses words on long
+packets of 1 or 2 payload bytes back to back. A bonded pair loses words
+on short packets back to back, on long packets of up to 46 bytes, and
+on some lengths up to 90 bytes passed unchanged or up to 138 bytes
+converted. The lost words are counted as FIFO overflows.
 
 Line buffering and limits
 -------------------------
@@ -154,7 +166,7 @@ both links of a port complete a packet in the same cycle, the lower link
 goes first. With LS/LE enabled for a link, each long packet of an image
 data type (0x18 to 0x2F) gets an LS before it and an LE after it, with
 the line number in the data field, counting from 1 after each FS of that
-link. Each output header has the link's output virtual channel from its
+link, also an FS that was dropped for a full descriptor queue. Each output header has the link's output virtual channel from its
 VC map, and a new ECC. Each long packet has the CRC of its output
 payload.
 
@@ -173,7 +185,8 @@ With ``chained`` set for the port, packets follow each other back to
 back in one burst while complete packets are waiting, each packet padded
 with filler to a whole word so that every header starts on lane 0, as in
 the CSI-2 LRTE packet delimiter mode. The burst then ends after the last
-waiting packet. A change of ``chained`` takes effect at the next burst.
+waiting packet, or after the packet under way when the port is
+disabled. A change of ``chained`` takes effect at the next burst.
 
 From the cycle in which a packet's line is complete to the cycle in
 which ``ppi<p>_request`` rises with its first word takes at most 8
@@ -253,13 +266,21 @@ pending or under way.
   words and discards its partial packet, and its complete packets are
   still sent.
 - The VC map, the format fields and the LS/LE enable of a link take
-  effect at that link's next FS, so a frame is never mixed. Whether a
+  effect at that link's next FS, so a frame is never mixed. This holds
+  also when that FS is dropped for a full descriptor queue. The link's
+  following packets then carry its settings, and the line numbers
+  restart at 1. Whether a
   write that races a frame start applies from that frame or from the
   next is free, and either way the frame uses one configuration.
-- A port enable takes effect at the next packet. A disabled port sends
-  nothing, and its links keep filling the pool.
+- A port enable takes effect at the next packet. A packet is under way
+  once its first word is on ``ppi<p>_data`` with ``ppi<p>_request``
+  high, and it is then sent whole. A disabled port starts no other
+  packet, and its links keep filling the pool. Packets that the port had
+  already read from the pool are kept and sent in order when it is
+  enabled again.
 - Bonding of a pair is applied only while both links of the pair are
-  disabled and its pool is empty, and then a new alignment starts. The
+  disabled and its pool is empty, with no packet kept by its port, and
+  then a new alignment starts. The
   STATUS bits show the bonding as applied. On a bonded pair the lower
   link's format, VC map and LS/LE enable apply, and both links must be
   enabled.

@@ -39,8 +39,45 @@ Rates
 
 A link carries at most 2.0 Gb/s of video, so at most 11 of 16 link words
 are not idle. That is 64.5 M words/s against the 75 M words/s at which
-the core reads each FIFO, a margin of 16%. A bonded pair is read in
-lock-step at the same rate, 8 bytes a cycle.
+the core reads each FIFO, a margin of 16%, so the core can spend 1.16
+cycles on each word of a single link. A bonded pair is read in
+lock-step, one beat of two words a cycle, which leaves 1.16 cycles a
+beat or 0.58 cycles a word. The FIFOs only absorb bursts, so the budget
+must hold packet by packet.
+
+From the depacketizer to the line buffer a packet travels as tokens,
+one a cycle on each interface. A short packet is a head alone. A long
+packet of P payload bytes is a head, ceil(P/8) data tokens and a tail,
+T = 2 + ceil(P/8) tokens, and arrives as W = 1 + ceil((P+2)/4) link
+words.
+
+=============  ============================================  =============
+Unit           Cycles for one packet                         Cycles over T
+=============  ============================================  =============
+link_ingress   W, one word a cycle                           none
+deskew         W, or W/2 beats on a bonded pair              none
+depacketizer   the larger of its beats and T                 none
+pixel_gearbox  the head, one cut a cycle, the tail           0 or 1
+pool_writer    one entry per data token or tail              none
+line_buffer    one pool write and one descriptor a cycle     none
+=============  ============================================  =============
+
+The depacketizer puts both tokens of a word (a data token and the tail,
+or an abort and a head) into its output queue in the same cycle, and it
+brings each head's group count, so the gearbox takes a converted head in
+one cycle. The gearbox's last cut of a packet flushes the output when
+the bytes left over fit in one token. Only a last cut that leaves 9 to
+15 bytes costs one more cycle, for a second token.
+
+A single link therefore needs T <= 1.16 W cycles for each packet, or
+T + 1 with that extra cut. This holds for every packet except long
+packets of 1 or 2 payload bytes, which are 3 tokens in 2 words. A bonded
+pair needs T <= 0.58 W. Short packets (one token in 0.58 cycles) never
+meet that, long packets of up to 46 bytes never do, and some lengths up
+to 90 bytes passed unchanged or up to 138 bytes converted miss it. A
+stream of such packets at the full rate loses words at the FIFOs. It
+would need two tokens a cycle on the packet stream, or the tail carried
+in the last data token, which the units do not do.
 
 The video rate of 2.0 Gb/s is 3.33 bytes a ``core_clk`` cycle, and a
 bonded pair brings 6.67 bytes a cycle into one gearbox. One group of four
@@ -114,17 +151,31 @@ cycles: 6 at the depth of 16, 7 at 20 and 8 at 24. Align words at least
 32 link words apart are at least 25.6 core cycles apart, so two of them
 can never meet in the window. Deskew compares the ages of the two heads
 against the present cycle, not the raw stamps, since a difference of two
-stamps would wrap at 32 cycles. The stamps are compared only while the
-pair is not aligned, when both heads are read every cycle. A word that
-stood 64 cycles or more in a FIFO,
-which only a port stall while aligned can cause, may then be taken for a
-recent one, and this can cost one more align period after a
-misalignment.
+stamps would wrap at 32 cycles. The ages are compared while the pair is
+not aligned and, once aligned, for an align word beside an empty FIFO.
+A word that stood 64 cycles or more in a FIFO, which only a port stall
+while aligned can cause, may then be taken for a recent one. While the
+pair is not aligned this can cost one more align period, and beside an
+empty FIFO it delays the misalignment by at most the window plus one
+cycle.
 
 Once aligned, deskew pops both FIFOs together. An align word on one side
 only counts a misalignment, is dropped at once and restarts alignment.
-It is not held for a new pairing, because the other FIFO would then go
-unread on top of its skew and burst backlog and could overflow.
+It is alone when the other head is a header or data word, when the
+other FIFO is empty and the present cycle is more than the window after
+its stamp, or when the other head is an align word whose stamp differs
+from its own by more than the window. That last difference is taken
+modulo 64 from the stamps, so that a true pair behind a long port stall
+is never split, and the earlier word is the lone one. It is not held
+for a new pairing, because the other FIFO would then go unread on top
+of its skew and burst backlog and could overflow.
+
+A misalignment also cuts the packet open on the pair, by a flag on the
+pair's next beat, which keeps it in order with the words before. The
+words after the new pairing belong to a later packet, and continuing
+the open packet with them would convert them with its format. A gearbox
+converting RAW8 to RAW16 would then take them at twice its rate and
+both FIFOs would overflow.
 
 A corrupted align word found while the pair is not aligned is handled
 like a real one. Within the window of a real align word it pairs wrongly,
@@ -175,18 +226,28 @@ records which link completed each one. Eight is more than the pool can
 hold in long packets at 23 blocks, and leaves room for the frame and
 generic short packets between them.
 
+An FS that finds its link's queue full is dropped and counted like any
+other packet. The link's next stored descriptor is then marked as the
+frame start and carries that FS's LS/LE enable, so the scheduler
+restarts the line count there and takes the new enable at the same
+frame boundary as the gearbox takes the new VC map and format. A
+descriptor therefore has 34 bits.
+
 The queues sit west of the SRAM column and the scheduler east of it, so
 the scheduler first copies the oldest descriptor into a staging
 register and takes it from there. The pop depends on the order queue's
 count and the scheduler's state but on no descriptor bit. The stage
 refills in the cycle in which it is taken, so short packets still go out
-one a cycle. We treat a staged descriptor as still queued:
+one a cycle. We treat a staged descriptor, and every packet that the
+scheduler has taken but not yet started on the PPI, as still queued:
 
-- It is popped only while the port is enabled, so a port enable still
-  takes effect at the next packet.
-- It keeps ``pool_empty`` low, so bonding is not applied under it.
-- Only a core reset clears it, as it clears the queues. A link disable
-  or link reset leaves it, as it leaves the link's complete packets.
+- A descriptor is popped and taken only while the port is enabled, and
+  a packet's first word is loaded into ``ppi_data_q`` only while the
+  port is enabled. Packets read ahead wait in the prefetch buffer, so a
+  port enable still takes effect at the next packet.
+- They keep ``pool_empty`` low, so bonding is not applied under them.
+- Only a core reset clears them, as it clears the queues. A link disable
+  or link reset leaves them, as it leaves the link's complete packets.
 
 For the same reason the scheduler reads the next-block table one cycle
 ahead into a register. A block stays current for at least 15 issued

@@ -111,6 +111,7 @@ Signal         Width  Meaning
 ``word1``      32     second word (lower link first in a bonded pair)
 ``kind1``      2      its kind
 ``lost``       1      a word before this beat was dropped
+``cut``        1      the packet open before this beat was cut by a misalignment
 =============  =====  ==========================================================
 
 An unbonded link gives one-word beats and align words are dropped in
@@ -123,7 +124,7 @@ deskew
 Deskew holds no data. Its beats are built from the two FIFO heads in the
 same cycle, and a head is popped when its beat is taken or when the word
 is dropped. Only the alignment state, the cycle count, the pending
-``lost`` flags and the ``misaligned`` pulse are registered, so a word or
+``lost`` flags, the pending ``cut`` and the ``misaligned`` pulse are registered, so a word or
 a pair goes through in the cycle in which it reaches the heads.
 
 - Unbonded, each head goes out alone on its own output, and align words
@@ -135,10 +136,14 @@ a pair goes through in the cycle in which it reaches the heads.
   dropped when the other head's word has a stamp more than the window
   later than its own, or when the other FIFO is empty and the count is
   more than the window past its stamp.
-- Bonded and locked, both heads must be present. Two align words are
-  dropped together, and two other words form a beat with the lower link's
-  word in ``word0``. An align word on one side only raises ``misaligned``
-  in the next cycle and returns to searching without popping.
+- Bonded and locked, two align heads whose stamps differ by at most the
+  window either way (modulo 64) are dropped together, and two other
+  words form a beat with the lower link's word in ``word0``. An align
+  head is lone when the other head is a header or data word, when the
+  other FIFO is empty and the count is more than the window past its
+  stamp, or when the other head is an align word outside the window and
+  this one is the earlier. A lone head is popped, raises ``misaligned``
+  in the next cycle, sets the pending ``cut`` and returns to searching.
 - A dropped word with ``lost`` set passes the flag on to the next beat of
   its output.
 - ``lower_clear`` and ``upper_clear`` are high while a link's FIFO is
@@ -156,9 +161,9 @@ only. A word that the other FIFO shows but has not yet loaded into its
 head carries the present count as its stamp, so it could not have paired
 either.
 
-Deskew does not end the packet that is open in the depacketizer when a
-misalignment is found. The words after the new alignment continue it, so
-that packet normally ends with a CRC error or as malformed.
+A misalignment sets a pending ``cut`` that goes out on the pair's next
+beat, in order with the words before it. A clear or an unbonded pair
+clears it.
 
 Packet stream (depacketizer to gearbox to line_buffer)
 ------------------------------------------------------
@@ -172,7 +177,9 @@ Signal     Width  Meaning
 ``valid``  1      a token is offered
 ``ready``  1      from the receiver
 ``kind``   2      0 head, 1 data, 2 tail
-``data``   64     head: [7:0] DI, [23:8] word count or short data field
+``data``   64     head: [7:0] DI, [23:8] word count or short data field,
+                  from the depacketizer [37:24] group count and [38]
+                  whole groups, from the gearbox [24] LS/LE enable of an FS
                   data: payload bytes, first byte in [7:0]
                   tail: [0] CRC error, [1] abort
 ``count``  4      data: valid bytes, 1 to 8, from the low end
@@ -192,7 +199,7 @@ of a link that is waiting for a frame start.
 depacketizer
 ~~~~~~~~~~~~
 
-The depacketizer has three stages and a two-entry output queue. All
+The depacketizer has three stages and a four-entry output queue. All
 stages move together on ``beat_ready``, which is a register computed from
 the next state of the last stage and the queue, so the ready path to
 deskew starts at a flop and ``pkt_ready`` never reaches it in the same
@@ -202,21 +209,24 @@ cycle.
 Stage     Work
 ========  ================================================================
 check     header ECC syndrome and correction of both words
-track     packet tracking of both words, CRC term of each word
-emit      CRC update, then the beat's tokens into the queue, one a cycle
+track     packet tracking of both words, CRC term of each word, upper
+          half of each header's group division
+emit      CRC update, lower half of the group division, then the tokens
+          of one word a cycle into the queue
 ========  ================================================================
 
-A beat taken in cycle n offers its first token in cycle n + 3. A beat
-stays in the emit stage for one cycle per token, and for at least one
-cycle. Inside a packet a two-word beat gives exactly one token, so the
-stream runs at a beat a cycle, and each long packet costs about one
-cycle more for its head and tail. Runs of very short packets are slower,
-because a beat can give up to four tokens.
+A beat taken in cycle n offers its first token in cycle n + 3. A word
+gives at most two tokens (an abort and a head, or a data token and the
+tail), and both enter the queue in the same cycle. While the queue has
+room, a beat stays in the emit stage for one cycle, or for two when both
+of its words give tokens. A word is emitted only while the queue holds
+two entries or fewer, so a push never waits for a pop. Over a packet the
+depacketizer takes the larger of its beat count and its token count.
 
 The tokens of a beat leave in this order: a tail with ``abort`` for
-``lost`` or for a header over an open packet, then the data token, the
-tail and the head of ``word0``, then the same for ``word1``. A header
-with two or more bits wrong takes one cycle and gives no token.
+``lost``, for ``cut`` or for a header over an open packet, then the data
+token, the tail and the head of ``word0``, then the same for ``word1``.
+A header with two or more bits wrong gives no token.
 
 - Data types 0x10 and above are long packets.
 - Every header word ends the open packet, an uncorrectable one included,
@@ -224,14 +234,23 @@ with two or more bits wrong takes one cycle and gives no token.
   one bad header.
 - A beat with ``lost`` set counts one overflow, and sends a tail with
   ``abort`` only when a packet is open.
-- A head carries the corrected header in [23:0], DI and word count, with
-  the bits above 0. A tail has the CRC error in bit 0, abort in bit 1 and
-  0 elsewhere. ``count`` is 0 for both. In a data token the bytes above
-  ``count`` are not defined.
+- A beat with ``cut`` set ends the open packet as ``lost`` does, and
+  counts one malformed packet and no overflow. A header in that beat is
+  not counted again, and with no packet open ``cut`` does nothing.
+- A head carries the corrected header in [23:0], DI and word count. In
+  [37:24] it carries the group count for the gearbox, the word count
+  divided by the input group of its data type (4 bytes for RAW8 and
+  YUV422 8-bit, 5 for RAW10 and YUV422 10-bit, 6 for RAW12, 7 for RAW14
+  and 8 for RAW16), and in [38] whether that division leaves no
+  remainder. Both are 0 for other data types, and the bits above are 0.
+  A tail has the CRC error in bit 0, abort in bit 1 and 0 elsewhere.
+  ``count`` is 0 for both. In a data token the bytes above ``count`` are
+  not defined.
 - Each error pulse is high in the cycle after its token, or its bad
   header, leaves the emit stage, which is the cycle in which that token
-  enters the queue. The overflow pulse is high in the first cycle of its
-  beat in the emit stage.
+  enters the queue. The two tokens of a word never carry pulses of the
+  same class, so no event is lost. The overflow pulse is high in the
+  first cycle of its beat in the emit stage.
 - ``clear`` empties the stages and the queue without counting an error,
   and ``pkt_valid`` is low while it is high. Beats taken during a clear
   are discarded.
@@ -272,7 +291,12 @@ Field            Bits    Meaning
 ``di``           8:1     output VC and data type
 ``word_count``   24:9    payload bytes, or the short packet's data field
 ``first_block``  30:25   first block of the payload
-``crc_error``    31      the input payload failed its CRC
+``crc_error``    31      the input payload failed its CRC (long packets)
+``frame_start``  32      the link's frame starts here, at a stored FS or at
+                         the first descriptor stored after an FS that found
+                         the queue full
+``lsle``         33      LS/LE enable of that frame, valid with
+                         ``frame_start``
 ===============  ======  ===================================================
 
 Each link's queue holds 8 descriptors. An order queue of 16 link numbers
@@ -293,10 +317,11 @@ once its last word has been read.
 Scheduler side signal      Width  Meaning
 =========================  =====  =================================================
 ``descriptor_valid``       1      the order queue is not empty
-``descriptor``             32     the oldest descriptor (fields above)
+``descriptor``             34     the oldest descriptor (fields above)
 ``descriptor_link``        1      its link (0 lower, 1 upper)
 ``descriptor_pop``         1      from the scheduler
-``descriptor_staged``      1      from the scheduler, a descriptor is staged
+``scheduler_holding``      1      from the scheduler, a descriptor is staged or
+                                  words taken from the pool are not yet on the PPI
 ``read_enable``            1      read the pool
 ``read_address``           10     ``{block, word}``
 ``read_data``              64     the word, two cycles after the address
@@ -340,7 +365,8 @@ No free block in either row when a        blocks taken so far returned, rest of 
 block is needed                           discarded, counted
 Tail marker finds 8 descriptors in the    blocks returned, counted
 link's queue
-Short packet finds 8 descriptors          discarded, counted
+Short packet finds 8 descriptors          discarded, counted. After an FS the link's next
+                                          stored descriptor carries the frame start
 Tail with ``abort`` set                   blocks returned, not counted
 ``clear`` for the link                    open packet discarded as if its tail had
                                           ``abort`` set, together with a token accepted
@@ -359,7 +385,7 @@ marker reaches the head.
 The next-block entry of a block is written one or two cycles after its
 successor is taken, always before the descriptor of the packet.
 ``pool_empty`` is high while every block is free, both descriptor queues
-are empty, ``descriptor_staged`` is low and both writers' queues are
+are empty, ``scheduler_holding`` is low and both writers' queues are
 empty.
 
 port_scheduler
@@ -403,20 +429,26 @@ kind of packet. When LS/LE applies, the LS word is the first word.
   empty or being taken, so the scheduler can take a descriptor every
   cycle, and the pop depends on no descriptor bit. Only ``rst_n``
   clears it.
-- A descriptor is popped and taken only while ``enable`` is high, and
-  its LS, long packet and LE are then sent together, so a port enable
-  takes effect at the next descriptor.
+- A descriptor is popped and taken only while ``enable`` is high. Each
+  prefetch buffer entry keeps a first-word flag, and a first word is
+  loaded into ``ppi_data_q`` only while ``enable`` is high. After a
+  disable the packet under way is finished and the packets read ahead
+  wait in the buffer, so a port enable takes effect at the next packet,
+  and a disable can fall between an LS, its long packet and its LE.
 - The gearbox puts its link's ``lsle_enable`` into the FS head as the FS
-  passes it, and the scheduler applies that bit when it takes the FS
-  descriptor. The line counters are 16 bits wide, are 1 after reset and after
-  each FS of their link, and advance after each LE. LS and LE carry the
+  passes it, and the line buffer carries it in bit 33 of the descriptor
+  that starts the frame. The scheduler takes the enable when it takes a
+  descriptor marked as a frame start, and that descriptor's own LS
+  carries line 1. The line counters are 16 bits wide, are 1 after reset
+  and after each frame start descriptor of their link, and advance after
+  each LE. LS and LE carry the
   virtual channel of their line.
 - Every packet starts on lane 0 of a new word. By default
   ``ppi_request`` falls in the cycle after the last word is taken and
   rises again one cycle later if another packet is ready.
 - ``chained`` is sampled when a burst starts. A packet joins the burst
-  only if its first word is in the prefetch buffer when the last word of
-  the packet before it is taken. With ready high, that holds when its
+  only if ``enable`` is high and its first word is in the prefetch
+  buffer when the last word of the packet before it is taken. With ready high, that holds when its
   descriptor was written at least 6 cycles before that word was taken.
   Otherwise the burst ends and the packet starts the next burst.
 - The footer CRC is inverted when the descriptor's ``crc_error`` is set.
@@ -590,7 +622,9 @@ is known only after the item ahead has merged. A packet
 that is not converted takes the same path with the 16-bit layout on both
 sides, which leaves its bytes unchanged, at 8 bytes a cycle. The VC map
 and the depth fields are latched when an FS leaves the input queue, and
-that FS is already mapped with the new map. ``raw_depth`` values 6 and 7
+that FS is already mapped with the new map. The FS head also carries the
+link's LS/LE enable in data bit 24, sampled in the same cycle, which the
+line buffer passes to the scheduler with the frame start. ``raw_depth`` values 6 and 7
 and ``yuv_depth`` value 3 act as 0.
 
 =====  ============  ==========================================================
@@ -608,16 +642,19 @@ Cycle  Register      Work
 =====  ============  ==========================================================
 
 A token that finds the unit empty reaches the output register two cycles
-after it enters the queue. A converted head waits at the head of the queue while its word count is
-worked out from registers, 2 cycles for groups of 4 and 8 bytes and 5
-cycles for groups of 5, 6 and 7 bytes, which divide the word count (by 3
-after halving it for 6) four quotient bits a cycle. A packet to convert
-is dropped whole with one ``error_malformed`` pulse when its word count
-is not a whole number of input groups, or when the converted count would
-exceed 65,535 bytes. A tail leaves the queue once less than a group is
-left, after the packet's last partial token. A tail with ``abort`` set
-is passed on without a partial token, so an aborted packet goes out as
-its head, some of its full 8-byte tokens in order, and the tail.
+after it enters the queue, a converted head included. The head's output
+word count is the group count that the depacketizer brings in [37:24],
+scaled by the output group size in the cycle in which the head is taken.
+A packet to convert is dropped whole with one ``error_malformed`` pulse
+when [38] shows a word count that is not a whole number of input groups,
+or when the converted count would exceed 65,535 bytes. The cut that
+empties the packet's last data token also flushes the output when the
+tail is already queued behind it and the bytes left over fit in one
+token. Otherwise a tail that finds bytes left over first sends an empty
+last item, which writes them and costs one cycle, and a tail that finds
+none goes straight on. A tail with ``abort`` set is passed on without a
+partial token, so an aborted packet goes out as its head, some of its
+full 8-byte tokens in order, and the tail.
 
 The whole pipeline moves in cycles in which the output register is free
 or taken, so ``out_ready`` enables every pipeline register and the line
