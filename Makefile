@@ -2,8 +2,11 @@
 # ORFS runs from the project root, so that the constraints' relative paths hold. It
 # restarts from the first stage whose inputs changed.
 FLOW_HOME ?= /opt/orfs/flow
-# Placement and routing repeat exactly only at one thread count, so the count is fixed
-NUM_CORES ?= 12
+# Placement and routing repeat exactly only at one thread count, so the counts are fixed.
+# The stages to global route are mostly serial and ran twice as long at 12 threads as at
+# 4 (run V's resize), while detailed routing scales with threads.
+NUM_CORES   ?= 4
+ROUTE_CORES ?= 12
 FLOW_WORK   ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/csitx/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -35,11 +38,11 @@ cts:
 global-route:
 	$(call orfs_stage,$(FLOW_RESULTS)/5_1_grt.odb)
 
-route:
-	$(call orfs_stage,route)
+route: global-route
+	$(call orfs_stage,route NUM_CORES=$(ROUTE_CORES))
 
-finish:
-	$(call orfs_stage,finish)
+finish: route
+	$(call orfs_stage,finish NUM_CORES=$(ROUTE_CORES))
 
 check-floorplan: place
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_splash -threads $(NUM_CORES) \
