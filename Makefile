@@ -53,7 +53,7 @@ layout-image: place
 # to the early sign-off checks.
 PLACED_GP = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: global-place check-floorplan-gp early bench latency gearbox-rate reset-xcheck ci
+.PHONY: global-place check-floorplan-gp early bench latency gearbox-rate link-rate reset-xcheck ci
 
 global-place:
 	$(call orfs_stage,$(PLACED_GP))
@@ -75,6 +75,10 @@ latency:
 # A bonded pair at the full rate, RAW12 converted to RAW10 and passed unchanged
 gearbox-rate:
 	scripts/gearbox_rate.sh build/gearbox_rate
+
+# Packet mixes at the full link rate that lose words, outside the bench list and CI
+link-rate:
+	scripts/link_rate.sh build/link_rate
 
 reset-xcheck: synth
 	scripts/reset_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v build/reset_xcheck
@@ -175,4 +179,5 @@ signoff: eco
 	$(MAKE) --no-print-directory channel-budget utilization || status=1; \
 	$(MAKE) --no-print-directory scan-shift latency reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory gearbox-rate || status=1; \
+	$(MAKE) --no-print-directory link-rate || status=1; \
 	exit $$status

@@ -228,6 +228,8 @@ module csitx_tb;
   int discard_outputs[4] = '{0, 0, 0, 0};   // model packets that a full descriptor queue drops
   bit count_losses = 0;                     // count packets never sent instead of failing on each
   int lost_packets[4] = '{0, 0, 0, 0};
+  bit count_unmatched = 0;                  // count packets that match nothing instead of failing on each
+  int unmatched_packets[2] = '{0, 0};
   int received_mark[4] = '{0, 0, 0, 0};
 
   function automatic void route_model_output(int k, real end_time);
@@ -874,6 +876,10 @@ module csitx_tb;
           end
       end
 
+    if (best_link < 0 && count_unmatched) begin
+      unmatched_packets[p]++;
+      return;
+    end
     if (best_link < 0) begin
       text = $sformatf("port %0d received a packet that matches no expected packet: DI %02h data %04h, %0d bytes: %s",
                        p, got[0], {got[2], got[1]}, got.size(), bytes_text(got, 0, 16));
@@ -1087,12 +1093,15 @@ module csitx_tb;
   //   WINDOW_NS
   // Packets that end near a link disable or a reset are optional and are not
   // held. Packets that a full pool may drop are not held either.
+  bit hold_waiting = 1;                  // off in the rate run, where lost packets wait forever
   real idle_from[2] = '{0.0, 0.0};       // request seen low after a burst
   real open_until[2] = '{0.0, 0.0};
   bit request_seen[2] = '{0, 0};
   int late_serial[4] = '{-1, -1, -1, -1};
 
   function automatic void check_waiting(int p, logic request);
+    if (!hold_waiting)
+      return;
     if (request) begin
       request_seen[p] = 1;
       return;
@@ -1505,7 +1514,7 @@ module csitx_tb;
            || ports_busy()) begin
       #500.0;
       if ($realtime - start > timeout) begin
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 4 && !count_losses; k++)
           foreach (expected[k][i])
             if (!expected[k][i].optional && !expected[k][i].droppable) begin
               fail($sformatf("%s: packet never sent: %s, sent by the source at t=%0.1f ns", what,
@@ -3080,10 +3089,11 @@ module csitx_tb;
   endtask
 
   // Short packets back to back at 11 of 16 words, with ready always high:
-  // long packets of 0 to 20 bytes and converted lines on link 0 alone, then
-  // converted lines of 40 to 480 bytes on bonded pair 1.
+  // long packets of 0 and 3 to 20 bytes and converted lines on link 0 alone,
+  // then converted lines of 139 to 480 bytes on bonded pair 1. These are the
+  // mixes that keep up. The rate run has the ones that lose words.
   task automatic short_packets_at_rate();
-    int sizes[12] = '{0, 1, 2, 3, 4, 5, 6, 10, 14, 16, 18, 20};
+    int sizes[10] = '{0, 3, 4, 5, 6, 10, 14, 16, 18, 20};
     bit [5:0] raw_types[5] = '{DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_RAW16};
     force_ready = '{1, 1};
     count_losses = 1;
@@ -3138,7 +3148,7 @@ module csitx_tb;
         wait_config();
         send_frame_start(2, 0, 0);
         for (int n = 0; n < 4; n++)
-          send(2, new_long(0, dt, group_bytes(dt) * rng_range((40 + group_bytes(dt) - 1) / group_bytes(dt),
+          send(2, new_long(0, dt, group_bytes(dt) * rng_range((139 + group_bytes(dt) - 1) / group_bytes(dt),
                                                               480 / group_bytes(dt)), 0));
         send_frame_end(2, 0, 0);
         wait_source(2);
@@ -3250,6 +3260,132 @@ module csitx_tb;
     end
   endtask
 
+  // TEST: RATE
+  // Packet mixes at 11 of 16 words that the link rule allows and on which the
+  // specification says that words are lost: 1- and 2-byte long packets on
+  // link 0, then short packets, long packets of 0 to 46 bytes and some
+  // lengths up to 138 bytes on bonded pair 1. Both ports are chained and
+  // ready is always high, so that the ports never hold the links back. Each
+  // mix is one frame, and the run fails while any mix loses a word.
+  typedef struct {
+    int link;                            // 0 alone, 2 bonded pair 1
+    bit [5:0] dt;                        // FS for generic short packets
+    int bytes;
+    int count;
+    int raw_depth;
+  } rate_mix_t;
+
+  task automatic test_rate();
+    rate_mix_t mixes[$];
+    int sizes[9] = '{0, 2, 5, 10, 16, 24, 33, 40, 46};
+    int losing_mixes = 0;
+    mixes.push_back('{0, DT_EMBED, 1, 60, 0});
+    mixes.push_back('{0, DT_EMBED, 2, 60, 0});
+    mixes.push_back('{2, DT_FS, 0, 150, 0});
+    foreach (sizes[i])
+      mixes.push_back('{2, DT_EMBED, sizes[i], 40, 0});
+    mixes.push_back('{2, DT_EMBED, 49, 40, 0});
+    mixes.push_back('{2, DT_EMBED, 65, 40, 0});
+    mixes.push_back('{2, DT_EMBED, 89, 40, 0});
+    mixes.push_back('{2, DT_RAW12, 60, 40, 2});
+    mixes.push_back('{2, DT_RAW12, 138, 40, 2});
+    mixes.push_back('{2, DT_RAW10, 90, 40, 1});
+    mixes.push_back('{2, DT_RAW10, 130, 40, 1});
+    mixes.push_back('{2, DT_RAW14, 105, 40, 1});
+
+    set_clocks('{300.0, 0.0, 300.0, 300.0}, '{2.2, 5.0, 3.7, 8.8});
+    start_clocks();
+    power_on_reset();
+    force_ready = '{1, 1};
+    count_losses = 1;
+    count_unmatched = 1;
+    hold_waiting = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h03FF_FFFF);
+    reg_write(REG_CTRL, 32'h301);
+    reg_write(reg_link(0), 32'h00E4_0001);
+    wait_config();
+
+    foreach (mixes[m]) begin
+      rate_mix_t mix = mixes[m];
+      int k = mix.link;
+      int sent;
+      string what;
+      string tag;
+      string text;
+      bit [31:0] count_before[6];
+      bit [31:0] count_after[6];
+      bit [31:0] misalign_before;
+      bit [31:0] misalign_after;
+      bit errors_seen;
+
+      // bond pair 1 before its first mix
+      if (k == 2 && !pair_source[1]) begin
+        reg_write(reg_link(0), 32'h0);
+        wait_config();
+        #3000.0;
+        link_period[3] = link_period[2];
+        reg_write(REG_CTRL, 32'h323);
+        wait_status(32'h3, 32'h2, "bonding of pair 1");
+        set_pair_source(1, 1);
+        reg_write(reg_link(3), 32'h0000_0001);
+        pair_needs_align[1] = 1;
+      end
+
+      reg_write(reg_link(k), link_value(1, 0, mix.raw_depth, 0, 8'hE4));
+      wait_config();
+      for (int c = COUNT_CRC; c <= COUNT_OVERFLOW; c++)
+        reg_read(reg_count(k, c), count_before[c]);
+      reg_read(reg_misalign(k / 2), misalign_before);
+      received_mark[k] = received[k];
+      lost_packets[k] = 0;
+      unmatched_packets[k / 2] = 0;
+      send_frame_start(k, 0, 0);
+      for (int n = 0; n < mix.count; n++)
+        if (mix.dt == DT_FS)
+          send(k, new_short(0, 6'h08 + 6'(n % 8), 16'(rng32()), 0));
+        else
+          send(k, new_long(0, mix.dt, mix.bytes, 0));
+      send_frame_end(k, 0, 0);
+      if (mix.dt == DT_FS) begin
+        what = $sformatf("link %0d, %0d short packets", k, mix.count);
+        tag = "pair1_short";
+      end else if (mix.raw_depth == 0) begin
+        what = $sformatf("link %0d, %0d long packets of %0d bytes", k, mix.count, mix.bytes);
+        tag = $sformatf("%s_long%0d", k == 0 ? "link0" : "pair1", mix.bytes);
+      end else begin
+        what = $sformatf("link %0d, %0d RAW%0d packets of %0d bytes to RAW%0d", k, mix.count, sample_depth(mix.dt),
+                         mix.bytes, 6 + 2 * mix.raw_depth);
+        tag = $sformatf("pair1_raw%0d_%0d_to_raw%0d", sample_depth(mix.dt), mix.bytes, 6 + 2 * mix.raw_depth);
+      end
+      drain(what, 25000.0);
+
+      // the counters of the mix, read after the drain has let them cross
+      for (int c = COUNT_CRC; c <= COUNT_OVERFLOW; c++)
+        reg_read(reg_count(k, c), count_after[c]);
+      reg_read(reg_misalign(k / 2), misalign_after);
+      sent = received[k] - received_mark[k];
+      text = $sformatf("rate %s: %0d of %0d packets sent, %0d lost, %0d matching none; COUNT%0d_5 +%0d", what,
+                       sent, mix.count + 2, lost_packets[k], unmatched_packets[k / 2], k,
+                       count_after[COUNT_OVERFLOW] - count_before[COUNT_OVERFLOW]);
+      errors_seen = misalign_after != misalign_before;
+      for (int c = COUNT_CRC; c < COUNT_OVERFLOW; c++)
+        if (count_after[c] != count_before[c]) begin
+          text = {text, $sformatf(", COUNT%0d_%0d +%0d", k, c, count_after[c] - count_before[c])};
+          errors_seen = 1;
+        end
+      if (misalign_after != misalign_before)
+        text = {text, $sformatf(", MISALIGN%0d +%0d", k / 2, misalign_after - misalign_before)};
+      $display("%s", text);
+      $display("FIGURE rate_%s_lost %0d", tag, lost_packets[k]);
+      if (lost_packets[k] > 0 || unmatched_packets[k / 2] > 0 || errors_seen
+          || count_after[COUNT_OVERFLOW] != count_before[COUNT_OVERFLOW]) begin
+        losing_mixes++;
+        fail($sformatf("rate %s: words lost at 11 of 16 words", what));
+      end
+    end
+    $display("rate: %0d of %0d mixes lose words", losing_mixes, mixes.size());
+  endtask
+
   // RUN CONTROL
   initial begin : main
     string text;
@@ -3274,6 +3410,8 @@ module csitx_tb;
     if (model_selftest() != 0)
       fail("reference model self-test");
 
+    if (test_name == "rate")
+      watchdog_ns = 1500000.0;
     fork
       begin
         #(watchdog_ns);
@@ -3296,6 +3434,7 @@ module csitx_tb;
       "lsle": test_lsle();
       "dense": test_dense();
       "misalign": test_misalign();
+      "rate": test_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
