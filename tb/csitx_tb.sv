@@ -3077,7 +3077,52 @@ module csitx_tb;
     drain("dense");
     check_counters("dense");
     check_irq("dense");
+    group_counts_on_link2();
+    wide_packets_on_port1();
     short_packets_at_rate();
+  endtask
+
+  // Short packets converted to RAW16 back to back on links 2 and 3 at once,
+  // so that both gearboxes write 8 bytes a cycle into one pool and the upper
+  // link's tokens queue up behind the lower link's writes.
+  task automatic wide_packets_on_port1();
+    bit [5:0] narrow_types[3] = '{DT_RAW8, DT_RAW10, DT_RAW12};
+    force_ready[1] = 1;
+    for (int k = 2; k < 4; k++)
+      reg_write(reg_link(k), link_value(1, 0, 5, 0, 8'hE4));
+    wait_config();
+    for (int k = 2; k < 4; k++) begin
+      send_frame_start(k);
+      for (int n = 0; n < 48; n++) begin
+        bit [5:0] dt = narrow_types[rng_range(0, 2)];
+        send(k, new_long(0, dt, group_bytes(dt) * rng_range(1, 8), 0));
+      end
+      send_frame_end(k);
+    end
+    drain("wide packets on port 1");
+    check_counters("wide packets on port 1");
+  endtask
+
+  // Converted packets on link 2 whose word counts put every remainder of
+  // the group division in front of a 0 in bit 7 of the dividend, up to
+  // 1,800 bytes. A RAW12 count is divided by 3 after halving.
+  task automatic group_counts_on_link2();
+    bit [5:0] odd_types[4] = '{DT_RAW10, DT_YUV10, DT_RAW12, DT_RAW14};
+    reg_write(reg_link(2), link_value(1, 0, 1, 1, 8'hE4));
+    wait_config();
+    send_frame_start(2);
+    foreach (odd_types[t]) begin
+      int size = group_bytes(odd_types[t]);
+      int modulus = size == 6 ? 3 : size;
+      int scale = size == 6 ? 2 : 1;
+      for (int q = 0; q < modulus; q++) begin
+        int bytes = scale * (256 * q + rng_range(8, 127));
+        send(2, new_long(0, odd_types[t], bytes / size * size));
+      end
+    end
+    send_frame_end(2);
+    drain("group counts on link 2");
+    check_counters("group counts on link 2");
   endtask
 
   task automatic report_losses(input string what, input int k);
@@ -3161,7 +3206,7 @@ module csitx_tb;
 
   // TEST: MISALIGN
   // Lone align words on an aligned pair: beside an idle slot on pair 0, then
-  // inside converted lines on pair 1.
+  // inside converted lines on pair 1, on each link in turn.
   task automatic test_misalign();
     bit [31:0] count_before;
     bit [31:0] count_after;
@@ -3223,7 +3268,7 @@ module csitx_tb;
     for (int line = 0; line < 10; line++) begin
       packet = new_long(0, DT_RAW8, 1116);
       packet.lone_align_after = 3500.0;
-      packet.lone_align_side = 1;
+      packet.lone_align_side = line % 2;
       send(2, packet);
       case (line % 3)
         0: begin
