@@ -53,34 +53,43 @@ checks the following on every cycle:
   links. A packet may not overtake one of the other link that ended more
   than 1 us before it. When lines of one format, sent in step on two links
   with one clock, end in the same cycle, the lower link's goes first.
-- A packet that has been complete for 4 us never waits while its enabled
-  port has been idle for 150 cycles.
+- Every packet that must be sent is held to the 40-cycle bound of Output
+  while its port's request is low. The count starts at the latest of its
+  last word at the pins (the later link of a bonded pair), the fall of the
+  port's request and the end of an open window.
 
-Packets that end within 1 us of a disable or a reset may or may not be
-sent, and the scoreboard takes them as optional. While the stalls run
-holds a port off to fill its pool, every packet may be dropped, and the
-scoreboard counts the drops and compares them with the dropped-line
-counters. Every run ends by reading all 26 counters and IRQ_STATUS and
+The bound has three open windows, in which the specification lets a port
+wait: a port is not held from the CTRL write that disables it to the one
+that enables it, every CTRL write opens 1 us on both ports, and a core
+reset release opens 1 us. Packets that end within 1 us of a disable or a
+reset may or may not be sent, and the scoreboard takes them as optional
+and does not hold them. While the stalls run holds a port off to fill
+its pool, every packet may be dropped, and the scoreboard counts the
+drops and compares them with the dropped-line counters. Every run ends by reading all 26 counters and IRQ_STATUS and
 comparing them with the model, and by checking ``irq`` against IRQ_STATUS
 and IRQ_ENABLE.
 
 Runs
 ----
 
-Each run is one plusargs entry and takes one to three seconds in
+Each run is one plusargs entry and takes one to four seconds in
 Verilator. ``+seed=N`` gives other data and timing, and ``+trace`` prints
 every source packet, expected packet, received packet and register write.
 
 =============  ==================================================  =====================  ================================
 Run            What it checks                                      Specification          Status
 =============  ==================================================  =====================  ================================
-workload       All four links at 2.0 Gb/s with +/-300 ppm:         Output, Line           passes; line_cycles 361
-               1920-pixel RAW12 lines ending in the same cycle     buffering and limits
-               on both links of port 0, RAW10 to RAW12 and YUV422
+workload       All four links at 2.0 Gb/s with +/-300 ppm:         Output, Line           passes; line_cycles 361,
+               1920-pixel RAW12 lines ending in the same cycle     buffering and limits,  9 of 9 lines on each pair
+               on both links of port 0, RAW10 to RAW12 and YUV422  Bonded pairs
                8 to 10 bits on port 1, embedded data and generic
-               short packets. No line may be dropped. Prints
-               ``FIGURE line_cycles``, and gives the activity
-               for power
+               short packets. Then both pairs bonded at the full
+               rate, pair 0 at +300 ppm passing 3840-pixel RAW12
+               lines and pair 1 at -300 ppm converting RAW10 to
+               RAW12 (5,760 bytes), with the skew swept over
+               -EB_DEPTH/4 to +EB_DEPTH/4 words. No line may be
+               dropped. Prints ``FIGURE line_cycles``, and gives
+               the activity for power
 bonded         Both pairs bonded with 3840-pixel RAW12 lines,      Bonded pairs, Link     passes
                skew swept over -4 to +4 words, +/-300 ppm, pad     words, Format
                words, packets starting on the upper link, one      conversion
@@ -104,11 +113,9 @@ formats        Every RAW depth to every RAW depth, YUV422 8 and    Format conver
 errors         Every single header bit wrong (corrected), double   Packet handling,       passes
                bit errors (dropped), CRC errors with and without   Registers, Line
                conversion (sent with the CRC inverted), packets    buffering and limits
-               cut short, two of them in a full pool where the
-               last data would need a new block (one converted,
-               which counts no dropped line, and one passed
-               unchanged, which counts one), word counts that
-               are not whole groups, lines over 2,880 bytes, FIFO
+               cut short, two of them in a full pool (see
+               Coverage and mutants), word counts that are not
+               whole groups, lines over 2,880 bytes, FIFO
                overflow (also bursts that end on an align word);
                every counter, IRQ_STATUS, IRQ_ENABLE, ``irq`` and
                CLEAR
@@ -123,35 +130,123 @@ registers      Reset value and access type of every register,      Registers,   
                fill the pool, format, VC map and LS/LE changes
                inside a frame, bonding refused while the links
                are enabled or the pool holds lines
-latency        Idle port, from the last word of a line at the      Output                 passes; latency_cycles 23
+latency        Idle port, from the last word of a line at the      Output                 passes; latency_cycles 22
                pins to the request, at least 28 lines over
                several link clock phases. Prints ``FIGURE
                latency_cycles``
 stalls         Ready dropped at random inside bursts, then port 0  Output, Line           passes; 10 lines dropped
-               held off until its pool is full: lines are          buffering and limits
-               dropped and counted and the lines around them
-               arrive intact
+               held off until its pool is full: lines are          buffering and limits,
+               dropped and counted and the lines around them       Configuration timing
+               arrive intact. Then port 0 disabled under a
+               packet, eight cases in chained and default mode,
+               with the PHY holding ready low 1 to 3 words before
+               the end, or ready high and the disable 2 to 14
+               words before the end. No packet may start once
+               STATUS shows the disable arrived, and the packets
+               read ahead are sent in order after the enable
 lsle           LS/LE with line numbers in chained mode, odd and    Output, Configuration  passes
                two-byte word counts, LS/LE enable changes inside   timing
-               a frame, chained mode switched off between bursts
+               a frame, chained mode switched off between bursts.
+               Then an FS dropped for a full descriptor queue
+               (port 0 disabled, link 0's 8 descriptors in use):
+               the LINK0 fields written before it apply to its
+               frame, LS and LE count from 1, and COUNT0_4 rises
+               by 2
 dense          Six frames of 24 short converted packets a link,    Packet handling,       passes
-               back to back and mostly followed by an unconverted  Format conversion
-               short packet, single-bit header errors, packets
+               back to back and mostly followed by an unconverted  Format conversion,
+               short packet, single-bit header errors, packets     Link words
                cut short by a header with a bit error, word
                counts that are not whole groups, and the format
-               fields changed every frame
+               fields changed every frame. Then converted packets
+               on link 2 with every remainder of the group
+               division in front of a 0 in bit 7 of the word
+               count (up to about 1,800 bytes), and RAW8, RAW10
+               and RAW12 packets of 1 to 8 groups converted to
+               RAW16 back to back on links 2 and 3 at once. Then
+               the mixes at 11 of 16 words that keep up, with
+               ready high: on link 0, 150 long packets of 0
+               bytes, 30 each of 3 to 20 bytes and 60 converted
+               lines of 40 to 480 bytes, and on bonded pair 1, 40
+               RAW10 lines of 200 bytes to RAW8 and RAW8 to RAW16
+               lines of 139 to 480 bytes at every ``raw_depth``.
+               No packet may be lost and COUNTk_5 must stay 0
+misalign       Lone align words on an aligned pair: four beside    Bonded pairs           passes
+               an idle slot on pair 0 (link 1 three words behind,
+               two on each link), then ten inside converted RAW8
+               lines of 1,116 bytes on pair 1 (link 3 four words
+               ahead), alternating between links 2 and 3. Each
+               counts one misalignment, each cut packet one
+               malformed packet on link 2 and no overflow, and
+               the frame after each lone word is sent whole
 =============  ==================================================  =====================  ================================
 
-The bonded and formats runs hold a converting bonded pair to the 2.0 Gb/s
-that Link words sets for every link after conversion. Both failed while
-the gearbox converted one group a cycle (pair 1 of the bonded run sent 0
-of 8 converted lines with 30 FIFO overflows on link 2). With two groups a
-cycle, commit 9270862 sends every line (8 of 8 and 4 of 4, no overflow).
+The bonded, formats and workload runs hold a converting bonded pair to the
+2.0 Gb/s that Link words sets for every link after conversion, and every
+run holds every packet to the 40-cycle bound. The bench list in
+``design.json`` holds these eleven runs, and the rate run below is kept
+out of it.
 
 The bench is run by ``signoff run signoff/csitx.toml --only
 design,bench``, and CI adds coverage and mutants. A build outside that command needs behavioural models of
 the clock gate cell and of the SRAM macro, with the SRAM model's
 ``VERBOSE`` set to 0.
+
+Rate run
+--------
+
+Format conversion states that packets travel one token a cycle, so a
+single link loses words on long packets of 1 or 2 bytes back to back, and
+a bonded pair on short packets, long packets of up to 46 bytes and some
+lengths up to 138 bytes. These mixes keep the link rule of Link words, so
+we check them against that rule in ``+test=rate``, and the run fails
+while any mix loses a word. It is a listed miss. It stays out of the
+bench list, because the coverage and mutant checks need every listed run
+to pass.
+
+Each mix is one frame at 11 of 16 words, with both ports chained and ready
+held high so that the ports never hold the links back. Link 0 runs at
++300 ppm alone and pair 1 at +300 ppm bonded, with no skew. A mix fails
+when a packet is lost or sent corrupted, or when COUNTk_2 to COUNTk_5 or
+MISALIGN rise. The 40-cycle bound is not held in this run, because a lost
+packet waits forever. The watchdog ends the run at 1.5 ms of simulated
+time. ``make link-rate`` (``scripts/link_rate.sh``) builds the bench with
+Verilator as ``scripts/rtl_harness.sh`` does, runs ``+test=rate``, and
+passes only on a last line of ``BENCH PASS`` with a clean exit, so a build
+failure, a crash or its 900 s timeout fails. It is one of ``make
+signoff``'s own checks and is not in ``make ci``.
+
+At commit 6793bbd the script gives ``LINK RATE FAIL``, with 13 of 20
+mixes losing words. Each mix is FS, the packets and FE:
+
+===========================================  ==============  =========  ====================================
+Mix (40 packets unless stated)               Packets sent    COUNT_5    Other counters
+===========================================  ==============  =========  ====================================
+link 0, 60 of 1 byte                         54 of 62        +8
+link 0, 60 of 2 bytes                        53 of 62        +9
+pair 1, 150 short packets                    104 of 152      +14        10 sent out of order
+pair 1, 0 bytes                              33 of 42        +5
+pair 1, 2 bytes                              28 of 42        +5
+pair 1, 5 bytes                              29 of 42        +7
+pair 1, 10 bytes                             20 of 42        +16        COUNT2_2 +2, MISALIGN1 +1
+pair 1, 16 bytes                             31 of 42        +5         COUNT2_2 +6, COUNT2_3 +1
+pair 1, 24 bytes                             38 of 42        +2         COUNT2_2 +2
+pair 1, 33 bytes                             18 of 42        +9         COUNT2_2 +5, COUNT2_3 +1,
+                                                                        MISALIGN1 +1
+pair 1, 40 bytes                             42 of 42        0
+pair 1, 46 bytes                             41 of 42        +1
+pair 1, 49 bytes                             36 of 42        +5
+pair 1, 65 bytes                             39 of 42        +2         COUNT2_2 +1
+pair 1, 89 bytes                             42 of 42        0
+pair 1, RAW12 60 and 138 bytes to RAW10      42 of 42 each   0
+pair 1, RAW10 90 and 130 bytes to RAW8       42 of 42 each   0
+pair 1, RAW14 105 bytes to RAW8              42 of 42        0
+===========================================  ==============  =========  ====================================
+
+A trace shows that a word lost on one link of the pair leaves the two
+links a word apart up to the next align pair, so the pair then also counts CRC errors, cut
+packets and misalignments, and sends packets out of order. None of the
+converted mixes loses a word, and 40 and 89 bytes passed unchanged keep up
+in this run.
 
 Align word corrupted while not aligned
 --------------------------------------
@@ -197,20 +292,10 @@ lost words are all data words outside a packet, so no counter can change
 whether or not they reach the depacketizer. The size of the backlog left
 after a wrong pairing is not checked.
 
-Every case passes with the arrival stamps, and every case also passed on
-the RTL before them, which paired align words by the cycles in which they
-reached their FIFO heads. We also ran about 900 more cases with the same
-checks outside the bench on that RTL (burst positions 1 to 6, skews -4 to
-+4, other link clock phases, and corruption from 0 to 600 ns after the
-reset release), and a sweep of 672 cases on the two link FIFOs and the
-deskew alone, with the corruption after a misalignment while a backlog
-stood in one FIFO (skews -4, 0 and +4, corruption 1 to 7 words ahead,
-evenly spread traffic at 11 of 16 words). With either RTL no case lost an
-align period beyond the one that the specification allows or counted an
-overflow. The loss of one to five align periods found in review case 16
-has therefore not been seen in simulation, and this case does not tell
-the two pairing rules apart. It holds the specified recovery, and the
-arrival stamps were added on the review's reasoning.
+The case does not tell pairing by arrival stamps from pairing by the cycle
+at which the align words reach their FIFO heads, because both pass it. A
+loss of more align periods than the specification allows has not been
+seen in simulation.
 
 Choices where the specification is open
 ---------------------------------------
@@ -239,39 +324,53 @@ the align words.
 Coverage and mutants
 --------------------
 
-CI at commit 444b2f6 ran ``signoff run signoff/csitx.toml --only bench,coverage,mutants``
-with the ten runs, and every run passed. The coverage check reached
-99.4% of lines (1,502 of 1,511) and 98.77% of branches (561 of 568), and
-the mutants check caught 29 of 30 in the draw over all modules (6 more
-were proved equivalent) and 20 of 20 in the control draw. One mutant
-survives, and it was not found to change an output that the
-specification defines:
+At commit c78044a, ``signoff run signoff/csitx.toml --only
+lock,design,bench,coverage,mutants`` passed all eleven runs and gave:
+
+========================  ==================================================  ========
+Check                     Result                                              Bar
+========================  ==================================================  ========
+Lines                     99.67% (1,522 of 1,527)                             90%
+Branches                  98.78% (566 of 573)                                 90%
+Mutants, all modules      26 of 30 caught, 6 more proved equivalent           26 of 30
+Mutants, control logic    18 of 20 caught, 1 more proved equivalent           14 of 20
+========================  ==================================================  ========
+
+The draw is the sign-off's and depends only on the RTL. These mutants
+survive:
 
 - ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset. The
   stale value lasts one link cycle after the link reset is released, and
   in that cycle the captured word type is still idle and the enable
   synchronizer is still in reset, so the write logic does the same with
-  either value.
-
-With the gearbox's second group (commit 9270862), ``signoff run --only
-lock,design,bench,coverage,mutants`` gave 99.41% of lines and 98.79% of
-branches, 29 of 30 mutants in the draw over all modules (7 more proved
-equivalent) and 20 of 20 in the control draw. The draw differs from the
-one above, and its one survivor is equivalent by arithmetic:
-
+  either value. We take it as equivalent.
 - Bit 3 of ``offset + 2 x packet_group`` stuck at 1 in
   ``u_gearbox_1.pair_in_fits``. The sum is 8 to 23, since a group is 4
   to 8 bytes. Where bit 3 is 0 the sum is 16 or more, and with bit 3 set
-  it is 24 or more, so the comparison with 15 is false either way.
-
-With the read data selected in the data phase (csr read path, commit
-4fae5bd), ``signoff run --only lock,design,bench,coverage,mutants``
-gave 99.41% of lines (1,509 of 1,518) and 98.77% of branches (564 of
-571), 29 of 30 mutants in the draw over all modules (7 more proved
-equivalent) and 20 of 20 in the control draw. The draw is the one of
-commit 444b2f6 again, and its survivor is the synchronizer reset argued
-above. The read behind a write and STATUS bit 4 after a CTRL write are
-checked by the registers run.
+  it is 24 or more, so the comparison with 15 is false either way. We
+  take it as equivalent.
+- ``u_depacketizer_1.emit_upper`` stuck at 0. Link 1 and link 3 are never
+  the lower link of a pair, and their deskew outputs carry no upper word,
+  so the upper half of the emit mask is always 0. ``emit_upper`` is then
+  1 only while the mask is empty, and with an empty mask nothing is
+  pushed and no error pulse is set, so both values give the same tokens.
+  We take it as equivalent.
+- ``'!stamps_close'`` inverted in ``u_deskew_1.lower_lone``. It changes
+  only the case of two align words at the FIFO heads that are not
+  partners, with the one on link 2 earlier, and the pair then stops. That
+  needs a lone align word on link 2 beside an idle slot while the pair's
+  FIFOs hold a backlog long enough for the next align pair to arrive
+  behind it. No run makes that backlog without losing words. The lone
+  words of misalign on link 2 fall beside a data word on link 3, which
+  the mutant does not change. This is a real gap.
+- ``u_depacketizer_3.advance`` stuck at 1 in the load of
+  ``emit_corrected0`` (control draw). The corrected flag of a word can then
+  be replaced while the emit stage waits for queue room, which shows only
+  as a corrected-header count on link 3 for a header held in a waiting
+  emit stage. No run reaches that, and we have not shown it equivalent.
+- ``u_csr.u_core.count_request`` held at 1 once it has toggled (control
+  draw). No run tells it apart, and we have not analysed which output it
+  can change.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
 the draw, pass every run. Neither changes the bytes on the PPI, and
@@ -284,49 +383,35 @@ both are listed here as gaps:
   empty. Back-to-back short packets then leave one a cycle less often,
   and no run measures that rate.
 
-The errors run now catches ``u_gearbox_0.next_abort`` with a constant
-inverted. With port 0's ready held low, seven lines of 1,152 bytes take
-63 of the 64 blocks, and a RAW12 packet converted to RAW8 on link 0 is
-cut after 200 bytes, so that its 16 output words fill the last block and
-the 2 bytes left in its last data token would start a 17th. The mutant
-writes them and counts a dropped line, which the run checks in COUNT0_4.
+Two checks of the errors run cut a packet in a full pool. With port 0's
+ready held low, seven lines of 1,152 bytes take 63 of the 64 blocks. A
+RAW12 packet converted to RAW8 on link 0 is then cut after 200 bytes, so
+that its 16 output words fill the last block and the 2 bytes left in its
+last data token would start a 17th. It must count no dropped line, which
+catches ``u_gearbox_0.next_abort`` with a constant inverted. A RAW12
+packet that link 0 passes unchanged is then cut after 34 data words (136
+bytes). Its 17th token is written as it arrives and finds no free block,
+so COUNT0_3 and COUNT0_4 must each rise by one. The model keeps no pool,
+so the bench adds this drop to the expected dropped-line count itself.
 
-The errors run then fills the pool in the same way and cuts a RAW12 packet
-that link 0 passes unchanged after 34 data words (136 bytes). Its first 16
-tokens fill the last block, and the 17th is written as it arrives and finds
-no free block, so the run checks that COUNT0_3 and COUNT0_4 each rise by
-one. The model keeps no pool, so the bench adds this drop to the expected
-dropped-line count itself. A simulation with a probe on the pool showed the
-17th token finding no free block and no candidate, while the converted
-packet reached its abort without asking for one.
+Seven branches are not reached:
 
-Seven branches are not reached. Two are on a bonded pair: the
-depacketizer's handling of a packet cut short by a header on the upper
-link, and the deskew branch where a FIFO overflow falls on an align word.
-The bench injects no error there besides the corrupted align words. The other five are the gearbox's and the pool
-writer's branches for a fourth token kind, the pool writer's branches for
-a head inside an open packet and a tail outside one, which the units in
-front of it do not send, and the test-mode bypass of the reset
-synchronizer.
-
-The bonded and registers failures of the first full RTL were traced to
-the RTL and fixed: the deskew window counted FIFO words instead of core
-cycles, and the scheduler took the LS/LE enable when it took the FS, a
-frame late when the FS waited behind the other link's lines.
+- the depacketizer's emit stage sending the upper word of a bonded beat
+  in a cycle in which the stage does not advance, and the deskew branch where a FIFO
+  overflow falls on an align word of a bonded pair, because the bench
+  injects no error on a pair besides the align words and the rate run is
+  not counted
+- the gearbox's and the pool writer's branches for a fourth token kind,
+  and the pool writer's branches for a head inside an open packet and a
+  tail outside one, which the units in front of it do not send
+- the test-mode bypass of the reset synchronizer
 
 Gate-level simulation
 ---------------------
 
 The sign-off runs every bench run on the synthesized and on the final
-netlist, with cells from Liberty and no delay. On run B's netlists the
-workload, formats, resets and registers runs failed with zero bytes in
-converted packets, while the RTL passed. The gearbox's byte rotation
-indexed its input with a difference that was 32 bits wide, so bytes that
-wrap were out of range, which synthesis (following the language) turns
-into zeros, while Verilator truncated the index and wrapped them. The
-index is now held in three bits (commit fdd7414). The RTL runs pass with
-the fix, and every run passed on a netlist synthesized from it and
-simulated at gate level outside the sign-off. Formal equivalence had
-passed on the faulty netlist, because it reads the RTL as synthesis does.
-Verilator gives no warning for such a select, so the gate-level runs are
-the check that covers it.
+netlist, with cells from Liberty and no delay. These runs are the only
+check of a select whose index can leave its range, because synthesis
+turns such bytes into zeros as the language says, while Verilator wraps
+the index and gives no warning. The gearbox's byte rotation holds its
+index in three bits for that reason.
