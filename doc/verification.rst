@@ -223,7 +223,7 @@ Mix (40 packets unless stated)               Packets sent    COUNT_5    Other co
 ===========================================  ==============  =========  ====================================
 link 0, 60 of 1 byte                         54 of 62        +8
 link 0, 60 of 2 bytes                        53 of 62        +9
-pair 1, 150 short packets                    104 of 152      +14        10 sent out of order
+pair 1, 150 short packets                    104 of 152      +14        10 matching none
 pair 1, 0 bytes                              33 of 42        +5
 pair 1, 2 bytes                              28 of 42        +5
 pair 1, 5 bytes                              29 of 42        +7
