@@ -455,4 +455,12 @@ b47d27a    arrival stamps on the link FIFO words, and  74,404 cells (14,477
            a registered word address; the read path    flip-flops),
            from the address pins failed setup at       636,626 um2, 49.23% of
            sign-off on runs N2, S and T (r13)          the frozen core
+a6509de    five mends for defects that simulation      89,538 cells (15,493
+to         found on legal inputs: lone align words     flip-flops),
+6a0bf26    while aligned, the packet open at a         679,266 um2, 49.95% of
+           misalignment, the cost per packet of the    the frozen core
+           depacketizer and gearbox, a dropped FS,
+           and a port disable (r15). core_clk needs a
+           25th scan chain (528eea9), so the block
+           has 35 scan port pairs
 =========  ==========================================  ========================

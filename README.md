@@ -10,77 +10,55 @@ them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 
 ![routing of run U, macros in white (r14)](runs/r14_routing_u.png)
 
-**Status: not signed off.** The RTL is frozen (commit bc63067) with four
-later changes: the gearbox's byte rotation, which gate-level simulation
-called for (fdd7414), arrival stamps on the link FIFO words, by which the
-deskew pairs align words, for design review case 16 (b47d27a, with a 23rd
-core_clk scan chain in 99659c5), a register stage for the oldest line
-descriptor at each scheduler, whose path across an SRAM column failed
-setup (299cdd6), and two groups a cycle in the gearbox, without which a
-bonded pair that converts RAW12 at the full rate lost every line
-(42971e3, with a 24th core_clk scan chain in 912e3e1), and read data
-selected in the data phase from a registered word address, since the
-AHB read path from the address pins failed setup at sign-off on three
-runs (4fae5bd). Run U (r14) is the
-latest run. It was built at 37cb6b3 from synthesis to GDS and signed off
-by one whole `signoff run -D variant=base` on its final database.
-Passing there: hold in both modes at every corner (+0.102 ns), setup in
-the shift mode and at the other corners, antennas, clock pin slew and
-port register skew, the bench on RTL and both netlists, equivalence, the
-RTL match, coverage, mutants, crossings, placement, macros, the power
-grid, routing, LVS, DRC, power, static IR drop, parasitics and the SDC
-and constraint checks. The AHB read paths that missed on run T are met.
-Open on run U: func setup at ss (-0.498 ns on six core_clk paths from the
-csr's core half to link 2's depacketizer, not yet traced), 196 slew and
-4 capacitance misses at ss (712 and 1 on run T), and 6 of 10 channels
-over their track budget. The core clock now meets its insertion and
-skew targets (3.496 and 0.556 ns). The router left 72 violations in one
-small spot that the sign-off's routing and DRC checks do not report.
-`signoff/pending` is written against run U's base database, so its
-sign-off of record is `signoff run signoff/csitx.toml -D variant=base`.
-No ECO and no `make views` have run on run U; the hand-off views were
-written from run T's base database.
-Function figures come from the CI run at the commit named below, layout
-figures from the runs named in each row.
+**Status: not signed off.** The RTL was frozen at bc63067. Seven later
+changes are listed with their reasons in the plan (RTL freeze): the
+gearbox's byte rotation, arrival stamps for the deskew, a descriptor
+stage at each scheduler, two gearbox groups a cycle, the csr read path
+in the data phase, and five mends of defects that simulation found on
+legal inputs (bonded alignment, the link pipeline's cost per packet, a
+dropped frame start, and a port disable, r15), with 25 core_clk scan
+chains and 35 scan port pairs. Run V (r15) lays out the present RTL
+(528eea9). RUNV_STATUS
+
+The last whole sign-off is run U's (r14), on the RTL before the five
+mends. It passed 26 checks and left func setup at ss (-0.498 ns on six
+paths), 196 slew and 4 capacitance pins open, and its layout rows below
+are run U's. `signoff/pending` lists every miss with its figure.
+At the full link rate some back-to-back short packets still lose words
+(plan, Rates), which `make link-rate` shows and `signoff/pending` lists.
 
 The outline was fixed at RTL freeze from that netlist (70,001 cells,
 566,079 um2 beside the eight macros' 2,276,308 um2): the 48% rule at
-1.5:1 gives a die of 2,998.28 x 2,007.36 um (6.02 mm2). The netlist with
-the gearbox fix has 71,030 cells and 568,614 um2, 48.08% of the same core,
-with the deskew's arrival stamps 74,404 cells and 593,131 um2, 48.50%,
-with the scheduler stage 74,552 cells and 595,754 um2, 48.54%, and with
-the gearbox's second group 83,174 cells and 636,440 um2, 49.23%, and
-with the read path in the data phase 83,536 cells and 636,626 um2,
-49.23%.
+1.5:1 gives a die of 2,998.28 x 2,007.36 um (6.02 mm2). The present
+netlist has 89,538 cells and fills 50% of that core.
 
 ## Targets and results
 
 Figures name the run and commit that made them. Timing and clock figures
 at the slow corner rest on the SRAM's typical-only Liberty (with its 10%
-derate), so they are estimates for paths through a macro. Run U was
-built at 37cb6b3 and signed off whole on its final database; run T's
-figures (912e3e1, r13) are given where they differ. Function rows name
-CI on a clean clone of 37cb6b3 with an empty HOME (10 minutes 8 seconds
-at 3 threads), the first CI run on the present RTL (csr read path,
-4fae5bd); CI passed again on clean clones of 67ca40d and 84203d0.
+derate), so they are estimates for paths through a macro. Function rows
+name CI on a clean clone of 5eba950 with an empty HOME (23 minutes 4
+seconds at 4 threads, beside a layout run). Layout rows name run U
+(37cb6b3, r14), the last run signed off whole, built from the RTL
+before the five mends, or run V (r15) where it has the figure.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 37cb6b3 | met |
-| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 37cb6b3 | met |
-| Pins to request on an idle port | 40 cycles or fewer | 23 cycles | bench run latency, CI at 37cb6b3 | met |
-| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass, with one align word corrupted while aligned and 22 while not aligned, pair 1 converting RAW12 to RAW10 | bench run bonded, CI at 37cb6b3 | met in the bench |
-| Bench runs | every run passes | 10 of 10 | `signoff --only bench`, CI at 37cb6b3 | met |
+| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 5eba950 | met |
+| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 5eba950 | met |
+| Pins to request on an idle port | 40 cycles or fewer | every packet on an idle, enabled port within 40 cycles in all 11 bench runs, outside the windows after a CTRL write, a core reset and a disable; 22 cycles worst in the latency run | `signoff --only bench`, CI at 5eba950 | met in the bench |
+| Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass in the sustained run: pair 0 bonded at +300 ppm and pair 1 at -300 ppm, skew swept over +/-4 words at the full rate, no FIFO overflow; the bonded run adds corrupted and lone align words | bench runs workload and bonded, CI at 5eba950 | met in the bench |
+| Bench runs | every run passes | 11 of 11 | `signoff --only bench`, CI at 5eba950 | met |
 | Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run U (r14) | met |
-| Coverage of lines and branches | 90% | 99.41% / 98.77% | `signoff --only coverage`, CI at 37cb6b3 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (7 more equivalent), 20 of 20 | `signoff --only mutants`, CI at 37cb6b3 | met |
+| Coverage of lines and branches | 90% | 99.67% / 98.78% | `signoff --only coverage`, CI at 5eba950 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (6 more equivalent), 18 of 20 | `signoff --only mutants`, CI at 5eba950 | met |
 | Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0, 14,793 of 14,793 registers); RTL match pass | whole sign-off, run U | met |
-| No control output unknown after reset | none | none in 100 samples of 7 outputs | `make reset-xcheck` (synthesized netlist), CI at 37cb6b3 | met |
-| Scan chains | one domain each, about 500 flops | 34 chains, at most 486 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 37cb6b3 | met |
+| No control output unknown after reset | none | none in 100 samples of 7 outputs | `make reset-xcheck` (synthesized netlist), CI at 5eba950 | met |
+| Scan chains | one domain each, about 500 flops | 35 chains, at most 495 flops, none ending on a first stage | `check_floorplan.tcl`, CI's placement at 5eba950 | met |
 | Scan shift through every chain | pass | 34 of 34 chains, 128 bits each | `scan_shift.sh` on run U's final netlist (r14) | met |
-| Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 49.23% with the current netlist | `make utilization` on run U's floorplan (r14), and `check_floorplan.tcl` in CI | met at freeze |
+| Utilization at floorplan | 48% | 48.04% with the netlist of RTL freeze, which sized the outline; 50% with the present netlist (run V's floorplan) | `make utilization` on run U's floorplan (r14), and `check_floorplan.tcl` in CI | met at freeze |
 | Aspect ratio | 1.5:1 | 1.501:1 (core 2,979.88 x 1,985.60 um) | run H | met |
-| Cells | about 37,000 (estimate) | 83,536 synthesized at 4fae5bd (83,174 at 912e3e1, 74,552 at 299cdd6, 71,030 at run H), EB_DEPTH 16 | synthesis of run U | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
+| Cells | about 37,000 (estimate) | 89,538 synthesized at 528eea9 (83,536 at 4fae5bd, 71,030 at run H), EB_DEPTH 16 | synthesis of run V | reported; the limits plan 74,000 cells and the size check allows 1.5 times that |
 | Setup at ss_100C_1v60, placed, after the tree | within about 5% of each period | core_clk +0.042 ns, links +0.844 ns, ahb_hclk +2.805 ns, hold met (run L); worst +0.005 ns with the scheduler stage (run N) | runs L (301beca) and N (a333a16), func SDC, placement parasitics | met |
 | Setup and hold, extracted, both modes | no negative slack | func setup -0.498 ns at ss on 6 of 30,145 endpoints (u_csr.u_core.link_enable[3] to u_depacketizer_2.pkt_count[3], 1.68 ns in all); hold +0.102 ns. The AHB read paths are met (run T: -0.167 ns on them) | whole sign-off, run U (r14); run T (r13) | open |
 | core_clk skew / insertion | 0.6 / 3.5 ns | 0.556 / 3.496 ns (slow), 0.268 / 1.349 ns (fast) extracted; run T 0.689 / 3.551 ns | `clock_tree.tcl` on run U's final database with the sign-off's extraction (r14) | met |
@@ -97,48 +75,44 @@ at 3 threads), the first CI run on the present RTL (csr read path,
 | Power | measured on the workload | 177.15 mW at tt | whole sign-off, run U | measured |
 | Static IR drop per rail | 3% or less | 0.43% on VDD and 0.42% on VSS, from the block's met5 supply pins, 4 mW a macro | whole sign-off, run U | met |
 | Channel track budget | peak under 70% of tracks, no overflow | 6 of 10 channels fail on run U's global route (peak 113% in port 1's upper read channel, 25 overflow in port 0's middle channel), as on runs R, S and T; trials of the placements: run N2 5 of 10, run P (PPI pins swapped) 4 of 10 | `channel_budget.tcl`, run U and the trials of r10 | open |
-| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 37cb6b3 | met |
+| Early sign-off (SDC, constraints, exceptions, taps) | pass | pass | `signoff --early` on CI's stitched placement at 5eba950 | met |
 | Crossings | every crossing listed with its scheme | pass | whole sign-off, run U | met |
-| Bonded pair at the full rate with conversion | every line out | 8 of 8 lines with RAW12 converted to RAW10 at 6.79 bytes a cycle, and 8 of 8 passed unchanged (0 of 8 converted with the one-group gearbox at 053d719) | `make gearbox-rate` (RTL) at e870145 | met |
+| Bonded pair at the full rate with conversion | every line out | 8 of 8 lines with RAW12 converted to RAW10 at 6.79 bytes a cycle, and 8 of 8 passed unchanged | `make gearbox-rate` (RTL) at 528eea9 | met |
+| Every packet mix at the full link rate (11 words in 16) | no word lost | 13 of 20 mixes lose words: 1- and 2-byte long packets back to back on one link (8 and 9 of 62 lost), short packets and long packets of 0 to 65 bytes on a bonded pair (1 to 48 lost); converted lines, 0-byte and 3-byte or longer packets on one link keep up in the bench | `make link-rate` (RTL) at 5eba950 | open |
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and reason.
 The main ones:
 
-- Setup on run U: six core_clk paths from the csr's core half
-  (`u_csr.u_core.link_enable[3]`) to link 2's depacketizer miss by up to
-  0.498 ns at ss. Run T met them; we have not yet traced why run U does
-  not. The AHB read paths that missed on runs N2, S and T (-0.167 ns on
-  T) are met since the read data is selected in the data phase (r14).
-- Slew (196 pins at ss on run U, 712 on run T) and SRAM read data
-  capacitance (4 pins). The repair at global route now runs again after
-  the antenna diodes with a fifth of margin, and the `test_mode` tree has
-  repeaters (r14). The ECO (`make eco`) has not run on run U; on run S
-  its full reroute left more slew pins than it repaired (r13).
+- Run V, the layout of the present RTL, has not been signed off (r15).
+  The layout rows are run U's, on the RTL before the five mends.
+- Packet rate: at the full link rate the packet stream's one token a
+  cycle is too slow for back-to-back 1- and 2-byte long packets on one
+  link and for short packets and long packets of up to about 65 bytes
+  on a bonded pair (`make link-rate` fails 13 of 20 mixes; plan, Rates).
+  Closing it needs the tail carried in the last data token, or two
+  tokens a cycle, through the depacketizer, gearbox and pool writer.
+- Setup on run U: six core_clk paths from `u_csr.u_core.link_enable[3]`
+  through deskew 1's clear into link 2's depacketizer miss by up to
+  0.498 ns at ss. About 5 ns of the path are wire buffers across the
+  spine (traced on the placement of e870145, r15); no fix has been laid
+  out.
+- Slew (196 pins at ss on run U) and SRAM read data capacitance (4
+  pins). No ECO has run on run U.
 - Detailed routing on run U left 72 met1 violations in one small spot of
-  link 2's depacketizer in each antenna round, while the sign-off's
-  routing and DRC checks pass (r14).
+  link 2's depacketizer, while the sign-off's routing and DRC checks
+  pass (r14).
 - The channel track budget: run U's global route fails 6 of 10 channels
-  (port 1's upper read channel peaks at 113%), as runs R, S and T did.
-  Column 0's own pin nets leave about 215 tracks at the peak boundaries
-  for the 223 nets that cross it, so we do not expect placement alone to
-  meet the budget there (r09). Swapping the PPI pin halves moved port 0's
-  PPI bus into port 1's lower read channel and was not adopted (run P,
-  r10).
-- Runtime: run U took 3 hours 35 minutes from synthesis to GDS at 4
-  threads to global route and 8 for routing (detailed routing with its
-  three antenna rounds 140 minutes, run T's two 82), and its whole
-  sign-off 24 minutes. `make` keeps each stage whose inputs' content is
-  unchanged (bc1648b), so a rebuild over a kept `build/` restarts at the
-  first changed stage.
-- One mutant survives in the latest draw (4fae5bd), the reset of a
-  link's second core-active synchronizer stage, argued equivalent in the
-  verification plan. The previous draw's survivor, bit 3 of the
-  gearbox's offset sum stuck at 1, is equivalent by arithmetic, and two hand-made changes to the
-  scheduler stage also pass the bench (verification plan, Coverage and
-  mutants).
-- Cells: 83,536 against the estimate of 37,000; the count is what the
+  (port 1's upper read channel peaks at 113%), as runs R, S and T did
+  (r09, r10).
+- Mutants: four survive in the draw over all modules. Three are argued
+  equivalent in the verification plan. The fourth, `!stamps_close`
+  inverted in deskew 1's lone-align rule, needs a lone align word on
+  link 2 behind a FIFO backlog, which no run builds.
+- Runtime: RUNTIME_TBD `make` keeps each stage whose inputs' content is
+  unchanged.
+- Cells: 89,538 against the estimate of 37,000; the count is what the
   plan's registers need, reported and not cut.
 
 ## Layout of the repository
@@ -165,14 +139,14 @@ PASS signs the block off. `make` targets:
 | Target | Does |
 |---|---|
 | `make ci` | what CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the latency script, the flow through global placement with the floorplan and scan check, `signoff run --early` on the placed database, and the reset X-check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, under `build/flow/`; a stage is kept while a digest of its inputs' content (RTL, constraints, its hooks and its section of `flow/config.mk`) still matches the one stamped beside its results, so a new checkout over a kept `build/` restarts at the first stage whose inputs changed |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, under `build/flow/`; a stage is kept while a digest of its inputs' content (RTL, constraints, its hooks and its section of `flow/config.mk`) still matches the one stamped beside its results, so a new checkout over a kept `build/` restarts at the first stage whose inputs changed ; they run at 4 threads (`NUM_CORES`) to global route and at 12 (`ROUTE_CORES`) for detailed routing and the final stage, since results repeat exactly only at a fixed thread count |
 | `make signoff` | rebuilds to GDS, runs the ECO, runs `signoff run signoff/csitx.toml` whole on the `eco` variant, writes the hand-off views and runs the project's own checks |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlists, SDC of both modes, pin order and the Gray pointer report, under `build/views/` |
 | `make eco` | repairs slew, capacitance, clock pin slew and timing on the routed database, with the sign-off's own extraction of it, routes every net again from a new global route, repairs antennas, and builds the `eco` variant's final database and GDS, which the sign-off and the views read; where its final report is worse than the base's, the base's final files take the `eco` variant's place |
-| `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
+| `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `link-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment than PATH, it passed in 10 minutes 8 seconds at 37cb6b3
-(NUM_CORES=3), in 9 minutes 10 seconds at 67ca40d and in 10 minutes 23
-seconds at 84203d0 (8 threads).
+environment than PATH, it passed in 23 minutes 4 seconds at 5eba950
+(4 threads, beside a layout run), and in 10 minutes 8 seconds at 37cb6b3
+(3 threads).
