@@ -97,3 +97,91 @@ depacketizer), so about 5 ns of the path's 12.3 ns are wire buffers.
 Run V takes no fix for it. A register on the flush into the deskew
 would take the csr's wire out of the path at the cost of one cycle in a
 disable, which the bench would have to cover.
+
+Run V
+-----
+
+Run V was built at 528eea9 (the Makefile's thread counts changed at
+1bd768f, which no stage reads). Its first try at 12 threads took 59
+minutes for the resize after global placement, against 30 minutes at 4
+threads for e870145's netlist, so the flow was stopped after that stage
+and went on at 4 threads, with 12 kept for detailed routing.
+
+==================  ==========  ===============================================
+Stage               Time        Notes
+==================  ==========  ===============================================
+Synthesis           6 min       89,538 cells, 15,493 flops
+Floorplan           5 min       50% of the frozen core
+Global placement    5 min       35 chains, 494 to 495 flops in core_clk's
+Resize              59 min      at 12 threads
+Detailed placement  9 min       4 threads from here
+Clock tree          26 min      core_clk latest 3.488 ns after legalization;
+                                setup +0.211 ns and hold met after repair
+Global route        GRT_TIME    GRT_NOTE
+==================  ==========  ===============================================
+
+On the tree database, with placement parasitics, ``make clock-tree``
+passes at both corners (core_clk 3.488 / 0.388 ns at the slow corner,
+1.468 / 0.266 ns at the fast one, links at most 2.695 / 0.112 ns,
+ahb_hclk 2.887 / 0.175 ns) and ``make gray-paths`` passes (1.205 / 0.285
+ns at the slow corner, 0.378 / 0.081 ns at the fast one).
+
+.. image:: r15_placement_v.png
+   :width: 600
+
+Congestion in the spine
+-----------------------
+
+The first pass of global route left 4,043 overflow (met2 2,441, met4
+1,094, met1 324, met3 184), against 209 on run U.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            866592        419759           48.44%             4 /  1 / 324
+   met2            837361        409009           48.85%             1 /  6 / 2441
+   met3            677379        172017           25.39%             3 /  1 / 184
+   met4            455004        106668           23.44%             1 /  3 / 1094
+   Total          2836336       1107453           39.05%             9 / 11 / 4043
+   [INFO GRT-0018] Total wirelength: 9877301 um
+
+.. image:: r15_congestion_v.png
+   :width: 600
+
+Nearly all of it lies in one band across the spine, x 1,350 to 2,100
+um and y 1,030 to 1,120 um, level with the middle channels of both
+columns. It is not a through route: only 211 nets cross x = 1,720 um in
+the band. The band's cells fill 53% of it, against 44% just south of it
+and 35% north, and most of them are link 2's depacketizer (the bonded
+pair's) and unnamed gates around it, so the overflow is the vertical
+demand of dense local logic. The rate mend grew each depacketizer from
+about 29,600 to 44,300 um2 (the four-entry queue and the group
+division), and the band is where link 2's sits.
+
+Quick global routes of the placed databases before the resize (the
+flow's layer adjustments, no repair) compare the causes. Run V's global
+placement ran at 12 threads, the other two at 4.
+
+=============================================  ==========  ===============
+Global placement                               Overflow    In the band
+=============================================  ==========  ===============
+e870145, PLACE_DENSITY 0.50                    455         117
+528eea9 (run V), PLACE_DENSITY 0.50            3,072       2,313
+528eea9, PLACE_DENSITY 0.42 (trial)            1,786       755
+=============================================  ==========  ===============
+
+The RTL change accounts for the congestion. A lower placement density
+takes the band's overflow down by two thirds but leaves about 1,000 in
+it and along the macro edges (the trial's map below, red over the
+macros), and lengthens the placement by 10% (HPWL 5.78 against 5.25
+mm), so it was not adopted in this run.
+
+.. image:: r15_congestion_trial.png
+   :width: 600
+
+Run V stops at global route. Detailed routing was not started, since
+the route does not meet the rule of no overflow before it, and no
+sign-off, own check on a routed database, ECO or view was run on run V.
+The next run needs the spine band relieved, by a smaller depacketizer
+queue and divider, by spreading link 2's depacketizer (a density limit
+over the band, or its own region), or both.

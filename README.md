@@ -10,7 +10,7 @@ them as CSI-2 on four-lane D-PHY PPI ports at 75 MHz. Registers sit on a
 
 ![routing of run U, macros in white (r14)](runs/r14_routing_u.png)
 
-**Status: not signed off.** The RTL was frozen at bc63067. Seven later
+**Status: not signed off.** The RTL was frozen at bc63067. The later
 changes are listed with their reasons in the plan (RTL freeze): the
 gearbox's byte rotation, arrival stamps for the deskew, a descriptor
 stage at each scheduler, two gearbox groups a cycle, the csr read path
@@ -18,12 +18,16 @@ in the data phase, and five mends of defects that simulation found on
 legal inputs (bonded alignment, the link pipeline's cost per packet, a
 dropped frame start, and a port disable, r15), with 25 core_clk scan
 chains and 35 scan port pairs. Run V (r15) lays out the present RTL
-(528eea9). RUNV_STATUS
+(528eea9) and stops at global route. The
+rate mend grew each depacketizer by half, and the spine overflowed in
+one band at link 2's depacketizer (4,043 at the first pass, 209 on run
+U), so run V was not routed or signed off. A lower placement density
+took that band's overflow down by two thirds in a trial.
 
 The last whole sign-off is run U's (r14), on the RTL before the five
 mends. It passed 26 checks and left func setup at ss (-0.498 ns on six
-paths), 196 slew and 4 capacitance pins open, and its layout rows below
-are run U's. `signoff/pending` lists every miss with its figure.
+paths), 196 slew and 4 capacitance pins open. `signoff/pending` lists
+every miss with its figure.
 At the full link rate some back-to-back short packets still lose words
 (plan, Rates), which `make link-rate` shows and `signoff/pending` lists.
 
@@ -66,7 +70,7 @@ before the five mends, or run V (r15) where it has the figure.
 | ahb_hclk skew / insertion | 0.8 / 4.0 ns | 0.140 / 2.882 ns (slow, extracted) | `clock_tree.tcl`, run U's final database | met |
 | Port register skew and clock pin slew | sign-off's limits | met; worst clock pin 130.16 ps at tt against 150, core_clk port register skew 0.209 ns against 0.5 | whole sign-off, run U | met |
 | Gray pointer bits: path / spread | 5.0 / 1.0 ns at both corners | 1.195 / 0.410 ns (slow), 0.365 / 0.121 ns (fast) | `gray_paths.tcl` on run U's final database with the sign-off's extraction (r14) | met |
-| Global-route overflow | none | 209 before repair (run T 149) | run U global route (r14) | open |
+| Global-route overflow | none | 4,043 at the first pass, in one band of the spine (run U 209 before repair) | run V global route (r15) | open |
 | Detailed-route violations | none | 72 left after 20 iterations in each of three rounds, in one spot of about 20 x 15 um in link 2's depacketizer (run T: 0) | run U (r14) | open |
 | Routing and LVS | clean | pass: 0 opens and 0 shorts in 105,874 signal nets (LVS with the SRAM as a black box) | whole sign-off, run U | met |
 | Antenna rules | none | 0 nets (run T: 4 at SRAM write data pins) | whole sign-off, run U | met |
@@ -85,8 +89,12 @@ before the five mends, or run V (r15) where it has the figure.
 Every miss is listed in `signoff/pending` with its figure and reason.
 The main ones:
 
-- Run V, the layout of the present RTL, has not been signed off (r15).
-  The layout rows are run U's, on the RTL before the five mends.
+- Run V, the layout of the present RTL, stops at global route with
+  4,043 overflow at the first pass, nearly all in one band of the spine
+  at link 2's depacketizer, which the rate mend grew from about 29,600
+  to 44,300 um2 (r15). It needs a smaller depacketizer queue and divider
+  or a spread placement there before routing. The layout rows are run
+  U's, on the RTL before the five mends.
 - Packet rate: at the full link rate the packet stream's one token a
   cycle is too slow for back-to-back 1- and 2-byte long packets on one
   link and for short packets and long packets of up to about 65 bytes
@@ -110,8 +118,10 @@ The main ones:
   equivalent in the verification plan. The fourth, `!stamps_close`
   inverted in deskew 1's lone-align rule, needs a lone align word on
   link 2 behind a FIFO backlog, which no run builds.
-- Runtime: RUNTIME_TBD `make` keeps each stage whose inputs' content is
-  unchanged.
+- Runtime: run V's resize took 59 minutes at 12 threads against 30 at
+  4 for the previous netlist, so the stages to global route run at 4
+  threads. Run U's detailed routing took 140 minutes at 8 threads.
+  `make` keeps each stage whose inputs' content is unchanged.
 - Cells: 89,538 against the estimate of 37,000; the count is what the
   plan's registers need, reported and not cut.
 
