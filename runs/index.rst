@@ -296,6 +296,15 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 209 before repair
      - 72 router violations, 0 antenna nets; DRC pass
      - 1,124,700 final (sign-off)
+   * - r15 run V (five RTL mends, 25th core_clk chain)
+     - 528eea9
+     - global route (not routed)
+     - +0.211 after the tree (placement estimate)
+     - not reached
+     - met after the tree
+     - 4,043 at the first pass
+     - not reached
+     - 679,266 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -329,3 +338,6 @@ Records:
 - r14: the AHB read path in the data phase, slew repair behind the
   antenna diodes, repeaters on the test_mode tree, and run U with its
   whole sign-off (r14_run_u.rst)
+- r15: five RTL mends (bonded alignment, the cost per packet, a dropped
+  FS, a port disable), a 25th core_clk scan chain, and run V to global
+  route with the spine's congestion traced (r15_run_v.rst)

@@ -117,7 +117,12 @@ Resize              59 min      at 12 threads
 Detailed placement  9 min       4 threads from here
 Clock tree          26 min      core_clk latest 3.488 ns after legalization;
                                 setup +0.211 ns and hold met after repair
-Global route        GRT_TIME    GRT_NOTE
+Global route        over 100    4,043 overflow at the first pass; after the
+                    min         repair, WNS -1.05 ns and TNS -22.1 ns with
+                                global-route parasitics (worst from ``scan_en``
+                                to a line buffer flop's scan enable); 2,125
+                                antenna violations, 1,060 jumpers and 173
+                                diodes; stopped in the second repair
 ==================  ==========  ===============================================
 
 On the tree database, with placement parasitics, ``make clock-tree``
@@ -179,7 +184,9 @@ mm), so it was not adopted in this run.
 .. image:: r15_congestion_trial.png
    :width: 600
 
-Run V stops at global route. Detailed routing was not started, since
+Run V stops at global route. The stage was stopped in the second slew
+repair of its hook, so its database was not written, and the stages up
+to the tree are kept. Detailed routing was not started, since
 the route does not meet the rule of no overflow before it, and no
 sign-off, own check on a routed database, ECO or view was run on run V.
 The next run needs the spine band relieved, by a smaller depacketizer
