@@ -141,12 +141,14 @@ before and after conversion) therefore keeps up in every format with
 long packets of 139 bytes or more.
 
 Packets travel through the block one token a cycle (a head, each 8
-bytes of payload and a tail), so at the full rate of 11 words in 16 some
-short packets come faster than that. A single link loses words on long
-packets of 1 or 2 payload bytes back to back. A bonded pair loses words
-on short packets back to back, on long packets of up to 46 bytes, and
-on some lengths up to 90 bytes passed unchanged or up to 138 bytes
-converted. The lost words are counted as FIFO overflows.
+bytes of payload and an end, which rides on the last payload token when
+the last payload byte and the last footer byte share a link word). A
+single link keeps up with every packet mix at the full rate of 11 words
+in 16. A bonded pair brings up to two words a cycle, so it loses words
+on short packets back to back, and on long packets back to back at
+every length up to 20 bytes and at some lengths up to 60 bytes passed
+unchanged, or shorter than 139 bytes converted. The lost words are
+counted as FIFO overflows.
 
 Line buffering and limits
 -------------------------

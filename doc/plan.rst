@@ -47,9 +47,12 @@ must hold packet by packet.
 
 From the depacketizer to the line buffer a packet travels as tokens,
 one a cycle on each interface. A short packet is a head alone. A long
-packet of P payload bytes is a head, ceil(P/8) data tokens and a tail,
-T = 2 + ceil(P/8) tokens, and arrives as W = 1 + ceil((P+2)/4) link
-words.
+packet of P payload bytes is a head, ceil(P/8) data tokens and an end,
+and arrives as W = 1 + ceil((P+2)/4) link words. The end rides on the
+last data token when the payload's last byte and the footer's last byte
+share a link word (P mod 4 is 1 or 2), and is a tail of its own
+otherwise, so T = 1 + ceil(P/8) tokens, plus one for a tail of its own
+(T = 2 for P = 0).
 
 =============  ============================================  =============
 Unit           Cycles for one packet                         Cycles over T
@@ -58,26 +61,29 @@ link_ingress   W, one word a cycle                           none
 deskew         W, or W/2 beats on a bonded pair              none
 depacketizer   the larger of its beats and T                 none
 pixel_gearbox  the head, one cut a cycle, the tail           0 or 1
-pool_writer    one entry per data token or tail              none
-line_buffer    one pool write and one descriptor a cycle     none
+pool_writer    one entry per data token or end               none
+line_buffer    one entry a cycle, the end one more cycle     0 or 1
 =============  ============================================  =============
 
-The depacketizer puts both tokens of a word (a data token and the tail,
-or an abort and a head) into its output queue in the same cycle, and it
-brings each head's group count, so the gearbox takes a converted head in
-one cycle. The gearbox's last cut of a packet flushes the output when
-the bytes left over fit in one token. Only a last cut that leaves 9 to
-15 bytes costs one more cycle, for a second token.
+The depacketizer puts both tokens of a word (an abort and a head) into
+its output queue in the same cycle, and it brings each head's group
+count, so the gearbox takes a converted head in one cycle. The gearbox's
+last cut of a packet flushes the output when the bytes left over fit in
+one token. Only a last cut that leaves 9 to 15 bytes costs one more
+cycle, for a second token. The line buffer writes the last word and then
+keeps the entry a cycle for the descriptor, so that the descriptor
+follows the pool write, which costs nothing when the end is a tail of
+its own.
 
 A single link therefore needs T <= 1.16 W cycles for each packet, or
-T + 1 with that extra cut. This holds for every packet except long
-packets of 1 or 2 payload bytes, which are 3 tokens in 2 words. A bonded
+T + 1 with that extra cut, and this holds for every packet. A bonded
 pair needs T <= 0.58 W. Short packets (one token in 0.58 cycles) never
-meet that, long packets of up to 46 bytes never do, and some lengths up
-to 90 bytes passed unchanged or up to 138 bytes converted miss it. A
-stream of such packets at the full rate loses words at the FIFOs. It
-would need two tokens a cycle on the packet stream, or the tail carried
-in the last data token, which the units do not do.
+meet that, and long packets miss it at every length up to 20 bytes and
+at some lengths up to 60 bytes passed unchanged. A stream of such
+packets at the full rate loses words at the FIFOs. It would need two
+tokens a cycle on the packet stream, which the units do not have. Note
+that a port sends at most one packet a cycle, so short packets back to
+back on a bonded pair also come faster than the port can send them.
 
 The video rate of 2.0 Gb/s is 3.33 bytes a ``core_clk`` cycle, and a
 bonded pair brings 6.67 bytes a cycle into one gearbox. One group of four

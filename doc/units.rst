@@ -171,25 +171,30 @@ Packet stream (depacketizer to gearbox to line_buffer)
 The packet stream carries one token a cycle, with ``valid`` and
 ``ready``.
 
-=========  =====  =================================================================
-Signal     Width  Meaning
-=========  =====  =================================================================
-``valid``  1      a token is offered
-``ready``  1      from the receiver
-``kind``   2      0 head, 1 data, 2 tail
-``data``   64     head: [7:0] DI, [23:8] word count or short data field,
-                  from the depacketizer [37:24] group count and [38]
-                  whole groups, from the gearbox [24] LS/LE enable of an FS
-                  data: payload bytes, first byte in [7:0]
-                  tail: [0] CRC error, [1] abort
-``count``  4      data: valid bytes, 1 to 8, from the low end
-=========  =====  =================================================================
+===========  =====  =================================================================
+Signal       Width  Meaning
+===========  =====  =================================================================
+``valid``    1      a token is offered
+``ready``    1      from the receiver
+``kind``     2      0 head, 1 data, 2 tail, 3 last (a data token that ends its packet)
+``data``     64     head: [7:0] DI, [23:8] word count or short data field,
+                    from the depacketizer [37:24] group count and [38]
+                    whole groups, from the gearbox [24] LS/LE enable of an FS
+                    data and last: payload bytes, first byte in [7:0]
+                    tail: [0] CRC error, [1] abort
+``count``    4      data and last: valid bytes from the low end, 1 to 8
+``crc_bad``  1      last: the payload failed its CRC
+===========  =====  =================================================================
 
 A short packet (DT below 0x10) is a head alone. A long packet is a head,
-its data tokens and one tail, also when the word count is 0. The
-depacketizer sends data tokens of 8 bytes except for the last one of a
-packet. A tail with ``abort`` set ends a packet that must be discarded.
-Its error has already been counted where it was found.
+its data tokens and an end. The end is the last token itself when the
+payload's last byte and the footer's last byte arrive in one link word,
+and a tail otherwise, which is always the case for a word count of 0.
+The depacketizer sends data tokens of 8 bytes except for the last one of
+a packet. The gearbox keeps the kind of end that it gets, and its last
+token carries no bytes when the bytes before it filled a token exactly.
+A tail with ``abort`` set ends a packet that must be discarded. Its
+error has already been counted where it was found.
 
 The gearbox rewrites the head for the output: the output VC from the
 link's VC map, the output data type and the converted word count. It
@@ -216,8 +221,9 @@ emit      CRC update, lower half of the group division, then the tokens
 ========  ================================================================
 
 A beat taken in cycle n offers its first token in cycle n + 3. A word
-gives at most two tokens (an abort and a head, or a data token and the
-tail), and both enter the queue in the same cycle. While the queue has
+gives at most two tokens, an abort and a head, and both enter the queue
+in the same cycle. The data token and the tail of one word leave as one
+last token. While the queue has
 room, a beat stays in the emit stage for one cycle, or for two when both
 of its words give tokens. A word is emitted only while the queue holds
 two entries or fewer, so a push never waits for a pop. Over a packet the
@@ -225,7 +231,8 @@ depacketizer takes the larger of its beat count and its token count.
 
 The tokens of a beat leave in this order: a tail with ``abort`` for
 ``lost``, for ``cut`` or for a header over an open packet, then the data
-token, the tail and the head of ``word0``, then the same for ``word1``.
+or last token, the tail and the head of ``word0``, then the same for
+``word1``.
 A header with two or more bits wrong gives no token.
 
 - Data types 0x10 and above are long packets.
@@ -244,8 +251,8 @@ A header with two or more bits wrong gives no token.
   and 8 for RAW16), and in [38] whether that division leaves no
   remainder. Both are 0 for other data types, and the bits above are 0.
   A tail has the CRC error in bit 0, abort in bit 1 and 0 elsewhere.
-  ``count`` is 0 for both. In a data token the bytes above ``count`` are
-  not defined.
+  ``count`` is 0 for both. In a data or last token the bytes above
+  ``count`` are not defined.
 - Each error pulse is high in the cycle after its token, or its bad
   header, leaves the emit stage, which is the cycle in which that token
   enters the queue. The two tokens of a word never carry pulses of the
@@ -258,8 +265,8 @@ A header with two or more bits wrong gives no token.
 The CRC is not stopped at the end of the payload. It starts with the seed
 at the first data word and runs over whole words up to the word with the
 last footer byte, pad bytes included. A good packet then leaves exactly
-the CRC term of those pad bytes from a zero start, which is what the tail
-compares against. This keeps the loop to one 16 by 16 matrix per beat
+the CRC term of those pad bytes from a zero start, which is what the end
+of the packet compares against. This keeps the loop to one 16 by 16 matrix per beat
 and needs no byte shifter.
 
 line_buffer
@@ -275,9 +282,9 @@ Each link has a writer. On a long head it checks the word count against
 the line limit, then takes blocks from the free list as the data tokens
 arrive, preferring its own row (row 0 for link 2p, row 1 for link 2p+1)
 and otherwise the lowest free block of the other row. It links each new
-block to the previous one in the next-block table. On the tail it pushes
-a descriptor into its link's queue, or frees the line's blocks when the
-tail has ``abort`` set. A short head becomes a descriptor at once. The
+block to the previous one in the next-block table. At the packet's end
+it pushes a descriptor into its link's queue, or frees the line's blocks
+when the tail has ``abort`` set. A short head becomes a descriptor at once. The
 two writers write the macros' port 0. A row takes one write a cycle, and
 when both writers want the same row in one cycle the lower link goes
 first. Each writer has a two-entry queue to ride over that cycle.
@@ -346,10 +353,13 @@ leaves the queue. The writer relies on the packet stream as stated
 above: every data token but the last of a packet carries 8 bytes, and the
 data tokens carry exactly the bytes of the head's word count. Each word
 is written with a byte mask from ``count``, so the bytes after the end
-of the payload are left as they were.
+of the payload are left as they were. A last token with bytes is one
+queue entry, which writes its word and then stays at the head for one
+more cycle as the packet's end marker, and a last token without bytes is
+an end marker alone.
 
-A descriptor is written when the packet's tail marker leaves the writer's
-queue, which is after every pool write of the packet, and
+A descriptor is written when the packet's end marker leaves the writer's
+queue, which is at least a cycle after every pool write of the packet, and
 ``descriptor_valid`` rises in the next cycle. The header path latency
 counts from this write. The outcomes of a packet that can't be stored are
 below. Each dropped packet gives one pulse on its link's
@@ -363,7 +373,7 @@ Head word count over the line limit       discarded at the head, counted (the li
                                           2,880 bytes, and 5,760 for link 2p while bonded)
 No free block in either row when a        blocks taken so far returned, rest of the packet
 block is needed                           discarded, counted
-Tail marker finds 8 descriptors in the    blocks returned, counted
+End marker finds 8 descriptors in the     blocks returned, counted
 link's queue
 Short packet finds 8 descriptors          discarded, counted. After an FS the link's next
                                           stored descriptor carries the frame start
@@ -373,7 +383,7 @@ Tail with ``abort`` set                   blocks returned, not counted
                                           in the same cycle, and not counted
 ========================================  ====================================================
 
-A packet whose tail was accepted before a ``clear`` is kept, even if its
+A packet whose end was accepted before a ``clear`` is kept, even if its
 descriptor is not yet written. A queue counts as full when it holds 8
 descriptors at the start of the cycle, also if the scheduler pops one in
 that cycle. A block returned by the scheduler can be taken in the next
@@ -648,11 +658,12 @@ scaled by the output group size in the cycle in which the head is taken.
 A packet to convert is dropped whole with one ``error_malformed`` pulse
 when [38] shows a word count that is not a whole number of input groups,
 or when the converted count would exceed 65,535 bytes. The cut that
-empties the packet's last data token also flushes the output when the
-tail is already queued behind it and the bytes left over fit in one
-token. Otherwise a tail that finds bytes left over first sends an empty
-last item, which writes them and costs one cycle, and a tail that finds
-none goes straight on. A tail with ``abort`` set is passed on without a
+empties a last token, or the packet's last data token with the tail
+already queued behind it, also flushes the output when the bytes left
+over fit in one token. Otherwise a full token leaves first and an empty
+last item in the next cycle writes the rest, so a last token then costs
+one more cycle, and so does a tail that finds bytes left over. A tail
+that finds none goes straight on. A tail with ``abort`` set is passed on without a
 partial token, so an aborted packet goes out as its head, some of its
 full 8-byte tokens in order, and the tail.
 

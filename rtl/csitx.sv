@@ -153,23 +153,37 @@ module csitx
   logic [1:0]  packet_kind [4];
   logic [63:0] packet_data [4];
   logic [3:0]  packet_count [4];
+  logic [3:0]  packet_crc_bad;
 
   logic [3:0]  converted_valid;
   logic [3:0]  converted_ready;
   logic [1:0]  converted_kind [4];
   logic [63:0] converted_data [4];
   logic [3:0]  converted_count [4];
+  logic [3:0]  converted_crc_bad;
 
   logic [3:0]  depacketizer_malformed;
   logic [3:0]  gearbox_malformed;
   logic [3:0]  link_dropped;
 
   // Units of a disabled or resetting link are cleared. A bonded pair's
-  // lower link carries the pair, so it also follows the upper link.
+  // lower link carries the pair, so it also follows the upper link. The
+  // units take a registered copy of the enable, because the csr sits at
+  // the south edge and a link's units reach from the west strip into the
+  // spine, too far for one cycle through the deskew.
+  logic [3:0] unit_enable;
   logic [3:0] link_flush;
   logic [3:0] unit_clear;
 
-  assign link_flush = link_clear | ~link_enable;
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      unit_enable <= '0;
+    end else begin
+      unit_enable <= link_enable;
+    end
+  end
+
+  assign link_flush = link_clear | ~unit_enable;
   assign unit_clear[0] = link_flush[0] | (bonded[0] & link_flush[1]);
   assign unit_clear[1] = link_flush[1];
   assign unit_clear[2] = link_flush[2] | (bonded[1] & link_flush[3]);
@@ -215,6 +229,7 @@ module csitx
     .pkt_kind        (packet_kind[0]),
     .pkt_data        (packet_data[0]),
     .pkt_count       (packet_count[0]),
+    .pkt_crc_bad     (packet_crc_bad[0]),
     .error_corrected (link_error[ERROR_CORRECTED]),
     .error_header    (link_error[ERROR_HEADER]),
     .error_crc       (link_error[ERROR_CRC]),
@@ -227,7 +242,7 @@ module csitx
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
     .clear           (unit_clear[0]),
-    .enable          (link_enable[0]),
+    .enable          (unit_enable[0]),
     .vc_map          (vc_map[0 +: 8]),
     .lsle_enable     (lsle_enable[0]),
     .raw_depth       (raw_depth[0 +: 3]),
@@ -237,11 +252,13 @@ module csitx
     .in_kind         (packet_kind[0]),
     .in_data         (packet_data[0]),
     .in_count        (packet_count[0]),
+    .in_crc_bad      (packet_crc_bad[0]),
     .out_valid       (converted_valid[0]),
     .out_ready       (converted_ready[0]),
     .out_kind        (converted_kind[0]),
     .out_data        (converted_data[0]),
     .out_count       (converted_count[0]),
+    .out_crc_bad     (converted_crc_bad[0]),
     .error_malformed (gearbox_malformed[0])
   );
 
@@ -288,6 +305,7 @@ module csitx
     .pkt_kind        (packet_kind[1]),
     .pkt_data        (packet_data[1]),
     .pkt_count       (packet_count[1]),
+    .pkt_crc_bad     (packet_crc_bad[1]),
     .error_corrected (link_error[6+ERROR_CORRECTED]),
     .error_header    (link_error[6+ERROR_HEADER]),
     .error_crc       (link_error[6+ERROR_CRC]),
@@ -300,7 +318,7 @@ module csitx
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
     .clear           (unit_clear[1]),
-    .enable          (link_enable[1]),
+    .enable          (unit_enable[1]),
     .vc_map          (vc_map[8 +: 8]),
     .lsle_enable     (lsle_enable[1]),
     .raw_depth       (raw_depth[3 +: 3]),
@@ -310,11 +328,13 @@ module csitx
     .in_kind         (packet_kind[1]),
     .in_data         (packet_data[1]),
     .in_count        (packet_count[1]),
+    .in_crc_bad      (packet_crc_bad[1]),
     .out_valid       (converted_valid[1]),
     .out_ready       (converted_ready[1]),
     .out_kind        (converted_kind[1]),
     .out_data        (converted_data[1]),
     .out_count       (converted_count[1]),
+    .out_crc_bad     (converted_crc_bad[1]),
     .error_malformed (gearbox_malformed[1])
   );
 
@@ -361,6 +381,7 @@ module csitx
     .pkt_kind        (packet_kind[2]),
     .pkt_data        (packet_data[2]),
     .pkt_count       (packet_count[2]),
+    .pkt_crc_bad     (packet_crc_bad[2]),
     .error_corrected (link_error[12+ERROR_CORRECTED]),
     .error_header    (link_error[12+ERROR_HEADER]),
     .error_crc       (link_error[12+ERROR_CRC]),
@@ -373,7 +394,7 @@ module csitx
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
     .clear           (unit_clear[2]),
-    .enable          (link_enable[2]),
+    .enable          (unit_enable[2]),
     .vc_map          (vc_map[16 +: 8]),
     .lsle_enable     (lsle_enable[2]),
     .raw_depth       (raw_depth[6 +: 3]),
@@ -383,11 +404,13 @@ module csitx
     .in_kind         (packet_kind[2]),
     .in_data         (packet_data[2]),
     .in_count        (packet_count[2]),
+    .in_crc_bad      (packet_crc_bad[2]),
     .out_valid       (converted_valid[2]),
     .out_ready       (converted_ready[2]),
     .out_kind        (converted_kind[2]),
     .out_data        (converted_data[2]),
     .out_count       (converted_count[2]),
+    .out_crc_bad     (converted_crc_bad[2]),
     .error_malformed (gearbox_malformed[2])
   );
 
@@ -434,6 +457,7 @@ module csitx
     .pkt_kind        (packet_kind[3]),
     .pkt_data        (packet_data[3]),
     .pkt_count       (packet_count[3]),
+    .pkt_crc_bad     (packet_crc_bad[3]),
     .error_corrected (link_error[18+ERROR_CORRECTED]),
     .error_header    (link_error[18+ERROR_HEADER]),
     .error_crc       (link_error[18+ERROR_CRC]),
@@ -446,7 +470,7 @@ module csitx
     .rst_n           (core_reset_n),
     .test_mode       (test_mode),
     .clear           (unit_clear[3]),
-    .enable          (link_enable[3]),
+    .enable          (unit_enable[3]),
     .vc_map          (vc_map[24 +: 8]),
     .lsle_enable     (lsle_enable[3]),
     .raw_depth       (raw_depth[9 +: 3]),
@@ -456,11 +480,13 @@ module csitx
     .in_kind         (packet_kind[3]),
     .in_data         (packet_data[3]),
     .in_count        (packet_count[3]),
+    .in_crc_bad      (packet_crc_bad[3]),
     .out_valid       (converted_valid[3]),
     .out_ready       (converted_ready[3]),
     .out_kind        (converted_kind[3]),
     .out_data        (converted_data[3]),
     .out_count       (converted_count[3]),
+    .out_crc_bad     (converted_crc_bad[3]),
     .error_malformed (gearbox_malformed[3])
   );
 
@@ -545,11 +571,13 @@ module csitx
     .in0_kind          (converted_kind[0]),
     .in0_data          (converted_data[0]),
     .in0_count         (converted_count[0]),
+    .in0_crc_bad       (converted_crc_bad[0]),
     .in1_valid         (converted_valid[1]),
     .in1_ready         (converted_ready[1]),
     .in1_kind          (converted_kind[1]),
     .in1_data          (converted_data[1]),
     .in1_count         (converted_count[1]),
+    .in1_crc_bad       (converted_crc_bad[1]),
     .error_dropped     (link_dropped[0 +: 2]),
     .pool_empty        (pool_empty[0]),
     .descriptor_valid  (descriptor_valid[0]),
@@ -642,11 +670,13 @@ module csitx
     .in0_kind          (converted_kind[2]),
     .in0_data          (converted_data[2]),
     .in0_count         (converted_count[2]),
+    .in0_crc_bad       (converted_crc_bad[2]),
     .in1_valid         (converted_valid[3]),
     .in1_ready         (converted_ready[3]),
     .in1_kind          (converted_kind[3]),
     .in1_data          (converted_data[3]),
     .in1_count         (converted_count[3]),
+    .in1_crc_bad       (converted_crc_bad[3]),
     .error_dropped     (link_dropped[2 +: 2]),
     .pool_empty        (pool_empty[1]),
     .descriptor_valid  (descriptor_valid[1]),

@@ -19,6 +19,7 @@ module depacketizer
   output logic [1:0]  pkt_kind,
   output logic [63:0] pkt_data,
   output logic [3:0]  pkt_count,
+  output logic        pkt_crc_bad,
   output logic        error_corrected,
   output logic        error_header,
   output logic        error_crc,
@@ -523,10 +524,10 @@ module depacketizer
 
   assign crc_bad = crc != crc_pad;
 
-  // A word gives at most two tokens (an abort and a head, or a data token
-  // and the tail), and both go into the queue in one cycle. Their error
-  // pulses are of different classes, so none is lost. The beat's words
-  // leave in order, one a cycle.
+  // A word gives at most two tokens, an abort and a head, and both go into
+  // the queue in one cycle. Their error pulses are of different classes, so
+  // none is lost. A data token and the tail of one word leave as a single
+  // last token. The beat's words leave in order, one a cycle.
   logic        emit;
   logic        emit_upper;
   logic [4:0]  word_slots;                     // abort, data, tail, head, bad
@@ -539,8 +540,6 @@ module depacketizer
   logic [63:0] first_data;
   logic [3:0]  first_count;
   logic        second_push;
-  logic [1:0]  second_kind;
-  logic [63:0] second_data;
   logic        corrected_pulse;
   logic        header_pulse;
   logic        crc_pulse;
@@ -571,16 +570,14 @@ module depacketizer
       first_kind = KIND_TAIL;
       first_data = 64'h2;
     end else if (word_slots[1]) begin
-      first_kind = KIND_DATA;
+      first_kind = word_slots[2] ? KIND_LAST : KIND_DATA;
       first_data = data_value;
       first_count = data_count;
     end else if (word_slots[2]) begin
       first_kind = KIND_TAIL;
       first_data = {63'h0, crc_bad};
     end
-    second_push = (word_slots[0] && word_slots[3]) || (word_slots[1] && word_slots[2]);
-    second_kind = word_slots[2] ? KIND_TAIL : KIND_HEAD;
-    second_data = word_slots[2] ? {63'h0, crc_bad} : head_data;
+    second_push = word_slots[0] && word_slots[3];
     malformed_pulse = word_slots[0] && (emit_upper || emit_malformed0);
     crc_pulse = word_slots[2] && crc_bad;
     corrected_pulse = word_slots[3] && (emit_upper ? emit_corrected1 : emit_corrected0);
@@ -672,6 +669,7 @@ module depacketizer
   logic [1:0]  queue_kind [4];
   logic [63:0] queue_data [4];
   logic [3:0]  queue_count_of [4];
+  logic [3:0]  queue_crc_bad;
   logic        push_first;
   logic        push_second;
   logic        pop;
@@ -682,6 +680,7 @@ module depacketizer
   assign pkt_kind = queue_kind[0];
   assign pkt_data = queue_data[0];
   assign pkt_count = queue_count_of[0];
+  assign pkt_crc_bad = queue_crc_bad[0];
   assign push_first = emit && first_push;
   assign push_second = emit && second_push;
   assign pop = pkt_valid && pkt_ready;
@@ -713,18 +712,22 @@ module depacketizer
       for (int i = 0; i < 4; i++) begin
         queue_kind[i] <= KIND_HEAD;
         queue_count_of[i] <= '0;
+        queue_crc_bad[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (push_first && queue_base == 3'(i)) begin
           queue_kind[i] <= first_kind;
           queue_count_of[i] <= first_count;
+          queue_crc_bad[i] <= crc_bad;
         end else if (push_second && queue_base + 3'd1 == 3'(i)) begin
-          queue_kind[i] <= second_kind;
+          queue_kind[i] <= KIND_HEAD;
           queue_count_of[i] <= '0;
+          queue_crc_bad[i] <= 1'b0;
         end else if (pop && i < 3) begin
           queue_kind[i] <= queue_kind[(i + 1) % 4];
           queue_count_of[i] <= queue_count_of[(i + 1) % 4];
+          queue_crc_bad[i] <= queue_crc_bad[(i + 1) % 4];
         end
       end
     end
@@ -735,7 +738,7 @@ module depacketizer
       if (push_first && queue_base == 3'(i)) begin
         queue_data[i] <= first_data;
       end else if (push_second && queue_base + 3'd1 == 3'(i)) begin
-        queue_data[i] <= second_data;
+        queue_data[i] <= head_data;
       end else if (pop && i < 3) begin
         queue_data[i] <= queue_data[(i + 1) % 4];
       end

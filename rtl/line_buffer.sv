@@ -12,11 +12,13 @@ module line_buffer
   input  logic [1:0]  in0_kind,
   input  logic [63:0] in0_data,
   input  logic [3:0]  in0_count,
+  input  logic        in0_crc_bad,
   input  logic        in1_valid,
   output logic        in1_ready,
   input  logic [1:0]  in1_kind,
   input  logic [63:0] in1_data,
   input  logic [3:0]  in1_count,
+  input  logic        in1_crc_bad,
   output logic [1:0]  error_dropped,
   output logic        pool_empty,
   output logic        descriptor_valid,
@@ -73,6 +75,9 @@ module line_buffer
   logic [3:0]  entry_word [2];
   logic [3:0]  entry_count [2];
   logic [63:0] entry_data [2];
+  logic [24:0] entry_info [2];
+  logic [1:0]  writer_write;
+  logic [1:0]  writer_commit;
 
   pool_writer u_writer_0 (
     .clk          (clk),
@@ -84,14 +89,16 @@ module line_buffer
     .in_kind      (in0_kind),
     .in_data      (in0_data),
     .in_count     (in0_count),
+    .in_crc_bad   (in0_crc_bad),
     .entry_valid  (entry_valid[0]),
-    .entry_write  (entry_write[0]),
-    .entry_commit (entry_commit[0]),
+    .entry_write  (writer_write[0]),
+    .entry_commit (writer_commit[0]),
     .entry_short  (entry_short[0]),
     .entry_abort  (entry_abort[0]),
     .entry_word   (entry_word[0]),
     .entry_count  (entry_count[0]),
     .entry_data   (entry_data[0]),
+    .entry_info   (entry_info[0]),
     .entry_pop    (entry_pop[0]),
     .queue_empty  (writer_empty[0])
   );
@@ -106,14 +113,16 @@ module line_buffer
     .in_kind      (in1_kind),
     .in_data      (in1_data),
     .in_count     (in1_count),
+    .in_crc_bad   (in1_crc_bad),
     .entry_valid  (entry_valid[1]),
-    .entry_write  (entry_write[1]),
-    .entry_commit (entry_commit[1]),
+    .entry_write  (writer_write[1]),
+    .entry_commit (writer_commit[1]),
     .entry_short  (entry_short[1]),
     .entry_abort  (entry_abort[1]),
     .entry_word   (entry_word[1]),
     .entry_count  (entry_count[1]),
     .entry_data   (entry_data[1]),
+    .entry_info   (entry_info[1]),
     .entry_pop    (entry_pop[1]),
     .queue_empty  (writer_empty[1])
   );
@@ -161,6 +170,28 @@ module line_buffer
   logic [1:0]  frame_lsle_in;
   logic [33:0] descriptor_in [2];
 
+  // LAST WORDS
+  // A packet's last word comes with its commit in one writer entry. The
+  // word is written first and the entry is kept for a cycle as a commit, so
+  // that the descriptor still follows the word into the row registers.
+  logic [1:0] last_written_q;
+  logic [1:0] write_done;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      entry_write[k] = writer_write[k] & ~last_written_q[k];
+      entry_commit[k] = writer_commit[k] & (~writer_write[k] | last_written_q[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_written_q <= '0;
+    end else begin
+      last_written_q <= write_done & writer_commit;
+    end
+  end
+
   // Row arbitration, lower link first
   always_comb begin
     block_available = candidate_valid_q[0] | candidate_valid_q[1];
@@ -185,12 +216,13 @@ module line_buffer
       commit_ok[k] = entry_commit[k] & ~dropping_q[k] & ~occupancy_q[k][3];
       push_descriptor[k] = commit_ok[k] | (entry_short[k] & ~occupancy_q[k][3]);
       release_blocks[k] = no_block[k] | (entry_commit[k] & ~dropping_q[k] & occupancy_q[k][3]) | entry_abort[k];
-      drop_error[k] = no_block[k] | (((entry_commit[k] & ~dropping_q[k]) | entry_short[k]) & occupancy_q[k][3]) | (entry_abort[k] & entry_data[k][0]);
-      entry_pop[k] = entry_valid[k] & (~entry_write[k] | dropping_q[k] | no_block[k] | grant[k]);
-      entry_frame_start[k] = entry_short[k] & (entry_data[k][5:0] == DT_FS);
+      drop_error[k] = no_block[k] | (((entry_commit[k] & ~dropping_q[k]) | entry_short[k]) & occupancy_q[k][3]) | (entry_abort[k] & entry_info[k][0]);
+      write_done[k] = entry_write[k] & (dropping_q[k] | no_block[k] | grant[k]);
+      entry_pop[k] = entry_valid[k] & (entry_write[k] ? write_done[k] & ~writer_commit[k] : 1'b1);
+      entry_frame_start[k] = entry_short[k] & (entry_info[k][5:0] == DT_FS);
       frame_start_in[k] = entry_frame_start[k] | frame_pending_q[k];
-      frame_lsle_in[k] = entry_frame_start[k] ? entry_data[k][24] : frame_lsle_q[k];
-      descriptor_in[k] = {frame_lsle_in[k], frame_start_in[k], entry_data[k][24], first_block_q[k], entry_data[k][23:0], entry_short[k]};
+      frame_lsle_in[k] = entry_frame_start[k] ? entry_info[k][24] : frame_lsle_q[k];
+      descriptor_in[k] = {frame_lsle_in[k], frame_start_in[k], entry_info[k][24], first_block_q[k], entry_info[k][23:0], entry_short[k]};
     end
   end
 
@@ -207,7 +239,7 @@ module line_buffer
       for (int k = 0; k < 2; k++) begin
         if (entry_frame_start[k] & occupancy_q[k][3]) begin
           frame_pending_q[k] <= 1'b1;
-          frame_lsle_q[k] <= entry_data[k][24];
+          frame_lsle_q[k] <= entry_info[k][24];
         end else if (push_descriptor[k]) begin
           frame_pending_q[k] <= 1'b0;
         end

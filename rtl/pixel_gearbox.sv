@@ -14,11 +14,13 @@ module pixel_gearbox (
   input  logic [1:0]  in_kind,
   input  logic [63:0] in_data,
   input  logic [3:0]  in_count,
+  input  logic        in_crc_bad,
   output logic        out_valid,
   input  logic        out_ready,
   output logic [1:0]  out_kind,
   output logic [63:0] out_data,
   output logic [3:0]  out_count,
+  output logic        out_crc_bad,
   output logic        error_malformed
 );
 
@@ -78,6 +80,7 @@ module pixel_gearbox (
   logic [1:0]  entry_kind [3];
   logic [63:0] entry_data [3];
   logic [3:0]  entry_count [3];
+  logic [2:0]  entry_crc_bad;
   logic        take;
   logic        accept;
   logic [2:0]  kept_valid;
@@ -108,12 +111,14 @@ module pixel_gearbox (
         entry_kind[i] <= entry_valid[i+1] ? entry_kind[i+1] : in_kind;
         entry_data[i] <= entry_valid[i+1] ? entry_data[i+1] : in_data;
         entry_count[i] <= entry_valid[i+1] ? entry_count[i+1] : in_count;
+        entry_crc_bad[i] <= entry_valid[i+1] ? entry_crc_bad[i+1] : in_crc_bad;
       end
     end
     if (entry_load[2]) begin
       entry_kind[2] <= in_kind;
       entry_data[2] <= in_data;
       entry_count[2] <= in_count;
+      entry_crc_bad[2] <= in_crc_bad;
     end
   end
 
@@ -126,6 +131,7 @@ module pixel_gearbox (
   logic       packet_open;
   logic       packet_drop;
   logic       packet_flushed;
+  logic       packet_ending;    // a last token is cut, and its bytes left over go next
   logic [2:0] packet_in_depth;
   logic [2:0] packet_out_depth;
   logic [3:0] packet_group;
@@ -253,7 +259,7 @@ module pixel_gearbox (
   assign extracted = 120'(window >> {offset, 3'b000});
   assign second_group = 64'(extracted >> {packet_group[2:0], 3'b000});
   assign avail_first = entry_count[0] - {1'b0, offset};
-  assign next_data = entry_valid[1] && entry_kind[1] == KIND_DATA;
+  assign next_data = entry_valid[1] && (entry_kind[1] == KIND_DATA || entry_kind[1] == KIND_LAST);
   assign next_abort = entry_valid[1] && entry_kind[1] == KIND_TAIL && entry_data[1][1];
   assign avail_both = {1'b0, avail_first} + (next_data ? {1'b0, entry_count[1]} : 5'd0);
   assign group_ready = avail_first >= packet_group || next_data;
@@ -291,6 +297,9 @@ module pixel_gearbox (
   logic       item_full;
   logic       item_pair;
   logic       item_last;
+  logic       item_end;         // the item ends the packet, so it leaves as a last token
+  logic       entry_last;
+  logic       ending_next;
   logic [3:0] item_bytes;
   logic [2:0] item_in_depth;
   logic [2:0] item_out_depth;
@@ -300,6 +309,8 @@ module pixel_gearbox (
   logic       tail_taken;
   logic       malformed;
 
+  assign entry_last = entry_kind[0] == KIND_LAST;
+
   always_comb begin
     take = 1'b0;
     emit = 1'b0;
@@ -308,6 +319,8 @@ module pixel_gearbox (
     item_full = 1'b0;
     item_pair = 1'b0;
     item_last = 1'b0;
+    item_end = 1'b0;
+    ending_next = 1'b0;
     item_in_depth = packet_in_depth;
     item_out_depth = packet_out_depth;
     offset_next = 3'd0;
@@ -324,25 +337,41 @@ module pixel_gearbox (
           flushed_next = 1'b0;
           head_taken = take;
         end
-        KIND_DATA: begin
+        KIND_DATA, KIND_LAST: begin
+          item_kind = KIND_DATA;
           if (!packet_open || packet_drop || next_abort) begin
             take = 1'b1;
+            tail_taken = entry_last;
+          end else if (packet_ending) begin
+            // Empty last item after a last cut that filled a token, so that
+            // the bytes left over leave as the last token.
+            emit = 1'b1;
+            take = 1'b1;
+            tail_taken = 1'b1;
+            item_count = 4'd0;
+            item_last = 1'b1;
+            item_end = 1'b1;
           end else if (group_ready) begin
             emit = 1'b1;
             item_full = 1'b1;
             item_pair = pair_cut;
-            item_last = first_done && next_tail && last_fits;
-            take = first_done;
+            item_last = first_done && (next_tail || entry_last) && last_fits;
+            item_end = first_done && entry_last && last_fits;
+            take = first_done && !(entry_last && !last_fits);
+            tail_taken = item_end;
+            ending_next = first_done && entry_last && !last_fits;
             offset_next = first_done ? spill_offset : advanced_offset;
             flushed_next = first_done && next_tail && last_fits;
-          end else if (entry_valid[1]) begin
-            // Short of a group before the tail: send what is left as the
+          end else if (entry_last || entry_valid[1]) begin
+            // Short of a group before the end: send what is left as the
             // packet's last item.
             emit = 1'b1;
             take = 1'b1;
             item_count = avail_first;
-            item_last = !next_data;
-            flushed_next = !next_data;
+            item_last = entry_last || !next_data;
+            item_end = entry_last;
+            tail_taken = entry_last;
+            flushed_next = !entry_last && !next_data;
           end else begin
             offset_next = offset;
           end
@@ -366,9 +395,6 @@ module pixel_gearbox (
             item_last = 1'b1;
             flushed_next = 1'b1;
           end
-        end
-        default: begin
-          take = 1'b1;
         end
       endcase
     end
@@ -397,6 +423,7 @@ module pixel_gearbox (
       packet_open <= 1'b0;
       packet_drop <= 1'b0;
       packet_flushed <= 1'b0;
+      packet_ending <= 1'b0;
       offset <= 3'd0;
       fill_ahead <= 3'd0;
       error_malformed <= 1'b0;
@@ -405,6 +432,7 @@ module pixel_gearbox (
       packet_open <= 1'b0;
       packet_drop <= 1'b0;
       packet_flushed <= 1'b0;
+      packet_ending <= 1'b0;
       offset <= 3'd0;
       fill_ahead <= 3'd0;
       error_malformed <= 1'b0;
@@ -413,6 +441,7 @@ module pixel_gearbox (
       if (advance) begin
         offset <= offset_next;
         packet_flushed <= flushed_next;
+        packet_ending <= ending_next;
         if (emit) begin
           fill_ahead <= item_kind == KIND_DATA && !item_last ? fill_ahead + item_bytes[2:0] : 3'd0;
         end
@@ -487,6 +516,8 @@ module pixel_gearbox (
   logic [119:0] packed_data;
   logic [3:0]   packed_count;
   logic         packed_last;
+  logic         packed_end;
+  logic         packed_crc_bad;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -510,6 +541,8 @@ module pixel_gearbox (
       end
       packed_count <= item_bytes;
       packed_last <= item_last;
+      packed_end <= item_end;
+      packed_crc_bad <= entry_crc_bad[0];
     end
   end
 
@@ -544,7 +577,7 @@ module pixel_gearbox (
     fill_next = 3'd0;
     if (packed_valid) begin
       if (packed_kind == KIND_DATA) begin
-        write = total >= 4'd8 || (packed_last && total != 4'd0);
+        write = total >= 4'd8 || (packed_last && total != 4'd0) || packed_end;
         write_count = total >= 4'd8 ? 4'd8 : total;
         fill_next = packed_last ? 3'd0 : total[2:0];
       end else begin
@@ -584,9 +617,11 @@ module pixel_gearbox (
     if (!rst_n) begin
       out_kind <= KIND_HEAD;
       out_count <= 4'd0;
+      out_crc_bad <= 1'b0;
     end else if (advance && write) begin
-      out_kind <= packed_kind;
+      out_kind <= packed_end ? KIND_LAST : packed_kind;
       out_count <= write_count;
+      out_crc_bad <= packed_crc_bad;
     end
   end
 

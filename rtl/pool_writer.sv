@@ -11,14 +11,16 @@ module pool_writer
   input  logic [1:0]  in_kind,
   input  logic [63:0] in_data,
   input  logic [3:0]  in_count,
+  input  logic        in_crc_bad,
   output logic        entry_valid,
   output logic        entry_write,     // payload word
-  output logic        entry_commit,    // long packet complete
+  output logic        entry_commit,    // long packet complete, with or after its last word
   output logic        entry_short,     // short packet
-  output logic        entry_abort,     // return the open packet's blocks, error in data bit 0
+  output logic        entry_abort,     // return the open packet's blocks, error in info bit 0
   output logic [3:0]  entry_word,
   output logic [3:0]  entry_count,
   output logic [63:0] entry_data,
+  output logic [24:0] entry_info,      // CRC error, word count and identifier, or a short packet
   input  logic        entry_pop,
   output logic        queue_empty
 );
@@ -41,6 +43,8 @@ module pool_writer
   logic [3:0]  word_entry_q [2];
   logic [3:0]  count_entry_q [2];
   logic [63:0] data_entry_q [2];
+  logic [24:0] info_entry_q [2];
+  logic [1:0]  last_entry_q;
   logic        write_pointer_q;
   logic        read_pointer_q;
   logic [1:0]  queue_count_q;
@@ -49,6 +53,8 @@ module pool_writer
   logic        push;
   logic [1:0]  push_operation;
   logic [63:0] push_data;
+  logic [24:0] push_info;
+  logic        push_last;
   logic        in_packet_d;
   logic        discard_d;
   logic        abort_pending_d;
@@ -72,6 +78,8 @@ module pool_writer
     push = 1'b0;
     push_operation = OPERATION_WRITE;
     push_data = in_data;
+    push_info = {in_crc_bad, word_count_q, identifier_q};
+    push_last = 1'b0;
     in_packet_d = in_packet_q;
     discard_d = discard_q;
     abort_pending_d = abort_pending_q;
@@ -80,7 +88,7 @@ module pool_writer
     if (abort_pending_q) begin
       push = queue_count_q != 2'd2;
       push_operation = OPERATION_ABORT;
-      push_data = '0;
+      push_info = '0;
       abort_pending_d = queue_count_q == 2'd2;
     end else if (accept & ~clear) begin
       case (in_kind)
@@ -89,11 +97,11 @@ module pool_writer
             if (head_short) begin
               push = 1'b1;
               push_operation = OPERATION_SHORT;
-              push_data = {39'd0, in_data[24:0]};
+              push_info = in_data[24:0];
             end else if (head_over_limit) begin
               push = 1'b1;
               push_operation = OPERATION_ABORT;
-              push_data = 64'd1;
+              push_info = 25'd1;
               in_packet_d = 1'b1;
               discard_d = 1'b1;
             end else begin
@@ -106,21 +114,31 @@ module pool_writer
         KIND_DATA: begin
           push = in_packet_q & ~discard_q;
         end
-        KIND_TAIL: begin
+        KIND_LAST: begin
           if (in_packet_q) begin
             push = ~discard_q;
-            if (in_data[1]) begin
-              push_operation = OPERATION_ABORT;
-              push_data = '0;
-            end else begin
+            if (in_count == 4'd0) begin
               push_operation = OPERATION_COMMIT;
-              push_data = {39'd0, in_data[0], word_count_q, identifier_q};
+            end else begin
+              push_last = 1'b1;
             end
             in_packet_d = 1'b0;
             discard_d = 1'b0;
           end
         end
-        default: begin
+        KIND_TAIL: begin
+          if (in_packet_q) begin
+            push = ~discard_q;
+            if (in_data[1]) begin
+              push_operation = OPERATION_ABORT;
+              push_info = '0;
+            end else begin
+              push_operation = OPERATION_COMMIT;
+              push_info = {in_data[0], word_count_q, identifier_q};
+            end
+            in_packet_d = 1'b0;
+            discard_d = 1'b0;
+          end
         end
       endcase
     end
@@ -182,18 +200,21 @@ module pool_writer
       word_entry_q[write_pointer_q] <= word_q;
       count_entry_q[write_pointer_q] <= in_count;
       data_entry_q[write_pointer_q] <= push_data;
+      info_entry_q[write_pointer_q] <= push_info;
+      last_entry_q[write_pointer_q] <= push_last;
     end
   end
 
   // QUEUE HEAD
   assign entry_valid = queue_count_q != 2'd0;
   assign entry_write = entry_valid & (operation_q[read_pointer_q] == OPERATION_WRITE);
-  assign entry_commit = entry_valid & (operation_q[read_pointer_q] == OPERATION_COMMIT);
+  assign entry_commit = entry_valid & ((operation_q[read_pointer_q] == OPERATION_COMMIT) | last_entry_q[read_pointer_q]);
   assign entry_short = entry_valid & (operation_q[read_pointer_q] == OPERATION_SHORT);
   assign entry_abort = entry_valid & (operation_q[read_pointer_q] == OPERATION_ABORT);
   assign entry_word = word_entry_q[read_pointer_q];
   assign entry_count = count_entry_q[read_pointer_q];
   assign entry_data = data_entry_q[read_pointer_q];
+  assign entry_info = info_entry_q[read_pointer_q];
   assign queue_empty = (queue_count_q == 2'd0) & ~abort_pending_q;
 
 endmodule
