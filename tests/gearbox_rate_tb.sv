@@ -58,7 +58,7 @@ module gearbox_rate_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        irq;
-  logic [34:0] scan_out;
+  logic [35:0] scan_out;
 
   csitx dut (
     .link0_clk(link0_clk), .link0_rst_n(link_rst_n), .link0_data(link0_data), .link0_type(link0_type),
