@@ -97,20 +97,23 @@ foreach port {0 1} {
 # LINK 2 AND 3 DEPACKETIZERS
 # Links 2 and 3 enter on the west edge but are parsed in the spine, so that only their
 # registered FIFO words cross column 0. Left free, the placer split their CRC logic
-# across the column, and some 200 of its nets were repeated through port 0's read
-# channel. Their registers are held in the west part of the spine during global
-# placement: link 2 at the height of the middle (write) channel, link 3 at the south
-# edge, so that each link's words cross in a channel that carries no read data.
+# across the column (run C, and again on run V's netlist). The check stage, which takes
+# the link's words, is held in the west part of the spine during global placement: link
+# 2 at the height of the middle (write) channel, link 3 at the south edge, so that each
+# link's words cross in a channel that carries no read data. The later stages follow by
+# their own nets. Holding every register of the unit, in name order, stacked each bus
+# and queue entry over the full height of the box, and on run V their vertical nets
+# overflowed a band across the spine.
 set spine_density 0.35
 foreach {unit height} [list u_depacketizer_2 $core_middle u_depacketizer_3 [um [$core yMin]]] {
     set registers {}
     foreach inst [$block getInsts] {
-        if {[string match ${unit}.* [$inst getName]] && [string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
+        if {[string match ${unit}.check_* [$inst getName]] && [string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
             lappend registers $inst
         }
     }
-    if {[llength $registers] < 200} {
-        utl::error FLW 962 "Found [llength $registers] registers in $unit."
+    if {[llength $registers] < 32} {
+        utl::error FLW 962 "Found [llength $registers] check stage registers in $unit, fewer than one word."
     }
     set side [expr {sqrt([cell_area $registers] / $spine_density)}]
     set x1 [expr {[lindex [column_edges 0] 1] + 50.0}]
