@@ -3134,11 +3134,13 @@ module csitx_tb;
   endtask
 
   // Short packets back to back at 11 of 16 words, with ready always high:
-  // long packets of 0 and 3 to 20 bytes and converted lines on link 0 alone,
-  // then converted lines of 139 to 480 bytes on bonded pair 1. These are the
-  // mixes that keep up. The rate run has the ones that lose words.
+  // long packets of every length from 0 to 14 bytes, some up to 20 bytes and
+  // converted lines on link 0 alone, then converted lines of 139 to 480 bytes
+  // on bonded pair 1. These are the mixes that keep up. The rate run has the
+  // bonded pair's mixes that lose words.
   task automatic short_packets_at_rate();
     int sizes[10] = '{0, 3, 4, 5, 6, 10, 14, 16, 18, 20};
+    int more_sizes[8] = '{1, 2, 7, 8, 9, 11, 12, 13};
     bit [5:0] raw_types[5] = '{DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_RAW16};
     force_ready = '{1, 1};
     count_losses = 1;
@@ -3154,6 +3156,20 @@ module csitx_tb;
         send(0, new_long(0, DT_EMBED, sizes[i], 0));
     send_frame_end(0);
     wait_source(0);
+
+    // the other lengths up to 14 bytes, then all of them mixed, with port 0
+    // chained so that it takes a packet a cycle
+    reg_write(REG_CTRL, 32'h101);
+    wait_config();
+    send_frame_start(0, 0, 0);
+    foreach (more_sizes[i])
+      for (int n = 0; n < (more_sizes[i] <= 2 ? 60 : 30); n++)
+        send(0, new_long(0, DT_EMBED, more_sizes[i], 0));
+    for (int n = 0; n < 90; n++)
+      send(0, new_long(0, DT_EMBED, rng_range(0, 14), 0));
+    send_frame_end(0, 0, 0);
+    wait_source(0);
+    reg_write(REG_CTRL, 32'h1);
     for (int depth = 1; depth <= 5; depth++) begin
       reg_write(reg_link(0), link_value(1, 0, depth, 0, 8'hE4));
       wait_config();
