@@ -296,6 +296,7 @@ module csitx_tb;
   bit pair_lost[2] = '{0, 0};            // words up to the next align pair are lost
   bit lone_idle[2] = '{0, 0};            // send a lone align word in the next idle slot
   int lone_side[2] = '{0, 0};            // 0 lower, 1 upper link
+  int lone_realign[2] = '{0, 0};         // align pair this many words after a lone word, 0 as usual
   int lone_sent[2] = '{0, 0};
   int lost_headers[2] = '{0, 0};
   int sync_arrived[4] = '{-1, -1, -1, -1};
@@ -685,6 +686,8 @@ module csitx_tb;
     model[2 * p].cut_packet();
     pair_lost[p] = 1;
     since_align[2 * p] = 0;
+    if (lone_realign[p] > 0)
+      align_interval[2 * p] = lone_realign[p];
     misalign_expected[p]++;
     lone_sent[p]++;
   endfunction
@@ -3222,7 +3225,8 @@ module csitx_tb;
 
   // TEST: MISALIGN
   // Lone align words on an aligned pair: beside an idle slot on pair 0, then
-  // inside converted lines on pair 1, on each link in turn.
+  // inside converted lines on pair 1, on each link in turn, then on link 2
+  // behind a backlog.
   task automatic test_misalign();
     bit [31:0] count_before;
     bit [31:0] count_after;
@@ -3306,8 +3310,61 @@ module csitx_tb;
     if (lone_sent[1] != 10)
       fail($sformatf("%0d lone align words sent on pair 1, expected 10", lone_sent[1]));
     expect_model_count(2, COUNT_MALFORMED, 10);
+    lone_align_behind_backlog();
     check_counters("misalign");
     check_irq("misalign");
+  endtask
+
+  // A lone align word on link 2 beside an idle slot, with idle slots up to
+  // the align pair 32 words later, behind a backlog of words in both FIFOs.
+  // The backlog is 40 headers back to back, each of which cuts the packet of
+  // the one before it, so that every word gives two tokens. The lone word then
+  // reaches its FIFO head only after that align pair, and it must still count
+  // one misalignment, cut the last packet and let the pair align on that pair.
+  task automatic lone_align_behind_backlog();
+    string what = "lone align word on link 2 behind a backlog";
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int malformed_before = model[2].count[COUNT_MALFORMED];
+    force_ready[1] = 1;
+    reg_write(REG_CTRL, 32'h223);
+    send_frame_start(2);
+    wait_source(2);
+    reg_read(reg_misalign(1), count_before);
+
+    // start well past one align pair and far from the next
+    fixed_align[2] = 240;
+    wait (since_align[2] < 4);
+    wait (since_align[2] >= 40);
+    for (int n = 0; n < 40; n++) begin
+      source_packet header_only = new_long(0, DT_EMBED, 64, 0);
+      header_only.data_words = 0;
+      send(2, header_only);
+    end
+    lone_side[1] = 0;
+    lone_realign[1] = 32;
+    lone_idle[1] = 1;
+    while (lone_idle[1])
+      #100.0;
+    fixed_align[2] = 0;
+    lone_realign[1] = 0;
+    #10000.0;
+    reg_read(reg_misalign(1), count_after);
+    if (count_after != count_before + 1)
+      fail($sformatf("%s: MISALIGN1 went from %0d to %0d in the 10 us after it", what, count_before,
+                     count_after));
+    expect_model_count(2, COUNT_MALFORMED, malformed_before + 40);
+
+    // the frame after it must be sent whole
+    send_frame_end(2, 0, 0);
+    send_frame_start(2, 0, 0);
+    for (int n = 0; n < 3; n++)
+      send(2, new_long(0, DT_EMBED, rng_range(20, 300), rng_range(0, 2)));
+    send_frame_end(2);
+    wait_source(2);
+    wait_sent(what, 2);
+    drain(what);
+    force_ready[1] = 0;
   endtask
 
   task automatic wait_sent(input string what, input int k, input real timeout = 10000.0);
