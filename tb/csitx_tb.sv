@@ -3138,8 +3138,9 @@ module csitx_tb;
 
   // Short packets back to back at 11 of 16 words, with ready always high:
   // long packets of every length from 0 to 14 bytes, some up to 20 bytes and
-  // converted lines on link 0 alone, then converted lines of 139 to 480 bytes
-  // on bonded pair 1. These are the mixes that keep up. The rate run has the
+  // converted lines on link 0 alone, short packets among 1- and 2-byte ones
+  // on links 2 and 3, then converted lines of 139 to 480 bytes on bonded
+  // pair 1. These are the mixes that keep up. The rate run has the
   // bonded pair's mixes that lose words.
   task automatic short_packets_at_rate();
     int sizes[10] = '{0, 3, 4, 5, 6, 10, 14, 16, 18, 20};
@@ -3188,6 +3189,32 @@ module csitx_tb;
     drain("short packets at the link rate on link 0");
     report_losses("short packets at the link rate on link 0", 0);
     check_counters("short packets at the link rate on link 0");
+
+    // 1- and 2-byte long packets and generic short packets mixed on links 2
+    // and 3 in turn, half of them with a single-bit header error
+    reg_write(REG_CTRL, 32'h303);
+    for (int k = 2; k < 4; k++) begin
+      string what = $sformatf("short packets at the link rate on link %0d", k);
+      reg_write(reg_link(k), 32'h00E4_0001);
+      wait_config();
+      send_frame_start(k, 0, 0);
+      for (int n = 0; n < 120; n++) begin
+        source_packet packet;
+        if (rng_range(0, 2) == 0)
+          packet = new_long(0, DT_EMBED, rng_range(1, 2), 0);
+        else
+          packet = new_short(0, 6'h08 + 6'(rng_range(0, 7)), 16'(rng32()), 0);
+        if (rng_range(0, 1) == 0)
+          packet.header_flip = 32'd1 << rng_range(0, 29);
+        send(k, packet);
+      end
+      send_frame_end(k, 0, 0);
+      drain(what);
+      report_losses(what, k);
+      reg_write(reg_link(k), 32'h0);
+    end
+    check_counters("short packets at the link rate on links 2 and 3");
+    reg_write(REG_CTRL, 32'h1);
 
     // bonded pair 1 on one frequency, no skew
     reg_write(reg_link(0), 32'h0);
