@@ -165,8 +165,14 @@ dense          Six frames of 24 short converted packets a link,    Packet handli
                RAW16 back to back on links 2 and 3 at once. Then
                the mixes at 11 of 16 words that keep up, with
                ready high: on link 0, 150 long packets of 0
-               bytes, 30 each of 3 to 20 bytes and 60 converted
-               lines of 40 to 480 bytes, and on bonded pair 1, 40
+               bytes, 30 each of 3 to 20 bytes, then on chained
+               port 0 60 each of 1 and 2 bytes, 30 each of the
+               other lengths up to 14 bytes and 90 of random
+               lengths up to 14 bytes, and 60 converted lines of
+               40 to 480 bytes. On links 2 and 3 in turn, 120
+               generic short packets and 1- and 2-byte long
+               packets, half with a single-bit header error.
+               On bonded pair 1, 40
                RAW10 lines of 200 bytes to RAW8 and RAW8 to RAW16
                lines of 139 to 480 bytes at every ``raw_depth``.
                No packet may be lost and COUNTk_5 must stay 0
@@ -174,10 +180,13 @@ misalign       Lone align words on an aligned pair: four beside    Bonded pairs 
                an idle slot on pair 0 (link 1 three words behind,
                two on each link), then ten inside converted RAW8
                lines of 1,116 bytes on pair 1 (link 3 four words
-               ahead), alternating between links 2 and 3. Each
-               counts one misalignment, each cut packet one
-               malformed packet on link 2 and no overflow, and
-               the frame after each lone word is sent whole
+               ahead), alternating between links 2 and 3, then
+               one on link 2 beside an idle slot behind 40
+               headers that each cut the packet before them,
+               with the align pair 32 words later. Each counts
+               one misalignment, each cut packet one malformed
+               packet on link 2 and no overflow, and the frame
+               after each lone word is sent whole
 =============  ==================================================  =====================  ================================
 
 The bonded, formats and workload runs hold a converting bonded pair to the
@@ -194,14 +203,15 @@ the clock gate cell and of the SRAM macro, with the SRAM model's
 Rate run
 --------
 
-Format conversion states that packets travel one token a cycle, so a
-single link loses words on long packets of 1 or 2 bytes back to back, and
-a bonded pair on short packets, long packets of up to 46 bytes and some
-lengths up to 138 bytes. These mixes keep the link rule of Link words, so
-we check them against that rule in ``+test=rate``, and the run fails
-while any mix loses a word. It is a listed miss. It stays out of the
-bench list, because the coverage and mutant checks need every listed run
-to pass.
+Format conversion states that a single link keeps up with every packet
+mix at the full rate, and that a bonded pair loses words on short
+packets and on long packets back to back up to 20 bytes and at some
+lengths up to 60 bytes passed unchanged. These mixes keep the link rule
+of Link words, so we check them against that rule in ``+test=rate``, and
+the run fails while any mix loses a word. It is a listed miss. It stays
+out of the bench list, because the coverage and mutant checks need every
+listed run to pass. The single-link mixes that keep up are also run in
+dense.
 
 Each mix is one frame at 11 of 16 words, with both ports chained and ready
 held high so that the ports never hold the links back. Link 0 runs at
@@ -215,38 +225,32 @@ passes only on a last line of ``BENCH PASS`` with a clean exit, so a build
 failure, a crash or its 900 s timeout fails. It is one of ``make
 signoff``'s own checks and is not in ``make ci``.
 
-At commit 6793bbd the script gives ``LINK RATE FAIL``, with 13 of 20
-mixes losing words. Each mix is FS, the packets and FE:
+At commit f6e7ea7 the script gives ``LINK RATE FAIL``, with 7 of 20
+mixes losing words, all on the bonded pair. Each mix is FS, the packets
+and FE:
 
 ===========================================  ==============  =========  ====================================
 Mix (40 packets unless stated)               Packets sent    COUNT_5    Other counters
 ===========================================  ==============  =========  ====================================
-link 0, 60 of 1 byte                         54 of 62        +8
-link 0, 60 of 2 bytes                        53 of 62        +9
+link 0, 60 of 1 byte                         62 of 62        0
+link 0, 60 of 2 bytes                        62 of 62        0
 pair 1, 150 short packets                    104 of 152      +14        10 matching none
 pair 1, 0 bytes                              33 of 42        +5
-pair 1, 2 bytes                              28 of 42        +5
-pair 1, 5 bytes                              29 of 42        +7
-pair 1, 10 bytes                             20 of 42        +16        COUNT2_2 +2, MISALIGN1 +1
-pair 1, 16 bytes                             31 of 42        +5         COUNT2_2 +6, COUNT2_3 +1
-pair 1, 24 bytes                             38 of 42        +2         COUNT2_2 +2
-pair 1, 33 bytes                             18 of 42        +9         COUNT2_2 +5, COUNT2_3 +1,
-                                                                        MISALIGN1 +1
-pair 1, 40 bytes                             42 of 42        0
-pair 1, 46 bytes                             41 of 42        +1
-pair 1, 49 bytes                             36 of 42        +5
-pair 1, 65 bytes                             39 of 42        +2         COUNT2_2 +1
-pair 1, 89 bytes                             42 of 42        0
+pair 1, 2 bytes                              35 of 42        +3
+pair 1, 5 bytes                              42 of 42        +1
+pair 1, 10 bytes                             30 of 42        +6         COUNT2_2 +2, 2 matching none
+pair 1, 16 bytes                             33 of 42        +5         COUNT2_2 +3, 3 matching none
+pair 1, 24 bytes                             35 of 42        +3         COUNT2_2 +2, 2 matching none
+pair 1, 33, 40, 46, 49, 65 and 89 bytes      42 of 42 each   0
 pair 1, RAW12 60 and 138 bytes to RAW10      42 of 42 each   0
 pair 1, RAW10 90 and 130 bytes to RAW8       42 of 42 each   0
 pair 1, RAW14 105 bytes to RAW8              42 of 42        0
 ===========================================  ==============  =========  ====================================
 
-A trace shows that a word lost on one link of the pair leaves the two
-links a word apart up to the next align pair, so the pair then also counts CRC errors, cut
-packets and misalignments, and sends packets out of order. None of the
-converted mixes loses a word, and 40 and 89 bytes passed unchanged keep up
-in this run.
+A word lost on one link of the pair leaves the two links a word apart up
+to the next align pair, so the pair then also counts CRC errors and
+sends packets that match no expected packet. None of the converted
+mixes loses a word.
 
 Align word corrupted while not aligned
 --------------------------------------
@@ -319,25 +323,29 @@ states them. After the link reset in mid-packet on a bonded pair,
 MISALIGN is checked only as a lower bound, and each case with a
 corrupted align word reads it again after its own link reset. No error
 is injected before a link's first FS, or on a bonded pair apart from
-the align words.
+the align words and the cutting headers of misalign.
 
 Coverage and mutants
 --------------------
 
-At commit c78044a, ``signoff run signoff/csitx.toml --only
+At commit ad8ce3d, ``signoff run signoff/csitx.toml --only
 lock,design,bench,coverage,mutants`` passed all eleven runs and gave:
 
 ========================  ==================================================  ========
 Check                     Result                                              Bar
 ========================  ==================================================  ========
-Lines                     99.67% (1,522 of 1,527)                             90%
-Branches                  98.78% (566 of 573)                                 90%
-Mutants, all modules      26 of 30 caught, 6 more proved equivalent           26 of 30
-Mutants, control logic    18 of 20 caught, 1 more proved equivalent           14 of 20
+Lines                     99.87% (1,577 of 1,579)                             90%
+Branches                  98.97% (577 of 583)                                 90%
+Mutants, all modules      28 of 30 caught, 6 more proved equivalent           26 of 30
+Mutants, control logic    18 of 20 caught                                     14 of 20
 ========================  ==================================================  ========
 
-The draw is the sign-off's and depends only on the RTL. These mutants
-survive:
+The draw is the sign-off's and depends only on the RTL. The lone align
+word behind a backlog in misalign catches ``'!stamps_close'`` inverted in
+``u_deskew_1.lower_lone``, which stops the pair. The links 2 and 3 mix of
+dense was added at f6e7ea7, after that run. On the sign-off's mutant
+build it fails with mutant 105 and passes with 104, and the full mutant
+run has not been repeated on it. These mutants survive at ad8ce3d:
 
 - ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset. The
   stale value lasts one link cycle after the link reset is released, and
@@ -349,28 +357,17 @@ survive:
   to 8 bytes. Where bit 3 is 0 the sum is 16 or more, and with bit 3 set
   it is 24 or more, so the comparison with 15 is false either way. We
   take it as equivalent.
-- ``u_depacketizer_1.emit_upper`` stuck at 0. Link 1 and link 3 are never
-  the lower link of a pair, and their deskew outputs carry no upper word,
-  so the upper half of the emit mask is always 0. ``emit_upper`` is then
-  1 only while the mask is empty, and with an empty mask nothing is
-  pushed and no error pulse is set, so both values give the same tokens.
-  We take it as equivalent.
-- ``'!stamps_close'`` inverted in ``u_deskew_1.lower_lone``. It changes
-  only the case of two align words at the FIFO heads that are not
-  partners, with the one on link 2 earlier, and the pair then stops. That
-  needs a lone align word on link 2 beside an idle slot while the pair's
-  FIFOs hold a backlog long enough for the next align pair to arrive
-  behind it. No run makes that backlog without losing words. The lone
-  words of misalign on link 2 fall beside a data word on link 3, which
-  the mutant does not change. This is a real gap.
 - ``u_depacketizer_3.advance`` stuck at 1 in the load of
   ``emit_corrected0`` (control draw). The corrected flag of a word can then
   be replaced while the emit stage waits for queue room, which shows only
   as a corrected-header count on link 3 for a header held in a waiting
-  emit stage. No run reaches that, and we have not shown it equivalent.
-- ``u_csr.u_core.count_request`` held at 1 once it has toggled (control
-  draw). No run tells it apart, and we have not analysed which output it
-  can change.
+  emit stage. The links 2 and 3 mix of dense does not reach it, and we
+  have not shown it equivalent.
+- ``u_gearbox_2.advance`` stuck at 1 in the load of ``packed_valid``
+  (control draw). The gearbox then loses the item behind a stalled
+  output. Link 2's pool writer stalls only when a last token that
+  carries its packet's end is followed by two short packets, which the
+  links 2 and 3 mix of dense now sends.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
 the draw, pass every run. Neither changes the bytes on the PPI, and
@@ -394,16 +391,15 @@ bytes). Its 17th token is written as it arrives and finds no free block,
 so COUNT0_3 and COUNT0_4 must each rise by one. The model keeps no pool,
 so the bench adds this drop to the expected dropped-line count itself.
 
-Seven branches are not reached:
+Six branches are not reached:
 
 - the depacketizer's emit stage sending the upper word of a bonded beat
   in a cycle in which the stage does not advance, and the deskew branch where a FIFO
   overflow falls on an align word of a bonded pair, because the bench
-  injects no error on a pair besides the align words and the rate run is
-  not counted
-- the gearbox's and the pool writer's branches for a fourth token kind,
-  and the pool writer's branches for a head inside an open packet and a
-  tail outside one, which the units in front of it do not send
+  injects no overflow on a pair and the rate run is not counted
+- the pool writer's branches for a head inside an open packet and for a
+  last token or a tail outside one, which the units in front of it do
+  not send
 - the test-mode bypass of the reset synchronizer
 
 Gate-level simulation
