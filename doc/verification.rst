@@ -328,7 +328,7 @@ the align words and the cutting headers of misalign.
 Coverage and mutants
 --------------------
 
-At commit ad8ce3d, ``signoff run signoff/csitx.toml --only
+At commit 2056236, ``signoff run signoff/csitx.toml --only
 lock,design,bench,coverage,mutants`` passed all eleven runs and gave:
 
 ========================  ==================================================  ========
@@ -345,7 +345,7 @@ word behind a backlog in misalign catches ``'!stamps_close'`` inverted in
 ``u_deskew_1.lower_lone``, which stops the pair. The links 2 and 3 mix of
 dense was added at f6e7ea7, after that run. On the sign-off's mutant
 build it fails with mutant 105 and passes with 104, and the full mutant
-run has not been repeated on it. These mutants survive at ad8ce3d:
+run has not been repeated on it. These mutants survive at 2056236:
 
 - ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset. The
   stale value lasts one link cycle after the link reset is released, and
