@@ -216,13 +216,17 @@ placed wirelength rose by 24% and global routing overflowed by 29,144
 (r09), so neither is held.
 
 Links 2 and 3 enter on the west edge but are parsed in the spine. The
-registers of ``u_depacketizer_2`` and ``u_depacketizer_3`` are held in
-the west part of the spine during global placement, link 2's at the height
-of the middle channel and link 3's at the south edge, so that each link
-crosses column 0 with its registered FIFO words in a channel that carries
-no read data. Left free, the placer split their CRC logic across the
-column, and about 200 of its nets were repeated through port 0's lower
-read channel (run C, global route overflow 901).
+check stage registers of ``u_depacketizer_2`` and ``u_depacketizer_3``,
+which take the link's words, are held in the west part of the spine
+during global placement, link 2's at the height of the middle channel and
+link 3's at the south edge, so that each link crosses column 0 with its
+registered FIFO words in a channel that carries no read data. The later
+stages follow by their own nets. Left free, the placer split their CRC
+logic across the column, and about 200 of its nets were repeated through
+port 0's lower read channel (run C, global route overflow 901). Holding
+every register of the unit in name order stacked each bus and queue
+entry over the full height of the box, and on run V's netlist their
+vertical nets overflowed a band across the spine (r16).
 
 Power grid
 ----------

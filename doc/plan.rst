@@ -469,4 +469,11 @@ to         found on legal inputs: lone align words     flip-flops),
            and a port disable (r15). core_clk needs a
            25th scan chain (528eea9), so the block
            has 35 scan port pairs
+21bc9b9    the end of a packet rides on its last data  90,722 cells (15,753
+           token, so a single link keeps up with       flip-flops),
+           every packet mix (r16), and a link's units  688,415 um2, 50.11% of
+           take a registered copy of its enable.       the frozen core
+           core_clk needs a 26th scan chain
+           (37ab409), so the block has 36 scan port
+           pairs
 =========  ==========================================  ========================

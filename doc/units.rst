@@ -147,7 +147,9 @@ a pair goes through in the cycle in which it reaches the heads.
 - A dropped word with ``lost`` set passes the flag on to the next beat of
   its output.
 - ``lower_clear`` and ``upper_clear`` are high while a link's FIFO is
-  cleared or the link is disabled. A clear drains its FIFO and its
+  cleared or the link is disabled, one cycle after the csr's enable for
+  that link falls, since the link's units take a registered copy of the
+  enable. A clear drains its FIFO and its
   pending flag. On a bonded pair either clear drains both FIFOs, so the
   live link cannot overflow behind a held align word, and restarts the
   search.
