@@ -305,6 +305,15 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 4,043 at the first pass
      - not reached
      - 679,266 synthesized
+   * - r16 run W
+     - 0ef945c
+     - global route (first pass; repair under way at the record)
+     - -0.76 placed (ideal), -3.68 after the tree (AHB read path)
+     - -1.88 placed, -35.46 after the tree
+     - not read
+     - 40 at the first pass (8 in a quick route of the placement)
+     - not reached
+     - 688,415 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -341,3 +350,6 @@ Records:
 - r15: five RTL mends (bonded alignment, the cost per packet, a dropped
   FS, a port disable), a 25th core_clk scan chain, and run V to global
   route with the spine's congestion traced (r15_run_v.rst)
+- r16: the end of a packet on its last data token, a registered link
+  enable, a 26th core_clk chain, the spine band traced to the hold of
+  every depacketizer register, and run W to global route (r16_run_w.rst)

@@ -1,5 +1,65 @@
-r16: the spine band traced to the held depacketizer registers
-=============================================================
+r16: the packet end on its last token, a registered enable, the spine band, run W
+=================================================================================
+
+The end of a packet on its last data token
+------------------------------------------
+
+At 528eea9 a long packet travelled as a head, its data tokens and a tail,
+one token a cycle, so a packet of 1 or 2 payload bytes took three tokens
+in two link words. ``make link-rate`` lost words on 13 of its 20 mixes,
+among them 1- and 2-byte long packets back to back on link 0 (54 and 53
+of 62 sent, COUNT0_5 +8 and +9).
+
+When the payload's last byte and the footer's last byte share a link
+word, the depacketizer now sends one token of a new kind, last (3), with
+the CRC result beside it, in place of a data token and a tail
+(21bc9b9). The gearbox cuts it as a data token and flushes on its last
+cut, the pool writer keeps it as one entry with the descriptor fields
+beside the payload, and the line buffer writes its word and keeps the
+entry one more cycle as the end marker, so that the descriptor still
+follows the pool write by a cycle, as the scheduler's read timing
+needs.
+
+=========================================  ===============  ===============
+``make link-rate`` mix (40 packets unless  528eea9          21bc9b9
+stated), packets sent
+=========================================  ===============  ===============
+link 0, 60 of 1 byte                       54 of 62         62 of 62
+link 0, 60 of 2 bytes                      53 of 62         62 of 62
+pair 1, 150 short packets                  104 of 152       104 of 152
+pair 1, 0 bytes                            33 of 42         33 of 42
+pair 1, 2 bytes                            28 of 42         35 of 42
+pair 1, 5 bytes                            29 of 42         42 of 42 (COUNT2_5 +1)
+pair 1, 10 bytes                           20 of 42         30 of 42
+pair 1, 16 bytes                           31 of 42         33 of 42
+pair 1, 24 bytes                           38 of 42         35 of 42
+pair 1, 33 to 65 bytes                     18 to 41 of 42   42 of 42
+mixes that lose words                      13 of 20         7 of 20
+=========================================  ===============  ===============
+
+Every single-link mix now keeps up, and the dense run checks lengths 0
+to 14 bytes back to back on link 0. The bonded pair still loses words on
+short packets and on long packets of up to 24 bytes in this run,
+because the head costs a cycle in the gearbox and the pool writer and a
+tail in a later word one more, against 0.58 cycles a word (plan,
+Rates). That stays a listed miss (``link_rate``).
+
+A registered enable
+-------------------
+
+Run U's setup miss (-0.498 ns) ran from the csr's ``link_enable[3]``
+flop at the south edge through deskew 1's clear, in the west strip, into
+link 2's depacketizer in the spine, about 5 ns of it wire buffers. The
+units of each link now take a registered copy of the enable
+(``unit_enable``), so that path has a cycle for the trip from the csr.
+The ingress keeps the csr's enable through its own synchronizer, which
+still lets the first words after an enable reach the units only after
+their clear has fallen. The new flops and the last token's fields took
+core_clk to 12,620 scan flops, so the block has a 26th core_clk chain
+and 36 scan port pairs (37ab409).
+
+The spine band
+--------------
 
 Run V stopped in global route with 4,043 overflow at the first pass,
 nearly all in a band across the spine at link 2's depacketizer (r15). We
@@ -135,9 +195,49 @@ depacketizer, and fails (FLW-0962) when a unit has fewer than 32 such
 registers. It was seen to fail on a pattern that matched nothing. The
 CI floorplan check passes on t2's global placement.
 
-Not checked: the clock tree, hold, timing with the tree, the global
-route stage with its repair, detailed routing and the Gray paths on a
-database with this change. The crossing of column 1 by port 0's PPI
-bus is not addressed. A depacketizer near 50,000 um2 was not tried, as
-no such netlist exists. The floorplan note still describes the hold of
-every register.
+The trials ran on run V's netlist. A depacketizer near 50,000 um2 was
+not tried, as no such netlist exists.
+
+Run W
+-----
+
+Run W lays out 0ef945c (the RTL of 37ab409 with the new hook) at 4
+threads in ``build/flow_w``. Synthesis gives 90,722 cells and 688,415
+um2 of cells (50.11% of the frozen core) and 15,753 flops, stitched into
+36 chains of at most 486 flops; the CI floorplan check and the early
+sign-off pass on its global placement. Resize and detailed placement
+took 54 minutes.
+
+The quick global route of its ``3_place.odb`` (the flow's layer
+adjustments, no repair) overflows by 8, all in gcells over macro
+edges, against 1,218 for the trial on run V's netlist. The picture
+shows no crowding at the middle channel's height:
+
+.. image:: r16_placement_w.png
+   :width: 600
+
+Timing at detailed placement with ideal clocks is -0.76 ns worst and
+-1.88 ns in all. The worst path goes from the csr's read data to
+``ahb_hrdata[7]`` through seven buf_1 repeaters, against the 10 ns
+output budget. The tree's repair had not run on it.
+
+The tree took 28 minutes. After its repair the worst setup path is the
+AHB read path from ``u_csr.read_address[6]`` to ``ahb_hrdata[7]``
+(-3.68 ns, -35.46 ns in all, with the tree's 2.82 ns insertion on
+``ahb_hclk``), through a read multiplexer that climbs from y 190 to 580
+um and back over the csr's counter copies. The same path stood at
+-3.16 ns after the tree of e870145, whose global-route repair met it in
+run U, so the flow's repair at global route is left to take it.
+
+The first pass of the flow's global route overflows by 40 (run V 4,043,
+run U 209):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            864159        395944           45.82%             0 /  0 /  0
+   met2            839310        361431           43.06%             0 /  1 / 14
+   met3            677378        113109           16.70%             2 /  0 / 19
+   met4            456457         70627           15.47%             0 /  1 /  7
+   Total          2837304        941111           33.17%             2 /  2 / 40
+
