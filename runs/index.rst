@@ -307,10 +307,10 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 679,266 synthesized
    * - r16 run W
      - 0ef945c
-     - global route (first pass; repair under way at the record)
-     - -0.76 placed (ideal), -3.68 after the tree (AHB read path)
+     - global route, stopped in its second slew repair
+     - -0.76 placed (ideal), -3.68 after the tree (AHB read path), +0.169 with global-route parasitics
      - -1.88 placed, -35.46 after the tree
-     - not read
+     - 66 hold buffers at global route, not read after
      - 40 at the first pass (8 in a quick route of the placement)
      - not reached
      - 688,415 synthesized

@@ -241,3 +241,17 @@ run U 209):
    met4            456457         70627           15.47%             0 /  1 /  7
    Total          2837304        941111           33.17%             2 /  2 / 40
 
+The stage's repair then ran: the slew and capacitance repair resized 882
+cells and inserted 202 buffers; the setup repair with the flow's 0.2 ns
+margin met the AHB read path and left one endpoint inside the margin
+(``u_ingress_2.rd_gray[3]``, +0.169 ns against the 0.2 ns margin); the
+hold repair inserted 66 buffers; the antenna repair placed 3,231 diodes
+in five rounds (751 violations down to 22). Run W was stopped in the
+second slew repair, 35 minutes into global route, to end the session
+between runs, so its global-route database was not written.
+
+Not run on run W: detailed routing, the ECO, the views, the whole
+sign-off and the project's own layout checks. The stages to the tree
+are stamped in ``build/flow_w``, so the next run restarts at global
+route.
+

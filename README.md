@@ -19,8 +19,9 @@ inputs (bonded alignment, the link pipeline's cost per packet, a dropped
 frame start, and a port disable, r15), the end of a packet carried on
 its last data token and a registered link enable (r16), with 26
 core_clk scan chains and 36 scan port pairs. Run W (r16) lays out the
-present RTL (0ef945c) and has reached global route. No run of the present
-RTL has been routed or signed off.
+present RTL (0ef945c) and was stopped in global route's repair, after
+a first pass with 40 overflow. No run of the present RTL has been routed
+or signed off.
 
 The last whole sign-off is run U's (r14), on the RTL before the mends.
 It passed 26 checks and left func setup at ss (-0.498 ns on six paths,
@@ -88,8 +89,8 @@ before the mends, or run W (r16) where it has the figure.
 Every miss is listed in `signoff/pending` with its figure and reason.
 The main ones:
 
-- Run W, the layout of the present RTL, has reached global route
-  (r16). Holding only the depacketizers' check stage during global
+- Run W, the layout of the present RTL, was stopped in global
+  route's repair (r16). Holding only the depacketizers' check stage during global
   placement cleared the spine band that stopped run V; a quick global
   route of run W's placement overflows by 8. Detailed routing, the ECO,
   the views and the whole sign-off of the present RTL have not run. The
