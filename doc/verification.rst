@@ -343,9 +343,11 @@ Mutants, control logic    18 of 20 caught                                     14
 The draw is the sign-off's and depends only on the RTL. The lone align
 word behind a backlog in misalign catches ``'!stamps_close'`` inverted in
 ``u_deskew_1.lower_lone``, which stops the pair. The links 2 and 3 mix of
-dense was added at f6e7ea7, after that run. On the sign-off's mutant
-build it fails with mutant 105 and passes with 104, and the full mutant
-run has not been repeated on it. These mutants survive at 2056236:
+dense was added at f6e7ea7, after that run. CI on a clean clone of
+0ef945c, which has it, caught 28 of 30 in the draw over all modules (5
+more proved equivalent, 1 set aside) and 19 of 20 in control, with
+coverage unchanged; mutant 105 is caught there and 104 survives. These
+mutants survive at 2056236:
 
 - ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset. The
   stale value lasts one link cycle after the link reset is released, and
