@@ -157,6 +157,6 @@ PASS signs the block off. `make` targets:
 
 The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone, with an empty HOME and no other
-environment than PATH, it passed in 24 minutes 27 seconds at 0ef945c,
+environment than PATH, it passed in 23 minutes 55 seconds at 6838bf3, in 24 minutes 27 seconds at 0ef945c,
 in 27 minutes 20 seconds at 824c2ec and in 23 minutes 4 seconds at 5eba950 (4 threads, each beside other runs), and in 10 minutes 8 seconds at 37cb6b3
 (3 threads).
