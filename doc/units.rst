@@ -170,35 +170,49 @@ clears it.
 Packet stream (depacketizer to gearbox to line_buffer)
 ------------------------------------------------------
 
-The packet stream carries one token a cycle, with ``valid`` and
-``ready``.
+The packet stream moves one token a cycle, with ``valid`` and ``ready``.
+A token holds up to three parts, which take effect in this order: payload
+bytes of the open packet, the end of the open packet, and the header of
+the next packet.
 
-===========  =====  =================================================================
-Signal       Width  Meaning
-===========  =====  =================================================================
-``valid``    1      a token is offered
-``ready``    1      from the receiver
-``kind``     2      0 head, 1 data, 2 tail, 3 last (a data token that ends its packet)
-``data``     64     head: [7:0] DI, [23:8] word count or short data field,
-                    from the depacketizer [37:24] group count and [38]
-                    whole groups, from the gearbox [24] LS/LE enable of an FS
-                    data and last: payload bytes, first byte in [7:0]
-                    tail: [0] CRC error, [1] abort
-``count``    4      data and last: valid bytes from the low end, 1 to 8
-``crc_bad``  1      last: the payload failed its CRC
-===========  =====  =================================================================
+==============  =====  ==============================================================
+Signal          Width  Meaning
+==============  =====  ==============================================================
+``valid``       1      a token is offered
+``ready``       1      from the receiver
+``count``       4      payload bytes in ``data``, 0 to 8, from the low end
+``data``        64     payload bytes, first byte in [7:0]
+``last``        1      the open packet ends after these bytes
+``abort``       1      with ``last``, the packet is discarded
+``crc_bad``     1      with ``last`` and without ``abort``, the payload failed its CRC
+``head``        1      a header follows the bytes and the end
+``head_data``   39/25  [7:0] DI, [23:8] word count or short data field; from the
+                       depacketizer [37:24] group count and [38] whole groups, from
+                       the gearbox [24] LS/LE enable of an FS
+==============  =====  ==============================================================
 
-A short packet (DT below 0x10) is a head alone. A long packet is a head,
-its data tokens and an end. The end is the last token itself when the
-payload's last byte and the footer's last byte arrive in one link word,
-and a tail otherwise, which is always the case for a word count of 0.
-The depacketizer sends data tokens of 8 bytes except for the last one of
-a packet. The gearbox keeps the kind of end that it gets, and its last
-token carries no bytes when the bytes before it filled a token exactly.
-A tail with ``abort`` set ends a packet that must be discarded. Its
-error has already been counted where it was found.
+A short packet (DT below 0x10) is a header with nothing after it. A long
+packet is a header, then its payload bytes in tokens of 8 bytes, and an
+end on the token with its last bytes or on a later token without bytes.
+Every token with bytes but the last of a packet holds exactly 8 bytes,
+and the bytes of all tokens add up to the header's word count. A token
+with ``last`` but without ``head`` may carry no bytes, which is always the
+case for a word count of 0. A header arrives only while no packet is
+open, or on the token that ends the open one. An end with ``abort`` set
+ends a packet that must be discarded, and its bytes need not be valid.
+Its error has already been counted where it was found. Bytes above
+``count`` and ``head_data`` without ``head`` are not defined.
 
-The gearbox rewrites the head for the output: the output VC from the
+Because a header rides on the end of the packet before it, each unit
+takes a packet in as many cycles as it has tokens of bytes, and one
+cycle for a packet without bytes. The depacketizer gives at most one token
+for each beat, except for a beat whose two words are both headers, which
+gives two. The gearbox gives one token for each token it takes, except
+where a conversion makes more output bytes than input bytes. The pool
+writer takes one token a cycle, except for a token that ends a long
+packet and carries a short header, which takes two.
+
+The gearbox rewrites the header for the output: the output VC from the
 link's VC map, the output data type and the converted word count. It
 drops input LS and LE, which the scheduler regenerates, and every packet
 of a link that is waiting for a frame start.
