@@ -92,7 +92,11 @@ the other link has an idle word in that slot. The pair is aligned again
 at the next align pair. The packet that is open at that moment is cut.
 It is counted as malformed on link 2p and discarded, and it counts no
 FIFO overflow. Words before the first pairing, and words up to the
-next pairing after a misalignment, are discarded. Data words after a
+next pairing after a misalignment, are discarded. When a FIFO of an
+aligned pair overflows, the pair starts a new alignment at the first
+word after the lost ones, as it would after a misalignment, but counts
+a FIFO overflow on link 2p and no misalignment. The open packet is
+discarded, and the words up to the next align pair with it. Data words after a
 pairing that lie outside a packet are discarded without an error.
 
 Packet handling

@@ -144,6 +144,10 @@ a pair goes through in the cycle in which it reaches the heads.
   stamp, or when the other head is an align word outside the window and
   this one is the earlier. A lone head is popped, raises ``misaligned``
   in the next cycle, sets the pending ``cut`` and returns to searching.
+- Bonded and locked, a head with ``lost`` set returns the pair to
+  searching before anything else is done with it, and counts no
+  misalignment. Its FIFO has dropped words that the other FIFO still
+  holds, so the two heads no longer belong to one slot.
 - A dropped word with ``lost`` set passes the flag on to the next beat of
   its output.
 - ``lower_clear`` and ``upper_clear`` are high while a link's FIFO is

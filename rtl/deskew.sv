@@ -156,6 +156,11 @@ module deskew
         lower_pop = lower_word || (lower_align && lower_expired);
         upper_pop = upper_word || (upper_align && upper_expired);
       end
+    end else if ((lower_valid && lower_lost) || (upper_valid && upper_lost)) begin
+      // A FIFO dropped words that its partner still holds, so lock-step reading
+      // would pair words of different slots. Search again, and the lost flag
+      // goes out on the first beat after the new alignment.
+      locked_next = 1'b0;
     end else if (lower_align && upper_align && stamps_close) begin
       lower_pop = 1'b1;
       upper_pop = 1'b1;
