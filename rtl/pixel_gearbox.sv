@@ -11,16 +11,22 @@ module pixel_gearbox (
   input  logic [1:0]  yuv_depth,
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [1:0]  in_kind,
-  input  logic [63:0] in_data,
   input  logic [3:0]  in_count,
+  input  logic [63:0] in_data,
+  input  logic        in_last,
+  input  logic        in_abort,
   input  logic        in_crc_bad,
+  input  logic        in_head,
+  input  logic [38:0] in_head_data,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [1:0]  out_kind,
-  output logic [63:0] out_data,
   output logic [3:0]  out_count,
+  output logic [63:0] out_data,
+  output logic        out_last,
+  output logic        out_abort,
   output logic        out_crc_bad,
+  output logic        out_head,
+  output logic [24:0] out_head_data,
   output logic        error_malformed
 );
 
@@ -77,10 +83,13 @@ module pixel_gearbox (
   // INPUT QUEUE
   // Three entries let in_ready come from a register at one token a cycle.
   logic [2:0]  entry_valid;
-  logic [1:0]  entry_kind [3];
-  logic [63:0] entry_data [3];
   logic [3:0]  entry_count [3];
+  logic [63:0] entry_data [3];
+  logic [2:0]  entry_last;
+  logic [2:0]  entry_abort;
   logic [2:0]  entry_crc_bad;
+  logic [2:0]  entry_head;
+  logic [38:0] entry_head_data [3];
   logic        take;
   logic        accept;
   logic [2:0]  kept_valid;
@@ -108,17 +117,23 @@ module pixel_gearbox (
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 2; i++) begin
       if (take || entry_load[i]) begin
-        entry_kind[i] <= entry_valid[i+1] ? entry_kind[i+1] : in_kind;
-        entry_data[i] <= entry_valid[i+1] ? entry_data[i+1] : in_data;
         entry_count[i] <= entry_valid[i+1] ? entry_count[i+1] : in_count;
+        entry_data[i] <= entry_valid[i+1] ? entry_data[i+1] : in_data;
+        entry_last[i] <= entry_valid[i+1] ? entry_last[i+1] : in_last;
+        entry_abort[i] <= entry_valid[i+1] ? entry_abort[i+1] : in_abort;
         entry_crc_bad[i] <= entry_valid[i+1] ? entry_crc_bad[i+1] : in_crc_bad;
+        entry_head[i] <= entry_valid[i+1] ? entry_head[i+1] : in_head;
+        entry_head_data[i] <= entry_valid[i+1] ? entry_head_data[i+1] : in_head_data;
       end
     end
     if (entry_load[2]) begin
-      entry_kind[2] <= in_kind;
-      entry_data[2] <= in_data;
       entry_count[2] <= in_count;
+      entry_data[2] <= in_data;
+      entry_last[2] <= in_last;
+      entry_abort[2] <= in_abort;
       entry_crc_bad[2] <= in_crc_bad;
+      entry_head[2] <= in_head;
+      entry_head_data[2] <= in_head_data;
     end
   end
 
@@ -130,8 +145,7 @@ module pixel_gearbox (
   logic [6:0] frame_convert;    // RAW8 to RAW16, then YUV422 8 and 10
   logic       packet_open;
   logic       packet_drop;
-  logic       packet_flushed;
-  logic       packet_ending;    // a last token is cut, and its bytes left over go next
+  logic       packet_ending;    // the last cut filled a token, and the end goes next
   logic [2:0] packet_in_depth;
   logic [2:0] packet_out_depth;
   logic [3:0] packet_group;
@@ -157,8 +171,9 @@ module pixel_gearbox (
   end
 
   // HEAD DECODE
-  // The type at the queue head is decoded when the entry moves there, so
-  // that the decision to take a head is a few gates from registers.
+  // The header type of the entry that moves to the queue head is decoded
+  // as it moves, so that the header's decisions are a few gates from
+  // registers.
   logic [8:0]  head_flags;
   logic [5:0]  head_type;
   logic [1:0]  head_vc;
@@ -176,13 +191,13 @@ module pixel_gearbox (
 
   always_ff @(posedge gated_clk) begin
     if (take || entry_load[0]) begin
-      head_flags <= type_flags(entry_valid[1] ? entry_data[1][5:0] : in_data[5:0]);
+      head_flags <= type_flags(entry_valid[1] ? entry_head_data[1][5:0] : in_head_data[5:0]);
     end
   end
 
-  assign head_type = entry_data[0][5:0];
-  assign head_vc = entry_data[0][7:6];
-  assign head_word_count = entry_data[0][23:8];
+  assign head_type = entry_head_data[0][5:0];
+  assign head_vc = entry_head_data[0][7:6];
+  assign head_word_count = entry_head_data[0][23:8];
   assign head_format = head_flags[6:0];
   assign head_raw = head_format[4:0] != 5'd0;
   assign head_frame_start = head_flags[8];
@@ -199,14 +214,15 @@ module pixel_gearbox (
   // HEAD WORD COUNT
   // The depacketizer brings each header's group count in [37:24] and its
   // whole-group flag in [38], so the output word count is only a scaling
-  // by the output group size, done in the cycle in which the head is taken.
+  // by the output group size, done in the cycle in which the header is
+  // taken.
   logic [13:0] head_groups;
   logic        whole_groups;
   logic [3:0]  scale_by;        // one-hot: 5, 6, 7, 8 bytes, else 4
   logic [16:0] count_work;      // output word count
 
-  assign head_groups = entry_data[0][37:24];
-  assign whole_groups = entry_data[0][38];
+  assign head_groups = entry_head_data[0][37:24];
+  assign whole_groups = entry_head_data[0][38];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -229,20 +245,20 @@ module pixel_gearbox (
   assign scaled_high_carry = scale_base[16:9] + scale_addend[16:9] + 8'd1;
   assign count_work = {scaled_low[9] ? scaled_high_carry : scaled_high, scaled_low[8:0]};
 
-  // A carry out of the scaling means more than 65535 bytes, which the head
-  // can't hold.
+  // A carry out of the scaling means more than 65535 bytes, which the
+  // header can't hold.
   logic head_malformed;
 
   assign head_malformed = head_convert && !(whole_groups && !count_work[16]);
 
   // GROUP EXTRACTION
   // One group, or two of a converted packet, is cut from the first two
-  // queue entries at the byte offset. Every data token but the last of a
-  // packet holds 8 bytes, so a group that runs past the first entry
-  // continues at byte 0 of the second, and a data token behind the first
-  // always completes one group. The offset carried into the second entry
-  // is kept within its bytes, so that a short token in mid-packet garbles
-  // that packet but can't hang the queue.
+  // queue entries at the byte offset. Every token with bytes but the last
+  // of a packet holds 8 bytes, so a group that runs past a full first
+  // entry continues at byte 0 of the second, and a token with fewer bytes
+  // holds the packet's last bytes. The offset carried into the second
+  // entry is kept within its bytes, so that a short token in mid-packet
+  // garbles that packet but can't hang the queue.
   logic [127:0] window;
   logic [119:0] extracted;      // 15 bytes from the offset
   logic [63:0]  second_group;
@@ -250,8 +266,11 @@ module pixel_gearbox (
   logic [4:0]   avail_both;
   logic [2:0]   advanced_offset;
   logic [2:0]   spill_offset;
+  logic         first_full;
+  logic         final_bytes;    // no bytes of the packet follow entry 0
+  logic         bytes_live;
+  logic         end_live;
   logic         next_data;
-  logic         next_abort;
   logic         group_ready;
   logic         first_done;
 
@@ -259,8 +278,11 @@ module pixel_gearbox (
   assign extracted = 120'(window >> {offset, 3'b000});
   assign second_group = 64'(extracted >> {packet_group[2:0], 3'b000});
   assign avail_first = entry_count[0] - {1'b0, offset};
-  assign next_data = entry_valid[1] && (entry_kind[1] == KIND_DATA || entry_kind[1] == KIND_LAST);
-  assign next_abort = entry_valid[1] && entry_kind[1] == KIND_TAIL && entry_data[1][1];
+  assign first_full = entry_count[0][3];
+  assign final_bytes = entry_last[0] || !first_full;
+  assign bytes_live = packet_open && !packet_drop && !entry_abort[0];
+  assign end_live = entry_last[0] && packet_open && !packet_drop;
+  assign next_data = entry_valid[1] && first_full && !entry_last[0] && !entry_head[0] && !entry_abort[1] && entry_count[1] != 4'd0;
   assign avail_both = {1'b0, avail_first} + (next_data ? {1'b0, entry_count[1]} : 5'd0);
   assign group_ready = avail_first >= packet_group || next_data;
 
@@ -279,133 +301,80 @@ module pixel_gearbox (
   assign pair_cut = pair_in_fits && pair_out_fits && avail_both >= {packet_group, 1'b0};
   assign cut_bytes = pair_cut ? {packet_group[2:0], 1'b0} : packet_group;
 
-  // The cut that empties the last data token before the tail also flushes
-  // the output, when the bytes left over and the new ones fit in one token,
-  // so that the tail needs no empty item of its own.
-  logic next_tail;
+  // The cut that empties the packet's last bytes also flushes the output
+  // when the bytes left over and the new ones fit in one token. A last
+  // token that doesn't fit keeps its entry for one more cycle, in which
+  // its end and header leave behind a full token.
   logic last_fits;
 
-  assign next_tail = entry_valid[1] && entry_kind[1] == KIND_TAIL;
   assign last_fits = pair_cut ? {2'b00, fill_ahead} + {packet_out_group, 1'b0} <= 5'd8 : {1'b0, fill_ahead} + packet_out_group <= 4'd8;
   assign first_done = avail_first <= cut_bytes;
   assign advanced_offset = offset + cut_bytes[2:0];
   assign spill_offset = {1'b0, advanced_offset - entry_count[0][2:0]} < entry_count[1] ? advanced_offset - entry_count[0][2:0] : entry_count[1][2:0];
 
+  // ITEM
+  // An entry's bytes are cut with the open packet's settings. In the cycle
+  // in which the entry is taken its end closes that packet and its header
+  // opens the next, so a header or an end costs no cycle of its own.
   logic       emit;
-  logic [1:0] item_kind;
+  logic       cut;
   logic [3:0] item_count;
   logic       item_full;
   logic       item_pair;
-  logic       item_last;
-  logic       item_end;         // the item ends the packet, so it leaves as a last token
-  logic       entry_last;
+  logic       item_flush;       // the bytes left over leave with this item
+  logic       item_end;
+  logic       item_head;
   logic       ending_next;
   logic [3:0] item_bytes;
-  logic [2:0] item_in_depth;
-  logic [2:0] item_out_depth;
   logic [2:0] offset_next;
-  logic       flushed_next;
   logic       head_taken;
-  logic       tail_taken;
+  logic       end_taken;
   logic       malformed;
-
-  assign entry_last = entry_kind[0] == KIND_LAST;
 
   always_comb begin
     take = 1'b0;
-    emit = 1'b0;
-    item_kind = entry_kind[0];
+    cut = 1'b0;
     item_count = packet_group;
     item_full = 1'b0;
     item_pair = 1'b0;
-    item_last = 1'b0;
-    item_end = 1'b0;
+    item_flush = 1'b0;
     ending_next = 1'b0;
-    item_in_depth = packet_in_depth;
-    item_out_depth = packet_out_depth;
     offset_next = 3'd0;
-    flushed_next = packet_flushed;
-    head_taken = 1'b0;
-    tail_taken = 1'b0;
-    malformed = 1'b0;
     if (entry_valid[0]) begin
-      case (entry_kind[0])
-        KIND_HEAD: begin
-          take = 1'b1;
-          emit = take && head_pass && !head_malformed;
-          malformed = take && head_pass && head_malformed;
-          flushed_next = 1'b0;
-          head_taken = take;
-        end
-        KIND_DATA, KIND_LAST: begin
-          item_kind = KIND_DATA;
-          if (!packet_open || packet_drop || next_abort) begin
-            take = 1'b1;
-            tail_taken = entry_last;
-          end else if (packet_ending) begin
-            // Empty last item after a last cut that filled a token, so that
-            // the bytes left over leave as the last token.
-            emit = 1'b1;
-            take = 1'b1;
-            tail_taken = 1'b1;
-            item_count = 4'd0;
-            item_last = 1'b1;
-            item_end = 1'b1;
-          end else if (group_ready) begin
-            emit = 1'b1;
-            item_full = 1'b1;
-            item_pair = pair_cut;
-            item_last = first_done && (next_tail || entry_last) && last_fits;
-            item_end = first_done && entry_last && last_fits;
-            take = first_done && !(entry_last && !last_fits);
-            tail_taken = item_end;
-            ending_next = first_done && entry_last && !last_fits;
-            offset_next = first_done ? spill_offset : advanced_offset;
-            flushed_next = first_done && next_tail && last_fits;
-          end else if (entry_last || entry_valid[1]) begin
-            // Short of a group before the end: send what is left as the
-            // packet's last item.
-            emit = 1'b1;
-            take = 1'b1;
-            item_count = avail_first;
-            item_last = entry_last || !next_data;
-            item_end = entry_last;
-            tail_taken = entry_last;
-            flushed_next = !entry_last && !next_data;
-          end else begin
-            offset_next = offset;
-          end
-        end
-        KIND_TAIL: begin
-          if (!packet_open || packet_drop) begin
-            take = 1'b1;
-            tail_taken = 1'b1;
-          end else if (entry_data[0][1] || packet_flushed || fill_ahead == 3'd0) begin
-            emit = 1'b1;
-            take = 1'b1;
-            tail_taken = 1'b1;
-            item_in_depth = DEPTH_16;
-            item_out_depth = DEPTH_16;
-          end else begin
-            // Empty last item, so that the output side sends its partial
-            // token before the tail.
-            emit = 1'b1;
-            item_kind = KIND_DATA;
-            item_count = 4'd0;
-            item_last = 1'b1;
-            flushed_next = 1'b1;
-          end
-        end
-      endcase
+      if (packet_ending || !bytes_live || avail_first == 4'd0) begin
+        take = 1'b1;
+        item_count = 4'd0;
+      end else if (group_ready) begin
+        cut = 1'b1;
+        item_full = 1'b1;
+        item_pair = pair_cut;
+        item_flush = first_done && final_bytes && last_fits;
+        take = first_done && !(entry_last[0] && !last_fits);
+        ending_next = first_done && entry_last[0] && !last_fits;
+        offset_next = first_done ? spill_offset : advanced_offset;
+      end else if (final_bytes || entry_valid[1]) begin
+        // Short of a group at the packet's last bytes: what is left goes
+        // out as it is.
+        cut = 1'b1;
+        take = 1'b1;
+        item_count = avail_first;
+        item_flush = 1'b1;
+      end else begin
+        offset_next = offset;
+      end
     end
     if (!advance) begin
       take = 1'b0;
-      emit = 1'b0;
-      head_taken = 1'b0;
-      tail_taken = 1'b0;
-      malformed = 1'b0;
+      cut = 1'b0;
     end
   end
+
+  assign head_taken = take && entry_head[0];
+  assign end_taken = take && entry_last[0];
+  assign item_end = end_taken && end_live;
+  assign item_head = head_taken && head_pass && !head_malformed;
+  assign malformed = head_taken && head_pass && head_malformed;
+  assign emit = cut || item_end || item_head;
 
   always_comb begin
     if (!item_full) begin
@@ -422,7 +391,6 @@ module pixel_gearbox (
       frame_wait <= 1'b1;
       packet_open <= 1'b0;
       packet_drop <= 1'b0;
-      packet_flushed <= 1'b0;
       packet_ending <= 1'b0;
       offset <= 3'd0;
       fill_ahead <= 3'd0;
@@ -431,7 +399,6 @@ module pixel_gearbox (
       frame_wait <= 1'b1;
       packet_open <= 1'b0;
       packet_drop <= 1'b0;
-      packet_flushed <= 1'b0;
       packet_ending <= 1'b0;
       offset <= 3'd0;
       fill_ahead <= 3'd0;
@@ -440,10 +407,9 @@ module pixel_gearbox (
       error_malformed <= malformed;
       if (advance) begin
         offset <= offset_next;
-        packet_flushed <= flushed_next;
         packet_ending <= ending_next;
         if (emit) begin
-          fill_ahead <= item_kind == KIND_DATA && !item_last ? fill_ahead + item_bytes[2:0] : 3'd0;
+          fill_ahead <= item_flush || item_end || item_head ? 3'd0 : fill_ahead + item_bytes[2:0];
         end
         if (head_taken) begin
           packet_open <= head_long;
@@ -451,7 +417,7 @@ module pixel_gearbox (
           if (head_frame_start) begin
             frame_wait <= 1'b0;
           end
-        end else if (tail_taken) begin
+        end else if (end_taken) begin
           packet_open <= 1'b0;
           packet_drop <= 1'b0;
         end
@@ -476,9 +442,9 @@ module pixel_gearbox (
 
   // CONVERSION
   // Each group goes from the queue through unpack and pack, and the two
-  // results are joined in one register. Tails and pass packets use the
-  // 16-bit layout on both sides, which leaves their bytes unchanged, and a
-  // head is put together here.
+  // results are joined in one register. Pass packets use the 16-bit layout
+  // on both sides, which leaves their bytes unchanged. The output header
+  // is put together beside them.
   logic [63:0]  samples;
   logic [63:0]  converted;
   logic [63:0]  second_samples;
@@ -486,25 +452,25 @@ module pixel_gearbox (
   logic [119:0] pair_converted;
 
   sample_unpack u_sample_unpack (
-    .depth       (item_in_depth),
+    .depth       (packet_in_depth),
     .group_bytes (extracted[63:0]),
     .samples     (samples)
   );
 
   sample_pack u_sample_pack (
-    .depth       (item_out_depth),
+    .depth       (packet_out_depth),
     .samples     (samples),
     .group_bytes (converted)
   );
 
   sample_unpack u_second_unpack (
-    .depth       (item_in_depth),
+    .depth       (packet_in_depth),
     .group_bytes (second_group),
     .samples     (second_samples)
   );
 
   sample_pack u_second_pack (
-    .depth       (item_out_depth),
+    .depth       (packet_out_depth),
     .samples     (second_samples),
     .group_bytes (second_converted)
   );
@@ -512,12 +478,14 @@ module pixel_gearbox (
   assign pair_converted = {56'h0, converted} | 120'({56'h0, second_converted} << {packet_out_group[2:0], 3'b000});
 
   logic         packed_valid;
-  logic [1:0]   packed_kind;
   logic [119:0] packed_data;
   logic [3:0]   packed_count;
-  logic         packed_last;
+  logic         packed_flush;
   logic         packed_end;
+  logic         packed_abort;
   logic         packed_crc_bad;
+  logic         packed_head;
+  logic [24:0]  packed_head_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -531,42 +499,39 @@ module pixel_gearbox (
 
   always_ff @(posedge gated_clk) begin
     if (advance) begin
-      packed_kind <= item_kind;
-      if (entry_kind[0] == KIND_HEAD) begin
-        packed_data <= {95'h0, head_frame_start & lsle_enable, head_convert ? count_work[15:0] : head_word_count, head_di};
-      end else if (item_pair) begin
-        packed_data <= pair_converted;
-      end else begin
-        packed_data <= {56'h0, converted};
-      end
+      packed_data <= item_pair ? pair_converted : {56'h0, converted};
       packed_count <= item_bytes;
-      packed_last <= item_last;
+      packed_flush <= item_flush || item_end || item_head;
       packed_end <= item_end;
+      packed_abort <= entry_abort[0];
       packed_crc_bad <= entry_crc_bad[0];
+      packed_head <= item_head;
+      packed_head_data <= {head_frame_start & lsle_enable, head_convert ? count_work[15:0] : head_word_count, head_di};
     end
   end
 
   // OUTPUT ACCUMULATOR
-  // New bytes are placed behind the bytes left over. A data item never
-  // brings the total past 15 bytes (see the pair cut), so one token is
-  // written at most, and up to 7 bytes stay for the next.
+  // New bytes are placed behind the bytes left over. An item never brings
+  // the total past 15 bytes (see the pair cut), so one token is written at
+  // most, and up to 7 bytes stay for the next. An abort drops the bytes
+  // left over.
   logic [55:0]  leftover_data;
   logic [2:0]   leftover_fill;
-  logic [2:0]   merge_shift;
   logic [119:0] placed;
   logic [119:0] merged;
   logic [3:0]   total;
   logic         write;
   logic [3:0]   write_count;
   logic [2:0]   fill_next;
+  logic         write_abort;
 
-  assign merge_shift = packed_kind == KIND_DATA ? leftover_fill : 3'd0;
   assign total = {1'b0, leftover_fill} + packed_count;
-  assign placed = 120'(packed_data << {merge_shift, 3'b000});
+  assign placed = 120'(packed_data << {leftover_fill, 3'b000});
+  assign write_abort = packed_end && packed_abort;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
-      merged[8*i +: 8] = i < merge_shift ? leftover_data[8*i +: 8] : placed[8*i +: 8];
+      merged[8*i +: 8] = i < leftover_fill ? leftover_data[8*i +: 8] : placed[8*i +: 8];
     end
     merged[119:56] = placed[119:56];
   end
@@ -576,12 +541,11 @@ module pixel_gearbox (
     write_count = 4'd0;
     fill_next = 3'd0;
     if (packed_valid) begin
-      if (packed_kind == KIND_DATA) begin
-        write = total >= 4'd8 || (packed_last && total != 4'd0) || packed_end;
-        write_count = total >= 4'd8 ? 4'd8 : total;
-        fill_next = packed_last ? 3'd0 : total[2:0];
-      end else begin
-        write = 1'b1;
+      write = total >= 4'd8 || (packed_flush && total != 4'd0) || packed_end || packed_head;
+      write_count = total >= 4'd8 ? 4'd8 : total;
+      fill_next = packed_flush ? 3'd0 : total[2:0];
+      if (write_abort) begin
+        write_count = 4'd0;
       end
     end
   end
@@ -615,19 +579,24 @@ module pixel_gearbox (
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_kind <= KIND_HEAD;
       out_count <= 4'd0;
+      out_last <= 1'b0;
+      out_abort <= 1'b0;
       out_crc_bad <= 1'b0;
+      out_head <= 1'b0;
     end else if (advance && write) begin
-      out_kind <= packed_end ? KIND_LAST : packed_kind;
       out_count <= write_count;
-      out_crc_bad <= packed_crc_bad;
+      out_last <= packed_end;
+      out_abort <= write_abort;
+      out_crc_bad <= packed_end && packed_crc_bad;
+      out_head <= packed_head;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (advance && write) begin
       out_data <= merged[63:0];
+      out_head_data <= packed_head_data;
     end
   end
 

@@ -1,148 +1,579 @@
-// Streams RAW12 lines on bonded links 0 and 1 at the full link rate and counts the lines that leave port 0.
+// Drives one pixel_gearbox with packet streams at the full rate and compares its output with a reference.
 module gearbox_rate_tb;
   import csitx_pkg::*;
 
   localparam int LINE_PIXELS = 3840;
   localparam int INPUT_LINE_BYTES = LINE_PIXELS * 3 / 2;
-  localparam int MAX_LINES = 32;
   localparam int ALIGN_SPACING = 128;    // slots between align pairs
-  localparam int READY_DELAY = 16;       // request rise to ready
-  localparam int BURST_GAP = 28;         // request fall to next ready
-  localparam int LOOKAHEAD = 4;          // slots queued ahead of the drivers
+  localparam int FIFO_BEATS = 16;        // link FIFO depth in beats of a bonded pair
+  localparam int CYCLE_LIMIT = 400000;
 
-  localparam logic [1:0] MARK_NONE = 2'd0;
-  localparam logic [1:0] MARK_FIRST = 2'd1;
-  localparam logic [1:0] MARK_LAST = 2'd2;
+  localparam int END_GOOD = 0;
+  localparam int END_CRC = 1;
+  localparam int END_ABORT = 2;
 
-  // CLOCKS
-  logic core_clk = 0;
-  logic link0_clk = 0;
-  logic link1_clk = 0;
-  logic ahb_hclk = 0;
+  typedef struct packed {
+    logic [3:0]  count;
+    logic [63:0] data;
+    logic        last;
+    logic        abort;
+    logic        crc_bad;
+    logic        head;
+    logic [38:0] head_data;
+  } token_t;
 
-  always #6.6665 core_clk = ~core_clk;
-  always #5.333 link0_clk = ~link0_clk;
-  always #10.0 ahb_hclk = ~ahb_hclk;
+  // CLOCK AND DUT
+  logic clk = 0;
+  logic rst_n = 0;
 
-  // The upper link runs 3.1 ns behind the lower one, because a bonded pair
-  // shares one frequency but not its phase.
-  initial begin
-    #3.1;
-    forever #5.333 link1_clk = ~link1_clk;
-  end
+  always #6.6665 clk = ~clk;
 
-  longint core_cycle = 0;
+  logic        clear = 0;
+  logic        enable = 0;
+  logic [7:0]  vc_map = 8'hE4;
+  logic        lsle_enable = 0;
+  logic [2:0]  raw_depth = 3'd0;
+  logic [1:0]  yuv_depth = 2'd0;
+  logic        in_valid = 0;
+  logic        in_ready;
+  token_t      in_token = '0;
+  logic        out_valid;
+  logic        out_ready = 0;
+  logic [3:0]  out_count;
+  logic [63:0] out_data;
+  logic        out_last;
+  logic        out_abort;
+  logic        out_crc_bad;
+  logic        out_head;
+  logic [24:0] out_head_data;
+  logic        error_malformed;
 
-  always @(posedge core_clk)
-    core_cycle <= core_cycle + 1;
-
-  // DUT
-  logic        link_rst_n = 0;
-  logic        core_rst_n = 0;
-  logic        ahb_hresetn = 0;
-  logic [31:0] link0_data = '0;
-  logic [1:0]  link0_type = WORD_IDLE;
-  logic [31:0] link1_data = '0;
-  logic [1:0]  link1_type = WORD_IDLE;
-  logic        ppi0_ready = 0;
-  logic [63:0] ppi0_data;
-  logic        ppi0_request;
-  logic [63:0] ppi1_data;
-  logic        ppi1_request;
-  logic        ahb_hsel = 0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = '0;
-  logic        ahb_hwrite = 0;
-  logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic [31:0] ahb_hrdata;
-  logic        irq;
-  logic [35:0] scan_out;
-
-  csitx dut (
-    .link0_clk(link0_clk), .link0_rst_n(link_rst_n), .link0_data(link0_data), .link0_type(link0_type),
-    .link1_clk(link1_clk), .link1_rst_n(link_rst_n), .link1_data(link1_data), .link1_type(link1_type),
-    .link2_clk(link0_clk), .link2_rst_n(link_rst_n), .link2_data('0), .link2_type(WORD_IDLE),
-    .link3_clk(link0_clk), .link3_rst_n(link_rst_n), .link3_data('0), .link3_type(WORD_IDLE),
-    .core_clk(core_clk), .core_rst_n(core_rst_n),
-    .ppi0_data(ppi0_data), .ppi0_request(ppi0_request), .ppi0_ready(ppi0_ready),
-    .ppi1_data(ppi1_data), .ppi1_request(ppi1_request), .ppi1_ready(1'b1),
-    .ahb_hclk(ahb_hclk), .ahb_hresetn(ahb_hresetn), .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite), .ahb_hsize(3'd2), .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout), .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata),
-    .irq(irq), .test_mode(1'b0), .scan_en(1'b0), .scan_in('0), .scan_out(scan_out)
+  pixel_gearbox dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .clear           (clear),
+    .enable          (enable),
+    .vc_map          (vc_map),
+    .lsle_enable     (lsle_enable),
+    .raw_depth       (raw_depth),
+    .yuv_depth       (yuv_depth),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_count        (in_token.count),
+    .in_data         (in_token.data),
+    .in_last         (in_token.last),
+    .in_abort        (in_token.abort),
+    .in_crc_bad      (in_token.crc_bad),
+    .in_head         (in_token.head),
+    .in_head_data    (in_token.head_data),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_count       (out_count),
+    .out_data        (out_data),
+    .out_last        (out_last),
+    .out_abort       (out_abort),
+    .out_crc_bad     (out_crc_bad),
+    .out_head        (out_head),
+    .out_head_data   (out_head_data),
+    .error_malformed (error_malformed)
   );
 
   // RUN SETTINGS
   string run_case = "convert";
+  int seed = 1;
   int lines_sent = 8;
   int busy_slots = 11;                   // non-idle slots of every 16
-  int expected_lines;
-  bit ready_held = 0;
-  logic [2:0] raw_depth;
-  logic [5:0] output_type;
-  int output_line_bytes;
+  int fault_count = 0;
+  int fault_limit = 10;
 
-  task automatic stop_with(input string reason);
-    $display("GEARBOX RATE FAIL: %s", reason);
-    $finish;
-  endtask
+  function automatic void fault(input string reason);
+    fault_count++;
+    if (fault_count <= fault_limit)
+      $display("fault at cycle %0d: %s", cycle, reason);
+  endfunction
 
-  // AHB MASTER
-  // Inputs change on the falling edge, so that the block samples them half a
-  // cycle later without a race.
-  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                              output logic [31:0] read_data);
-    int waits = 0;
-    @(negedge ahb_hclk);
-    ahb_hsel = 1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    @(negedge ahb_hclk);
-    ahb_hsel = 0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 0;
-    ahb_hwdata = write_data;
-    while (ahb_hreadyout !== 1'b1 && waits < 16) begin
-      waits++;
-      @(negedge ahb_hclk);
+  // FORMATS
+  // Depth codes follow raw_depth: 1 8-bit to 5 16-bit, four samples a group.
+  function automatic int group_of(input int depth);
+    return depth + 3;
+  endfunction
+
+  function automatic int type_depth(input logic [5:0] data_type);
+    if (data_type >= DT_RAW8 && data_type <= DT_RAW16)
+      return int'(data_type - DT_RAW8) + 1;
+    if (data_type == DT_YUV422_8)
+      return 1;
+    if (data_type == DT_YUV422_10)
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic logic [15:0] unpack_sample(input logic [7:0] group [8], input int depth, input int k);
+    logic [23:0] low;
+    case (depth)
+      1: return {group[k], 8'h00};
+      2: return {group[k], group[4][2*k +: 2], 6'h00};
+      3: return k % 2 == 0 ? {group[3*(k/2)], group[3*(k/2)+2][3:0], 4'h0} : {group[3*(k/2)+1], group[3*(k/2)+2][7:4], 4'h0};
+      4: begin
+        low = {group[6], group[5], group[4]};
+        return {group[k], low[6*k +: 6], 2'b00};
+      end
+      default: return {group[2*k+1], group[2*k]};
+    endcase
+  endfunction
+
+  function automatic void pack_group(input logic [15:0] sample [4], input int depth, ref logic [7:0] bytes [$]);
+    logic [23:0] low;
+    case (depth)
+      1: for (int k = 0; k < 4; k++) bytes.push_back(sample[k][15:8]);
+      2: begin
+        for (int k = 0; k < 4; k++) bytes.push_back(sample[k][15:8]);
+        bytes.push_back({sample[3][7:6], sample[2][7:6], sample[1][7:6], sample[0][7:6]});
+      end
+      3: begin
+        bytes.push_back(sample[0][15:8]);
+        bytes.push_back(sample[1][15:8]);
+        bytes.push_back({sample[1][7:4], sample[0][7:4]});
+        bytes.push_back(sample[2][15:8]);
+        bytes.push_back(sample[3][15:8]);
+        bytes.push_back({sample[3][7:4], sample[2][7:4]});
+      end
+      4: begin
+        for (int k = 0; k < 4; k++) bytes.push_back(sample[k][15:8]);
+        low = {sample[3][7:2], sample[2][7:2], sample[1][7:2], sample[0][7:2]};
+        for (int i = 0; i < 3; i++) bytes.push_back(low[8*i +: 8]);
+      end
+      default: for (int k = 0; k < 4; k++) begin
+        bytes.push_back(sample[k][7:0]);
+        bytes.push_back(sample[k][15:8]);
+      end
+    endcase
+  endfunction
+
+  // A shallower output keeps the most significant bits, a deeper one adds
+  // zero low bits, which the MSB-aligned 16-bit samples give directly.
+  function automatic void convert_bytes(input logic [7:0] source [$], input int in_depth, input int out_depth,
+                                        ref logic [7:0] result [$]);
+    logic [7:0] group [8];
+    logic [15:0] sample [4];
+    logic [15:0] keep;
+    result.delete();
+    keep = 16'hFFFF << (16 - (6 + 2 * out_depth));
+    for (int start = 0; start + group_of(in_depth) <= source.size(); start += group_of(in_depth)) begin
+      for (int i = 0; i < 8; i++)
+        group[i] = i < group_of(in_depth) ? source[start + i] : 8'h00;
+      for (int k = 0; k < 4; k++)
+        sample[k] = unpack_sample(group, in_depth, k) & keep;
+      pack_group(sample, out_depth, result);
     end
-    read_data = ahb_hrdata;
-    if (waits == 16)
-      stop_with($sformatf("no HREADYOUT for the access to %03h", address));
-    if (ahb_hresp !== 1'b0)
-      stop_with($sformatf("ERROR response to the access to %03h", address));
-  endtask
+  endfunction
 
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] unused;
-    ahb_transfer(1, address, value, unused);
-  endtask
+  // PACKETS
+  // Input packets are kept as parallel queues, payloads in one byte queue.
+  logic [7:0]  packet_di [$];
+  logic [15:0] packet_field [$];
+  int          packet_end [$];
+  int          packet_cut [$];           // full tokens before an abort
+  int          packet_start [$];
+  logic [7:0]  payload [$];
 
-  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
-    ahb_transfer(0, address, '0, value);
-  endtask
+  // Configuration in force for each packet, changed only while the unit is idle.
+  logic [7:0]  packet_vc_map [$];
+  logic        packet_lsle [$];
+  logic [2:0]  packet_raw [$];
+  logic [1:0]  packet_yuv [$];
+  bit          packet_cleared [$];       // a clear came before this packet
 
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
-    logic [31:0] status;
-    int attempts = 0;
-    reg_read(12'h008, status);
-    while ((status & mask) != value && attempts < 200) begin
-      attempts++;
-      reg_read(12'h008, status);
+  function automatic void add_packet(input logic [7:0] di, input logic [15:0] field, input int end_kind,
+                                     input int cut_tokens, input logic [7:0] bytes [$]);
+    packet_di.push_back(di);
+    packet_field.push_back(field);
+    packet_end.push_back(end_kind);
+    packet_cut.push_back(cut_tokens);
+    packet_start.push_back(payload.size());
+    foreach (bytes[i])
+      payload.push_back(bytes[i]);
+    packet_vc_map.push_back(vc_map);
+    packet_lsle.push_back(lsle_enable);
+    packet_raw.push_back(raw_depth);
+    packet_yuv.push_back(yuv_depth);
+    packet_cleared.push_back(0);
+  endfunction
+
+  // The depacketizer's header fields: group count and whole-group flag of
+  // the input format.
+  function automatic logic [38:0] input_head_data(input logic [7:0] di, input logic [15:0] field);
+    int depth;
+    depth = type_depth(di[5:0]);
+    if (depth == 0 || di[5:0] < 6'h10)
+      return {15'h0, field, di};
+    return {field % 16'(group_of(depth)) == 0, 14'(field / 16'(group_of(depth))), field, di};
+  endfunction
+
+  // REFERENCE
+  logic [24:0] expected_head [$];
+  int          expected_end [$];
+  int          expected_start [$];
+  int          expected_length [$];
+  logic [7:0]  expected_bytes [$];
+  int          expected_malformed = 0;
+
+  // The reference runs ahead over the packets added so far, before they
+  // are fed.
+  bit         reference_waiting = 1;
+  logic [7:0] frame_map = 8'hE4;
+  logic [2:0] frame_raw = 3'd0;
+  logic [1:0] frame_yuv = 2'd0;
+  int         reference_next = 0;
+  int         converted_packets = 0;
+  int         aborted_packets = 0;
+  int         line_marks_dropped = 0;
+  int         waiting_dropped = 0;
+
+  function automatic void build_reference();
+    logic [5:0] data_type;
+    int in_depth;
+    int out_depth;
+    int out_count;
+    bit convert;
+    logic [7:0] source [$];
+    logic [7:0] result [$];
+    logic [7:0] di;
+    for (int p = reference_next; p < packet_di.size(); p++) begin
+      if (packet_cleared[p])
+        reference_waiting = 1;
+      data_type = packet_di[p][5:0];
+      if (data_type == DT_LS || data_type == DT_LE) begin
+        line_marks_dropped++;
+        continue;
+      end
+      if (reference_waiting && data_type != DT_FS) begin
+        waiting_dropped++;
+        continue;
+      end
+      if (data_type == DT_FS) begin
+        reference_waiting = 0;
+        frame_map = packet_vc_map[p];
+        frame_raw = packet_raw[p];
+        frame_yuv = packet_yuv[p];
+      end
+      in_depth = type_depth(data_type);
+      out_depth = 0;
+      if (data_type >= DT_RAW8 && data_type <= DT_RAW16 && frame_raw >= 1 && frame_raw <= 5)
+        out_depth = frame_raw;
+      if ((data_type == DT_YUV422_8 || data_type == DT_YUV422_10) && (frame_yuv == 1 || frame_yuv == 2))
+        out_depth = frame_yuv;
+      convert = in_depth != 0 && out_depth != 0 && out_depth != in_depth;
+      out_count = packet_field[p];
+      di = {frame_map[2 * packet_di[p][7:6] +: 2], data_type};
+      if (convert) begin
+        out_count = int'(packet_field[p]) / group_of(in_depth) * group_of(out_depth);
+        if (int'(packet_field[p]) % group_of(in_depth) != 0 || out_count > 65535) begin
+          expected_malformed++;
+          continue;
+        end
+        di[5:0] = 6'(int'(data_type) - in_depth + out_depth);
+        converted_packets++;
+      end
+      if (data_type >= 6'h10 && packet_end[p] == END_ABORT)
+        aborted_packets++;
+      expected_head.push_back({data_type == DT_FS && packet_lsle[p], 16'(out_count), di});
+      expected_end.push_back(data_type < 6'h10 ? -1 : packet_end[p]);
+      expected_start.push_back(expected_bytes.size());
+      source.delete();
+      if (data_type >= 6'h10 && packet_end[p] != END_ABORT)
+        for (int i = 0; i < packet_field[p]; i++)
+          source.push_back(payload[packet_start[p] + i]);
+      if (convert)
+        convert_bytes(source, in_depth, out_depth, result);
+      else
+        result = source;
+      foreach (result[i])
+        expected_bytes.push_back(result[i]);
+      expected_length.push_back(result.size());
     end
-    if ((status & mask) != value)
-      stop_with($sformatf("STATUS %08h never showed %s", status, what));
+    reference_next = packet_di.size();
+  endfunction
+
+  // TOKENS
+  // Each token carries the beat of a bonded pair in which its last word
+  // arrives, for the rate cases.
+  token_t tokens [$];
+  int     token_beat [$];
+  bit     ride_end = 1;                  // end on the last bytes when the link word allows it
+  bit     ride_head = 1;                 // a header rides on the end before it
+
+  function automatic token_t empty_token();
+    token_t token;
+    token = '0;
+    token.data = {$urandom, $urandom};
+    return token;
+  endfunction
+
+  // Word positions follow the link: header word h, then payload and CRC
+  // four bytes a word.
+  function automatic void build_tokens(input bit random_shapes);
+    int word;
+    bit end_open;                        // the last token ends a long packet and has no header yet
+    token_t token;
+    int payload_bytes;
+    int end_word;
+    int last_word;
+    int token_count;
+    int cut;
+    bit joined;
+    tokens.delete();
+    token_beat.delete();
+    word = 0;
+    end_open = 0;
+    foreach (packet_di[p]) begin
+      if (random_shapes) begin
+        ride_head = $urandom_range(0, 3) != 0;
+        ride_end = $urandom_range(0, 1) == 1;
+      end
+
+      // header
+      if (end_open && ride_head) begin
+        tokens[$].head = 1;
+        tokens[$].head_data = input_head_data(packet_di[p], packet_field[p]);
+        token_beat[$] = word / 2;
+      end else begin
+        token = empty_token();
+        token.head = 1;
+        token.head_data = input_head_data(packet_di[p], packet_field[p]);
+        tokens.push_back(token);
+        token_beat.push_back(word / 2);
+      end
+      end_open = 0;
+      word++;
+      if (packet_di[p][5:0] < 6'h10)
+        continue;
+
+      // payload tokens of 8 bytes, the last one shorter
+      payload_bytes = packet_field[p];
+      token_count = (payload_bytes + 7) / 8;
+      cut = packet_end[p] == END_ABORT ? packet_cut[p] : token_count;
+      for (int t = 0; t < token_count && t < cut; t++) begin
+        token = empty_token();
+        token.count = 4'(payload_bytes - 8 * t > 8 ? 8 : payload_bytes - 8 * t);
+        for (int i = 0; i < token.count; i++)
+          token.data[8*i +: 8] = payload[packet_start[p] + 8 * t + i];
+        last_word = word + (8 * t + int'(token.count) - 1) / 4;
+        tokens.push_back(token);
+        token_beat.push_back(last_word / 2);
+      end
+
+      // end, on the last bytes when the CRC ends in the same link word
+      end_word = word + (payload_bytes + 1) / 4;
+      joined = 0;
+      if (packet_end[p] == END_ABORT) begin
+        token = empty_token();
+        token.count = 4'($urandom_range(0, 8));
+        token.last = 1;
+        token.abort = 1;
+        tokens.push_back(token);
+        token_beat.push_back((word + 2 * cut) / 2);
+        word += 2 * cut + 1;
+      end else begin
+        joined = payload_bytes > 0 && (payload_bytes - 1) / 4 == (payload_bytes + 1) / 4;
+        if (random_shapes)
+          joined = payload_bytes > 0 && ride_end;
+        if (joined) begin
+          tokens[$].last = 1;
+          tokens[$].crc_bad = packet_end[p] == END_CRC;
+          token_beat[$] = end_word / 2;
+        end else begin
+          token = empty_token();
+          token.last = 1;
+          token.crc_bad = packet_end[p] == END_CRC;
+          tokens.push_back(token);
+          token_beat.push_back(end_word / 2);
+        end
+        word = end_word + 1;
+      end
+      end_open = 1;
+    end
+  endfunction
+
+  // INPUT DRIVER
+  // All test signals change on the falling edge, so that the unit samples
+  // them half a cycle later without a race.
+  int cycle = 0;
+  int next_token = 0;
+  int tokens_taken = 0;
+  int in_ready_low = 0;
+  int feed_gap = 0;                      // percent of cycles with no token offered
+  int stall = 0;                         // percent of cycles with out_ready low
+  bit beat_model = 0;
+  bit feeding = 0;
+
+  // bonded-pair source: beats arrive 11 slots in 16 at 1.25 slots a cycle
+  int beat_fifo [$];
+  int next_beat = 0;
+  int last_beat = 0;
+  int slot = 0;
+  int fifo_overflows = 0;
+  int fifo_peak = 0;
+
+  function automatic void arrive_beats();
+    while (slot * 4 <= cycle * 5) begin
+      if (slot % ALIGN_SPACING != 0 && slot % 16 < busy_slots && next_beat <= last_beat) begin
+        if (beat_fifo.size() >= FIFO_BEATS)
+          fifo_overflows++;
+        else
+          beat_fifo.push_back(next_beat);
+        next_beat++;
+      end
+      slot++;
+    end
+    if (beat_fifo.size() > fifo_peak)
+      fifo_peak = beat_fifo.size();
+  endfunction
+
+  // The depacketizer model takes one beat a cycle from the FIFO, once every
+  // token of the beat before has been taken.
+  int beat_open = -1;
+
+  function automatic bit token_offered();
+    if (!feeding || next_token >= tokens.size())
+      return 0;
+    if (!beat_model)
+      return $urandom_range(0, 99) >= feed_gap;
+    if (beat_open >= 0 && token_beat[next_token] == beat_open)
+      return 1;
+    beat_open = -1;
+    if (beat_fifo.size() == 0)
+      return 0;
+    beat_open = beat_fifo.pop_front();
+    return token_beat[next_token] == beat_open;
+  endfunction
+
+  // OUTPUT CHECKER
+  // Output tokens are put together into packets and compared in order with
+  // the reference. The token rules are checked on the way.
+  int out_tokens = 0;
+  int out_packets = 0;
+  int malformed_seen = 0;
+  bit open_packet = 0;
+  bit short_seen = 0;                    // a token with fewer than 8 bytes came in the open packet
+  logic [24:0] open_head;
+  logic [7:0] open_bytes [$];
+  int first_out_cycle = -1;
+  int last_out_cycle = -1;
+  longint out_byte_total = 0;
+
+  function automatic void close_packet(input int end_kind);
+    int index;
+    index = out_packets;
+    out_packets++;
+    if (index >= expected_head.size()) begin
+      fault($sformatf("packet %0d with head %07h is not in the reference", index, open_head));
+      return;
+    end
+    if (open_head !== expected_head[index])
+      fault($sformatf("packet %0d head %07h, reference %07h", index, open_head, expected_head[index]));
+    if (end_kind != expected_end[index])
+      fault($sformatf("packet %0d end kind %0d, reference %0d", index, end_kind, expected_end[index]));
+    if (end_kind == END_ABORT)
+      return;
+    if (open_bytes.size() != expected_length[index]) begin
+      fault($sformatf("packet %0d has %0d bytes, reference %0d", index, open_bytes.size(), expected_length[index]));
+      return;
+    end
+    foreach (open_bytes[i])
+      if (open_bytes[i] !== expected_bytes[expected_start[index] + i]) begin
+        fault($sformatf("packet %0d byte %0d is %02h, reference %02h", index, i, open_bytes[i],
+                        expected_bytes[expected_start[index] + i]));
+        return;
+      end
+  endfunction
+
+  function automatic void take_output();
+    out_tokens++;
+    if (first_out_cycle < 0)
+      first_out_cycle = cycle;
+    last_out_cycle = cycle;
+    out_byte_total += out_count;
+    if (out_count > 8)
+      fault($sformatf("output count %0d", out_count));
+    if ((out_abort || out_crc_bad) && !out_last)
+      fault("abort or crc_bad without last");
+    if (out_count != 0) begin
+      if (!open_packet)
+        fault("bytes outside a packet");
+      if (short_seen)
+        fault("bytes after a token of fewer than 8 bytes");
+      short_seen = out_count != 8;
+      for (int i = 0; i < out_count; i++)
+        open_bytes.push_back(out_data[8*i +: 8]);
+    end
+    if (out_last) begin
+      if (!open_packet)
+        fault("last outside a packet");
+      else
+        close_packet(out_abort ? END_ABORT : out_crc_bad ? END_CRC : END_GOOD);
+      open_packet = 0;
+    end
+    if (out_head) begin
+      if (open_packet)
+        fault("head inside an open packet");
+      open_head = out_head_data;
+      open_bytes.delete();
+      short_seen = 0;
+      open_packet = out_head_data[5:0] >= 6'h10;
+      if (!open_packet)
+        close_packet(-1);
+    end
+    if (!out_head && !out_last && out_count == 0)
+      fault("empty output token");
+  endfunction
+
+  // CYCLE
+  // The unit samples at the rising edge what was set here, so a token
+  // offered while in_ready is high is taken at that edge, and so is an
+  // output token seen with out_ready high.
+  always @(negedge clk) begin
+    cycle++;
+    if (error_malformed)
+      malformed_seen++;
+    if (beat_model && feeding)
+      arrive_beats();
+
+    out_ready = $urandom_range(0, 99) >= stall;
+    if (out_valid && out_ready)
+      take_output();
+
+    if (feeding && !in_ready)
+      in_ready_low++;
+    in_valid = token_offered();
+    in_token = next_token < tokens.size() ? tokens[next_token] : '0;
+    if (in_valid && in_ready) begin
+      next_token++;
+      tokens_taken++;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
   endtask
 
-  // PIXELS
+  task automatic feed_all();
+    build_reference();
+    next_token = 0;
+    feeding = 1;
+    while (next_token < tokens.size() && cycle < CYCLE_LIMIT)
+      @(negedge clk);
+    feeding = 0;
+    wait_cycles(40);
+  endtask
+
+  // STREAMS
   function automatic logic [11:0] pixel(input int line, input int index);
     return 12'(line * 389 + index * 709 + index / 7);
   endfunction
 
-  function automatic void raw12_payload(input int line, ref logic [7:0] bytes [$]);
+  function automatic void raw12_line(input int line, ref logic [7:0] bytes [$]);
     logic [11:0] first;
     logic [11:0] second;
     bytes.delete();
@@ -155,358 +586,228 @@ module gearbox_rate_tb;
     end
   endfunction
 
-  // A shallower output keeps the most significant bits of each sample.
-  function automatic void raw10_payload(input int line, ref logic [7:0] bytes [$]);
-    logic [9:0] sample [4];
+  function automatic void random_bytes(input int count, ref logic [7:0] bytes [$]);
     bytes.delete();
-    for (int index = 0; index < LINE_PIXELS; index += 4) begin
-      for (int i = 0; i < 4; i++)
-        sample[i] = pixel(line, index + i) >> 2;
-      for (int i = 0; i < 4; i++)
-        bytes.push_back(sample[i][9:2]);
-      bytes.push_back({sample[3][1:0], sample[2][1:0], sample[1][1:0], sample[0][1:0]});
-    end
+    for (int i = 0; i < count; i++)
+      bytes.push_back(8'($urandom));
   endfunction
 
-  logic [7:0] expected_payload [MAX_LINES][$];
-
-  // LINK STREAM
-  logic [35:0] stream [$];               // mark, word type, word
-  logic [35:0] lower_slots [$];
-  logic [35:0] upper_slots [$];
-  bit streaming = 0;
-  int slot_count = 0;
-
-  function automatic logic [31:0] header(input logic [5:0] data_type, input logic [15:0] field);
-    logic [7:0] di;
-    di = {2'b00, data_type};
-    return {2'b00, header_ecc({field, di}), field, di};
-  endfunction
-
-  function automatic void push_short(input logic [5:0] data_type, input logic [15:0] field);
-    stream.push_back({MARK_NONE, WORD_HEADER, header(data_type, field)});
-  endfunction
-
-  function automatic void push_line(input int line);
+  // A random packet of the mix. Converted types mostly get whole groups.
+  function automatic void random_packet();
     logic [7:0] bytes [$];
-    logic [15:0] crc;
-    logic [1:0] mark;
-    raw12_payload(line, bytes);
-    crc = CRC_SEED;
-    foreach (bytes[i])
-      crc = crc_byte(crc, bytes[i]);
-    bytes.push_back(crc[7:0]);
-    bytes.push_back(crc[15:8]);
-    while (bytes.size() % 4 != 0)
-      bytes.push_back(8'h00);
-    mark = line == 0 ? MARK_FIRST : MARK_NONE;
-    stream.push_back({mark, WORD_HEADER, header(DT_RAW12, 16'(INPUT_LINE_BYTES))});
-    for (int index = 0; index < bytes.size(); index += 4) begin
-      mark = line == lines_sent - 1 && index + 4 == bytes.size() ? MARK_LAST : MARK_NONE;
-      stream.push_back({mark, WORD_DATA, bytes[index+3], bytes[index+2], bytes[index+1], bytes[index]});
-    end
-  endfunction
-
-  // Each run of 16 slots starts with its busy slots, and every 128th slot
-  // is an align pair, which is one of them.
-  function automatic void push_slot();
-    logic [35:0] lower_word;
-    logic [35:0] upper_word;
-    lower_word = {MARK_NONE, WORD_IDLE, 32'h0};
-    upper_word = {MARK_NONE, WORD_IDLE, 32'h0};
-    if (slot_count % ALIGN_SPACING == 0) begin
-      lower_word = {MARK_NONE, WORD_ALIGN, 32'h0};
-      upper_word = {MARK_NONE, WORD_ALIGN, 32'h0};
-    end else if (slot_count % 16 < busy_slots && stream.size() > 0) begin
-      lower_word = stream.pop_front();
-      if (stream.size() > 0)
-        upper_word = stream.pop_front();
-      else
-        // pause after a packet that ends on the lower link
-        upper_word = {MARK_NONE, WORD_DATA, 32'h5A5A_5A5A};
-    end
-    slot_count++;
-    lower_slots.push_back(lower_word);
-    upper_slots.push_back(upper_word);
-  endfunction
-
-  always @(posedge link0_clk)
-    if (streaming)
-      while (lower_slots.size() < LOOKAHEAD)
-        push_slot();
-
-  // LINK DRIVERS
-  longint input_first_cycle = -1;
-  longint input_last_cycle = -1;
-
-  function automatic void note_mark(input logic [1:0] mark);
-    if (mark == MARK_FIRST)
-      input_first_cycle = core_cycle;
-    if (mark == MARK_LAST)
-      input_last_cycle = core_cycle;
-  endfunction
-
-  always @(negedge link0_clk) begin
-    logic [35:0] slot;
-    slot = {MARK_NONE, WORD_IDLE, 32'h0};
-    if (lower_slots.size() > 0)
-      slot = lower_slots.pop_front();
-    link0_type <= slot[33:32];
-    link0_data <= slot[31:0];
-    note_mark(slot[35:34]);
-  end
-
-  always @(negedge link1_clk) begin
-    logic [35:0] slot;
-    slot = {MARK_NONE, WORD_IDLE, 32'h0};
-    if (upper_slots.size() > 0)
-      slot = upper_slots.pop_front();
-    link1_type <= slot[33:32];
-    link1_data <= slot[31:0];
-    note_mark(slot[35:34]);
-  end
-
-  // PPI RECEIVER
-  logic [7:0] packet [$];
-  int packet_length = 0;                 // 0 until the header is in
-  bit received [MAX_LINES];
-  int intact_lines = 0;
-  int long_packets = 0;
-  int frame_starts = 0;
-  int frame_ends = 0;
-  int ecc_faults = 0;
-  int crc_faults = 0;
-  int format_faults = 0;
-  int payload_faults = 0;
-  int cut_bursts = 0;
-  longint output_bytes = 0;
-  longint output_first_cycle = -1;
-  longint output_last_cycle = -1;
-
-  function automatic bit payload_matches(input int line);
-    for (int i = 0; i < output_line_bytes; i++)
-      if (packet[4 + i] !== expected_payload[line][i])
-        return 0;
-    return 1;
-  endfunction
-
-  function automatic void finish_packet();
     logic [5:0] data_type;
-    logic [15:0] word_count;
-    logic [15:0] crc;
-    data_type = packet[0][5:0];
-    word_count = {packet[2], packet[1]};
-    if (packet[3][5:0] != header_ecc({packet[2], packet[1], packet[0]}))
-      ecc_faults++;
-    if (packet_length == 4) begin
-      if (data_type == DT_FS)
-        frame_starts++;
-      if (data_type == DT_FE)
-        frame_ends++;
-      return;
-    end
-
-    // The output rate runs from the end of the first long packet to the end
-    // of the last, so that the wait for the first line is left out.
-    long_packets++;
-    if (output_first_cycle < 0)
-      output_first_cycle = core_cycle;
+    int choice;
+    int length;
+    int end_kind;
+    int depth;
+    choice = $urandom_range(0, 99);
+    if (choice < 8)
+      data_type = DT_FS;
+    else if (choice < 14)
+      data_type = DT_FE;
+    else if (choice < 22)
+      data_type = $urandom_range(0, 1) ? DT_LS : DT_LE;
+    else if (choice < 27)
+      data_type = 6'($urandom_range(4, 15));
+    else if (choice < 60)
+      data_type = 6'(DT_RAW8 + $urandom_range(0, 4));
+    else if (choice < 75)
+      data_type = $urandom_range(0, 1) ? DT_YUV422_8 : DT_YUV422_10;
     else
-      output_bytes += word_count;
-    output_last_cycle = core_cycle;
-
-    crc = CRC_SEED;
-    for (int i = 4; i < packet_length - 2; i++)
-      crc = crc_byte(crc, packet[i]);
-    if (crc != {packet[packet_length - 1], packet[packet_length - 2]}) begin
-      crc_faults++;
+      data_type = $urandom_range(0, 1) ? 6'h12 : 6'(6'h30 + $urandom_range(0, 7));
+    if (data_type < 6'h10) begin
+      bytes.delete();
+      add_packet({2'($urandom), data_type}, 16'($urandom), END_GOOD, 0, bytes);
       return;
     end
-    if (data_type != output_type || word_count != output_line_bytes) begin
-      format_faults++;
-      return;
-    end
+    depth = type_depth(data_type);
+    length = $urandom_range(0, 3) == 0 ? $urandom_range(0, 24) : $urandom_range(0, 160);
+    if (depth != 0 && $urandom_range(0, 7) != 0)
+      length = length / group_of(depth) * group_of(depth);
+    // a widening conversion of this length overflows the 16-bit count
+    if (depth == 1 && $urandom_range(0, 150) == 0)
+      length = 40000;
+    end_kind = END_GOOD;
+    choice = $urandom_range(0, 9);
+    if (choice == 0)
+      end_kind = END_CRC;
+    if (choice == 1)
+      end_kind = END_ABORT;
+    random_bytes(length, bytes);
+    add_packet({2'($urandom), data_type}, 16'(length), end_kind, $urandom_range(0, (length + 7) / 8), bytes);
+  endfunction
 
-    // lines leave in order, but a lost line must not hide the ones after it
-    for (int line = 0; line < lines_sent; line++)
-      if (!received[line] && payload_matches(line)) begin
-        received[line] = 1;
-        intact_lines++;
-        return;
+  // CASES
+  task automatic run_rate(input bit convert);
+    logic [7:0] bytes [$];
+    raw_depth = convert ? 3'd2 : 3'd3;
+    bytes.delete();
+    add_packet({2'b00, DT_FS}, 16'd1, END_GOOD, 0, bytes);
+    for (int line = 0; line < lines_sent; line++) begin
+      raw12_line(line, bytes);
+      add_packet({2'b00, DT_RAW12}, 16'(INPUT_LINE_BYTES), END_GOOD, 0, bytes);
+    end
+    bytes.delete();
+    add_packet({2'b00, DT_FE}, 16'd1, END_GOOD, 0, bytes);
+    build_tokens(0);
+    beat_model = 1;
+    last_beat = token_beat[$];
+    feed_all();
+  endtask
+
+  // Pass-through long packets of 0 to 40 bytes back to back, one token a
+  // cycle, each header on the end before it.
+  task automatic run_short();
+    logic [7:0] bytes [$];
+    int length;
+    bytes.delete();
+    add_packet({2'b00, DT_FS}, 16'd1, END_GOOD, 0, bytes);
+    for (int p = 0; p < 400; p++) begin
+      length = p < 41 ? p : $urandom_range(0, 40);
+      random_bytes(length, bytes);
+      add_packet({2'($urandom), $urandom_range(0, 1) ? DT_RAW12 : 6'h30}, 16'(length),
+                 $urandom_range(0, 7) == 0 ? END_CRC : END_GOOD, 0, bytes);
+    end
+    build_tokens(0);
+    feed_all();
+  endtask
+
+  // Tokens of the packets added since the last segment only.
+  function automatic void build_segment_tokens();
+    logic [7:0]  keep_di [$];
+    logic [15:0] keep_field [$];
+    int          keep_end [$];
+    int          keep_cut [$];
+    int          keep_start [$];
+    keep_di = packet_di;
+    keep_field = packet_field;
+    keep_end = packet_end;
+    keep_cut = packet_cut;
+    keep_start = packet_start;
+    packet_di = keep_di[first_of_segment:$];
+    packet_field = keep_field[first_of_segment:$];
+    packet_end = keep_end[first_of_segment:$];
+    packet_cut = keep_cut[first_of_segment:$];
+    packet_start = keep_start[first_of_segment:$];
+    build_tokens(1);
+    packet_di = keep_di;
+    packet_field = keep_field;
+    packet_end = keep_end;
+    packet_cut = keep_cut;
+    packet_start = keep_start;
+  endfunction
+
+  bit mark_clear = 0;
+  int first_of_segment = 0;
+
+  task automatic run_mix();
+    int segments;
+    int packets;
+    segments = 6;
+    feed_gap = $urandom_range(0, 1) ? 0 : $urandom_range(5, 50);
+    stall = $urandom_range(0, 2) == 0 ? 0 : $urandom_range(5, 60);
+    for (int s = 0; s < segments; s++) begin
+      // configuration only while the unit is idle, so every FS of the
+      // segment takes this one
+      vc_map = 8'($urandom);
+      lsle_enable = 1'($urandom);
+      raw_depth = 3'($urandom_range(0, 7));
+      yuv_depth = 2'($urandom_range(0, 3));
+      if (s > 0 && $urandom_range(0, 2) == 0) begin
+        if ($urandom_range(0, 1)) begin
+          clear = 1;
+          wait_cycles(1);
+          clear = 0;
+        end else begin
+          enable = 0;
+          wait_cycles(3);
+          enable = 1;
+        end
+        mark_clear = 1;
       end
-    payload_faults++;
-  endfunction
-
-  // Lane n carries bytes n and n+4 of each word.
-  function automatic void take_word(input logic [63:0] data);
-    for (int j = 0; j < 8; j++) begin
-      if (packet_length > 0 && packet.size() == packet_length)
-        return;
-      packet.push_back(j < 4 ? data[16 * j +: 8] : data[16 * (j - 4) + 8 +: 8]);
-      if (packet.size() == 4)
-        packet_length = packet[0][5:0] >= 6'h10 ? 4 + int'({packet[2], packet[1]}) + 2 : 4;
-      if (packet_length > 0 && packet.size() == packet_length)
-        finish_packet();
+      first_of_segment = packet_di.size();
+      packets = $urandom_range(20, 60);
+      for (int p = 0; p < packets; p++)
+        random_packet();
+      if (mark_clear && first_of_segment < packet_di.size())
+        packet_cleared[first_of_segment] = 1;
+      mark_clear = 0;
+      build_segment_tokens();
+      feed_all();
     end
-  endfunction
-
-  // PHY MODEL
-  logic request_before = 0;
-  longint rise_cycle = 0;
-  longint fall_cycle = -1000;
-  int port_idle = 0;
-
-  always @(negedge core_clk) begin
-    logic ready;
-    if (ppi0_request && !request_before) begin
-      rise_cycle = core_cycle;
-      packet.delete();
-      packet_length = 0;
-    end
-    if (!ppi0_request && request_before) begin
-      fall_cycle = core_cycle;
-      if (packet_length == 0 || packet.size() != packet_length)
-        cut_bursts++;
-    end
-
-    if (ready_held)
-      ready = ppi0_request;
-    else
-      ready = ppi0_request && core_cycle >= rise_cycle + READY_DELAY && core_cycle >= fall_cycle + BURST_GAP;
-    ppi0_ready <= ready;
-    if (ppi0_request && ready)
-      take_word(ppi0_data);
-
-    port_idle = ppi0_request ? 0 : port_idle + 1;
-    request_before = ppi0_request;
-  end
+  endtask
 
   // TEST
   initial begin
-    string ready_mode;
     string reasons;
-    logic [31:0] value;
-    logic [31:0] counters [2][6];
-    logic [31:0] misalignments;
     real input_rate;
     real output_rate;
-    real output_in_input_bytes;
-    longint input_cycles;
-    longint output_cycles;
+    int input_tokens;
 
-    // SETTINGS
     void'($value$plusargs("case=%s", run_case));
+    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lines=%d", lines_sent));
     void'($value$plusargs("busy=%d", busy_slots));
-    ready_mode = "phy";
-    void'($value$plusargs("ready=%s", ready_mode));
-    ready_held = ready_mode == "held";
-    if (lines_sent < 1 || lines_sent > MAX_LINES)
-      stop_with($sformatf("+lines=%0d is outside 1 to %0d", lines_sent, MAX_LINES));
-    if (busy_slots < 2 || busy_slots > 11)
-      stop_with($sformatf("+busy=%0d is outside 2 to 11 slots of 16", busy_slots));
-    // +expect_lines=N changes the expected count, which shows the check failing
-    expected_lines = lines_sent;
-    void'($value$plusargs("expect_lines=%d", expected_lines));
-    if (run_case == "convert") begin
-      raw_depth = 3'd2;
-      output_type = DT_RAW10;
-      output_line_bytes = LINE_PIXELS * 5 / 4;
-      for (int line = 0; line < lines_sent; line++)
-        raw10_payload(line, expected_payload[line]);
-    end else if (run_case == "passthrough") begin
-      raw_depth = 3'd3;
-      output_type = DT_RAW12;
-      output_line_bytes = INPUT_LINE_BYTES;
-      for (int line = 0; line < lines_sent; line++)
-        raw12_payload(line, expected_payload[line]);
-    end else
-      stop_with($sformatf("unknown case %s", run_case));
-    $display("case %s: %0d lines of %0d-pixel RAW12 to %s on links 0 and 1 bonded, %0d of 16 slots busy, ready %s",
-             run_case, lines_sent, LINE_PIXELS, output_type == DT_RAW10 ? "RAW10" : "RAW12", busy_slots,
-             ready_held ? "held high while requested" : "16 cycles after request, 28 after a burst");
+    void'($urandom(seed));
+    if (busy_slots < 2 || busy_slots > 11) begin
+      $display("GEARBOX RATE FAIL: +busy=%0d is outside 2 to 11 slots of 16", busy_slots);
+      $finish;
+    end
 
-    // RESET
-    #200;
-    @(negedge ahb_hclk);
-    link_rst_n = 1;
-    core_rst_n = 1;
-    ahb_hresetn = 1;
-    repeat (20) @(negedge ahb_hclk);
-    reg_read(12'h000, value);
-    if (value != 32'h4353_4932)
-      stop_with($sformatf("ID reads %08h", value));
+    repeat (3) @(negedge clk);
+    rst_n = 1;
+    enable = 1;
+    repeat (3) @(negedge clk);
 
-    // CONFIGURATION
-    // Bonding is applied only while both links are disabled.
-    reg_write(12'h004, 32'h0000_0010);
-    wait_status(32'h0000_0011, 32'h0000_0001, "pair 0 bonded");
-    reg_write(12'h020, {8'h00, 8'hE4, 6'b0, 2'b00, 1'b0, raw_depth, 4'b0001});
-    reg_write(12'h030, {8'h00, 8'hE4, 6'b0, 2'b00, 1'b0, raw_depth, 4'b0001});
-    reg_write(12'h004, 32'h0000_0011);
-    wait_status(32'h0000_0011, 32'h0000_0001, "the configuration transfer done");
-
-    // STREAM
-    // Two align pairs pass before the frame, so that the pair is aligned
-    // when the FS arrives. The FS goes alone, so the lines start on link 0.
-    streaming = 1;
-    wait (slot_count > 2 * ALIGN_SPACING + 8);
-    push_short(DT_FS, 16'd1);
-    wait (stream.size() == 0);
-    for (int line = 0; line < lines_sent; line++)
-      push_line(line);
-    push_short(DT_FE, 16'd1);
-    wait (input_last_cycle >= 0);
-    while (!(intact_lines >= lines_sent && port_idle >= 200) && port_idle < 5000)
-      @(posedge core_clk);
-
-    // COUNTERS
-    // A counter read shows the value of up to about 20 core cycles earlier.
-    repeat (100) @(posedge core_clk);
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 6; c++)
-        reg_read(12'h100 + 12'(32 * k + 4 * c), counters[k][c]);
-    reg_read(12'h180, misalignments);
-    for (int k = 0; k < 2; k++)
-      $display("link %0d counters: corrected %0d, bad header %0d, CRC %0d, malformed %0d, dropped %0d, overflow %0d",
-               k, counters[k][0], counters[k][1], counters[k][2], counters[k][3], counters[k][4], counters[k][5]);
-    $display("pair 0 misalignments %0d", misalignments);
-    $display("port 0 received %0d FS, %0d FE and %0d long packets", frame_starts, frame_ends, long_packets);
-    $display("port 0 faults: %0d CRC, %0d type or length, %0d payload, %0d header ECC, %0d bursts cut short",
-             crc_faults, format_faults, payload_faults, ecc_faults, cut_bursts);
-
-    // FIGURES
-    input_cycles = input_last_cycle - input_first_cycle + 1;
-    input_rate = real'(lines_sent * INPUT_LINE_BYTES) / real'(input_cycles);
-    output_cycles = output_last_cycle - output_first_cycle;
-    output_rate = long_packets < 2 ? 0.0 : real'(output_bytes) / real'(output_cycles);
-    output_in_input_bytes = output_rate * real'(INPUT_LINE_BYTES) / real'(output_line_bytes);
-    $display("input %0d payload bytes in %0d core cycles", lines_sent * INPUT_LINE_BYTES, input_cycles);
-    $display("output %0d payload bytes after the first line in %0d core cycles", output_bytes,
-             long_packets < 2 ? 0 : output_cycles);
-    $display("FIGURE gearbox_rate_lines %0d of %0d", intact_lines, expected_lines);
-    $display("FIGURE gearbox_rate_input %0.2f bytes per core cycle", input_rate);
-    $display("FIGURE gearbox_rate_output %0.2f bytes per core cycle (%0.2f input bytes per core cycle)", output_rate,
-             output_in_input_bytes);
+    if (run_case == "convert" || run_case == "passthrough") begin
+      $display("case %s: %0d lines of %0d-pixel RAW12 to %s from a bonded pair, %0d of 16 slots busy", run_case,
+               lines_sent, LINE_PIXELS, run_case == "convert" ? "RAW10" : "RAW12", busy_slots);
+      run_rate(run_case == "convert");
+    end else if (run_case == "short") begin
+      $display("case short: pass-through long packets of 0 to 40 bytes back to back, one token a cycle");
+      run_short();
+    end else if (run_case == "mix") begin
+      $display("case mix, seed %0d", seed);
+      run_mix();
+    end else begin
+      $display("GEARBOX RATE FAIL: unknown case %s", run_case);
+      $finish;
+    end
+    input_tokens = tokens_taken;
 
     // VERDICT
     reasons = "";
-    if (intact_lines != expected_lines)
-      reasons = {reasons, $sformatf("; %0d of %0d lines came out intact", intact_lines, expected_lines)};
-    for (int k = 0; k < 2; k++) begin
-      if (counters[k][ERROR_DROPPED] != 0 || counters[k][ERROR_OVERFLOW] != 0)
-        reasons = {reasons, $sformatf("; link %0d counted %0d dropped lines and %0d FIFO overflows", k,
-                                      counters[k][ERROR_DROPPED], counters[k][ERROR_OVERFLOW])};
-      if (counters[k][ERROR_CORRECTED] != 0 || counters[k][ERROR_HEADER] != 0 || counters[k][ERROR_CRC] != 0
-          || counters[k][ERROR_MALFORMED] != 0)
-        reasons = {reasons, $sformatf("; link %0d counted header, CRC or malformed packet errors", k)};
+    if (cycle >= CYCLE_LIMIT)
+      reasons = {reasons, "; the stream did not drain"};
+    if (out_packets != expected_head.size())
+      reasons = {reasons, $sformatf("; %0d packets out, reference %0d", out_packets, expected_head.size())};
+    if (open_packet)
+      reasons = {reasons, "; a packet was left open"};
+    if (malformed_seen != expected_malformed)
+      reasons = {reasons, $sformatf("; %0d malformed pulses, reference %0d", malformed_seen, expected_malformed)};
+    if (fault_count != 0)
+      reasons = {reasons, $sformatf("; %0d faults", fault_count)};
+    $display("%0d tokens in, %0d tokens out, %0d packets out, %0d malformed", input_tokens, out_tokens, out_packets,
+             malformed_seen);
+    $display("reference: %0d converted, %0d aborted, %0d LS or LE dropped, %0d dropped waiting for an FS",
+             converted_packets, aborted_packets, line_marks_dropped, waiting_dropped);
+    if (beat_model) begin
+      input_rate = real'(lines_sent * INPUT_LINE_BYTES) / real'(cycle);
+      output_rate = real'(out_byte_total) / real'(last_out_cycle - first_out_cycle + 1);
+      $display("FIGURE gearbox_rate_fifo_peak %0d of %0d beats", fifo_peak, FIFO_BEATS);
+      $display("FIGURE gearbox_rate_output %0.2f bytes per cycle", output_rate);
+      if (fifo_overflows != 0)
+        reasons = {reasons, $sformatf("; %0d beats lost at the link FIFO", fifo_overflows)};
     end
-    if (misalignments != 0)
-      reasons = {reasons, $sformatf("; pair 0 counted %0d misalignments", misalignments)};
-    if (crc_faults != 0 || format_faults != 0 || payload_faults != 0 || ecc_faults != 0 || cut_bursts != 0)
-      reasons = {reasons, "; port 0 sent faulty packets"};
+    if (run_case == "short") begin
+      $display("FIGURE gearbox_rate_short_in_ready_low %0d cycles", in_ready_low);
+      if (in_ready_low != 0)
+        reasons = {reasons, $sformatf("; in_ready low in %0d cycles", in_ready_low)};
+      if (out_tokens != input_tokens)
+        reasons = {reasons, $sformatf("; %0d output tokens for %0d input tokens", out_tokens, input_tokens)};
+    end
     if (reasons == "")
-      $display("GEARBOX RATE PASS: case %s, %0d of %0d lines", run_case, intact_lines, expected_lines);
+      $display("GEARBOX RATE PASS: case %s", run_case);
     else
       $display("GEARBOX RATE FAIL: case %s%s", run_case, reasons);
     $finish;
@@ -514,8 +815,8 @@ module gearbox_rate_tb;
 
   // WATCHDOG
   initial begin
-    #2ms;
-    $display("GEARBOX RATE FAIL: watchdog at %0t with %0d of %0d lines", $realtime, intact_lines, expected_lines);
+    #10ms;
+    $display("GEARBOX RATE FAIL: watchdog at %0t", $realtime);
     $finish;
   end
 
