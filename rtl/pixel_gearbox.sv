@@ -94,6 +94,7 @@ module pixel_gearbox (
   logic        accept;
   logic [2:0]  kept_valid;
   logic [2:0]  entry_load;
+  logic [1:0]  entry_move;
 
   assign in_ready = !entry_valid[2];
   assign accept = in_valid && !entry_valid[2] && !flush;
@@ -101,6 +102,11 @@ module pixel_gearbox (
   assign entry_load[0] = accept && !kept_valid[0];
   assign entry_load[1] = accept && kept_valid[0] && !kept_valid[1];
   assign entry_load[2] = accept && kept_valid[1];
+
+  // take is the latest signal here, so it joins each enable at the last
+  // gate.
+  assign entry_move[0] = take || (accept && !entry_valid[0]);
+  assign entry_move[1] = take || (accept && entry_valid[0] && !entry_valid[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +122,7 @@ module pixel_gearbox (
   // chosen by the valid bit behind it, and take only enables the load.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (take || entry_load[i]) begin
+      if (entry_move[i]) begin
         entry_count[i] <= entry_valid[i+1] ? entry_count[i+1] : in_count;
         entry_data[i] <= entry_valid[i+1] ? entry_data[i+1] : in_data;
         entry_last[i] <= entry_valid[i+1] ? entry_last[i+1] : in_last;
@@ -190,7 +196,7 @@ module pixel_gearbox (
   logic [7:0]  head_di;
 
   always_ff @(posedge gated_clk) begin
-    if (take || entry_load[0]) begin
+    if (entry_move[0]) begin
       head_flags <= type_flags(entry_valid[1] ? entry_head_data[1][5:0] : in_head_data[5:0]);
     end
   end
@@ -273,11 +279,13 @@ module pixel_gearbox (
   logic         next_data;
   logic         group_ready;
   logic         first_done;
+  logic         first_empty;
 
   assign window = {entry_data[1], entry_data[0]};
   assign extracted = 120'(window >> {offset, 3'b000});
   assign second_group = 64'(extracted >> {packet_group[2:0], 3'b000});
   assign avail_first = entry_count[0] - {1'b0, offset};
+  assign first_empty = entry_count[0] == {1'b0, offset};
   assign first_full = entry_count[0][3];
   assign final_bytes = entry_last[0] || !first_full;
   assign bytes_live = packet_open && !packet_drop && !entry_abort[0];
@@ -308,7 +316,9 @@ module pixel_gearbox (
   logic last_fits;
 
   assign last_fits = pair_cut ? {2'b00, fill_ahead} + {packet_out_group, 1'b0} <= 5'd8 : {1'b0, fill_ahead} + packet_out_group <= 4'd8;
-  assign first_done = avail_first <= cut_bytes;
+  // Both widths are compared ahead of the pair decision, which arrives
+  // last.
+  assign first_done = pair_cut ? avail_first <= {packet_group, 1'b0} : avail_first <= packet_group;
   assign advanced_offset = offset + cut_bytes[2:0];
   assign spill_offset = {1'b0, advanced_offset - entry_count[0][2:0]} < entry_count[1] ? advanced_offset - entry_count[0][2:0] : entry_count[1][2:0];
 
@@ -341,7 +351,7 @@ module pixel_gearbox (
     ending_next = 1'b0;
     offset_next = 3'd0;
     if (entry_valid[0]) begin
-      if (packet_ending || !bytes_live || avail_first == 4'd0) begin
+      if (packet_ending || !bytes_live || first_empty) begin
         take = 1'b1;
         item_count = 4'd0;
       end else if (group_ready) begin
@@ -409,7 +419,7 @@ module pixel_gearbox (
         offset <= offset_next;
         packet_ending <= ending_next;
         if (emit) begin
-          fill_ahead <= item_flush || item_end || item_head ? 3'd0 : fill_ahead + item_bytes[2:0];
+          fill_ahead <= item_flush || end_taken || head_taken ? 3'd0 : fill_ahead + item_bytes[2:0];
         end
         if (head_taken) begin
           packet_open <= head_long;
@@ -501,7 +511,7 @@ module pixel_gearbox (
     if (advance) begin
       packed_data <= item_pair ? pair_converted : {56'h0, converted};
       packed_count <= item_bytes;
-      packed_flush <= item_flush || item_end || item_head;
+      packed_flush <= item_flush || end_taken || head_taken;
       packed_end <= item_end;
       packed_abort <= entry_abort[0];
       packed_crc_bad <= entry_crc_bad[0];
