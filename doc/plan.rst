@@ -60,18 +60,20 @@ Unit           Cycles for one packet                         Cycles over T
 link_ingress   W, one word a cycle                           none
 deskew         W, or W/2 beats on a bonded pair              none
 depacketizer   the larger of its beats and T                 none
-pixel_gearbox  the head, one cut a cycle, the tail           0 or 1
+pixel_gearbox  one cut a cycle, the end and header with it   0 or 1
 pool_writer    one entry per data token or end               none
 line_buffer    one entry a cycle, the end one more cycle     0 or 1
 =============  ============================================  =============
 
 The depacketizer puts both tokens of a word (an abort and a head) into
 its output queue in the same cycle, and it brings each head's group
-count, so the gearbox takes a converted head in one cycle. The gearbox's
-last cut of a packet flushes the output when the bytes left over fit in
-one token. Only a last cut that leaves 9 to 15 bytes costs one more
-cycle, for a second token. The line buffer writes the last word and then
-keeps the entry a cycle for the descriptor, so that the descriptor
+count, so the gearbox sets up a converted packet in the cycle in which it
+takes the header, together with the end of the packet before. The
+gearbox's last cut of a packet flushes the output when the bytes left
+over fit in one token. Only a last cut that leaves 9 to 15 bytes costs
+one more cycle, for a second token, which then carries the end and the
+next header. The line buffer writes the last word and then keeps the
+entry a cycle for the descriptor, so that the descriptor
 follows the pool write, which costs nothing when the end is a tail of
 its own.
 

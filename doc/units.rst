@@ -636,7 +636,7 @@ pixel_gearbox
 
 Each link's gearbox sits between its depacketizer and its line buffer
 writer. It drops every packet until the link's first FS and drops input
-LS and LE. It maps the VC of every head and converts the payload of RAW8
+LS and LE. It maps the VC of every header and converts the payload of RAW8
 to RAW16 and YUV422 packets one or two groups of four samples a cycle.
 Two groups are cut when the offset plus both groups stays within 15
 bytes of the first two queue entries, so that at most one entry leaves
@@ -648,10 +648,10 @@ is known only after the item ahead has merged. A packet
 that is not converted takes the same path with the 16-bit layout on both
 sides, which leaves its bytes unchanged, at 8 bytes a cycle. The VC map
 and the depth fields are latched when an FS leaves the input queue, and
-that FS is already mapped with the new map. The FS head also carries the
-link's LS/LE enable in data bit 24, sampled in the same cycle, which the
-line buffer passes to the scheduler with the frame start. ``raw_depth`` values 6 and 7
-and ``yuv_depth`` value 3 act as 0.
+that FS is already mapped with the new map. The FS header also carries
+the link's LS/LE enable in ``head_data`` bit 24, sampled in the same
+cycle, which the line buffer passes to the scheduler with the frame
+start. ``raw_depth`` values 6 and 7 and ``yuv_depth`` value 3 act as 0.
 
 =====  ============  ==========================================================
 Cycle  Register      Work
@@ -660,34 +660,44 @@ Cycle  Register      Work
 1      conversion    one or two groups cut from the first two entries at the
                      byte offset, each unpacked to four 16-bit samples
                      aligned to the most significant bit and packed at the
-                     output depth, or the head with its output DI and word
-                     count
+                     output depth, and, in the cycle in which the entry is
+                     taken, its end and its header with the output DI and
+                     word count
 2      output        groups appended behind the bytes left over, and an
-                     8-byte token, or the packet's last bytes, loaded for
-                     the line buffer
+                     8-byte token, or the packet's last bytes with its end,
+                     loaded for the line buffer together with any header
 =====  ============  ==========================================================
 
 A token that finds the unit empty reaches the output register two cycles
-after it enters the queue, a converted head included. The head's output
-word count is the group count that the depacketizer brings in [37:24],
-scaled by the output group size in the cycle in which the head is taken.
-A packet to convert is dropped whole with one ``error_malformed`` pulse
+after it enters the queue. The bytes of an entry are cut with the
+settings of the open packet. In the cycle in which the entry is taken,
+its end closes that packet and its header sets up the next one, so a
+header or an end costs no cycle of its own. The header type is decoded
+when the entry moves to the head of the queue. The header's output word
+count is the group count that the depacketizer brings in [37:24], scaled
+by the output group size in the cycle in which the header is taken. A
+packet to convert is dropped whole with one ``error_malformed`` pulse
 when [38] shows a word count that is not a whole number of input groups,
-or when the converted count would exceed 65,535 bytes. The cut that
-empties a last token, or the packet's last data token with the tail
-already queued behind it, also flushes the output when the bytes left
-over fit in one token. Otherwise a full token leaves first and an empty
-last item in the next cycle writes the rest, so a last token then costs
-one more cycle, and so does a tail that finds bytes left over. A tail
-that finds none goes straight on. A tail with ``abort`` set is passed on without a
-partial token, so an aborted packet goes out as its head, some of its
-full 8-byte tokens in order, and the tail.
+or when the converted count would exceed 65,535 bytes. A dropped packet
+leaves nothing at the output, neither its header nor its end.
+
+The cut that empties a packet's last bytes (a token with ``last``, or
+with fewer than 8 bytes) also flushes the output when the bytes left over
+and the new ones fit in one token. When they don't fit on a token with
+``last``, a full token leaves first and the entry stays for one more
+cycle, in which its end and header go out with the rest. This is the
+only extra cycle, and only a conversion can need it. An end on a token
+without bytes writes the bytes left over in one token with the end. A
+stream of packets passed unchanged therefore gives exactly one output
+token for each input token. An end with ``abort`` drops the bytes left
+over and goes out without bytes, so an aborted packet goes out as its
+header, some of its tokens in order, and the end.
 
 The whole pipeline moves in cycles in which the output register is free
 or taken, so ``out_ready`` enables every pipeline register and the line
 buffer drives it from registers. ``in_ready`` comes from a register. A
 ``clear``, or ``enable`` low, empties the unit at once, the output
-register included, and no tail is sent for a packet that was cut, because
+register included, and no end is sent for a packet that was cut, because
 the line buffer discards its open packet on the same ``clear``. The
 datapath registers run on one ``clock_gate`` that stops while the link
 is disabled.
