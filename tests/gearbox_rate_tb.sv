@@ -301,7 +301,7 @@ module gearbox_rate_tb;
   // arrives, for the rate cases.
   token_t tokens [$];
   int     token_beat [$];
-  bit     ride_end = 1;                  // end on the last bytes when the link word allows it
+  bit     ride_end = 1;                  // end on the last bytes, in random shapes
   bit     ride_head = 1;                 // a header rides on the end before it
 
   function automatic token_t empty_token();
@@ -413,11 +413,12 @@ module gearbox_rate_tb;
   int next_beat = 0;
   int last_beat = 0;
   int slot = 0;
+  int feed_start = 0;
   int fifo_overflows = 0;
   int fifo_peak = 0;
 
   function automatic void arrive_beats();
-    while (slot * 4 <= cycle * 5) begin
+    while (slot * 4 <= (cycle - feed_start) * 5) begin
       if (slot % ALIGN_SPACING != 0 && slot % 16 < busy_slots && next_beat <= last_beat) begin
         if (beat_fifo.size() >= FIFO_BEATS)
           fifo_overflows++;
@@ -561,8 +562,10 @@ module gearbox_rate_tb;
   task automatic feed_all();
     build_reference();
     next_token = 0;
+    feed_start = cycle;
     feeding = 1;
-    while (next_token < tokens.size() && cycle < CYCLE_LIMIT)
+    // a lost beat leaves its tokens unoffered, so the feed stops there
+    while (next_token < tokens.size() && cycle < CYCLE_LIMIT && fifo_overflows == 0)
       @(negedge clk);
     feeding = 0;
     wait_cycles(40);
@@ -740,7 +743,6 @@ module gearbox_rate_tb;
   // TEST
   initial begin
     string reasons;
-    real input_rate;
     real output_rate;
     int input_tokens;
 
@@ -777,7 +779,7 @@ module gearbox_rate_tb;
 
     // VERDICT
     reasons = "";
-    if (cycle >= CYCLE_LIMIT)
+    if (next_token < tokens.size() && fifo_overflows == 0)
       reasons = {reasons, "; the stream did not drain"};
     if (out_packets != expected_head.size())
       reasons = {reasons, $sformatf("; %0d packets out, reference %0d", out_packets, expected_head.size())};
@@ -792,7 +794,6 @@ module gearbox_rate_tb;
     $display("reference: %0d converted, %0d aborted, %0d LS or LE dropped, %0d dropped waiting for an FS",
              converted_packets, aborted_packets, line_marks_dropped, waiting_dropped);
     if (beat_model) begin
-      input_rate = real'(lines_sent * INPUT_LINE_BYTES) / real'(cycle);
       output_rate = real'(out_byte_total) / real'(last_out_cycle - first_out_cycle + 1);
       $display("FIGURE gearbox_rate_fifo_peak %0d of %0d beats", fifo_peak, FIFO_BEATS);
       $display("FIGURE gearbox_rate_output %0.2f bytes per cycle", output_rate);
