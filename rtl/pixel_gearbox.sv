@@ -316,6 +316,7 @@ module pixel_gearbox (
   logic last_fits;
 
   assign last_fits = pair_cut ? {2'b00, fill_ahead} + {packet_out_group, 1'b0} <= 5'd8 : {1'b0, fill_ahead} + packet_out_group <= 4'd8;
+
   // Both widths are compared ahead of the pair decision, which arrives
   // last.
   assign first_done = pair_cut ? avail_first <= {packet_group, 1'b0} : avail_first <= packet_group;
