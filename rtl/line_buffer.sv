@@ -9,16 +9,22 @@ module line_buffer
   input  logic [1:0]  clear,
   input  logic        in0_valid,
   output logic        in0_ready,
-  input  logic [1:0]  in0_kind,
-  input  logic [63:0] in0_data,
   input  logic [3:0]  in0_count,
+  input  logic [63:0] in0_data,
+  input  logic        in0_last,
+  input  logic        in0_abort,
   input  logic        in0_crc_bad,
+  input  logic        in0_head,
+  input  logic [24:0] in0_head_data,
   input  logic        in1_valid,
   output logic        in1_ready,
-  input  logic [1:0]  in1_kind,
-  input  logic [63:0] in1_data,
   input  logic [3:0]  in1_count,
+  input  logic [63:0] in1_data,
+  input  logic        in1_last,
+  input  logic        in1_abort,
   input  logic        in1_crc_bad,
+  input  logic        in1_head,
+  input  logic [24:0] in1_head_data,
   output logic [1:0]  error_dropped,
   output logic        pool_empty,
   output logic        descriptor_valid,
@@ -68,63 +74,70 @@ module line_buffer
   logic [1:0]  entry_valid;
   logic [1:0]  entry_write;
   logic [1:0]  entry_commit;
-  logic [1:0]  entry_short;
   logic [1:0]  entry_abort;
+  logic [1:0]  entry_short;
+  logic [1:0]  entry_over_limit;
   logic [1:0]  entry_pop;
   logic [1:0]  writer_empty;
   logic [3:0]  entry_word [2];
   logic [3:0]  entry_count [2];
   logic [63:0] entry_data [2];
   logic [24:0] entry_info [2];
-  logic [1:0]  writer_write;
-  logic [1:0]  writer_commit;
 
   pool_writer u_writer_0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (clear[0]),
-    .line_limit   (bonded ? LINE_LIMIT_BONDED : LINE_LIMIT),
-    .in_valid     (in0_valid),
-    .in_ready     (in0_ready),
-    .in_kind      (in0_kind),
-    .in_data      (in0_data),
-    .in_count     (in0_count),
-    .in_crc_bad   (in0_crc_bad),
-    .entry_valid  (entry_valid[0]),
-    .entry_write  (writer_write[0]),
-    .entry_commit (writer_commit[0]),
-    .entry_short  (entry_short[0]),
-    .entry_abort  (entry_abort[0]),
-    .entry_word   (entry_word[0]),
-    .entry_count  (entry_count[0]),
-    .entry_data   (entry_data[0]),
-    .entry_info   (entry_info[0]),
-    .entry_pop    (entry_pop[0]),
-    .queue_empty  (writer_empty[0])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (clear[0]),
+    .line_limit       (bonded ? LINE_LIMIT_BONDED : LINE_LIMIT),
+    .in_valid         (in0_valid),
+    .in_ready         (in0_ready),
+    .in_count         (in0_count),
+    .in_data          (in0_data),
+    .in_last          (in0_last),
+    .in_abort         (in0_abort),
+    .in_crc_bad       (in0_crc_bad),
+    .in_head          (in0_head),
+    .in_head_data     (in0_head_data),
+    .entry_valid      (entry_valid[0]),
+    .entry_write      (entry_write[0]),
+    .entry_commit     (entry_commit[0]),
+    .entry_abort      (entry_abort[0]),
+    .entry_short      (entry_short[0]),
+    .entry_over_limit (entry_over_limit[0]),
+    .entry_word       (entry_word[0]),
+    .entry_count      (entry_count[0]),
+    .entry_data       (entry_data[0]),
+    .entry_info       (entry_info[0]),
+    .entry_pop        (entry_pop[0]),
+    .queue_empty      (writer_empty[0])
   );
 
   pool_writer u_writer_1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (clear[1]),
-    .line_limit   (LINE_LIMIT),
-    .in_valid     (in1_valid),
-    .in_ready     (in1_ready),
-    .in_kind      (in1_kind),
-    .in_data      (in1_data),
-    .in_count     (in1_count),
-    .in_crc_bad   (in1_crc_bad),
-    .entry_valid  (entry_valid[1]),
-    .entry_write  (writer_write[1]),
-    .entry_commit (writer_commit[1]),
-    .entry_short  (entry_short[1]),
-    .entry_abort  (entry_abort[1]),
-    .entry_word   (entry_word[1]),
-    .entry_count  (entry_count[1]),
-    .entry_data   (entry_data[1]),
-    .entry_info   (entry_info[1]),
-    .entry_pop    (entry_pop[1]),
-    .queue_empty  (writer_empty[1])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (clear[1]),
+    .line_limit       (LINE_LIMIT),
+    .in_valid         (in1_valid),
+    .in_ready         (in1_ready),
+    .in_count         (in1_count),
+    .in_data          (in1_data),
+    .in_last          (in1_last),
+    .in_abort         (in1_abort),
+    .in_crc_bad       (in1_crc_bad),
+    .in_head          (in1_head),
+    .in_head_data     (in1_head_data),
+    .entry_valid      (entry_valid[1]),
+    .entry_write      (entry_write[1]),
+    .entry_commit     (entry_commit[1]),
+    .entry_abort      (entry_abort[1]),
+    .entry_short      (entry_short[1]),
+    .entry_over_limit (entry_over_limit[1]),
+    .entry_word       (entry_word[1]),
+    .entry_count      (entry_count[1]),
+    .entry_data       (entry_data[1]),
+    .entry_info       (entry_info[1]),
+    .entry_pop        (entry_pop[1]),
+    .queue_empty      (writer_empty[1])
   );
 
   // BLOCK STATE
@@ -158,7 +171,12 @@ module line_buffer
   logic [1:0]  grant;
   logic [1:0]  no_block;
   logic [1:0]  allocate;
+  logic [1:0]  write_done;
+  logic [1:0]  queue_full;
+  logic [1:0]  packet_kept;
+  logic [1:0]  packet_end;
   logic [1:0]  commit_ok;
+  logic [1:0]  store_load;
   logic [1:0]  release_blocks;
   logic [1:0]  push_descriptor;
   logic [1:0]  drop_error;
@@ -170,27 +188,14 @@ module line_buffer
   logic [1:0]  frame_lsle_in;
   logic [33:0] descriptor_in [2];
 
-  // LAST WORDS
-  // A packet's last word comes with its commit in one writer entry. The
-  // word is written first and the entry is kept for a cycle as a commit, so
-  // that the descriptor still follows the word into the row registers.
-  logic [1:0] last_written_q;
-  logic [1:0] write_done;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      entry_write[k] = writer_write[k] & ~last_written_q[k];
-      entry_commit[k] = writer_commit[k] & (~writer_write[k] | last_written_q[k]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_written_q <= '0;
-    end else begin
-      last_written_q <= write_done & writer_commit;
-    end
-  end
+  // DESCRIPTOR STORE
+  // A descriptor is written a cycle after its entry leaves the writer's queue,
+  // so the grant reaches this register and not the queue's clock gates.
+  logic [1:0]  store_valid_q;
+  logic [1:0]  store_short_q;
+  logic [24:0] store_info_q [2];
+  logic [1:0]  store_frame_start_q;
+  logic [1:0]  store_frame_lsle_q;
 
   // Row arbitration, lower link first
   always_comb begin
@@ -213,16 +218,54 @@ module line_buffer
       allocate[k] = grant[k] & needs_block[k];
       new_block[k] = {target_row[k], candidate_q[target_row[k]]};
       write_block[k] = needs_block[k] ? new_block[k] : current_block_q[k];
-      commit_ok[k] = entry_commit[k] & ~dropping_q[k] & ~occupancy_q[k][3];
-      push_descriptor[k] = commit_ok[k] | (entry_short[k] & ~occupancy_q[k][3]);
-      release_blocks[k] = no_block[k] | (entry_commit[k] & ~dropping_q[k] & occupancy_q[k][3]) | entry_abort[k];
-      drop_error[k] = no_block[k] | (((entry_commit[k] & ~dropping_q[k]) | entry_short[k]) & occupancy_q[k][3]) | (entry_abort[k] & entry_info[k][0]);
       write_done[k] = entry_write[k] & (dropping_q[k] | no_block[k] | grant[k]);
-      entry_pop[k] = entry_valid[k] & (entry_write[k] ? write_done[k] & ~writer_commit[k] : 1'b1);
+      entry_pop[k] = entry_valid[k] & (~entry_write[k] | write_done[k]);
+    end
+  end
+
+  // Packet ends and short heads, once the entry's word is done. The descriptor
+  // in the store counts as queued, so the store never finds its queue full.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      queue_full[k] = occupancy_q[k][3] | ((occupancy_q[k][2:0] == 3'd7) & store_valid_q[k]);
+      packet_kept[k] = ~dropping_q[k] & ~no_block[k];
+      packet_end[k] = entry_pop[k] & (entry_commit[k] | entry_abort[k]);
+      commit_ok[k] = entry_pop[k] & entry_commit[k] & packet_kept[k] & ~queue_full[k];
+      store_load[k] = commit_ok[k] | (entry_pop[k] & entry_short[k] & ~queue_full[k]);
+      release_blocks[k] = no_block[k] | (entry_pop[k] & ((entry_commit[k] & packet_kept[k] & queue_full[k]) | entry_abort[k]));
+      drop_error[k] = no_block[k] | (entry_pop[k] & ((((entry_commit[k] & packet_kept[k]) | entry_short[k]) & queue_full[k]) | entry_over_limit[k]));
       entry_frame_start[k] = entry_short[k] & (entry_info[k][5:0] == DT_FS);
       frame_start_in[k] = entry_frame_start[k] | frame_pending_q[k];
       frame_lsle_in[k] = entry_frame_start[k] ? entry_info[k][24] : frame_lsle_q[k];
-      descriptor_in[k] = {frame_lsle_in[k], frame_start_in[k], entry_info[k][24], first_block_q[k], entry_info[k][23:0], entry_short[k]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid_q <= '0;
+    end else begin
+      store_valid_q <= store_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (entry_valid[k]) begin
+        store_short_q[k] <= entry_short[k];
+        store_info_q[k] <= entry_info[k];
+        store_frame_start_q[k] <= frame_start_in[k];
+        store_frame_lsle_q[k] <= frame_lsle_in[k];
+      end
+    end
+  end
+
+  // The first block is read from first_block_q a cycle after the entry. It is
+  // loaded by the entry's own allocation at the latest, and the next packet's
+  // first word is in a later entry.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      push_descriptor[k] = store_valid_q[k];
+      descriptor_in[k] = {store_frame_lsle_q[k], store_frame_start_q[k], store_info_q[k][24], first_block_q[k], store_info_q[k][23:0], store_short_q[k]};
     end
   end
 
@@ -237,10 +280,10 @@ module line_buffer
       frame_lsle_q <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (entry_frame_start[k] & occupancy_q[k][3]) begin
+        if (entry_frame_start[k] & queue_full[k]) begin
           frame_pending_q[k] <= 1'b1;
           frame_lsle_q[k] <= entry_info[k][24];
-        end else if (push_descriptor[k]) begin
+        end else if (store_load[k]) begin
           frame_pending_q[k] <= 1'b0;
         end
       end
@@ -284,9 +327,9 @@ module line_buffer
       candidate_q[0] <= '0;
       candidate_q[1] <= '0;
     end else begin
-      free_q <= (free_q & ~allocated[0] & ~allocated[1]) | freed | (release_blocks[0] ? partial_q[0] : 64'd0) | (release_blocks[1] ? partial_q[1] : 64'd0);
+      free_q <= (free_q & ~allocated[0] & ~allocated[1]) | freed | (release_blocks[0] ? partial_q[0] | allocated[0] : 64'd0) | (release_blocks[1] ? partial_q[1] | allocated[1] : 64'd0);
       for (int k = 0; k < 2; k++) begin
-        partial_q[k] <= ((commit_ok[k] | release_blocks[k]) ? 64'd0 : partial_q[k]) | allocated[k];
+        partial_q[k] <= (packet_end[k] | release_blocks[k]) ? 64'd0 : partial_q[k] | allocated[k];
       end
       for (int r = 0; r < 2; r++) begin
         if (take[r]) begin
@@ -317,15 +360,15 @@ module line_buffer
             first_block_q[k] <= new_block[k];
           end
         end
-        if (allocate[k]) begin
-          has_block_q[k] <= 1'b1;
-        end else if (entry_commit[k] | entry_abort[k] | no_block[k]) begin
+        if (packet_end[k] | no_block[k]) begin
           has_block_q[k] <= 1'b0;
+        end else if (allocate[k]) begin
+          has_block_q[k] <= 1'b1;
         end
-        if (no_block[k]) begin
-          dropping_q[k] <= 1'b1;
-        end else if (entry_commit[k] | entry_abort[k]) begin
+        if (packet_end[k]) begin
           dropping_q[k] <= 1'b0;
+        end else if (no_block[k]) begin
+          dropping_q[k] <= 1'b1;
         end
       end
     end
@@ -334,8 +377,11 @@ module line_buffer
   // NEXT-BLOCK TABLE
   // One write port, a cycle after the allocation. A writer links at most one
   // block in 16 cycles, so when both wait the upper link is written a cycle
-  // later and nothing is lost. The scheduler follows a link only after the
-  // descriptor is written, which is later still.
+  // later and nothing is lost. A packet's last block can be taken in the
+  // cycle of its end (c), so its link is written at the end of cycle c + 1 or
+  // c + 2 and its descriptor at the end of c + 1. The scheduler first follows
+  // a link of the packet at its word 15, issued in cycle c + 18 or later, and
+  // registers the table a cycle ahead of that.
   logic [1:0] link_pending_q;
   logic [5:0] link_from_q [2];
   logic [5:0] link_to_q [2];
@@ -373,8 +419,15 @@ module line_buffer
   // The grant is registered first, with the data of both writers, and the row
   // registers take the granted word a cycle later. The free list lies between
   // the writers and the scheduler, so the grant cannot also reach the macro
-  // pins in the same cycle. The scheduler reads a block no sooner than two
-  // cycles after its descriptor is written, which still follows the last write.
+  // pins in the same cycle.
+  //
+  // A packet's last word is granted in cycle c at the latest, with its end:
+  //   c      grant, then stage and descriptor store registers loaded
+  //   c + 1  row registers and the descriptor queue entry loaded
+  //   c + 2  write at the macro pins, descriptor_valid, descriptor popped
+  //   c + 3  scheduler takes the descriptor, first read address registered
+  //   c + 4  first read address at the macro pins
+  // The macros take the write two edges before the read.
   logic [3:0]  stage_write_q;
   logic [1:0]  stage_source_q;
   logic [8:0]  stage_address_q [2];
@@ -584,6 +637,6 @@ module line_buffer
   end
 
   assign error_dropped = error_dropped_q;
-  assign pool_empty = (&free_q) & (occupancy_q[0] == 4'd0) & (occupancy_q[1] == 4'd0) & ~scheduler_holding & (&writer_empty);
+  assign pool_empty = (&free_q) & ~(|store_valid_q) & (occupancy_q[0] == 4'd0) & (occupancy_q[1] == 4'd0) & ~scheduler_holding & (&writer_empty);
 
 endmodule
