@@ -295,12 +295,12 @@ The pool is 1024 words of 64 bits, addressed as ``{block[5:0],
 word[3:0]}``, where block bit 5 is the row, so a block is 128 bytes.
 
 Each link has a writer. On a long head it checks the word count against
-the line limit, then takes blocks from the free list as the data tokens
+the line limit, then takes blocks from the free list as the payload tokens
 arrive, preferring its own row (row 0 for link 2p, row 1 for link 2p+1)
 and otherwise the lowest free block of the other row. It links each new
 block to the previous one in the next-block table. At the packet's end
 it pushes a descriptor into its link's queue, or frees the line's blocks
-when the tail has ``abort`` set. A short head becomes a descriptor at once. The
+when the end has ``abort`` set. A short head becomes a descriptor at once. The
 two writers write the macros' port 0. A row takes one write a cycle, and
 when both writers want the same row in one cycle the lower link goes
 first. Each writer has a two-entry queue to ride over that cycle.
@@ -360,27 +360,41 @@ holds the word in the second cycle after it. ``read_data`` is the
 ``rdata_q`` pair of the row that was read, selected by the row bit
 delayed to match.
 
-Each writer keeps its writes and its end-of-packet markers in one
-two-entry queue, in arrival order. ``in_ready`` depends only on how full
-that queue is, so a link can deliver a token every cycle while its queue
-drains one entry a cycle, and both links write at full rate while they
-write different rows. A block is taken when the first word of the block
-leaves the queue. The writer relies on the packet stream as stated
-above: every data token but the last of a packet carries 8 bytes, and the
-data tokens carry exactly the bytes of the head's word count. Each word
-is written with a byte mask from ``count``, so the bytes after the end
-of the payload are left as they were. A last token with bytes is one
-queue entry, which writes its word and then stays at the head for one
-more cycle as the packet's end marker, and a last token without bytes is
-an end marker alone.
+Each writer turns a token into one entry of a two-entry queue, which
+holds the token's word, its end (store or abort) and a short or
+over-limit head. A long head within the limit needs no entry, because the
+writer only notes its word count and DI and starts its pool word index
+at 0. An entry leaves the queue in the cycle in which its word is written or
+discarded, and its end and head take effect in that cycle. ``in_ready``
+depends only on how full the queue is and on a second entry waiting, so
+a link can deliver a token every cycle while its queue drains one entry
+a cycle, and both links write at full rate while they write different
+rows. A token whose end stores its packet and whose head is short or over
+the limit gives two entries, the second one a cycle later while
+``in_ready`` is low, because an entry gives at most one descriptor and
+one drop pulse. Every other token costs one cycle.
 
-A descriptor is written when the packet's end marker leaves the writer's
-queue, which is at least a cycle after every pool write of the packet, and
-``descriptor_valid`` rises in the next cycle. The header path latency
-counts from this write. The outcomes of a packet that can't be stored are
-below. Each dropped packet gives one pulse on its link's
-``error_dropped``, in the cycle after the drop reaches the head of the
-writer's queue.
+A block is taken when the first word of the block leaves the queue. The
+writer relies on the packet stream as stated above: every token with
+bytes but the last of a packet carries 8 bytes, and the tokens carry
+exactly the bytes of the head's word count. Each word is written with a
+byte mask from ``count``, so the bytes after the end of the payload are
+left as they were. The bytes of a token with ``abort`` are not written.
+
+An entry that stores a packet, or a short packet, loads its link's
+descriptor store register. The descriptor is written into the queue in
+the next cycle and ``descriptor_valid`` rises in the cycle after that,
+so each link can write a descriptor every cycle. The header path latency
+counts from this write. The last pool write of a packet is granted in
+the cycle in which its end leaves the writer's queue at the latest. Its
+word is at the macro pins two cycles after the grant, while the
+scheduler puts the packet's first read address on them no sooner than
+four cycles after it, so the macros take the write two clock edges
+before the read.
+
+The outcomes of a packet that can't be stored are below. Each dropped
+packet gives one pulse on its link's ``error_dropped``, in the cycle
+after the drop reaches the head of the writer's queue.
 
 ========================================  ====================================================
 Case                                      Outcome
@@ -389,30 +403,32 @@ Head word count over the line limit       discarded at the head, counted (the li
                                           2,880 bytes, and 5,760 for link 2p while bonded)
 No free block in either row when a        blocks taken so far returned, rest of the packet
 block is needed                           discarded, counted
-End marker finds 8 descriptors in the     blocks returned, counted
-link's queue
-Short packet finds 8 descriptors          discarded, counted. After an FS the link's next
+End finds the link's queue full           blocks returned, counted
+Short packet finds the link's queue full  discarded, counted. After an FS the link's next
                                           stored descriptor carries the frame start
-Tail with ``abort`` set                   blocks returned, not counted
-``clear`` for the link                    open packet discarded as if its tail had
+End with ``abort`` set                    blocks returned, not counted
+``clear`` for the link                    open packet discarded as if its end had
                                           ``abort`` set, together with a token accepted
                                           in the same cycle, and not counted
 ========================================  ====================================================
 
 A packet whose end was accepted before a ``clear`` is kept, even if its
 descriptor is not yet written. A queue counts as full when it holds 8
-descriptors at the start of the cycle, also if the scheduler pops one in
-that cycle. A block returned by the scheduler can be taken in the next
-cycle. Blocks returned by a drop or an abort can be taken two cycles
-after it reaches the head of the writer's queue. A ``clear`` leaves an
+descriptors at the start of the cycle, a descriptor in the link's store
+register included, also if the scheduler pops one in that cycle. A block
+returned by the scheduler can be taken in the next cycle. Blocks
+returned by a drop or an abort can be taken two cycles after it reaches
+the head of the writer's queue. A ``clear`` leaves an
 abort marker in the writer's queue, and the blocks are returned when that
 marker reaches the head.
 
 The next-block entry of a block is written one or two cycles after its
-successor is taken, always before the descriptor of the packet.
-``pool_empty`` is high while every block is free, both descriptor queues
-are empty, ``scheduler_holding`` is low and both writers' queues are
-empty.
+successor is taken. A block taken by the word that ends its packet can
+therefore be linked a cycle after the packet's descriptor is written.
+The scheduler follows that link no sooner than at word 15 of the block
+before it, at least 15 cycles later. ``pool_empty`` is high while every
+block is free, both descriptor queues and store registers are empty,
+``scheduler_holding`` is low and both writers' queues are empty.
 
 port_scheduler
 --------------
