@@ -1,4 +1,4 @@
-// Turns link beats into head, data and tail tokens with header ECC and payload CRC checks.
+// Turns link beats into packet stream tokens with header ECC and payload CRC checks.
 module depacketizer
   import csitx_pkg::*;
 (
@@ -16,10 +16,13 @@ module depacketizer
   input  logic        beat_cut,
   output logic        pkt_valid,
   input  logic        pkt_ready,
-  output logic [1:0]  pkt_kind,
-  output logic [63:0] pkt_data,
   output logic [3:0]  pkt_count,
+  output logic [63:0] pkt_data,
+  output logic        pkt_last,
+  output logic        pkt_abort,
   output logic        pkt_crc_bad,
+  output logic        pkt_head,
+  output logic [38:0] pkt_head_data,
   output logic        error_corrected,
   output logic        error_header,
   output logic        error_crc,
@@ -63,6 +66,25 @@ module depacketizer
     role_t   role;
     logic    opened;                           // long header, count reloads
   } step_t;
+
+  // What one token of a beat carries, with the carry it leaves behind
+  typedef struct packed {
+    logic       last;                          // an end, good or aborted
+    logic       aborts;
+    logic       head;
+    logic       head_upper;                    // the head is word1
+    logic [3:0] count;
+    logic       from_hold;                     // low half of the bytes
+    logic       from_word0;
+    logic       from_word1;
+    logic       high_word1;                    // high half of the bytes
+    logic       carry_bytes;                   // word1's bytes go out on the next token
+    logic       carry_end;                     // and so does word1's end
+    logic       token;
+    logic       corrected;
+    logic       header;
+    logic       malformed;
+  } part_t;
 
   function automatic header_fix_t check_header(input logic [31:0] word);
     header_fix_t fix;
@@ -233,24 +255,11 @@ module depacketizer
     return {whole, groups};
   endfunction
 
-  // Token slots of a beat, in output order
-  localparam int SLOT_ABORT0 = 0;
-  localparam int SLOT_DATA0 = 1;
-  localparam int SLOT_TAIL0 = 2;
-  localparam int SLOT_HEAD0 = 3;
-  localparam int SLOT_BAD0 = 4;
-  localparam int SLOT_ABORT1 = 5;
-  localparam int SLOT_DATA1 = 6;
-  localparam int SLOT_TAIL1 = 7;
-  localparam int SLOT_HEAD1 = 8;
-  localparam int SLOT_BAD1 = 9;
-
   // PIPELINE CONTROL
   // Every stage moves together on beat_ready. It is registered from the next
   // state of the emit stage and the output queue, so the ready path to the
   // deskew starts at a flop.
-  logic       advance;
-  logic [9:0] emit_mask;
+  logic advance;
 
   assign advance = beat_ready;
 
@@ -440,6 +449,59 @@ module depacketizer
     end
   end
 
+  // TOKEN PARTS
+  // A beat gives one token, and its events take the token's order: bytes,
+  // end, head. When word0 brings a head or bytes, word1's bytes and end
+  // (the first payload word of a new packet, or the last one after a pair)
+  // are carried into the next token. A beat of two header words takes a
+  // second part for word1.
+  logic  two_headers;
+  logic  carry_bytes_out;
+  logic  carry_end_out;
+  logic  word1_bytes;                          // word1's bytes go out in this beat's token
+  part_t part_first;
+  part_t part_second;
+
+  assign two_headers = (track_role0.head || track_role0.bad) && (track_role1.head || track_role1.bad);
+  assign carry_bytes_out = track_role1.token && (track_role0.token || track_role0.head);
+  assign carry_end_out = track_role1.tail && (track_role0.head || carry_bytes_out);
+  assign word1_bytes = track_role1.token && !carry_bytes_out;
+
+  always_comb begin
+    part_first = '0;
+    part_first.aborts = track_lost_abort || track_role0.truncates || (track_role1.truncates && !two_headers);
+    part_first.last = part_first.aborts || track_role0.tail || (track_role1.tail && !carry_end_out);
+    part_first.head = track_role0.head || (track_role1.head && !two_headers);
+    part_first.head_upper = !track_role0.head;
+    part_first.from_hold = track_role0.token && track_role0.paired;
+    part_first.from_word0 = (track_role0.token && !track_role0.paired) || (word1_bytes && track_role1.paired);
+    part_first.from_word1 = word1_bytes && !track_role1.paired;
+    part_first.high_word1 = word1_bytes;
+    if (track_role0.token) begin
+      part_first.count = {1'b0, track_role0.paired, 2'd0} + {1'b0, track_role0.bytes};
+    end else if (word1_bytes) begin
+      part_first.count = {1'b0, track_role1.paired, 2'd0} + {1'b0, track_role1.bytes};
+    end
+    part_first.carry_bytes = carry_bytes_out;
+    part_first.carry_end = carry_end_out;
+    part_first.token = part_first.last || part_first.head || track_role0.token || word1_bytes;
+    part_first.corrected = track_role0.corrected || (track_role1.corrected && !two_headers);
+    part_first.header = track_role0.bad || (track_role1.bad && !two_headers);
+    part_first.malformed = track_cut_abort || track_role0.truncates || (track_role1.truncates && !two_headers);
+  end
+
+  always_comb begin
+    part_second = '0;
+    part_second.aborts = track_role1.truncates;
+    part_second.last = track_role1.truncates;
+    part_second.head = track_role1.head;
+    part_second.head_upper = 1'b1;
+    part_second.token = track_role1.truncates || track_role1.head;
+    part_second.corrected = track_role1.corrected;
+    part_second.header = track_role1.bad;
+    part_second.malformed = track_role1.truncates;
+  end
+
   // CRC AND EMIT STAGE
   // The CRC runs over whole data words up to the footer's last word, so a
   // good packet leaves exactly the term of that word's pad bytes. The word
@@ -452,7 +514,6 @@ module depacketizer
   logic [1:0]  tail_lane;
   logic [31:0] pad_mask;
   logic [31:0] hold_word;
-  logic [9:0]  track_mask;
 
   assign crc_base = track_role0.first || track_role1.first ? CRC_SEED : crc;
 
@@ -480,27 +541,15 @@ module depacketizer
     endcase
   end
 
-  always_comb begin
-    track_mask = '0;
-    track_mask[SLOT_ABORT0] = track_lost_abort || track_role0.truncates;
-    track_mask[SLOT_DATA0] = track_role0.token;
-    track_mask[SLOT_TAIL0] = track_role0.tail;
-    track_mask[SLOT_HEAD0] = track_role0.head;
-    track_mask[SLOT_BAD0] = track_role0.bad;
-    track_mask[SLOT_ABORT1] = track_role1.truncates;
-    track_mask[SLOT_DATA1] = track_role1.token;
-    track_mask[SLOT_TAIL1] = track_role1.tail;
-    track_mask[SLOT_HEAD1] = track_role1.head;
-    track_mask[SLOT_BAD1] = track_role1.bad;
-  end
-
+  // A carried word waits in the hold register, where the next token, or
+  // the carried end alone, finds it as emit_hold.
   always_ff @(posedge clk) begin
     if (advance && track_valid) begin
       crc <= crc_next;
       if (track_role0.tail || track_role1.tail) begin
         crc_pad <= crc_bytes(16'h0000, {32'h0, tail_word & pad_mask}, 4'd4);
       end
-      if (track_role1.payload && !track_role1.token) begin
+      if ((track_role1.payload && !track_role1.token) || carry_bytes_out) begin
         hold_word <= track_word1;
       end else if (track_role0.payload && !track_role0.token) begin
         hold_word <= track_word0;
@@ -508,125 +557,90 @@ module depacketizer
     end
   end
 
+  logic        emit_valid;
+  logic        emit_more;                      // a second part follows
+  part_t       emit_part;
+  part_t       emit_second;
+  logic [2:0]  emit_bytes1;
   logic [31:0] emit_word0;
   logic [31:0] emit_word1;
   logic [31:0] emit_hold;
   logic [14:0] emit_groups0;                   // whole flag and group count of a header
   logic [14:0] emit_groups1;
-  logic        emit_paired0;
-  logic        emit_paired1;
-  logic [2:0]  emit_bytes0;
-  logic [2:0]  emit_bytes1;
-  logic        emit_corrected0;
-  logic        emit_corrected1;
-  logic        emit_malformed0;
+
+  logic        carry_bytes;
+  logic        carry_end;
+  logic [2:0]  carry_count;
+  logic        carry_crc_bad;                  // taken at the footer word
+
   logic        crc_bad;
+  logic        room;
+  logic        leave;                          // the part in the stage goes
+  logic        alone;                          // a carried end goes without a beat
+  logic        push;
+  logic [1:0]  queue_count;
 
   assign crc_bad = crc != crc_pad;
+  assign room = queue_count != 2'd2;
+  assign leave = emit_valid && room;
+  assign alone = !emit_valid && carry_end && room;
+  assign push = (leave && (emit_part.token || carry_bytes || carry_end)) || alone;
 
-  // A word gives at most two tokens, an abort and a head, and both go into
-  // the queue in one cycle. Their error pulses are of different classes, so
-  // none is lost. A data token and the tail of one word leave as a single
-  // last token. The beat's words leave in order, one a cycle.
-  logic        emit;
-  logic        emit_upper;
-  logic [4:0]  word_slots;                     // abort, data, tail, head, bad
-  logic [31:0] slot_word;
-  logic [63:0] head_data;
-  logic [63:0] data_value;
-  logic [3:0]  data_count;
-  logic        first_push;
-  logic [1:0]  first_kind;
-  logic [63:0] first_data;
-  logic [3:0]  first_count;
-  logic        second_push;
-  logic        corrected_pulse;
-  logic        header_pulse;
-  logic        crc_pulse;
-  logic        malformed_pulse;
-  logic [2:0]  queue_count;
+  // Token
+  logic [31:0] token_low;
+  logic [31:0] token_high;
+  logic [3:0]  token_count;
+  logic        token_last;
+  logic        token_crc_bad;
+  logic [38:0] token_head_data;
 
-  assign emit_upper = emit_mask[4:0] == 5'd0;
-  assign word_slots = emit_upper ? emit_mask[9:5] : emit_mask[4:0];
-  assign slot_word = emit_upper ? emit_word1 : emit_word0;
-  assign head_data = {25'h0, emit_upper ? emit_groups1 : emit_groups0, slot_word[23:0]};
+  assign token_low = ({32{emit_part.from_hold || carry_bytes}} & emit_hold)
+                     | ({32{emit_part.from_word0}} & emit_word0)
+                     | ({32{emit_part.from_word1}} & emit_word1);
+  assign token_high = emit_part.high_word1 ? emit_word1 : emit_word0;
+  assign token_count = carry_bytes ? {1'b0, carry_count} : emit_part.count;
+  assign token_last = carry_end || emit_part.last;
+  assign token_crc_bad = carry_end ? carry_crc_bad : crc_bad;
+  assign token_head_data = emit_part.head_upper ? {emit_groups1, emit_word1[23:0]} : {emit_groups0, emit_word0[23:0]};
 
-  always_comb begin
-    if (emit_upper) begin
-      data_value = emit_paired1 ? {emit_word1, emit_word0} : {32'h0, emit_word1};
-      data_count = {1'b0, emit_paired1, 2'd0} + {1'b0, emit_bytes1};
-    end else begin
-      data_value = emit_paired0 ? {emit_word0, emit_hold} : {32'h0, emit_word0};
-      data_count = {1'b0, emit_paired0, 2'd0} + {1'b0, emit_bytes0};
-    end
-  end
-
-  always_comb begin
-    first_push = word_slots[3:0] != 4'd0;
-    first_kind = KIND_HEAD;
-    first_data = head_data;
-    first_count = '0;
-    if (word_slots[0]) begin
-      first_kind = KIND_TAIL;
-      first_data = 64'h2;
-    end else if (word_slots[1]) begin
-      first_kind = word_slots[2] ? KIND_LAST : KIND_DATA;
-      first_data = data_value;
-      first_count = data_count;
-    end else if (word_slots[2]) begin
-      first_kind = KIND_TAIL;
-      first_data = {63'h0, crc_bad};
-    end
-    second_push = word_slots[0] && word_slots[3];
-    malformed_pulse = word_slots[0] && (emit_upper || emit_malformed0);
-    crc_pulse = word_slots[2] && crc_bad;
-    corrected_pulse = word_slots[3] && (emit_upper ? emit_corrected1 : emit_corrected0);
-    header_pulse = word_slots[4];
-  end
-
-  // A word is emitted only while the queue has room for two tokens, so the
-  // push never waits for the pop.
-  assign emit = emit_mask != '0 && queue_count <= 3'd2;
-
-  logic [9:0] emit_mask_next;
+  // Stage state
+  logic emit_valid_next;
+  logic emit_more_next;
 
   always_comb begin
     if (advance) begin
-      emit_mask_next = track_valid ? track_mask : '0;
-    end else if (emit) begin
-      emit_mask_next = emit_upper ? '0 : {emit_mask[9:5], 5'd0};
+      emit_valid_next = track_valid;
+      emit_more_next = track_valid && two_headers;
+    end else if (leave) begin
+      emit_valid_next = emit_more;
+      emit_more_next = 1'b0;
     end else begin
-      emit_mask_next = emit_mask;
+      emit_valid_next = emit_valid;
+      emit_more_next = emit_more;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      emit_mask <= '0;
-    end else if (clear) begin
-      emit_mask <= '0;
-    end else begin
-      emit_mask <= emit_mask_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      emit_paired0 <= 1'b0;
-      emit_paired1 <= 1'b0;
-      emit_bytes0 <= '0;
+      emit_valid <= 1'b0;
+      emit_more <= 1'b0;
+      emit_part <= '0;
+      emit_second <= '0;
       emit_bytes1 <= '0;
-      emit_corrected0 <= 1'b0;
-      emit_corrected1 <= 1'b0;
-      emit_malformed0 <= 1'b0;
-    end else if (advance) begin
-      emit_paired0 <= track_role0.paired;
-      emit_paired1 <= track_role1.paired;
-      emit_bytes0 <= track_role0.bytes;
-      emit_bytes1 <= track_role1.bytes;
-      emit_corrected0 <= track_role0.corrected;
-      emit_corrected1 <= track_role1.corrected;
-      emit_malformed0 <= track_role0.truncates || track_cut_abort;
+    end else if (clear) begin
+      emit_valid <= 1'b0;
+      emit_more <= 1'b0;
+      emit_part <= '0;
+    end else begin
+      emit_valid <= emit_valid_next;
+      emit_more <= emit_more_next;
+      if (advance) begin
+        emit_part <= track_valid ? part_first : '0;
+        emit_second <= part_second;
+        emit_bytes1 <= track_role1.bytes;
+      end else if (leave) begin
+        emit_part <= emit_more ? emit_second : '0;
+      end
     end
   end
 
@@ -637,6 +651,27 @@ module depacketizer
       emit_hold <= hold_word;
       emit_groups0 <= header_groups(track_word0, track_quotient0, track_remainder0);
       emit_groups1 <= header_groups(track_word1, track_quotient1, track_remainder1);
+    end
+  end
+
+  // Carry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_bytes <= 1'b0;
+      carry_end <= 1'b0;
+      carry_count <= '0;
+      carry_crc_bad <= 1'b0;
+    end else if (clear) begin
+      carry_bytes <= 1'b0;
+      carry_end <= 1'b0;
+    end else if (leave) begin
+      carry_bytes <= emit_part.carry_bytes;
+      carry_end <= emit_part.carry_end;
+      carry_count <= emit_bytes1;
+      carry_crc_bad <= crc_bad;
+    end else if (alone) begin
+      carry_bytes <= 1'b0;
+      carry_end <= 1'b0;
     end
   end
 
@@ -655,43 +690,46 @@ module depacketizer
       error_malformed <= 1'b0;
       error_overflow <= 1'b0;
     end else begin
-      error_corrected <= emit && corrected_pulse;
-      error_header <= emit && header_pulse;
-      error_crc <= emit && crc_pulse;
-      error_malformed <= emit && malformed_pulse;
+      error_corrected <= leave && emit_part.corrected;
+      error_header <= leave && emit_part.header;
+      error_crc <= push && token_last && !emit_part.aborts && token_crc_bad;
+      error_malformed <= leave && emit_part.malformed;
       error_overflow <= advance && track_valid && track_lost;
     end
   end
 
   // OUTPUT QUEUE
-  // Four entries packed from entry 0, which drives the outputs. A token
-  // still held when clear rises is not offered.
-  logic [1:0]  queue_kind [4];
-  logic [63:0] queue_data [4];
-  logic [3:0]  queue_count_of [4];
-  logic [3:0]  queue_crc_bad;
-  logic        push_first;
-  logic        push_second;
+  // Two entries packed from entry 0, which drives the outputs. A part
+  // leaves only while an entry is free, so the push never waits for the
+  // pop. A token still held when clear rises is not offered.
+  logic [3:0]  queue_count_of [2];
+  logic [1:0]  queue_last;
+  logic [1:0]  queue_abort;
+  logic [1:0]  queue_crc_bad;
+  logic [1:0]  queue_head;
+  logic [63:0] queue_data [2];
+  logic [38:0] queue_head_data [2];
   logic        pop;
-  logic [2:0]  queue_base;                     // entries kept after the pop
-  logic [2:0]  queue_count_next;
+  logic [1:0]  queue_base;                     // entries kept after the pop
+  logic [1:0]  queue_count_next;
 
-  assign pkt_valid = queue_count != 3'd0 && !clear;
-  assign pkt_kind = queue_kind[0];
-  assign pkt_data = queue_data[0];
+  assign pkt_valid = queue_count != 2'd0 && !clear;
   assign pkt_count = queue_count_of[0];
+  assign pkt_data = queue_data[0];
+  assign pkt_last = queue_last[0];
+  assign pkt_abort = queue_abort[0];
   assign pkt_crc_bad = queue_crc_bad[0];
-  assign push_first = emit && first_push;
-  assign push_second = emit && second_push;
+  assign pkt_head = queue_head[0];
+  assign pkt_head_data = queue_head_data[0];
   assign pop = pkt_valid && pkt_ready;
-  assign queue_base = queue_count - 3'(pop);
-  assign queue_count_next = queue_base + 3'(push_first) + 3'(push_second);
+  assign queue_base = queue_count - 2'(pop);
+  assign queue_count_next = queue_base + 2'(push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_ready <= 1'b0;
     end else begin
-      beat_ready <= clear || emit_mask_next == '0 || ((emit_mask_next[4:0] == 5'd0 || emit_mask_next[9:5] == 5'd0) && queue_count_next <= 3'd2);
+      beat_ready <= clear || !emit_valid_next || (!emit_more_next && queue_count_next != 2'd2);
     end
   end
 
@@ -705,42 +743,42 @@ module depacketizer
     end
   end
 
-  // The second token of a word goes behind the first, and an entry that
-  // neither push fills moves up on a pop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        queue_kind[i] <= KIND_HEAD;
+      for (int i = 0; i < 2; i++) begin
         queue_count_of[i] <= '0;
-        queue_crc_bad[i] <= 1'b0;
       end
+      queue_last <= '0;
+      queue_abort <= '0;
+      queue_crc_bad <= '0;
+      queue_head <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (push_first && queue_base == 3'(i)) begin
-          queue_kind[i] <= first_kind;
-          queue_count_of[i] <= first_count;
-          queue_crc_bad[i] <= crc_bad;
-        end else if (push_second && queue_base + 3'd1 == 3'(i)) begin
-          queue_kind[i] <= KIND_HEAD;
-          queue_count_of[i] <= '0;
-          queue_crc_bad[i] <= 1'b0;
-        end else if (pop && i < 3) begin
-          queue_kind[i] <= queue_kind[(i + 1) % 4];
-          queue_count_of[i] <= queue_count_of[(i + 1) % 4];
-          queue_crc_bad[i] <= queue_crc_bad[(i + 1) % 4];
+      for (int i = 0; i < 2; i++) begin
+        if (push && queue_base == 2'(i)) begin
+          queue_count_of[i] <= token_count;
+          queue_last[i] <= token_last;
+          queue_abort[i] <= emit_part.aborts;
+          queue_crc_bad[i] <= token_crc_bad;
+          queue_head[i] <= emit_part.head;
+        end else if (pop && i == 0) begin
+          queue_count_of[i] <= queue_count_of[1];
+          queue_last[i] <= queue_last[1];
+          queue_abort[i] <= queue_abort[1];
+          queue_crc_bad[i] <= queue_crc_bad[1];
+          queue_head[i] <= queue_head[1];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push_first && queue_base == 3'(i)) begin
-        queue_data[i] <= first_data;
-      end else if (push_second && queue_base + 3'd1 == 3'(i)) begin
-        queue_data[i] <= head_data;
-      end else if (pop && i < 3) begin
-        queue_data[i] <= queue_data[(i + 1) % 4];
+    for (int i = 0; i < 2; i++) begin
+      if (push && queue_base == 2'(i)) begin
+        queue_data[i] <= {token_high, token_low};
+        queue_head_data[i] <= token_head_data;
+      end else if (pop && i == 0) begin
+        queue_data[i] <= queue_data[1];
+        queue_head_data[i] <= queue_head_data[1];
       end
     end
   end
