@@ -220,9 +220,9 @@ of a link that is waiting for a frame start.
 depacketizer
 ~~~~~~~~~~~~
 
-The depacketizer has three stages and a four-entry output queue. All
+The depacketizer has three stages and a two-entry output queue. All
 stages move together on ``beat_ready``, which is a register computed from
-the next state of the last stage and the queue, so the ready path to
+the next state of the emit stage and the queue, so the ready path to
 deskew starts at a flop and ``pkt_ready`` never reaches it in the same
 cycle.
 
@@ -232,51 +232,69 @@ Stage     Work
 check     header ECC syndrome and correction of both words
 track     packet tracking of both words, CRC term of each word, upper
           half of each header's group division
-emit      CRC update, lower half of the group division, then the tokens
-          of one word a cycle into the queue
+emit      CRC update, lower half of the group division, then the beat's
+          token into the queue
 ========  ================================================================
 
-A beat taken in cycle n offers its first token in cycle n + 3. A word
-gives at most two tokens, an abort and a head, and both enter the queue
-in the same cycle. The data token and the tail of one word leave as one
-last token. While the queue has
-room, a beat stays in the emit stage for one cycle, or for two when both
-of its words give tokens. A word is emitted only while the queue holds
-two entries or fewer, so a push never waits for a pop. Over a packet the
-depacketizer takes the larger of its beat count and its token count.
+A beat gives at most one token, which takes the beat's events in the
+order of the packet stream. The events of a beat are an abort for ``lost`` or ``cut``,
+then for each word in turn an abort for a header over an open packet,
+the word's payload bytes, the end at the footer's last byte and the
+head. Payload words pair into 8-byte tokens, and an even payload word
+waits in the hold register for its partner. A beat taken at a clock
+edge offers its token after the third edge that follows.
 
-The tokens of a beat leave in this order: a tail with ``abort`` for
-``lost``, for ``cut`` or for a header over an open packet, then the data
-or last token, the tail and the head of ``word0``, then the same for
-``word1``.
-A header with two or more bits wrong gives no token.
+When ``word0`` gives a head or bytes, the bytes and the end that
+``word1`` gives after them are carried into the next token. This is the
+first payload word of a new packet, or a last payload word after a pair,
+together with its end when the footer finishes in that word. The word
+stays in the hold register, and the carry keeps its byte count, the end
+and the CRC result at the footer word. The beat after a carry never
+begins with bytes, nor with a second end after a carried one, so the
+carry always fits in front of that beat's events. A carried end with no
+beat behind it leaves alone in the next cycle, so an end is never more
+than one cycle later than its beat's token. Carried bytes without an end
+wait for the next beat, which ends their packet.
+
+A beat whose two words are both headers, good or uncorrectable, takes
+two cycles, first ``word0``'s events with any carry, then ``word1``'s.
+Every other beat leaves the emit stage in one cycle. A beat leaves only
+while the queue has a free entry, so a push never waits for a pop, and
+with ``pkt_ready`` high the queue holds one token at most and a beat is
+taken every cycle.
 
 - Data types 0x10 and above are long packets.
-- Every header word ends the open packet, an uncorrectable one included,
-  so such a header over an open packet counts one malformed packet and
-  one bad header.
-- A beat with ``lost`` set counts one overflow, and sends a tail with
-  ``abort`` only when a packet is open.
+- Every header word ends the open packet, an uncorrectable one included.
+  A header over an open packet gives an end with ``abort`` and counts
+  one malformed packet. A good one puts its head on the same token, and
+  an uncorrectable one gives no head and counts one bad header.
+- A beat with ``lost`` set counts one overflow, and ends the open packet
+  with ``abort``.
 - A beat with ``cut`` set ends the open packet as ``lost`` does, and
   counts one malformed packet and no overflow. A header in that beat is
   not counted again, and with no packet open ``cut`` does nothing.
-- A head carries the corrected header in [23:0], DI and word count. In
-  [37:24] it carries the group count for the gearbox, the word count
-  divided by the input group of its data type (4 bytes for RAW8 and
-  YUV422 8-bit, 5 for RAW10 and YUV422 10-bit, 6 for RAW12, 7 for RAW14
-  and 8 for RAW16), and in [38] whether that division leaves no
-  remainder. Both are 0 for other data types, and the bits above are 0.
-  A tail has the CRC error in bit 0, abort in bit 1 and 0 elsewhere.
-  ``count`` is 0 for both. In a data or last token the bytes above
-  ``count`` are not defined.
-- Each error pulse is high in the cycle after its token, or its bad
-  header, leaves the emit stage, which is the cycle in which that token
-  enters the queue. The two tokens of a word never carry pulses of the
-  same class, so no event is lost. The overflow pulse is high in the
-  first cycle of its beat in the emit stage.
-- ``clear`` empties the stages and the queue without counting an error,
-  and ``pkt_valid`` is low while it is high. Beats taken during a clear
-  are discarded.
+- An end with ``abort`` may carry bytes of the discarded packet.
+- ``head_data`` carries the corrected header in [23:0], DI and word
+  count. In [37:24] it carries the group count for the gearbox, the word
+  count divided by the input group of its data type (4 bytes for RAW8
+  and YUV422 8-bit, 5 for RAW10 and YUV422 10-bit, 6 for RAW12, 7 for
+  RAW14 and 8 for RAW16), and in [38] whether that division leaves no
+  remainder. Both are 0 for other data types.
+- Each error pulse is high in the cycle after its event leaves the emit
+  stage, which is the first cycle of the event's token in the queue. A
+  bad header may have no token. The CRC pulse of a carried end follows
+  the token that carries it. The overflow pulse is high in the first
+  cycle of its beat in the emit stage.
+- No cycle of the emit stage holds two events of one class, so no pulse
+  is lost. Two heads or two bad headers come only from a beat of two
+  header words, which is split. Two malformed packets would need two
+  aborts. A ``cut`` ends the open packet before ``word0``, so after it
+  only a packet that ``word0`` opened can be ended by ``word1``, and
+  that beat is split too. A carried end comes only with no packet open,
+  so its token holds no other end.
+- ``clear`` empties the stages, the carry and the queue without counting
+  an error, and ``pkt_valid`` is low while it is high. Beats taken during
+  a clear are discarded.
 
 The CRC is not stopped at the end of the payload. It starts with the seed
 at the first data word and runs over whole words up to the word with the
