@@ -79,7 +79,7 @@ module depacketizer
     logic       from_word1;
     logic       high_word1;                    // high half of the bytes
     logic       carry_bytes;                   // word1's bytes go out on the next token
-    logic       carry_end;                     // and so does word1's end
+    logic       carry_end;                     // word1's end goes out on the next token
     logic       token;
     logic       corrected;
     logic       header;
