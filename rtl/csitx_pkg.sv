@@ -1,12 +1,6 @@
 // Shared constants and functions of the CSI-2 transmit datapath.
 package csitx_pkg;
 
-  // PACKET STREAM TOKEN KINDS
-  localparam logic [1:0] KIND_HEAD = 2'd0;
-  localparam logic [1:0] KIND_DATA = 2'd1;
-  localparam logic [1:0] KIND_TAIL = 2'd2;
-  localparam logic [1:0] KIND_LAST = 2'd3;     // data token that also ends its packet
-
   // LINK WORD TYPES
   localparam logic [1:0] WORD_IDLE = 2'd0;
   localparam logic [1:0] WORD_ALIGN = 2'd1;

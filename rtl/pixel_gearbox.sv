@@ -363,6 +363,11 @@ module pixel_gearbox (
         take = first_done && !(entry_last[0] && !last_fits);
         ending_next = first_done && entry_last[0] && !last_fits;
         offset_next = first_done ? spill_offset : advanced_offset;
+      end else if (entry_valid[1] && entry_abort[1]) begin
+        // The part of a group that waits at a cut is discarded with the
+        // packet, so that it takes no block of its own.
+        take = 1'b1;
+        item_count = 4'd0;
       end else if (final_bytes || entry_valid[1]) begin
         // Short of a group at the packet's last bytes: what is left goes
         // out as it is.

@@ -256,8 +256,8 @@ module port_scheduler
   // NEXT BLOCK
   // The table lookup across the column ends in a register. A block stays in
   // block_q for at least 15 issues before its successor is used at word 15,
-  // and its table entry is written before the descriptor, so the registered
-  // value is never stale.
+  // and its table entry is written no later than a cycle after the
+  // descriptor, so the registered value is never stale.
   assign next_block_of = block_q;
 
   always_ff @(posedge clk) begin
