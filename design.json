@@ -105,7 +105,8 @@
       "+test=stalls",
       "+test=lsle",
       "+test=dense",
-      "+test=misalign"
+      "+test=misalign",
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -354,6 +354,24 @@ module csitx_tb;
     route_model_output(k, send_time);
   endfunction
 
+  // PACKET LATENCY
+  // With measure_packets set, the link word that completes expected packets
+  // carries a tag, and the core_clk edge at which the DUT samples it is kept
+  // until the packet's first PPI word shows.
+  bit measure_packets = 0;
+  int packet_tags = 0;
+  int tag_of_serial[int];
+  longint tag_edge[int];
+
+  function automatic bit [31:0] packet_tag(int first_serial);
+    if (!measure_packets || serial == first_serial)
+      return 0;
+    packet_tags++;
+    for (int s = first_serial; s < serial; s++)
+      tag_of_serial[s] = packet_tags;
+    return packet_tags;
+  endfunction
+
   // whether the packet at the head of a link's queue may start in a slot
   // that reaches the pins at send_time
   function automatic bit packet_may_start(int k, real send_time);
@@ -405,6 +423,7 @@ module csitx_tb;
     slot.kind = WORD_IDLE;
     slot.data = rng32();
     slot.mark = 0;
+    slot.tag = 0;
     if (block_slots[k] > 0)
       block_slots[k]--;
 
@@ -440,12 +459,14 @@ module csitx_tb;
     if (current[k] != null) begin
       cost = word_index[k] == 0 ? 64 : current[k].data_cost;
       if (window_room(k, cost)) begin
+        int first_serial = serial;
         slot.kind = current[k].word_kind[word_index[k]];
         slot.data = current[k].word_data[word_index[k]];
         word_index[k]++;
         output_sync_group = current[k].sync_group;
         feed_model(k, slot.kind, slot.data, send_time);
         output_sync_group = -1;
+        slot.tag = packet_tag(first_serial);
         if (word_index[k] == current[k].word_kind.size()) begin
           slot.mark = current[k].measure_latency;
           if (current[k].sync_group >= 0)
@@ -551,8 +572,8 @@ module csitx_tb;
     real send_time = $realtime + (link_slots[lower].size() + 1) * link_period[lower];
     real upper_time = slot_time(upper, link_slots[upper].size());
     real pair_time = upper_time > send_time ? upper_time : send_time;   // last word of the slot at the pins
-    slot_lower = '{kind: WORD_IDLE, data: rng32(), mark: 0};
-    slot_upper = '{kind: WORD_IDLE, data: rng32(), mark: 0};
+    slot_lower = '{kind: WORD_IDLE, data: rng32(), mark: 0, tag: 0};
+    slot_upper = '{kind: WORD_IDLE, data: rng32(), mark: 0, tag: 0};
     if (block_slots[lower] > 0)
       block_slots[lower]--;
 
@@ -614,9 +635,9 @@ module csitx_tb;
         && window_room(lower, 64)) begin
       lone_idle[p] = 0;
       if (lone_side[p] == 0)
-        slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+        slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
       else
-        slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+        slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
       lone_align(p, send_time);
       window_push(lower, 64);
       gap_count[lower]++;
@@ -638,12 +659,15 @@ module csitx_tb;
         lone_align(p, send_time);
       end
       if (pair_next_word(p, send_time, kind, data)) begin
+        int first_serial = serial;
         slot_lower.kind = kind;
         slot_lower.data = data;
         if (!pair_lost[p])
           feed_model(lower, kind, data, pair_time);
         else if (kind == WORD_HEADER)
           lost_headers[p]++;
+        slot_lower.tag = packet_tag(first_serial);
+        first_serial = serial;
         if (pair_next_word(p, send_time, kind, data)) begin
           slot_upper.kind = kind;
           slot_upper.data = data;
@@ -654,13 +678,14 @@ module csitx_tb;
           pad_words[p]++;
         end
         if (lone && lone_side_now == 0)
-          slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+          slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
         if (lone && lone_side_now == 1)
-          slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+          slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
         if (!pair_lost[p])
           feed_model(lower, slot_upper.kind, slot_upper.data, pair_time);
         else if (slot_upper.kind == WORD_HEADER)
           lost_headers[p]++;
+        slot_upper.tag = packet_tag(first_serial);
         window_push(lower, cost);
       end else begin
         window_push(lower, 0);
@@ -703,17 +728,17 @@ module csitx_tb;
     bit align_pair = 0;
     slot_t slot_lower;
     slot_t slot_upper;
-    slot_lower = '{kind: busy ? WORD_DATA : WORD_IDLE, data: rng32(), mark: 0};
-    slot_upper = '{kind: busy ? WORD_DATA : WORD_IDLE, data: rng32(), mark: 0};
+    slot_lower = '{kind: busy ? WORD_DATA : WORD_IDLE, data: rng32(), mark: 0, tag: 0};
+    slot_upper = '{kind: busy ? WORD_DATA : WORD_IDLE, data: rng32(), mark: 0, tag: 0};
     filler_slot[p]++;
 
     case (filler_state[p])
       FILLER_ARMED:
         if (busy && filler_slot[p] % 16 == 3) begin
           if (corrupt_side[p] == 0)
-            slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+            slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
           else
-            slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+            slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
           words_to_align[p] = corrupt_offset[p];
           filler_state[p] = FILLER_CORRUPTED;
           if (trace)
@@ -739,8 +764,8 @@ module csitx_tb;
     if (align_pair) begin
       if (trace)
         $display("trace %0.1f pair %0d align", send_time, p);
-      slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
-      slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0};
+      slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
+      slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
       since_align[lower] = 0;
       align_interval[lower] = next_align_interval(lower);
       gap_count[lower]++;
@@ -770,6 +795,7 @@ module csitx_tb;
   bit release_request[4] = '{0, 0, 0, 0};
   real release_time[4] = '{0.0, 0.0, 0.0, 0.0};
   bit mark_pending[4] = '{0, 0, 0, 0};
+  bit [31:0] tag_pending[4] = '{0, 0, 0, 0};
   longint mark_edges[4] = '{0, 0, 0, 0};
   bit latency_armed[2] = '{0, 0};
   int latency_link[2] = '{0, 0};
@@ -779,12 +805,13 @@ module csitx_tb;
   for (genvar k = 0; k < 4; k++) begin : g_link_driver
     always @(negedge link_clk[k]) begin
       slot_t slot;
-      slot = '{kind: WORD_IDLE, data: rng32(), mark: 0};
+      slot = '{kind: WORD_IDLE, data: rng32(), mark: 0, tag: 0};
       if (link_slots[k].size() > 0)
         slot = link_slots[k].pop_front();
       link_data[k] <= slot.data;
       link_type[k] <= slot.kind;
       mark_pending[k] <= slot.mark;
+      tag_pending[k] <= slot.tag;
 
       // release in the same half cycle as a non-idle word
       if (release_request[k] && (slot.kind == WORD_HEADER || slot.kind == WORD_DATA)) begin
@@ -794,12 +821,15 @@ module csitx_tb;
       end
     end
 
-    always @(posedge link_clk[k])
+    always @(posedge link_clk[k]) begin
       if (mark_pending[k]) begin
         mark_edges[k] = core_edges;
         latency_armed[k / 2] = 1;
         latency_link[k / 2] = k;
       end
+      if (tag_pending[k] != 0)
+        tag_edge[tag_pending[k]] = core_edges;
+    end
   end
 
   // PPI RECEIVERS
@@ -830,6 +860,55 @@ module csitx_tb;
   int line_cycles = 0;
 
   bit burst_flagged[2] = '{0, 0};
+
+  // packet latency of one mix, with measure_packets set
+  longint word_edges[2] = '{0, 0};       // core_clk edge that put the present PPI word out
+  longint packet_first_edges[2] = '{0, 0};
+  int latency_measured[2] = '{0, 0};
+  int latency_worst[2] = '{0, 0};
+  int latency_over[2] = '{0, 0};
+  string latency_worst_packet[2];
+  string unmatched_first[2];
+
+  function automatic void note_latency(int p, csitx_packet packet);
+    int tag;
+    int cycles;
+    if (!tag_of_serial.exists(packet.serial))
+      return;
+    tag = tag_of_serial[packet.serial];
+    tag_of_serial.delete(packet.serial);
+    if (!tag_edge.exists(tag))
+      return;
+    cycles = int'(packet_first_edges[p] - tag_edge[tag]);
+    latency_measured[p]++;
+    if (cycles > LATENCY_LIMIT)
+      latency_over[p]++;
+    if (cycles > latency_worst[p]) begin
+      latency_worst[p] = cycles;
+      latency_worst_packet[p] = packet.describe();
+    end
+  endfunction
+
+  // A packet that matches nothing: its CRC tells a payload taken from other
+  // words (inverted or wrong) from a whole packet out of its order (good).
+  function automatic string unmatched_text(const ref byte_queue_t got);
+    byte unsigned payload[$];
+    int count = {got[2], got[1]};
+    bit [15:0] crc;
+    bit [15:0] footer;
+    string text = $sformatf("DI %02h data %04h, %0d bytes", got[0], count, got.size());
+    if (got[0][5:0] < 6'h10 || got.size() != count + 6)
+      return text;
+    for (int i = 0; i < count; i++)
+      payload.push_back(got[4 + i]);
+    crc = crc16(payload);
+    footer = {got[count + 5], got[count + 4]};
+    if (footer == crc)
+      return {text, ", CRC good"};
+    if (footer == ~crc)
+      return {text, ", CRC inverted"};
+    return {text, $sformatf(", CRC %04h for a payload CRC of %04h", footer, crc)};
+  endfunction
 
   function automatic bit chained_allowed(int p);
     return chained_on[p] || burst_start_time[p] < chained_stable_from[p];
@@ -880,6 +959,8 @@ module csitx_tb;
       end
 
     if (best_link < 0 && count_unmatched) begin
+      if (unmatched_packets[p] == 0)
+        unmatched_first[p] = unmatched_text(got);
       unmatched_packets[p]++;
       return;
     end
@@ -931,6 +1012,8 @@ module csitx_tb;
 
     if (best_link % 2 == 0 && is_rate_line(p, got[0], {got[2], got[1]}, got.size()))
       rate_sent[expected[best_link][best_index].serial] = 1;
+    if (measure_packets)
+      note_latency(p, expected[best_link][best_index]);
     for (int i = 0; i < best_index; i++) begin
       csitx_packet skipped = expected[best_link].pop_front();
       if (skipped.droppable && !skipped.optional)
@@ -964,6 +1047,7 @@ module csitx_tb;
         in_packet[p] = 1;
         packet_bytes[p].delete();
         packet_first_cycle[p] = core_cycle;
+        packet_first_edges[p] = word_edges[p];
         packet_length[p] = word_bytes[0][5:0] >= 6'h10 ? 4 + {word_bytes[2], word_bytes[1]} + 2 : 4;
       end
       packet_bytes[p].push_back(word_bytes[j]);
@@ -1038,6 +1122,9 @@ module csitx_tb;
                        packet_length[p]));
       in_packet[p] = 0;
     end
+
+    if (request && !(previous_request[p] && !previous_ready[p]))
+      word_edges[p] = core_edges;
 
     // PHY: ready no sooner than 16 cycles after the request and 28 after the last burst
     if (force_ready[p])
@@ -3338,6 +3425,7 @@ module csitx_tb;
       fail($sformatf("%0d lone align words sent on pair 1, expected 10", lone_sent[1]));
     expect_model_count(2, COUNT_MALFORMED, 10);
     lone_align_behind_backlog();
+    lost_words_on_pair();
     check_counters("misalign");
     check_irq("misalign");
   endtask
@@ -3394,6 +3482,106 @@ module csitx_tb;
     force_ready[1] = 0;
   endtask
 
+  // Short packets back to back on bonded pair 1 come faster than its port
+  // sends packets, so its FIFOs overflow, each on its own link clock. Each
+  // case sends 100 to 400 generic short packets and then long packets of 200
+  // to 400 bytes at 11 of 16 words, over several skews. Packets may be lost,
+  // counted as FIFO overflows or dropped lines, but each packet sent must be
+  // an input packet, whole and in order, so the pair must stay in step. A
+  // frame sent after the next align pair must then arrive whole.
+  task automatic lost_words_on_pair();
+    int skews[6] = '{0, 1, -2, 3, -skew_limit, skew_limit};
+    int unmatched_total = 0;
+    force_ready[1] = 1;
+    reg_write(REG_CTRL, 32'h223);
+    reg_write(reg_link(2), 32'h00E4_0001);
+    wait_config();
+    foreach (skews[i]) begin
+      string what = $sformatf("lost words on pair 1, skew %0d", skews[i]);
+      string faults = "";
+      int shorts = rng_range(100, 400);
+      int longs = 6;
+      int sent;
+      int lost;
+      int delta[6];
+      bit [31:0] count_before[6];
+      bit [31:0] count_after[6];
+      bit [31:0] misalign_before;
+      bit [31:0] misalign_after;
+      source_packet packet;
+      for (int c = 0; c < 6; c++)
+        reg_read(reg_count(2, c), count_before[c]);
+      reg_read(reg_misalign(1), misalign_before);
+      received_mark[2] = received[2];
+      lost_packets[2] = 0;
+      unmatched_packets[1] = 0;
+      count_losses = 1;
+      count_unmatched = 1;
+      hold_waiting = 0;
+
+      packet = new_short(0, DT_FS, 16'(frame_number[2]), 0);
+      packet.skew = skews[i];
+      send(2, packet);
+      for (int n = 0; n < shorts; n++)
+        send(2, new_short(0, 6'h08 + 6'(rng_range(0, 7)), 16'(rng32()), 0));
+      for (int n = 0; n < longs; n++)
+        send(2, new_long(0, DT_EMBED, rng_range(200, 400), 0));
+      send_frame_end(2, 0, 0);
+      drain(what, 15000.0);
+
+      for (int c = 0; c < 6; c++) begin
+        reg_read(reg_count(2, c), count_after[c]);
+        delta[c] = int'(count_after[c]) - int'(count_before[c]);
+      end
+      reg_read(reg_misalign(1), misalign_after);
+      sent = received[2] - received_mark[2];
+      lost = lost_packets[2];
+      unmatched_total += unmatched_packets[1];
+      $display("%s: %0d of %0d packets sent, %0d lost, %0d matching none; COUNT2_3 +%0d, COUNT2_4 +%0d, COUNT2_5 +%0d, MISALIGN1 +%0d",
+               what, sent, shorts + longs + 2, lost, unmatched_packets[1], delta[COUNT_MALFORMED],
+               delta[COUNT_DROPPED], delta[COUNT_OVERFLOW], misalign_after - misalign_before);
+
+      if (unmatched_packets[1] > 0)
+        faults = {faults, $sformatf("; %0d packets match no input packet, the first %s", unmatched_packets[1],
+                                    unmatched_first[1])};
+      for (int c = COUNT_CORRECTED; c <= COUNT_CRC; c++)
+        if (delta[c] != 0)
+          faults = {faults, $sformatf("; COUNT2_%0d rose by %0d", c, delta[c])};
+      if (delta[COUNT_MALFORMED] > lost)
+        faults = {faults, $sformatf("; COUNT2_3 rose by %0d with %0d packets lost", delta[COUNT_MALFORMED], lost)};
+      if (lost < delta[COUNT_DROPPED])
+        faults = {faults, $sformatf("; %0d dropped lines for %0d packets lost", delta[COUNT_DROPPED], lost)};
+      if (lost > delta[COUNT_DROPPED] && delta[COUNT_OVERFLOW] == 0)
+        faults = {faults, $sformatf("; %0d packets lost without a FIFO overflow", lost - delta[COUNT_DROPPED])};
+      if (misalign_after != misalign_before && delta[COUNT_OVERFLOW] == 0)
+        faults = {faults, "; MISALIGN1 rose without a FIFO overflow"};
+      if (faults != "")
+        fail({what, faults});
+
+      // the model sees every word, so it takes the losses from the counters
+      model[2].count[COUNT_MALFORMED] += delta[COUNT_MALFORMED];
+      pool_drops[2] += delta[COUNT_DROPPED];
+      overflow_min[2] += delta[COUNT_OVERFLOW];
+      overflow_max[2] += delta[COUNT_OVERFLOW];
+      misalign_expected[1] += int'(misalign_after - misalign_before);
+      count_losses = 0;
+      count_unmatched = 0;
+      hold_waiting = 1;
+
+      // a frame after the next align pair
+      #3000.0;
+      send_frame_start(2, 0, 0);
+      for (int n = 0; n < 3; n++)
+        send(2, new_long(0, DT_EMBED, rng_range(20, 300), 0));
+      send_frame_end(2, 0, 0);
+      wait_source(2);
+      wait_sent(what, 2);
+      drain(what);
+    end
+    $display("FIGURE misalign_lost_words_unmatched %0d", unmatched_total);
+    force_ready[1] = 0;
+  endtask
+
   task automatic wait_sent(input string what, input int k, input real timeout = 10000.0);
     real start = $realtime;
     while (mandatory_waiting(k) > 0 && $realtime - start < timeout)
@@ -3406,37 +3594,74 @@ module csitx_tb;
   endtask
 
   // TEST: RATE
-  // Packet mixes at 11 of 16 words that the link rule allows and on which the
-  // specification says that words are lost: 1- and 2-byte long packets on
-  // link 0, then short packets, long packets of 0 to 46 bytes and some
-  // lengths up to 138 bytes on bonded pair 1. Both ports are chained and
-  // ready is always high, so that the ports never hold the links back. Each
-  // mix is one frame, and the run fails while any mix loses a word.
+  // Packet mixes at 11 of 16 words, which the link rule allows: 1- and
+  // 2-byte long packets on link 0, packets cut by the next header on link 2
+  // and on links 0 and 1 at once, then on bonded pair 1 short packets, long
+  // packets of 0 to 89 bytes and converted lines. Ready is always high. Each
+  // mix is one frame, judged by its rule:
+  // - loss-free: every packet sent and no counter moves but the cut packets'
+  //   malformed count. Where a packet takes at most 6 PPI words, each is held
+  //   to the 40-cycle bound. A packet that completes while the chained port
+  //   sends a longer one waits for it, which the bound on an idle port does
+  //   not cover, so longer packets only print their latency.
+  // - port-bound: the mix needs more PPI words a cycle than the port sends,
+  //   so packets may be dropped for a full descriptor queue, each counted as
+  //   a dropped line, and no word may be lost at the link input
+  // - lossy: short packets back to back on a bonded pair come faster than a
+  //   port sends packets, so packets may be lost as FIFO overflows or
+  //   dropped lines
+  // In every mix each packet sent must be an input packet, whole and in order.
+  typedef enum int {
+    MIX_LOSS_FREE,
+    MIX_PORT_BOUND,
+    MIX_LOSSY
+  } mix_rule_t;
+
   typedef struct {
-    int link;                            // 0 alone, 2 bonded pair 1
+    int link;                            // first link, 2 is pair 1 when bonded
+    int links;                           // 2 for links 0 and 1 at once
+    bit bonded;
     bit [5:0] dt;                        // FS for generic short packets
     int bytes;
     int count;
     int raw_depth;
+    bit cut;                             // word counts 8 to 40, cut after 0 or 1 data words
+    int skew;                            // pair 1, upper link later by this many words
   } rate_mix_t;
+
+  // PPI words a core_clk cycle that a chained port needs for a mix at 11 of
+  // 16 link words, each packet padded to a whole word
+  function automatic real port_load(rate_mix_t mix);
+    real words_in = 1.0;
+    real words_out = 1.0;
+    if (mix.dt != DT_FS) begin
+      words_in = 1 + (mix.bytes + 5) / 4;
+      words_out = (output_bytes(mix.dt, mix.bytes, model[mix.link].cfg) + 13) / 8;
+    end
+    return 11.0 / 16.0 * (mix.bonded ? 2.0 : 1.0) * core_period / link_period[mix.link] * words_out / words_in;
+  endfunction
 
   task automatic test_rate();
     rate_mix_t mixes[$];
-    int sizes[9] = '{0, 2, 5, 10, 16, 24, 33, 40, 46};
-    int losing_mixes = 0;
-    mixes.push_back('{0, DT_EMBED, 1, 60, 0});
-    mixes.push_back('{0, DT_EMBED, 2, 60, 0});
-    mixes.push_back('{2, DT_FS, 0, 150, 0});
-    foreach (sizes[i])
-      mixes.push_back('{2, DT_EMBED, sizes[i], 40, 0});
-    mixes.push_back('{2, DT_EMBED, 49, 40, 0});
-    mixes.push_back('{2, DT_EMBED, 65, 40, 0});
-    mixes.push_back('{2, DT_EMBED, 89, 40, 0});
-    mixes.push_back('{2, DT_RAW12, 60, 40, 2});
-    mixes.push_back('{2, DT_RAW12, 138, 40, 2});
-    mixes.push_back('{2, DT_RAW10, 90, 40, 1});
-    mixes.push_back('{2, DT_RAW10, 130, 40, 1});
-    mixes.push_back('{2, DT_RAW14, 105, 40, 1});
+    int long_sizes[12] = '{0, 2, 4, 6, 8, 10, 12, 16, 20, 24, 32, 40};
+    int long_skews[12] = '{3, -2, 4, -3, 2, -4, 1, 3, -1, 4, -2, 3};
+    int old_sizes[6] = '{5, 33, 46, 49, 65, 89};
+    int failing_mixes = 0;
+    mixes.push_back('{0, 1, 0, DT_EMBED, 1, 60, 0, 0, 0});
+    mixes.push_back('{0, 1, 0, DT_EMBED, 2, 60, 0, 0, 0});
+    mixes.push_back('{2, 1, 0, DT_EMBED, 0, 600, 0, 1, 0});
+    mixes.push_back('{0, 2, 0, DT_EMBED, 0, 600, 0, 1, 0});
+    mixes.push_back('{2, 1, 1, DT_FS, 0, 150, 0, 0, 2});
+    foreach (long_sizes[i])
+      mixes.push_back('{2, 1, 1, DT_EMBED, long_sizes[i], 150, 0, 0,
+                        long_skews[i] > skew_limit ? skew_limit : (long_skews[i] < -skew_limit ? -skew_limit : long_skews[i])});
+    foreach (old_sizes[i])
+      mixes.push_back('{2, 1, 1, DT_EMBED, old_sizes[i], 40, 0, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW12, 60, 40, 2, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW12, 138, 40, 2, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW10, 90, 40, 1, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW10, 130, 40, 1, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW14, 105, 40, 1, 0, 0});
 
     set_clocks('{300.0, 0.0, 300.0, 300.0}, '{2.2, 5.0, 3.7, 8.8});
     start_clocks();
@@ -3445,90 +3670,196 @@ module csitx_tb;
     count_losses = 1;
     count_unmatched = 1;
     hold_waiting = 0;
+    measure_packets = 1;
     reg_write(REG_IRQ_ENABLE, 32'h03FF_FFFF);
-    reg_write(REG_CTRL, 32'h301);
-    reg_write(reg_link(0), 32'h00E4_0001);
-    wait_config();
 
     foreach (mixes[m]) begin
       rate_mix_t mix = mixes[m];
       int k = mix.link;
-      int sent;
+      int p = k / 2;
+      int expected_packets = mix.cut ? 3 : mix.count + 2;
+      int sent = 0;
+      int lost = 0;
+      int wanted_malformed = mix.cut ? mix.count : 0;
+      bit [31:0] ctrl = mix.bonded ? 32'h323 : (mix.cut ? 32'h3 : 32'h301);
+      bit [31:0] count_before[2][6];
+      bit [31:0] count_after[2][6];
+      int delta[2][6];
+      bit [31:0] misalign_before;
+      bit [31:0] misalign_after;
+      mix_rule_t rule;
+      real load;
       string what;
       string tag;
       string text;
-      bit [31:0] count_before[6];
-      bit [31:0] count_after[6];
-      bit [31:0] misalign_before;
-      bit [31:0] misalign_after;
-      bit errors_seen;
+      string faults = "";
+      source_packet packet;
 
-      // bond pair 1 before its first mix
-      if (k == 2 && !pair_source[1]) begin
-        reg_write(reg_link(0), 32'h0);
+      // pair 1 is bonded with both links disabled and the pool empty
+      if (mix.bonded && !pair_source[1]) begin
+        for (int j = 0; j < 4; j++)
+          if (shadow_link[j] != 0)
+            reg_write(reg_link(j), 32'h0);
         wait_config();
         #3000.0;
         link_period[3] = link_period[2];
-        reg_write(REG_CTRL, 32'h323);
+        reg_write(REG_CTRL, ctrl);
         wait_status(32'h3, 32'h2, "bonding of pair 1");
         set_pair_source(1, 1);
         reg_write(reg_link(3), 32'h0000_0001);
-        pair_needs_align[1] = 1;
+      end
+      if (shadow_ctrl != ctrl)
+        reg_write(REG_CTRL, ctrl);
+      for (int j = 0; j < 4; j++) begin
+        bit [31:0] value = j >= k && j < k + mix.links ? link_value(1, 0, mix.raw_depth, 0, 8'hE4) : 32'h0;
+        if (mix.bonded && j == 3)
+          value = 32'h0000_0001;
+        if (shadow_link[j] != value)
+          reg_write(reg_link(j), value);
+      end
+      wait_config();
+
+      load = port_load(mix);
+      if (mix.bonded && mix.dt == DT_FS)
+        rule = MIX_LOSSY;
+      else if (load > 1.0)
+        rule = MIX_PORT_BOUND;
+      else
+        rule = MIX_LOSS_FREE;
+
+      for (int j = 0; j < mix.links; j++) begin
+        for (int c = 0; c < 6; c++)
+          reg_read(reg_count(k + j, c), count_before[j][c]);
+        received_mark[k + j] = received[k + j];
+        lost_packets[k + j] = 0;
+      end
+      reg_read(reg_misalign(p), misalign_before);
+      unmatched_packets[p] = 0;
+      latency_measured[p] = 0;
+      latency_worst[p] = 0;
+      latency_over[p] = 0;
+
+      for (int j = k; j < k + mix.links; j++) begin
+        packet = new_short(0, DT_FS, 16'(frame_number[j]), 0);
+        packet.skew = mix.bonded ? mix.skew : NO_SKEW;
+        send(j, packet);
+        for (int n = 0; n < mix.count; n++) begin
+          if (mix.dt == DT_FS)
+            packet = new_short(0, 6'h08 + 6'(n % 8), 16'(rng32()), 0);
+          else if (mix.cut) begin
+            packet = new_long(0, mix.dt, rng_range(8, 40), 0);
+            packet.data_words = rng_range(0, 1);
+          end else
+            packet = new_long(0, mix.dt, mix.bytes, 0);
+          send(j, packet);
+        end
+        if (mix.cut)
+          send(j, new_long(0, mix.dt, 20, 0));
+        send_frame_end(j, 0, 0);
       end
 
-      reg_write(reg_link(k), link_value(1, 0, mix.raw_depth, 0, 8'hE4));
-      wait_config();
-      for (int c = COUNT_CRC; c <= COUNT_OVERFLOW; c++)
-        reg_read(reg_count(k, c), count_before[c]);
-      reg_read(reg_misalign(k / 2), misalign_before);
-      received_mark[k] = received[k];
-      lost_packets[k] = 0;
-      unmatched_packets[k / 2] = 0;
-      send_frame_start(k, 0, 0);
-      for (int n = 0; n < mix.count; n++)
-        if (mix.dt == DT_FS)
-          send(k, new_short(0, 6'h08 + 6'(n % 8), 16'(rng32()), 0));
-        else
-          send(k, new_long(0, mix.dt, mix.bytes, 0));
-      send_frame_end(k, 0, 0);
-      if (mix.dt == DT_FS) begin
-        what = $sformatf("link %0d, %0d short packets", k, mix.count);
+      if (mix.cut) begin
+        what = mix.links == 2 ? $sformatf("links 0 and 1, %0d packets each cut by the next header", mix.count)
+                              : $sformatf("link %0d, %0d packets cut by the next header", k, mix.count);
+        tag = mix.links == 2 ? "links01_cut" : $sformatf("link%0d_cut", k);
+      end else if (mix.dt == DT_FS) begin
+        what = $sformatf("pair 1, %0d short packets, skew %0d", mix.count, mix.skew);
         tag = "pair1_short";
       end else if (mix.raw_depth == 0) begin
-        what = $sformatf("link %0d, %0d long packets of %0d bytes", k, mix.count, mix.bytes);
-        tag = $sformatf("%s_long%0d", k == 0 ? "link0" : "pair1", mix.bytes);
+        what = $sformatf("%s, %0d long packets of %0d bytes%s", mix.bonded ? "pair 1" : $sformatf("link %0d", k),
+                         mix.count, mix.bytes, mix.bonded ? $sformatf(", skew %0d", mix.skew) : "");
+        tag = $sformatf("%s_long%0d", mix.bonded ? "pair1" : $sformatf("link%0d", k), mix.bytes);
       end else begin
-        what = $sformatf("link %0d, %0d RAW%0d packets of %0d bytes to RAW%0d", k, mix.count, sample_depth(mix.dt),
+        what = $sformatf("pair 1, %0d RAW%0d packets of %0d bytes to RAW%0d", mix.count, sample_depth(mix.dt),
                          mix.bytes, 6 + 2 * mix.raw_depth);
         tag = $sformatf("pair1_raw%0d_%0d_to_raw%0d", sample_depth(mix.dt), mix.bytes, 6 + 2 * mix.raw_depth);
       end
-      drain(what, 25000.0);
+      case (rule)
+        MIX_LOSS_FREE: what = {what, " (loss-free)"};
+        MIX_PORT_BOUND: what = {what, $sformatf(" (port-bound, %0.2f PPI words a cycle)", load)};
+        default: what = {what, " (may lose)"};
+      endcase
+      drain(what, rule == MIX_LOSS_FREE ? 25000.0 : 15000.0);
 
       // the counters of the mix, read after the drain has let them cross
-      for (int c = COUNT_CRC; c <= COUNT_OVERFLOW; c++)
-        reg_read(reg_count(k, c), count_after[c]);
-      reg_read(reg_misalign(k / 2), misalign_after);
-      sent = received[k] - received_mark[k];
-      text = $sformatf("rate %s: %0d of %0d packets sent, %0d lost, %0d matching none; COUNT%0d_5 +%0d", what,
-                       sent, mix.count + 2, lost_packets[k], unmatched_packets[k / 2], k,
-                       count_after[COUNT_OVERFLOW] - count_before[COUNT_OVERFLOW]);
-      errors_seen = misalign_after != misalign_before;
-      for (int c = COUNT_CRC; c < COUNT_OVERFLOW; c++)
-        if (count_after[c] != count_before[c]) begin
-          text = {text, $sformatf(", COUNT%0d_%0d +%0d", k, c, count_after[c] - count_before[c])};
-          errors_seen = 1;
+      for (int j = 0; j < mix.links; j++) begin
+        for (int c = 0; c < 6; c++) begin
+          reg_read(reg_count(k + j, c), count_after[j][c]);
+          delta[j][c] = int'(count_after[j][c]) - int'(count_before[j][c]);
         end
+        sent += received[k + j] - received_mark[k + j];
+        lost += lost_packets[k + j];
+      end
+      reg_read(reg_misalign(p), misalign_after);
+
+      text = $sformatf("rate %s: %0d of %0d packets sent, %0d lost, %0d matching none", what, sent,
+                       expected_packets * mix.links, lost, unmatched_packets[p]);
+      for (int j = 0; j < mix.links; j++)
+        for (int c = 0; c < 6; c++)
+          if (delta[j][c] != 0 || c == COUNT_OVERFLOW)
+            text = {text, $sformatf(", COUNT%0d_%0d %s%0d", k + j, c, delta[j][c] >= 0 ? "+" : "", delta[j][c])};
       if (misalign_after != misalign_before)
-        text = {text, $sformatf(", MISALIGN%0d +%0d", k / 2, misalign_after - misalign_before)};
+        text = {text, $sformatf(", MISALIGN%0d +%0d", p, misalign_after - misalign_before)};
+      text = {text, $sformatf(", worst latency %0d cycles over %0d packets", latency_worst[p], latency_measured[p])};
       $display("%s", text);
-      $display("FIGURE rate_%s_lost %0d", tag, lost_packets[k]);
-      if (lost_packets[k] > 0 || unmatched_packets[k / 2] > 0 || errors_seen
-          || count_after[COUNT_OVERFLOW] != count_before[COUNT_OVERFLOW]) begin
-        losing_mixes++;
-        fail($sformatf("rate %s: words lost at 11 of 16 words", what));
+      $display("FIGURE rate_%s_lost %0d", tag, lost);
+      $display("FIGURE rate_%s_latency %0d", tag, latency_worst[p]);
+
+      // every rule
+      if (unmatched_packets[p] > 0)
+        faults = {faults, $sformatf("; %0d packets match no input packet, the first %s", unmatched_packets[p],
+                                    unmatched_first[p])};
+      for (int j = 0; j < mix.links; j++)
+        for (int c = COUNT_CORRECTED; c <= COUNT_CRC; c++)
+          if (delta[j][c] != 0)
+            faults = {faults, $sformatf("; COUNT%0d_%0d rose by %0d", k + j, c, delta[j][c])};
+      for (int j = 0; j < mix.links; j++)
+        if (delta[j][COUNT_MALFORMED] != wanted_malformed)
+          faults = {faults, $sformatf("; COUNT%0d_3 rose by %0d, expected %0d", k + j, delta[j][COUNT_MALFORMED],
+                                      wanted_malformed)};
+
+      case (rule)
+        MIX_LOSS_FREE: begin
+          if (lost > 0)
+            faults = {faults, $sformatf("; %0d packets never sent", lost)};
+          for (int j = 0; j < mix.links; j++)
+            for (int c = COUNT_DROPPED; c <= COUNT_OVERFLOW; c++)
+              if (delta[j][c] != 0)
+                faults = {faults, $sformatf("; COUNT%0d_%0d rose by %0d", k + j, c, delta[j][c])};
+          if (misalign_after != misalign_before)
+            faults = {faults, $sformatf("; MISALIGN%0d rose by %0d", p, misalign_after - misalign_before)};
+          if (mix.bytes <= 40 && latency_over[p] > 0)
+            faults = {faults, $sformatf("; %0d packets over the 40-cycle bound, the worst %0d cycles (%s)",
+                                        latency_over[p], latency_worst[p], latency_worst_packet[p])};
+          if (latency_measured[p] != sent)
+            faults = {faults, $sformatf("; latency measured for %0d of %0d packets sent", latency_measured[p], sent)};
+        end
+        MIX_PORT_BOUND: begin
+          if (delta[0][COUNT_OVERFLOW] != 0)
+            faults = {faults, $sformatf("; COUNT%0d_5 rose by %0d", k, delta[0][COUNT_OVERFLOW])};
+          if (lost != delta[0][COUNT_DROPPED])
+            faults = {faults, $sformatf("; %0d packets never sent against %0d dropped lines", lost,
+                                        delta[0][COUNT_DROPPED])};
+          if (misalign_after != misalign_before)
+            faults = {faults, $sformatf("; MISALIGN%0d rose by %0d", p, misalign_after - misalign_before)};
+        end
+        default: begin
+          if (lost < delta[0][COUNT_DROPPED])
+            faults = {faults, $sformatf("; %0d dropped lines for %0d packets never sent", delta[0][COUNT_DROPPED],
+                                        lost)};
+          if (lost > delta[0][COUNT_DROPPED] && delta[0][COUNT_OVERFLOW] == 0)
+            faults = {faults, $sformatf("; %0d packets lost without a FIFO overflow", lost - delta[0][COUNT_DROPPED])};
+          if (misalign_after != misalign_before && delta[0][COUNT_OVERFLOW] == 0)
+            faults = {faults, $sformatf("; MISALIGN%0d rose by %0d without a FIFO overflow", p,
+                                        misalign_after - misalign_before)};
+        end
+      endcase
+      if (faults != "") begin
+        failing_mixes++;
+        fail($sformatf("rate %s%s", what, faults));
       end
     end
-    $display("rate: %0d of %0d mixes lose words", losing_mixes, mixes.size());
+    $display("rate: %0d of %0d mixes fail", failing_mixes, mixes.size());
   endtask
 
   // RUN CONTROL

@@ -7,6 +7,7 @@ package csitx_tb_pkg;
     bit [1:0]  kind;
     bit [31:0] data;
     bit        mark;             // last word of a measured line
+    bit [31:0] tag;              // last word of the packets under this tag, 0 for none
   } slot_t;
 
   // One packet as the camera side sends it, with the faults to inject.
