@@ -72,7 +72,7 @@ and IRQ_ENABLE.
 Runs
 ----
 
-Each run is one plusargs entry and takes one to four seconds in
+Each run is one plusargs entry and takes one to five seconds in
 Verilator. ``+seed=N`` gives other data and timing, and ``+trace`` prints
 every source packet, expected packet, received packet and register write.
 
@@ -176,9 +176,9 @@ dense          Six frames of 24 short converted packets a link,    Packet handli
                RAW10 lines of 200 bytes to RAW8 and RAW8 to RAW16
                lines of 139 to 480 bytes at every ``raw_depth``.
                No packet may be lost and COUNTk_5 must stay 0
-misalign       Lone align words on an aligned pair: four beside    Bonded pairs           passes
-               an idle slot on pair 0 (link 1 three words behind,
-               two on each link), then ten inside converted RAW8
+misalign       Lone align words on an aligned pair: four beside    Bonded pairs,          fails at b7ac6f5: 6 of 6
+               an idle slot on pair 0 (link 1 three words behind,  Registers              lost-word cases send short
+               two on each link), then ten inside converted RAW8                          packets out of order
                lines of 1,116 bytes on pair 1 (link 3 four words
                ahead), alternating between links 2 and 3, then
                one on link 2 beside an idle slot behind 40
@@ -186,14 +186,17 @@ misalign       Lone align words on an aligned pair: four beside    Bonded pairs 
                with the align pair 32 words later. Each counts
                one misalignment, each cut packet one malformed
                packet on link 2 and no overflow, and the frame
-               after each lone word is sent whole
+               after each lone word is sent whole. Then words
+               lost to FIFO overflows on pair 1 (see below)
+rate           Packet mixes at 11 of 16 words with ready high      Link words, Output,    fails at b7ac6f5: 15 of 28
+               (see below)                                         Bonded pairs           mixes
 =============  ==================================================  =====================  ================================
 
 The bonded, formats and workload runs hold a converting bonded pair to the
-2.0 Gb/s that Link words sets for every link after conversion, and every
-run holds every packet to the 40-cycle bound. The bench list in
-``design.json`` holds these eleven runs, and the rate run below is kept
-out of it.
+2.0 Gb/s that Link words sets for every link after conversion. Every run
+but rate holds every packet to the 40-cycle bound while its port is
+idle, and rate measures the bound packet by packet instead. The bench
+list in ``design.json`` holds all twelve runs.
 
 The bench is run by ``signoff run signoff/csitx.toml --only
 design,bench``, and CI adds coverage and mutants. A build outside that command needs behavioural models of
@@ -203,54 +206,146 @@ the clock gate cell and of the SRAM macro, with the SRAM model's
 Rate run
 --------
 
-Format conversion states that a single link keeps up with every packet
-mix at the full rate, and that a bonded pair loses words on short
-packets and on long packets back to back up to 20 bytes and at some
-lengths up to 60 bytes passed unchanged. These mixes keep the link rule
-of Link words, so we check them against that rule in ``+test=rate``, and
-the run fails while any mix loses a word. It is a listed miss. It stays
-out of the bench list, because the coverage and mutant checks need every
-listed run to pass. The single-link mixes that keep up are also run in
-dense.
+Link words allows any mix of packets at 11 of 16 words on every link, so
+``+test=rate`` sends such mixes with ready held high and judges what each
+one loses. Each mix is one frame (FS, the packets, FE). Link 0 runs at
++300 ppm, link 1 at 0 ppm, and bonded pair 1 at +300 ppm on one frequency
+with link 3 up to four words later or earlier than link 2. Both ports are
+chained, apart from the cut packets, which use CTRL = 0x3. Every packet is
+of data type 0x12 unless stated, and LINKk is 0x00E40001.
 
-Each mix is one frame at 11 of 16 words, with both ports chained and ready
-held high so that the ports never hold the links back. Link 0 runs at
-+300 ppm alone and pair 1 at +300 ppm bonded, with no skew. A mix fails
-when a packet is lost or sent corrupted, or when COUNTk_2 to COUNTk_5 or
-MISALIGN rise. The 40-cycle bound is not held in this run, because a lost
-packet waits forever. The watchdog ends the run at 1.5 ms of simulated
-time. ``make link-rate`` (``scripts/link_rate.sh``) builds the bench with
-Verilator as ``scripts/rtl_harness.sh`` does, runs ``+test=rate``, and
-passes only on a last line of ``BENCH PASS`` with a clean exit, so a build
-failure, a crash or its 900 s timeout fails. It is one of ``make
-signoff``'s own checks and is not in ``make ci``.
+==================================================================  ==========
+Mix                                                                 Rule
+==================================================================  ==========
+link 0, 60 long packets of 1 byte, then of 2 bytes                  loss-free
+link 2 alone, then links 0 and 1 at once, 600 long packets with     loss-free
+word counts of 8 to 40, each cut by the next header after 0 or 1
+data words, then a 20-byte packet
+pair 1, 150 generic short packets (0x08 to 0x0F)                    may lose
+pair 1, 150 long packets of 0, 2, 8, 10, 16, 20, 24, 32 and 40      loss-free
+bytes
+pair 1, 150 long packets of 4, 6 and 12 bytes, 40 of 5 bytes        port-bound
+pair 1, 40 long packets of 33, 46, 49, 65 and 89 bytes              loss-free
+pair 1, 40 converted packets: RAW12 of 60 and 138 bytes to RAW10,   loss-free
+RAW10 of 90 and 130 bytes and RAW14 of 105 bytes to RAW8
+==================================================================  ==========
 
-At commit f6e7ea7 the script gives ``LINK RATE FAIL``, with 7 of 20
-mixes losing words, all on the bonded pair. Each mix is FS, the packets
-and FE:
+The rules are:
 
-===========================================  ==============  =========  ====================================
-Mix (40 packets unless stated)               Packets sent    COUNT_5    Other counters
-===========================================  ==============  =========  ====================================
-link 0, 60 of 1 byte                         62 of 62        0
-link 0, 60 of 2 bytes                        62 of 62        0
-pair 1, 150 short packets                    104 of 152      +14        10 matching none
-pair 1, 0 bytes                              33 of 42        +5
-pair 1, 2 bytes                              35 of 42        +3
-pair 1, 5 bytes                              42 of 42        +1
-pair 1, 10 bytes                             30 of 42        +6         COUNT2_2 +2, 2 matching none
-pair 1, 16 bytes                             33 of 42        +5         COUNT2_2 +3, 3 matching none
-pair 1, 24 bytes                             35 of 42        +3         COUNT2_2 +2, 2 matching none
-pair 1, 33, 40, 46, 49, 65 and 89 bytes      42 of 42 each   0
-pair 1, RAW12 60 and 138 bytes to RAW10      42 of 42 each   0
-pair 1, RAW10 90 and 130 bytes to RAW8       42 of 42 each   0
-pair 1, RAW14 105 bytes to RAW8              42 of 42        0
-===========================================  ==============  =========  ====================================
+- Loss-free: every packet is sent, and no counter and no MISALIGN moves,
+  apart from COUNTk_3, which must rise by exactly 600 for the cut
+  packets. The run measures each packet's latency from the ``core_clk``
+  edge after its last word enters ``link<k>_data`` to the cycle in which
+  its first PPI word is out with the request high. Where a packet takes
+  at most 6 PPI words (40 bytes), every packet must be within the 40
+  cycles of Output. A packet that completes while the chained port sends
+  a longer one waits for it, which the bound on an idle port does not
+  cover, so the longer mixes only print their worst latency.
+- Port-bound: chained mode pads every packet to a whole word, so long
+  packets of 4, 5 and 6 bytes take 2 PPI words for 3 link words, and 12
+  bytes take 3 for 5. At 11 of 16 words on both links of a pair that is
+  1.15 PPI words a cycle (1.03 for 12 bytes), more than the one word a
+  cycle that a port sends. Packets may then be dropped for a full
+  descriptor queue, and each must be counted as a dropped line. No word
+  may be lost at the link input, and the latency is not held.
+- May lose: short packets back to back on a pair come at up to 1.72 a
+  cycle, and a port sends at most one packet a cycle. Packets lost beyond
+  the dropped lines must raise COUNT2_5, and MISALIGN1 may rise only
+  with it.
 
-A word lost on one link of the pair leaves the two links a word apart up
-to the next align pair, so the pair then also counts CRC errors and
-sends packets that match no expected packet. None of the converted
-mixes loses a word.
+In every mix each packet sent must match an input packet, whole and in
+order, and COUNTk_0 to COUNTk_2 must not move. For a packet that matches
+none the run prints whether its CRC is good (a whole packet out of
+order) or not (a payload from other words). Each mix prints ``FIGURE
+rate_MIX_lost`` and ``FIGURE rate_MIX_latency``. The run takes about 620
+us of simulated time and 4 s in Verilator, and its watchdog ends it at
+1.5 ms. ``make link-rate`` (``scripts/link_rate.sh``) builds the bench as
+``scripts/rtl_harness.sh`` does, runs ``+test=rate``, and passes only on
+a last line of ``BENCH PASS`` with a clean exit, so a build failure, a
+crash or its 900 s timeout fails. It is one of ``make signoff``'s own
+checks, and CI runs the rate run with the rest of the bench list.
+
+At b7ac6f5 the run fails 15 of the 28 mixes, all the cut packets and
+every mix on the pair of 40 bytes or less:
+
+===========================================  ============  =====================================  =======
+Mix                                          Packets sent  Counters                               Latency
+===========================================  ============  =====================================  =======
+link 0, 1 and 2 bytes                        62 of 62      none                                   23
+link 2, cut packets                          3 of 3        COUNT2_3 +459, COUNT2_5 +80            41
+links 0 and 1, cut packets                   4 of 6        COUNT0_3 +465, COUNT0_5 +84,           34
+                                                           COUNT1_3 +479, COUNT1_5 +71
+pair 1, short packets                        64 of 152     COUNT2_5 +1, MISALIGN1 +1,             49
+                                                           2 sent out of order
+pair 1, 0 bytes                              53 of 152     COUNT2_5 +49                           158
+pair 1, 2 bytes                              54 of 152     COUNT2_5 +48, MISALIGN1 +1             50
+pair 1, 4 bytes                              38 of 152     COUNT2_5 +33, COUNT2_2 +6,             49
+                                                           COUNT2_3 +11, MISALIGN1 +2
+pair 1, 6 bytes                              49 of 152     COUNT2_5 +14, COUNT2_2 +21,            38
+                                                           COUNT2_3 +10, MISALIGN1 +1
+pair 1, 8 bytes                              52 of 152     COUNT2_5 +17, COUNT2_2 +11,            40
+                                                           COUNT2_3 +2, MISALIGN1 +2
+pair 1, 10 bytes                             58 of 152     COUNT2_5 +18, COUNT2_2 +12,            37
+                                                           COUNT2_3 +3, MISALIGN1 +3
+pair 1, 12 bytes                             76 of 152     COUNT2_5 +50, COUNT2_2 +7,             46
+                                                           COUNT2_3 +8, MISALIGN1 +1
+pair 1, 16 bytes                             61 of 152     COUNT2_5 +28, COUNT2_2 +30,            36
+                                                           COUNT2_3 +2, MISALIGN1 +3
+pair 1, 20 bytes                             55 of 152     COUNT2_5 +32, COUNT2_2 +9,             42
+                                                           COUNT2_3 +16, MISALIGN1 +3
+pair 1, 24 bytes                             65 of 152     COUNT2_5 +8, COUNT2_2 +16,             36
+                                                           COUNT2_3 +3, MISALIGN1 +2
+pair 1, 32 bytes                             102 of 152    COUNT2_5 +2, COUNT2_2 +12,             30
+                                                           COUNT2_3 +1, MISALIGN1 +2
+pair 1, 40 bytes                             152 of 152    COUNT2_5 +1, COUNT2_3 +1               30
+pair 1, 5 bytes (port-bound)                 42 of 42      none                                   35
+pair 1, 33 to 89 bytes                       42 of 42      none                                   30 to 35
+pair 1, converted packets                    42 of 42      none                                   32 to 38
+===========================================  ============  =====================================  =======
+
+Each COUNT2_2 rise on the pair is a packet sent with its CRC inverted,
+which matches no input packet. A word lost on one FIFO of the pair leaves
+the two links a word apart until an align word arrives alone, so packets
+take payload words from other slots.
+
+Lost words on a bonded pair
+---------------------------
+
+The last part of misalign overflows both FIFOs of pair 1, each on its own
+link clock, with CTRL = 0x223, LINK2 = 0x00E40001 and ready held high.
+Each of six cases, at skews of 0, +1, -2, +3, -EB_DEPTH/4 and
++EB_DEPTH/4 words, sends an FS, 100 to 400 generic short packets back to
+back, six long packets of 200 to 400 bytes and an FE, all at 11 of 16
+words. Each case checks the following:
+
+- Every packet sent matches an input packet, whole and in order.
+- COUNT2_0 to COUNT2_2 do not move, COUNT2_3 rises by no more than the
+  packets lost, and the dropped lines do not exceed the packets lost.
+  Packets lost beyond the dropped lines must raise COUNT2_5, and
+  MISALIGN1 may rise only with it.
+- A frame sent 3 us after the case (FS, three long packets, FE) arrives
+  whole within 10 us.
+
+The bench then takes the counters' rises into its expected values, so
+that the run's final comparison of all counters covers the rest. At
+b7ac6f5 every case fails:
+
+======  ============  ======  ============  ========  =========
+Skew    Packets sent  Lost    Out of order  COUNT2_5  MISALIGN1
+======  ============  ======  ============  ========  =========
+0       130 of 190    60      11            +24       +1
++1      95 of 148     53      19            +29       +1
+-2      167 of 271    104     16            +43       +1
++3      119 of 361    242     51            +38       +1
+-4      104 of 266    162     38            +29       +1
++4      145 of 408    263     86            +69       +1
+======  ============  ======  ============  ========  =========
+
+The packets out of order are short packets. In the first case the source
+sent the short packet with data 0x8D8D on link 3 and then the one with
+0x8A71 on link 2 in the next slot, and port 1 sent 0x8A71 first, because
+the pair had paired the lower word of one slot with the upper word of
+the slot before.
 
 Align word corrupted while not aligned
 --------------------------------------
@@ -317,6 +412,15 @@ Choices where the specification is open
 - After a fabric reset, IRQ_STATUS is checked only once it has been
   cleared, because the first counter crossing after the reset may set the
   bits of counters that counted before it.
+- On a bonded pair, the rate run counts a packet's latency from the link
+  that carries its last word. Output does not say whether the skew of
+  the other link counts against the bound, and the 40-cycle hold of the
+  other runs starts at the later link.
+- The specification does not say how a bonded pair keeps its two links in
+  step when one FIFO overflows. We take it that the words that are not
+  lost still go out as sent, so every packet sent must match an input
+  packet in order. A misalignment, and a malformed count for a packet
+  that lost words, are accepted only alongside an overflow.
 
 The bench checks two settled points more weakly than the specification
 states them. After the link reset in mid-packet on a bonded pair,
@@ -397,8 +501,10 @@ Six branches are not reached:
 
 - the depacketizer's emit stage sending the upper word of a bonded beat
   in a cycle in which the stage does not advance, and the deskew branch where a FIFO
-  overflow falls on an align word of a bonded pair, because the bench
-  injects no overflow on a pair and the rate run is not counted
+  overflow falls on an align word of a bonded pair, because at 2056236
+  the bench injected no overflow on a pair. The rate run and the
+  lost-word cases of misalign now overflow the pair's FIFOs, and coverage
+  has not been run on them
 - the pool writer's branches for a head inside an open packet and for a
   last token or a tail outside one, which the units in front of it do
   not send
