@@ -149,7 +149,13 @@ a pair goes through in the cycle in which it reaches the heads.
   misalignment. Its FIFO has dropped words that the other FIFO still
   holds, so the two heads no longer belong to one slot.
 - A dropped word with ``lost`` set passes the flag on to the next beat of
-  its output.
+  its output, which ends the open packet there.
+- Every word with ``lost`` set that leaves its FIFO outside a clear gives
+  one overflow pulse (``out0_overflow``, ``out1_overflow``) in the next
+  cycle. On a bonded pair both FIFOs pulse ``out0_overflow``, and two
+  flagged words in one cycle count once. The pulse does not wait for
+  the beat that carries the flag, because after an overflow a bonded
+  pair gives no beat until the next align pair.
 - ``lower_clear`` and ``upper_clear`` are high while a link's FIFO is
   cleared or the link is disabled, one cycle after the csr's enable for
   that link falls, since the link's units take a registered copy of the
@@ -272,8 +278,8 @@ taken every cycle.
   A header over an open packet gives an end with ``abort`` and counts
   one malformed packet. A good one puts its head on the same token, and
   an uncorrectable one gives no head and counts one bad header.
-- A beat with ``lost`` set counts one overflow, and ends the open packet
-  with ``abort``.
+- A beat with ``lost`` set ends the open packet with ``abort``. The
+  overflow itself is counted in deskew.
 - A beat with ``cut`` set ends the open packet as ``lost`` does, and
   counts one malformed packet and no overflow. A header in that beat is
   not counted again, and with no packet open ``cut`` does nothing.
@@ -287,8 +293,7 @@ taken every cycle.
 - Each error pulse is high in the cycle after its event leaves the emit
   stage, which is the first cycle of the event's token in the queue. A
   bad header may have no token. The CRC pulse of a carried end follows
-  the token that carries it. The overflow pulse is high in the first
-  cycle of its beat in the emit stage.
+  the token that carries it.
 - No cycle of the emit stage holds two events of one class, so no pulse
   is lost. Two heads or two bad headers come only from a beat of two
   header words, which is split. Two malformed packets would need two
@@ -556,7 +561,7 @@ Class          Found in            Event
                gearbox             format can't hold
 4 dropped      line_buffer         line over the limit, no free block or a full
                                    descriptor queue
-5 overflow     depacketizer        a word with ``lost`` set arrived
+5 overflow     deskew              a word with ``lost`` set left its FIFO
 =============  ==================  =============================================
 
 Deskew raises a misalignment pulse for its pair.

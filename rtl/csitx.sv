@@ -242,8 +242,7 @@ module csitx
     .error_corrected (link_error[ERROR_CORRECTED]),
     .error_header    (link_error[ERROR_HEADER]),
     .error_crc       (link_error[ERROR_CRC]),
-    .error_malformed (depacketizer_malformed[0]),
-    .error_overflow  (link_error[ERROR_OVERFLOW])
+    .error_malformed (depacketizer_malformed[0])
   );
 
   pixel_gearbox u_gearbox_0 (
@@ -327,8 +326,7 @@ module csitx
     .error_corrected (link_error[6+ERROR_CORRECTED]),
     .error_header    (link_error[6+ERROR_HEADER]),
     .error_crc       (link_error[6+ERROR_CRC]),
-    .error_malformed (depacketizer_malformed[1]),
-    .error_overflow  (link_error[6+ERROR_OVERFLOW])
+    .error_malformed (depacketizer_malformed[1])
   );
 
   pixel_gearbox u_gearbox_1 (
@@ -412,8 +410,7 @@ module csitx
     .error_corrected (link_error[12+ERROR_CORRECTED]),
     .error_header    (link_error[12+ERROR_HEADER]),
     .error_crc       (link_error[12+ERROR_CRC]),
-    .error_malformed (depacketizer_malformed[2]),
-    .error_overflow  (link_error[12+ERROR_OVERFLOW])
+    .error_malformed (depacketizer_malformed[2])
   );
 
   pixel_gearbox u_gearbox_2 (
@@ -497,8 +494,7 @@ module csitx
     .error_corrected (link_error[18+ERROR_CORRECTED]),
     .error_header    (link_error[18+ERROR_HEADER]),
     .error_crc       (link_error[18+ERROR_CRC]),
-    .error_malformed (depacketizer_malformed[3]),
-    .error_overflow  (link_error[18+ERROR_OVERFLOW])
+    .error_malformed (depacketizer_malformed[3])
   );
 
   pixel_gearbox u_gearbox_3 (
@@ -564,42 +560,44 @@ module csitx
   deskew #(
     .EB_DEPTH (EB_DEPTH)
   ) u_deskew_0 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .bonded      (bonded[0]),
-    .lower_clear (link_flush[0]),
-    .upper_clear (link_flush[1]),
-    .next_cycle  (next_cycle[0]),
-    .lower_valid (word_valid[0]),
-    .lower_pop   (word_pop[0]),
-    .lower_data  (word_data[0]),
-    .lower_kind  (word_kind[0]),
-    .lower_lost  (word_lost[0]),
-    .lower_stamp (word_stamp[0]),
-    .upper_valid (word_valid[1]),
-    .upper_pop   (word_pop[1]),
-    .upper_data  (word_data[1]),
-    .upper_kind  (word_kind[1]),
-    .upper_lost  (word_lost[1]),
-    .upper_stamp (word_stamp[1]),
-    .out0_valid  (beat_valid[0]),
-    .out0_ready  (beat_ready[0]),
-    .out0_count  (beat_count[0]),
-    .out0_word0  (beat_word0[0]),
-    .out0_kind0  (beat_kind0[0]),
-    .out0_word1  (beat_word1[0]),
-    .out0_kind1  (beat_kind1[0]),
-    .out0_lost   (beat_lost[0]),
-    .out0_cut    (pair_cut[0]),
-    .out1_valid  (beat_valid[1]),
-    .out1_ready  (beat_ready[1]),
-    .out1_count  (beat_count[1]),
-    .out1_word0  (beat_word0[1]),
-    .out1_kind0  (beat_kind0[1]),
-    .out1_word1  (beat_word1[1]),
-    .out1_kind1  (beat_kind1[1]),
-    .out1_lost   (beat_lost[1]),
-    .misaligned  (misaligned[0])
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .bonded        (bonded[0]),
+    .lower_clear   (link_flush[0]),
+    .upper_clear   (link_flush[1]),
+    .next_cycle    (next_cycle[0]),
+    .lower_valid   (word_valid[0]),
+    .lower_pop     (word_pop[0]),
+    .lower_data    (word_data[0]),
+    .lower_kind    (word_kind[0]),
+    .lower_lost    (word_lost[0]),
+    .lower_stamp   (word_stamp[0]),
+    .upper_valid   (word_valid[1]),
+    .upper_pop     (word_pop[1]),
+    .upper_data    (word_data[1]),
+    .upper_kind    (word_kind[1]),
+    .upper_lost    (word_lost[1]),
+    .upper_stamp   (word_stamp[1]),
+    .out0_valid    (beat_valid[0]),
+    .out0_ready    (beat_ready[0]),
+    .out0_count    (beat_count[0]),
+    .out0_word0    (beat_word0[0]),
+    .out0_kind0    (beat_kind0[0]),
+    .out0_word1    (beat_word1[0]),
+    .out0_kind1    (beat_kind1[0]),
+    .out0_lost     (beat_lost[0]),
+    .out0_cut      (pair_cut[0]),
+    .out1_valid    (beat_valid[1]),
+    .out1_ready    (beat_ready[1]),
+    .out1_count    (beat_count[1]),
+    .out1_word0    (beat_word0[1]),
+    .out1_kind0    (beat_kind0[1]),
+    .out1_word1    (beat_word1[1]),
+    .out1_kind1    (beat_kind1[1]),
+    .out1_lost     (beat_lost[1]),
+    .out0_overflow (link_error[ERROR_OVERFLOW]),
+    .out1_overflow (link_error[6+ERROR_OVERFLOW]),
+    .misaligned    (misaligned[0])
   );
 
   line_buffer u_line_buffer_0 (
@@ -669,42 +667,44 @@ module csitx
   deskew #(
     .EB_DEPTH (EB_DEPTH)
   ) u_deskew_1 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .bonded      (bonded[1]),
-    .lower_clear (link_flush[2]),
-    .upper_clear (link_flush[3]),
-    .next_cycle  (next_cycle[1]),
-    .lower_valid (word_valid[2]),
-    .lower_pop   (word_pop[2]),
-    .lower_data  (word_data[2]),
-    .lower_kind  (word_kind[2]),
-    .lower_lost  (word_lost[2]),
-    .lower_stamp (word_stamp[2]),
-    .upper_valid (word_valid[3]),
-    .upper_pop   (word_pop[3]),
-    .upper_data  (word_data[3]),
-    .upper_kind  (word_kind[3]),
-    .upper_lost  (word_lost[3]),
-    .upper_stamp (word_stamp[3]),
-    .out0_valid  (beat_valid[2]),
-    .out0_ready  (beat_ready[2]),
-    .out0_count  (beat_count[2]),
-    .out0_word0  (beat_word0[2]),
-    .out0_kind0  (beat_kind0[2]),
-    .out0_word1  (beat_word1[2]),
-    .out0_kind1  (beat_kind1[2]),
-    .out0_lost   (beat_lost[2]),
-    .out0_cut    (pair_cut[1]),
-    .out1_valid  (beat_valid[3]),
-    .out1_ready  (beat_ready[3]),
-    .out1_count  (beat_count[3]),
-    .out1_word0  (beat_word0[3]),
-    .out1_kind0  (beat_kind0[3]),
-    .out1_word1  (beat_word1[3]),
-    .out1_kind1  (beat_kind1[3]),
-    .out1_lost   (beat_lost[3]),
-    .misaligned  (misaligned[1])
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .bonded        (bonded[1]),
+    .lower_clear   (link_flush[2]),
+    .upper_clear   (link_flush[3]),
+    .next_cycle    (next_cycle[1]),
+    .lower_valid   (word_valid[2]),
+    .lower_pop     (word_pop[2]),
+    .lower_data    (word_data[2]),
+    .lower_kind    (word_kind[2]),
+    .lower_lost    (word_lost[2]),
+    .lower_stamp   (word_stamp[2]),
+    .upper_valid   (word_valid[3]),
+    .upper_pop     (word_pop[3]),
+    .upper_data    (word_data[3]),
+    .upper_kind    (word_kind[3]),
+    .upper_lost    (word_lost[3]),
+    .upper_stamp   (word_stamp[3]),
+    .out0_valid    (beat_valid[2]),
+    .out0_ready    (beat_ready[2]),
+    .out0_count    (beat_count[2]),
+    .out0_word0    (beat_word0[2]),
+    .out0_kind0    (beat_kind0[2]),
+    .out0_word1    (beat_word1[2]),
+    .out0_kind1    (beat_kind1[2]),
+    .out0_lost     (beat_lost[2]),
+    .out0_cut      (pair_cut[1]),
+    .out1_valid    (beat_valid[3]),
+    .out1_ready    (beat_ready[3]),
+    .out1_count    (beat_count[3]),
+    .out1_word0    (beat_word0[3]),
+    .out1_kind0    (beat_kind0[3]),
+    .out1_word1    (beat_word1[3]),
+    .out1_kind1    (beat_kind1[3]),
+    .out1_lost     (beat_lost[3]),
+    .out0_overflow (link_error[12+ERROR_OVERFLOW]),
+    .out1_overflow (link_error[18+ERROR_OVERFLOW]),
+    .misaligned    (misaligned[1])
   );
 
   line_buffer u_line_buffer_1 (

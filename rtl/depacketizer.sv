@@ -26,8 +26,7 @@ module depacketizer
   output logic        error_corrected,
   output logic        error_header,
   output logic        error_crc,
-  output logic        error_malformed,
-  output logic        error_overflow
+  output logic        error_malformed
 );
 
   // TYPES AND FUNCTIONS
@@ -380,7 +379,6 @@ module depacketizer
   logic [31:0] track_word1;
   role_t       track_role0;
   role_t       track_role1;
-  logic        track_lost;
   logic        track_lost_abort;
   logic        track_cut_abort;                // counted as malformed, unlike an overflow
   logic [15:0] track_crc_word0;                // CRC terms of the words from a zero start
@@ -414,7 +412,6 @@ module depacketizer
       track_valid <= 1'b0;
       track_role0 <= '0;
       track_role1 <= '0;
-      track_lost <= 1'b0;
       track_lost_abort <= 1'b0;
       track_cut_abort <= 1'b0;
     end else if (clear) begin
@@ -428,7 +425,6 @@ module depacketizer
         words_left <= words_left_next;
         track_role0 <= step0.role;
         track_role1 <= step1.role;
-        track_lost <= check_lost;
         track_lost_abort <= (check_lost || check_cut) && packet.open;
         track_cut_abort <= check_cut && packet.open;
       end
@@ -682,19 +678,16 @@ module depacketizer
       error_header <= 1'b0;
       error_crc <= 1'b0;
       error_malformed <= 1'b0;
-      error_overflow <= 1'b0;
     end else if (clear) begin
       error_corrected <= 1'b0;
       error_header <= 1'b0;
       error_crc <= 1'b0;
       error_malformed <= 1'b0;
-      error_overflow <= 1'b0;
     end else begin
       error_corrected <= leave && emit_part.corrected;
       error_header <= leave && emit_part.header;
       error_crc <= push && token_last && !emit_part.aborts && token_crc_bad;
       error_malformed <= leave && emit_part.malformed;
-      error_overflow <= advance && track_valid && track_lost;
     end
   end
 

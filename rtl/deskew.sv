@@ -39,6 +39,8 @@ module deskew
   output logic [31:0]           out1_word1,
   output logic [1:0]            out1_kind1,
   output logic                  out1_lost,
+  output logic                  out0_overflow,        // a word with lost set was taken, counted on out0's link
+  output logic                  out1_overflow,
   output logic                  misaligned
 );
 
@@ -216,6 +218,30 @@ module deskew
       cut_next = 1'b0;
     end else if (misaligned_next) begin
       cut_next = 1'b1;
+    end
+  end
+
+  // OVERFLOW PULSES
+  // An overflow is counted when its flagged word leaves the FIFO, not on the
+  // beat that carries the flag, because a bonded pair that searches again
+  // after an overflow may give no beat until the next align pair. On a
+  // bonded pair both FIFOs count on the lower link, once a cycle.
+  logic lower_overflow;
+  logic upper_overflow;
+
+  assign lower_overflow = lower_pop && lower_lost;
+  assign upper_overflow = upper_pop && upper_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out0_overflow <= 1'b0;
+      out1_overflow <= 1'b0;
+    end else if (bonded) begin
+      out0_overflow <= (lower_overflow || upper_overflow) && !lower_clear && !upper_clear;
+      out1_overflow <= 1'b0;
+    end else begin
+      out0_overflow <= lower_overflow && !lower_clear;
+      out1_overflow <= upper_overflow && !upper_clear;
     end
   end
 
