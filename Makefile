@@ -79,7 +79,7 @@ latency:
 gearbox-rate:
 	scripts/gearbox_rate.sh build/gearbox_rate
 
-# Packet mixes at the full link rate that lose words, outside the bench list and CI
+# The bench's rate run alone: packet mixes at the full link rate
 link-rate:
 	scripts/link_rate.sh build/link_rate
 

@@ -141,18 +141,20 @@ malformed and dropped.
 The gearbox converts up to two groups a cycle. It takes in 8 bytes a
 cycle when the output is no wider than the input, and writes 8 bytes a
 cycle when it is wider. A bonded pair at 4.0 Gb/s (6.67 bytes a cycle
-before and after conversion) therefore keeps up in every format with
-long packets of 139 bytes or more.
+before and after conversion) therefore keeps up in every format.
 
-Packets travel through the block one token a cycle (a head, each 8
-bytes of payload and an end, which rides on the last payload token when
-the last payload byte and the last footer byte share a link word). A
-single link keeps up with every packet mix at the full rate of 11 words
-in 16. A bonded pair brings up to two words a cycle, so it loses words
-on short packets back to back, and on long packets back to back at
-every length up to 20 bytes and at some lengths up to 60 bytes passed
-unchanged, or shorter than 139 bytes converted. The lost words are
-counted as FIFO overflows.
+Inside the block a packet takes one cycle for each 8 bytes of its
+payload, or one cycle when it has none, because each header travels
+with the end of the packet before it. A single link keeps up with every
+packet mix at the full rate of 11 words in 16, cut packets included, and
+a bonded pair with every mix of long packets. Two header words side by
+side in one slot pair of a bonded pair take two cycles, and a port
+sends at most one packet a cycle, padded to whole words. A bonded pair
+that brings short packets back to back, or long packets back to back
+that need more than one PPI word a cycle (payloads of 3 to 6 and of 11
+to 14 bytes), loses packets once its queues are full. Packets lost at the FIFOs are counted as FIFO overflows and
+packets that find the descriptor queue full as dropped lines, and every
+packet that is sent is whole and in its order.
 
 Line buffering and limits
 -------------------------

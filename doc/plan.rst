@@ -46,46 +46,44 @@ beat or 0.58 cycles a word. The FIFOs only absorb bursts, so the budget
 must hold packet by packet.
 
 From the depacketizer to the line buffer a packet travels as tokens,
-one a cycle on each interface. A short packet is a head alone. A long
-packet of P payload bytes is a head, ceil(P/8) data tokens and an end,
-and arrives as W = 1 + ceil((P+2)/4) link words. The end rides on the
-last data token when the payload's last byte and the footer's last byte
-share a link word (P mod 4 is 1 or 2), and is a tail of its own
-otherwise, so T = 1 + ceil(P/8) tokens, plus one for a tail of its own
-(T = 2 for P = 0).
+one a cycle on each interface. A token carries up to 8 payload bytes,
+the end of the open packet and the header of the next one, so a header
+and an end cost no cycle of their own. The depacketizer builds at most
+one token from each beat, and keeps the bytes and the end that follow a
+header in the same beat for the next token. The packet stream therefore
+needs no more tokens a cycle than the FIFOs give beats, at most 0.86 a
+cycle on a single link and on a bonded pair alike.
 
-=============  ============================================  =============
-Unit           Cycles for one packet                         Cycles over T
-=============  ============================================  =============
-link_ingress   W, one word a cycle                           none
-deskew         W, or W/2 beats on a bonded pair              none
-depacketizer   the larger of its beats and T                 none
-pixel_gearbox  one cut a cycle, the end and header with it   0 or 1
-pool_writer    one entry per data token or end               none
-line_buffer    one entry a cycle, the end one more cycle     0 or 1
-=============  ============================================  =============
+=============  ===================================================
+Unit           Cycles
+=============  ===================================================
+link_ingress   one word a cycle
+deskew         one beat a cycle, two words on a bonded pair
+depacketizer   one beat a cycle, two for a beat of two header words
+pixel_gearbox  one cut a cycle, the end and the header with it
+pool_writer    one token a cycle, two for an end with a short or
+               over-limit header
+line_buffer    one writer entry a cycle for each link
+=============  ===================================================
 
-The depacketizer puts both tokens of a word (an abort and a head) into
-its output queue in the same cycle, and it brings each head's group
-count, so the gearbox sets up a converted packet in the cycle in which it
-takes the header, together with the end of the packet before. The
-gearbox's last cut of a packet flushes the output when the bytes left
-over fit in one token. Only a last cut that leaves 9 to 15 bytes costs
-one more cycle, for a second token, which then carries the end and the
-next header. The line buffer writes the last word and then keeps the
-entry a cycle for the descriptor, so that the descriptor
-follows the pool write, which costs nothing when the end is a tail of
-its own.
+The gearbox's last cut of a packet flushes the output when the bytes
+left over fit in one token. Only a converted last cut that leaves 9 to
+15 bytes costs one more cycle, for a second token, which then carries
+the end and the next header. The line buffer writes a packet's
+descriptor from a store register a cycle after the writer entry that
+ends it, so that the descriptor follows the last pool write and a link
+can store a descriptor every cycle.
 
-A single link therefore needs T <= 1.16 W cycles for each packet, or
-T + 1 with that extra cut, and this holds for every packet. A bonded
-pair needs T <= 0.58 W. Short packets (one token in 0.58 cycles) never
-meet that, and long packets miss it at every length up to 20 bytes and
-at some lengths up to 60 bytes passed unchanged. A stream of such
-packets at the full rate loses words at the FIFOs. It would need two
-tokens a cycle on the packet stream, which the units do not have. Note
-that a port sends at most one packet a cycle, so short packets back to
-back on a bonded pair also come faster than the port can send them.
+Every packet mix of a single link therefore keeps up, cut packets
+included, and so does every mix of long packets on a bonded pair. Two
+limits remain, and both lose packets only when the FIFOs or the
+descriptor queues are full. A beat of two header words (two short
+packets, or a header that cuts a packet before its first data word)
+takes the depacketizer two cycles, and a bonded pair can bring up to
+1.72 short packets a cycle. A port sends one PPI word a cycle and pads
+each packet to whole words, so long packets of 3 to 6 or 11 to 14
+payload bytes back to back on a bonded pair need 1.15 or 1.03 words a
+cycle.
 
 The video rate of 2.0 Gb/s is 3.33 bytes a ``core_clk`` cycle, and a
 bonded pair brings 6.67 bytes a cycle into one gearbox. One group of four
@@ -260,7 +258,7 @@ scheduler has taken but not yet started on the PPI, as still queued:
 For the same reason the scheduler reads the next-block table one cycle
 ahead into a register. A block stays current for at least 15 issued
 words before its successor is needed at word 15, and every link of a
-line is written before the line's descriptor.
+line is written no later than a cycle after the line's descriptor.
 
 Header path latency
 ~~~~~~~~~~~~~~~~~~~
