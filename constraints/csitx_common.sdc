@@ -52,5 +52,5 @@ set scan_port_clocks {
     core_clk  core_clk  link3_clk core_clk  core_clk  core_clk  core_clk  core_clk
     ahb_hclk  core_clk  core_clk  core_clk  core_clk  core_clk  core_clk  ahb_hclk
     core_clk  core_clk  core_clk  core_clk  core_clk  core_clk  core_clk  core_clk
-    core_clk  core_clk  core_clk  core_clk
+    core_clk  core_clk  core_clk  core_clk  core_clk
 }

@@ -43,8 +43,8 @@ Port                   Dir   Width  Clock            Meaning
 ``irq``                out   1      ``ahb_hclk``     level interrupt, active high
 ``test_mode``          in    1      static           0 in functional use
 ``scan_en``            in    1      shift clocks     0 in functional use
-``scan_in``            in    36     shift clocks     scan chain inputs
-``scan_out``           out   36     shift clocks     scan chain outputs
+``scan_in``            in    37     shift clocks     scan chain inputs
+``scan_out``           out   37     shift clocks     scan chain outputs
 =====================  ====  =====  ===============  ===============================================
 
 Link words

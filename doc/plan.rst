@@ -396,7 +396,7 @@ Test
 
 Every flip-flop becomes a mux-D scan flop after floorplan. Chains are
 stitched by placement, one clock domain each, at most about 500 flops
-long, and end on no synchronizer's first stage. There are 36 chains. In
+long, and end on no synchronizer's first stage. There are 37 chains. In
 ``test_mode`` the clock gates are open and the reset synchronizers are
 bypassed.
 
@@ -412,7 +412,7 @@ Line limit            2,880 / 5,760 B    1920 pixels of RAW12, 3840 bonded
 Descriptor queue      8 per link         23 blocks a line, short packets between
 Order queue           16 per port        both links' queues
 Error counters        26 x 16 bits       6 classes x 4 links, and 2 pairs
-Scan chains           36                 one domain each, 500 flops at most
+Scan chains           37                 one domain each, 500 flops at most
 ====================  =================  =================================================
 
 RTL freeze

@@ -50,8 +50,8 @@ module csitx
   // TEST
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [35:0] scan_in,
-  output logic [35:0] scan_out
+  input  logic [36:0] scan_in,
+  output logic [36:0] scan_out
 );
 
   // Chains are stitched after placement, so the outputs are tied here.

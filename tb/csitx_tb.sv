@@ -75,7 +75,7 @@ module csitx_tb;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
   wire irq;
-  wire [35:0] scan_out;
+  wire [36:0] scan_out;
 
   // single subordinate on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
@@ -92,7 +92,7 @@ module csitx_tb;
     .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite), .ahb_hsize(ahb_hsize), .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready), .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata),
     .irq(irq),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(36'h0), .scan_out(scan_out)
+    .test_mode(1'b0), .scan_en(1'b0), .scan_in(37'h0), .scan_out(scan_out)
   );
 
   // UTILITIES

@@ -28,7 +28,7 @@ module latency_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        irq;
-  logic [35:0] scan_out;
+  logic [36:0] scan_out;
 
   csitx dut (
     .link0_clk(link_clk), .link0_rst_n(resets_n), .link0_data(link_data), .link0_type(link_type),

@@ -24,7 +24,7 @@ module reset_xcheck_tb;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
   wire irq;
-  wire [35:0] scan_out;
+  wire [36:0] scan_out;
 
   csitx dut (
     .link0_clk(link_clk[0]), .link0_rst_n(resets_n), .link0_data(32'd0), .link0_type(2'd0),
@@ -37,7 +37,7 @@ module reset_xcheck_tb;
     .ahb_hclk(ahb_hclk), .ahb_hresetn(resets_n), .ahb_hsel(1'b0), .ahb_haddr(12'd0),
     .ahb_htrans(2'd0), .ahb_hwrite(1'b0), .ahb_hsize(3'd2), .ahb_hwdata(32'd0), .ahb_hready(1'b1),
     .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata), .irq(irq),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(36'd0), .scan_out(scan_out)
+    .test_mode(1'b0), .scan_en(1'b0), .scan_in(37'd0), .scan_out(scan_out)
   );
 
   // CONTROL OUTPUTS AFTER RESET

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  parameter int CHAINS = 36;            // set from the netlist by scan_shift.sh
+  parameter int CHAINS = 37;            // set from the netlist by scan_shift.sh
   localparam int LIMIT = 1024;          // longest chain the history holds
   localparam int PATTERN = 128;         // bits compared at each scan output
 
