@@ -363,7 +363,7 @@ module pixel_gearbox (
         take = first_done && !(entry_last[0] && !last_fits);
         ending_next = first_done && entry_last[0] && !last_fits;
         offset_next = first_done ? spill_offset : advanced_offset;
-      end else if (entry_valid[1] && entry_abort[1]) begin
+      end else if (!entry_last[0] && entry_valid[1] && entry_last[1] && entry_abort[1]) begin
         // The part of a group that waits at a cut is discarded with the
         // packet, so that it takes no block of its own.
         take = 1'b1;
