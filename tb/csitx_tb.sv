@@ -838,6 +838,11 @@ module csitx_tb;
   bit hold_at_mark[2] = '{0, 0};         // and hold ready low from there
   bit mark_seen[2] = '{0, 0};
   real no_start_after[2] = '{1.0e30, 1.0e30};   // a disable has arrived
+  real word_time[2] = '{0.0, 0.0};       // core_clk edge that first put the present word out
+  real start_times[2][$];                // first-word times of the latest packets
+  byte unsigned start_di[2][$];
+  real first_end_time[2] = '{0.0, 0.0};  // end of the first packet after first_end_armed
+  bit first_end_armed[2] = '{0, 0};
   bit force_ready[2] = '{0, 0};
   bit stall_mode[2] = '{0, 0};
   int stall_left[2] = '{0, 0};
@@ -1042,8 +1047,17 @@ module csitx_tb;
           fail($sformatf("port %0d header %02h %02h %02h has ECC %02h, expected %02h", p, word_bytes[0],
                          word_bytes[1], word_bytes[2], word_bytes[3],
                          ecc_parity({word_bytes[2], word_bytes[1], word_bytes[0]})));
-        if ($realtime > no_start_after[p])
-          fail($sformatf("port %0d starts a packet (DI %02h) after its disable arrived", p, word_bytes[0]));
+        // A packet is under way from the cycle in which its first word is out
+        // with the request high, though the PHY may take it later.
+        if (word_time[p] > no_start_after[p])
+          fail($sformatf("port %0d starts a packet (DI %02h) at t=%0.1f ns, after its disable arrived by t=%0.1f ns",
+                         p, word_bytes[0], word_time[p], no_start_after[p]));
+        start_times[p].push_back(word_time[p]);
+        start_di[p].push_back(word_bytes[0]);
+        if (start_times[p].size() > 16) begin
+          void'(start_times[p].pop_front());
+          void'(start_di[p].pop_front());
+        end
         in_packet[p] = 1;
         packet_bytes[p].delete();
         packet_first_cycle[p] = core_cycle;
@@ -1054,9 +1068,23 @@ module csitx_tb;
       if (packet_bytes[p].size() == packet_length[p]) begin
         in_packet[p] = 0;
         packet_done[p] = 1;
+        if (first_end_armed[p]) begin
+          first_end_time[p] = $realtime;
+          first_end_armed[p] = 0;
+        end
         receive_packet(p, packet_bytes[p], int'(core_cycle - packet_first_cycle[p] + 1));
       end
     end
+  endfunction
+
+  // The bench learns of a disable from STATUS, and the PHY may already have
+  // taken a packet that started after it, so the latest starts are checked too.
+  function automatic void arm_no_start(int p, real from);
+    no_start_after[p] = from;
+    foreach (start_times[p][i])
+      if (start_times[p][i] > from)
+        fail($sformatf("port %0d started a packet (DI %02h) at t=%0.1f ns, after its disable arrived by t=%0.1f ns",
+                       p, start_di[p][i], start_times[p][i], from));
   endfunction
 
   function automatic void ppi_step(int p, logic request, logic [63:0] data);
@@ -1123,8 +1151,10 @@ module csitx_tb;
       in_packet[p] = 0;
     end
 
-    if (request && !(previous_request[p] && !previous_ready[p]))
+    if (request && !(previous_request[p] && !previous_ready[p])) begin
       word_edges[p] = core_edges;
+      word_time[p] = last_core_rise;
+    end
 
     // PHY: ready no sooner than 16 cycles after the request and 28 after the last burst
     if (force_ready[p])
@@ -1251,6 +1281,8 @@ module csitx_tb;
   int ahb_issued = 0;
   int ahb_completed = 0;
   bit [31:0] ahb_read_data = 0;
+  real ahb_read_time = 0.0;              // data phase in which ahb_read_data was sampled
+  real config_done_time = 0.0;           // read in which STATUS last showed no transfer
   bit ahb_error = 0;
 
   initial begin : ahb_master
@@ -1284,6 +1316,7 @@ module csitx_tb;
         @(negedge ahb_hclk);
       end
       ahb_read_data = ahb_hrdata;
+      ahb_read_time = $realtime;
       ahb_error = ahb_hresp === 1'b1;
       if (wait_cycles > 8)
         fail($sformatf("AHB transfer to %03h gets no HREADYOUT", request.address));
@@ -1303,6 +1336,7 @@ module csitx_tb;
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
           fail($sformatf("read of %03h behind a write is not completed at once with OKAY", request.read_address));
         ahb_read_data = ahb_hrdata;
+        ahb_read_time = $realtime;
       end
       ahb_completed++;
     end
@@ -1405,6 +1439,7 @@ module csitx_tb;
       reg_read(REG_STATUS, status);
       polls++;
     end while (status[4] && polls < 200);
+    config_done_time = ahb_read_time;
     if (status[4])
       fail("STATUS transfer bit stays high");
     foreach (fs_guard_until[k])
@@ -2976,7 +3011,7 @@ module csitx_tb;
         @(negedge core_clk);
     reg_write(REG_CTRL, port_off);
     wait_config();
-    no_start_after[0] = $realtime;
+    arm_no_start(0, config_done_time);
     if (hold) begin
       repeat (200)
         @(negedge core_clk);
