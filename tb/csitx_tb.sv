@@ -30,6 +30,7 @@ module csitx_tb;
   localparam real AHB_PERIOD = 20.0;
   localparam int READY_DELAY = 16;       // request rise to ready
   localparam int BURST_GAP = 28;         // request fall to next ready
+  localparam int DISABLE_LEAD = 14;      // words from a CTRL write to the STATUS read that shows it done
   localparam int LOOKAHEAD = 8;          // slots queued ahead of each link's pins
   localparam int FULL_RATE = 11 * 64;    // 11 of 16 words, in 1/64 word
   localparam real ORDER_MARGIN = 1000.0; // completion time uncertainty, ns
@@ -2973,12 +2974,14 @@ module csitx_tb;
   // The packets behind the one under way were read ahead. With hold set, the
   // PHY holds ready low one to three words before the end of the long packet
   // until 200 cycles after the disable has arrived. Without it, ready stays
-  // high after the PHY's ready delay and the disable is written 2 to 14 words
-  // before the end. No packet may start once STATUS shows the transfer done.
+  // high after the PHY's ready delay and the disable is written 16 to 28
+  // words before the end, so that STATUS shows it done with 2 to 14 words to
+  // go. No packet may start once STATUS shows the transfer done, and the
+  // packet under way must be the only one sent.
   task automatic disable_under_packet(input bit chained, input bit hold);
     bit [31:0] port_on = chained ? 32'h101 : 32'h1;
     bit [31:0] port_off = chained ? 32'h100 : 32'h0;
-    int length = rng_range(200, 600);
+    int length = rng_range(hold ? 200 : 320, 600);
     int words_left = hold ? rng_range(1, 3) : rng_range(2, 14);
     int hold_cycles = rng_range(20, 500);
     int received_before;
@@ -2987,8 +2990,8 @@ module csitx_tb;
       what = $sformatf("ready low %0d words before the end of a %0d-byte packet for %0d cycles, then port 0 disabled",
                        words_left, length, hold_cycles);
     else
-      what = $sformatf("port 0 disabled %0d words before the end of a %0d-byte packet, ready high", words_left,
-                       length);
+      what = $sformatf("port 0 disable written %0d words before the end of a %0d-byte packet, ready high",
+                       words_left + DISABLE_LEAD, length);
     what = {what, chained ? ", chained mode" : ", default mode"};
     reg_write(REG_CTRL, port_off);
     wait_config();
@@ -3000,7 +3003,8 @@ module csitx_tb;
     #2000.0;
 
     received_before = received[0];
-    mark_at_words[0] = words_left;
+    mark_at_words[0] = hold ? words_left : words_left + DISABLE_LEAD;
+    first_end_armed[0] = 1;
     hold_at_mark[0] = hold;
     mark_seen[0] = 0;
     reg_write(REG_CTRL, port_on);
@@ -3012,13 +3016,20 @@ module csitx_tb;
     reg_write(REG_CTRL, port_off);
     wait_config();
     arm_no_start(0, config_done_time);
+    if (!first_end_armed[0] && first_end_time[0] <= config_done_time)
+      fail($sformatf("%s: STATUS showed the disable at t=%0.1f ns, after the packet ended at t=%0.1f ns", what,
+                     config_done_time, first_end_time[0]));
     if (hold) begin
       repeat (200)
         @(negedge core_clk);
       hold_ready[0] = 0;
     end
     #5000.0;
-    $display("%s: %0d packets sent", what, received[0] - received_before);
+    $display("%s: %0d packets sent, STATUS showed the disable %0d cycles before the end", what,
+             received[0] - received_before, int'((first_end_time[0] - config_done_time) / core_period));
+    if (received[0] - received_before != 1)
+      fail($sformatf("%s: %0d packets sent while disabled, expected only the one under way", what,
+                     received[0] - received_before));
 
     // the rest go out in order once the port is enabled
     no_start_after[0] = 1.0e30;
