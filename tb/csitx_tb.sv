@@ -30,6 +30,7 @@ module csitx_tb;
   localparam real AHB_PERIOD = 20.0;
   localparam int READY_DELAY = 16;       // request rise to ready
   localparam int BURST_GAP = 28;         // request fall to next ready
+  localparam int DISABLE_LEAD = 14;      // words from a CTRL write to the STATUS read that shows it done
   localparam int LOOKAHEAD = 8;          // slots queued ahead of each link's pins
   localparam int FULL_RATE = 11 * 64;    // 11 of 16 words, in 1/64 word
   localparam real ORDER_MARGIN = 1000.0; // completion time uncertainty, ns
@@ -838,6 +839,11 @@ module csitx_tb;
   bit hold_at_mark[2] = '{0, 0};         // and hold ready low from there
   bit mark_seen[2] = '{0, 0};
   real no_start_after[2] = '{1.0e30, 1.0e30};   // a disable has arrived
+  real word_time[2] = '{0.0, 0.0};       // core_clk edge that first put the present word out
+  real start_times[2][$];                // first-word times of the latest packets
+  byte unsigned start_di[2][$];
+  real first_end_time[2] = '{0.0, 0.0};  // end of the first packet after first_end_armed
+  bit first_end_armed[2] = '{0, 0};
   bit force_ready[2] = '{0, 0};
   bit stall_mode[2] = '{0, 0};
   int stall_left[2] = '{0, 0};
@@ -1042,8 +1048,17 @@ module csitx_tb;
           fail($sformatf("port %0d header %02h %02h %02h has ECC %02h, expected %02h", p, word_bytes[0],
                          word_bytes[1], word_bytes[2], word_bytes[3],
                          ecc_parity({word_bytes[2], word_bytes[1], word_bytes[0]})));
-        if ($realtime > no_start_after[p])
-          fail($sformatf("port %0d starts a packet (DI %02h) after its disable arrived", p, word_bytes[0]));
+        // A packet is under way from the cycle in which its first word is out
+        // with the request high, though the PHY may take it later.
+        if (word_time[p] > no_start_after[p])
+          fail($sformatf("port %0d starts a packet (DI %02h) at t=%0.1f ns, after its disable arrived by t=%0.1f ns",
+                         p, word_bytes[0], word_time[p], no_start_after[p]));
+        start_times[p].push_back(word_time[p]);
+        start_di[p].push_back(word_bytes[0]);
+        if (start_times[p].size() > 16) begin
+          void'(start_times[p].pop_front());
+          void'(start_di[p].pop_front());
+        end
         in_packet[p] = 1;
         packet_bytes[p].delete();
         packet_first_cycle[p] = core_cycle;
@@ -1054,9 +1069,23 @@ module csitx_tb;
       if (packet_bytes[p].size() == packet_length[p]) begin
         in_packet[p] = 0;
         packet_done[p] = 1;
+        if (first_end_armed[p]) begin
+          first_end_time[p] = $realtime;
+          first_end_armed[p] = 0;
+        end
         receive_packet(p, packet_bytes[p], int'(core_cycle - packet_first_cycle[p] + 1));
       end
     end
+  endfunction
+
+  // The bench learns of a disable from STATUS, and the PHY may already have
+  // taken a packet that started after it, so the latest starts are checked too.
+  function automatic void arm_no_start(int p, real from);
+    no_start_after[p] = from;
+    foreach (start_times[p][i])
+      if (start_times[p][i] > from)
+        fail($sformatf("port %0d started a packet (DI %02h) at t=%0.1f ns, after its disable arrived by t=%0.1f ns",
+                       p, start_di[p][i], start_times[p][i], from));
   endfunction
 
   function automatic void ppi_step(int p, logic request, logic [63:0] data);
@@ -1123,8 +1152,10 @@ module csitx_tb;
       in_packet[p] = 0;
     end
 
-    if (request && !(previous_request[p] && !previous_ready[p]))
+    if (request && !(previous_request[p] && !previous_ready[p])) begin
       word_edges[p] = core_edges;
+      word_time[p] = last_core_rise;
+    end
 
     // PHY: ready no sooner than 16 cycles after the request and 28 after the last burst
     if (force_ready[p])
@@ -1251,6 +1282,8 @@ module csitx_tb;
   int ahb_issued = 0;
   int ahb_completed = 0;
   bit [31:0] ahb_read_data = 0;
+  real ahb_read_time = 0.0;              // data phase in which ahb_read_data was sampled
+  real config_done_time = 0.0;           // read in which STATUS last showed no transfer
   bit ahb_error = 0;
 
   initial begin : ahb_master
@@ -1284,6 +1317,7 @@ module csitx_tb;
         @(negedge ahb_hclk);
       end
       ahb_read_data = ahb_hrdata;
+      ahb_read_time = $realtime;
       ahb_error = ahb_hresp === 1'b1;
       if (wait_cycles > 8)
         fail($sformatf("AHB transfer to %03h gets no HREADYOUT", request.address));
@@ -1303,6 +1337,7 @@ module csitx_tb;
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
           fail($sformatf("read of %03h behind a write is not completed at once with OKAY", request.read_address));
         ahb_read_data = ahb_hrdata;
+        ahb_read_time = $realtime;
       end
       ahb_completed++;
     end
@@ -1405,6 +1440,7 @@ module csitx_tb;
       reg_read(REG_STATUS, status);
       polls++;
     end while (status[4] && polls < 200);
+    config_done_time = ahb_read_time;
     if (status[4])
       fail("STATUS transfer bit stays high");
     foreach (fs_guard_until[k])
@@ -2938,12 +2974,14 @@ module csitx_tb;
   // The packets behind the one under way were read ahead. With hold set, the
   // PHY holds ready low one to three words before the end of the long packet
   // until 200 cycles after the disable has arrived. Without it, ready stays
-  // high after the PHY's ready delay and the disable is written 2 to 14 words
-  // before the end. No packet may start once STATUS shows the transfer done.
+  // high after the PHY's ready delay and the disable is written 16 to 28
+  // words before the end, so that STATUS shows it done with 2 to 14 words to
+  // go. No packet may start once STATUS shows the transfer done, and the
+  // packet under way must be the only one sent.
   task automatic disable_under_packet(input bit chained, input bit hold);
     bit [31:0] port_on = chained ? 32'h101 : 32'h1;
     bit [31:0] port_off = chained ? 32'h100 : 32'h0;
-    int length = rng_range(200, 600);
+    int length = rng_range(hold ? 200 : 320, 600);
     int words_left = hold ? rng_range(1, 3) : rng_range(2, 14);
     int hold_cycles = rng_range(20, 500);
     int received_before;
@@ -2952,8 +2990,8 @@ module csitx_tb;
       what = $sformatf("ready low %0d words before the end of a %0d-byte packet for %0d cycles, then port 0 disabled",
                        words_left, length, hold_cycles);
     else
-      what = $sformatf("port 0 disabled %0d words before the end of a %0d-byte packet, ready high", words_left,
-                       length);
+      what = $sformatf("port 0 disable written %0d words before the end of a %0d-byte packet, ready high",
+                       words_left + DISABLE_LEAD, length);
     what = {what, chained ? ", chained mode" : ", default mode"};
     reg_write(REG_CTRL, port_off);
     wait_config();
@@ -2965,7 +3003,8 @@ module csitx_tb;
     #2000.0;
 
     received_before = received[0];
-    mark_at_words[0] = words_left;
+    mark_at_words[0] = hold ? words_left : words_left + DISABLE_LEAD;
+    first_end_armed[0] = 1;
     hold_at_mark[0] = hold;
     mark_seen[0] = 0;
     reg_write(REG_CTRL, port_on);
@@ -2976,14 +3015,21 @@ module csitx_tb;
         @(negedge core_clk);
     reg_write(REG_CTRL, port_off);
     wait_config();
-    no_start_after[0] = $realtime;
+    arm_no_start(0, config_done_time);
+    if (!first_end_armed[0] && first_end_time[0] <= config_done_time)
+      fail($sformatf("%s: STATUS showed the disable at t=%0.1f ns, after the packet ended at t=%0.1f ns", what,
+                     config_done_time, first_end_time[0]));
     if (hold) begin
       repeat (200)
         @(negedge core_clk);
       hold_ready[0] = 0;
     end
     #5000.0;
-    $display("%s: %0d packets sent", what, received[0] - received_before);
+    $display("%s: %0d packets sent, STATUS showed the disable %0d cycles before the end", what,
+             received[0] - received_before, int'((first_end_time[0] - config_done_time) / core_period));
+    if (received[0] - received_before != 1)
+      fail($sformatf("%s: %0d packets sent while disabled, expected only the one under way", what,
+                     received[0] - received_before));
 
     // the rest go out in order once the port is enabled
     no_start_after[0] = 1.0e30;
