@@ -298,6 +298,8 @@ module csitx_tb;
   bit lone_idle[2] = '{0, 0};            // send a lone align word in the next idle slot
   int lone_side[2] = '{0, 0};            // 0 lower, 1 upper link
   int lone_realign[2] = '{0, 0};         // align pair this many words after a lone word, 0 as usual
+  int lone_follow[2] = '{0, 0};          // a lone align word on the other link this many slots later
+  int follow_left[2] = '{0, 0};
   int lone_sent[2] = '{0, 0};
   int lost_headers[2] = '{0, 0};
   int sync_arrived[4] = '{-1, -1, -1, -1};
@@ -631,10 +633,29 @@ module csitx_tb;
     end
     since_align[lower]++;
 
+    // an align word on the other link, while the pair searches
+    if (follow_left[p] > 0) begin
+      follow_left[p]--;
+      if (follow_left[p] == 0) begin
+        if (trace)
+          $display("trace %0.1f pair %0d lone align word on link %0d", send_time, p, upper - lone_side[p]);
+        if (lone_side[p] == 0)
+          slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
+        else
+          slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
+        window_push(lower, 64);
+        gap_count[lower]++;
+        link_slots[lower].push_back(slot_lower);
+        link_slots[upper].push_back(slot_upper);
+        return;
+      end
+    end
+
     // one align word beside an idle slot, away from any align pair
     if (lone_idle[p] && current[lower] == null && tx_queue[lower].size() == 0 && since_align[lower] >= 32
         && window_room(lower, 64)) begin
       lone_idle[p] = 0;
+      follow_left[p] = lone_follow[p];
       if (lone_side[p] == 0)
         slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
       else
@@ -3349,37 +3370,48 @@ module csitx_tb;
     check_counters("short packets at the link rate on links 2 and 3");
     reg_write(REG_CTRL, 32'h1);
 
-    // bonded pair 1 on one frequency, no skew
+    // bonded pairs 0 and 1 at once, each on one frequency, no skew
     reg_write(reg_link(0), 32'h0);
     #3000.0;
+    link_period[1] = link_period[0];
     link_period[3] = link_period[2];
-    reg_write(REG_CTRL, 32'h23);
-    wait_status(32'h3, 32'h2, "bonding of pair 1");
-    set_pair_source(1, 1);
-    reg_write(reg_link(2), 32'h00E4_0011);
-    reg_write(reg_link(3), 32'h0000_0001);
+    reg_write(REG_CTRL, 32'h33);
+    wait_status(32'h3, 32'h3, "bonding of pairs 0 and 1");
+    for (int p = 0; p < 2; p++) begin
+      set_pair_source(p, 1);
+      reg_write(reg_link(2 * p), 32'h00E4_0011);
+      reg_write(reg_link(2 * p + 1), 32'h0000_0001);
+    end
     wait_config();
-    pair_needs_align[1] = 1;
-    send_frame_start(2);
-    for (int n = 0; n < 40; n++)
-      send(2, new_long(0, DT_RAW10, 200, 0));
-    send_frame_end(2, 0, 0);
+    pair_needs_align = '{1, 1};
+    for (int k = 0; k < 4; k += 2) begin
+      send_frame_start(k);
+      for (int n = 0; n < 40; n++)
+        send(k, new_long(0, DT_RAW10, 200, 0));
+      send_frame_end(k, 0, 0);
+    end
+    wait_source(0);
     wait_source(2);
     foreach (raw_types[i])
       for (int depth = 1; depth <= 5; depth++) begin
         bit [5:0] dt = raw_types[i];
-        reg_write(reg_link(2), link_value(1, 0, depth, 0, 8'hE4));
+        for (int k = 0; k < 4; k += 2)
+          reg_write(reg_link(k), link_value(1, 0, depth, 0, 8'hE4));
         wait_config();
-        send_frame_start(2, 0, 0);
-        for (int n = 0; n < 4; n++)
-          send(2, new_long(0, dt, group_bytes(dt) * rng_range((139 + group_bytes(dt) - 1) / group_bytes(dt),
-                                                              480 / group_bytes(dt)), 0));
-        send_frame_end(2, 0, 0);
+        for (int k = 0; k < 4; k += 2) begin
+          send_frame_start(k, 0, 0);
+          for (int n = 0; n < 4; n++)
+            send(k, new_long(0, dt, group_bytes(dt) * rng_range((139 + group_bytes(dt) - 1) / group_bytes(dt),
+                                                                480 / group_bytes(dt)), 0));
+          send_frame_end(k, 0, 0);
+        end
+        wait_source(0);
         wait_source(2);
       end
-    drain("short packets at the link rate on bonded pair 1");
+    drain("short packets at the link rate on bonded pairs 0 and 1");
+    report_losses("short packets at the link rate on bonded pair 0", 0);
     report_losses("short packets at the link rate on bonded pair 1", 2);
-    check_counters("short packets at the link rate on bonded pair 1");
+    check_counters("short packets at the link rate on bonded pairs 0 and 1");
     check_irq("short packets at the link rate");
   endtask
 
@@ -3470,7 +3502,8 @@ module csitx_tb;
     if (lone_sent[1] != 10)
       fail($sformatf("%0d lone align words sent on pair 1, expected 10", lone_sent[1]));
     expect_model_count(2, COUNT_MALFORMED, 10);
-    lone_align_behind_backlog();
+    lone_align_behind_backlog(0);
+    lone_align_behind_backlog(10);
     lost_words_on_pair();
     check_counters("misalign");
     check_irq("misalign");
@@ -3479,11 +3512,17 @@ module csitx_tb;
   // A lone align word on link 2 beside an idle slot, with idle slots up to
   // the align pair 32 words later, behind a backlog of words in both FIFOs.
   // The backlog is 40 headers back to back, each of which cuts the packet of
-  // the one before it, so that every word gives two tokens. The lone word then
-  // reaches its FIFO head only after that align pair, and it must still count
-  // one misalignment, cut the last packet and let the pair align on that pair.
-  task automatic lone_align_behind_backlog();
-    string what = "lone align word on link 2 behind a backlog";
+  // the one before it, so that every word gives two tokens. The lone word
+  // must count one misalignment, cut the last packet and let the pair align
+  // on that pair. With distance set, a lone align word on link 3 reaches the
+  // pins that many words after the one on link 2, beyond the skew tolerance,
+  // so that both can wait at their FIFO heads at once. It may or may not pair
+  // while the pair searches, and the misalignment counter may then rise by
+  // one or two.
+  task automatic lone_align_behind_backlog(input int distance);
+    string what = distance > 0 ? $sformatf("lone align words on links 2 and 3, %0d words apart, behind a backlog",
+                                           distance)
+                               : "lone align word on link 2 behind a backlog";
     bit [31:0] count_before;
     bit [31:0] count_after;
     int malformed_before = model[2].count[COUNT_MALFORMED];
@@ -3503,15 +3542,19 @@ module csitx_tb;
       send(2, header_only);
     end
     lone_side[1] = 0;
-    lone_realign[1] = 32;
+    lone_follow[1] = distance > 0 ? distance - pair_skew[1] : 0;
+    lone_realign[1] = 32 + lone_follow[1];
     lone_idle[1] = 1;
     while (lone_idle[1])
       #100.0;
     fixed_align[2] = 0;
     lone_realign[1] = 0;
+    lone_follow[1] = 0;
     #10000.0;
     reg_read(reg_misalign(1), count_after);
-    if (count_after != count_before + 1)
+    if (distance > 0 && count_after == count_before + 2)
+      misalign_expected[1]++;
+    else if (count_after != count_before + 1)
       fail($sformatf("%s: MISALIGN1 went from %0d to %0d in the 10 us after it", what, count_before,
                      count_after));
     expect_model_count(2, COUNT_MALFORMED, malformed_before + 40);
@@ -3528,104 +3571,118 @@ module csitx_tb;
     force_ready[1] = 0;
   endtask
 
-  // Short packets back to back on bonded pair 1 come faster than its port
-  // sends packets, so its FIFOs overflow, each on its own link clock. Each
-  // case sends 100 to 400 generic short packets and then long packets of 200
-  // to 400 bytes at 11 of 16 words, over several skews. Packets may be lost,
-  // counted as FIFO overflows or dropped lines, but each packet sent must be
-  // an input packet, whole and in order, so the pair must stay in step. A
-  // frame sent after the next align pair must then arrive whole.
+  // Short packets back to back on a bonded pair come faster than its port
+  // sends packets, so its FIFOs overflow, each on its own link clock. Both
+  // pairs run at once, pair 0 with the skew of pair 1 negated, so that either
+  // link of a pair can be the one that loses words first. Each case sends 100
+  // to 400 generic short packets and then long packets of 200 to 400 bytes at
+  // 11 of 16 words. Packets may be lost, counted as FIFO overflows or dropped
+  // lines, but each packet sent must be an input packet, whole and in order,
+  // so the pair must stay in step. A frame sent after the next align pair
+  // must then arrive whole.
   task automatic lost_words_on_pair();
     int skews[6] = '{0, 1, -2, 3, -skew_limit, skew_limit};
     int unmatched_total = 0;
-    force_ready[1] = 1;
-    reg_write(REG_CTRL, 32'h223);
-    reg_write(reg_link(2), 32'h00E4_0001);
-    wait_config();
+    force_ready = '{1, 1};
+    reg_write(REG_CTRL, 32'h333);
+    wait_status(32'h3, 32'h3, "bonding of pairs 0 and 1");
+    set_pair_source(0, 1);
+    program_links(32'h00E4_0001, 32'h0000_0001, 32'h00E4_0001, 32'h0000_0001, 32'h333);
+    pair_needs_align[0] = 1;
     foreach (skews[i]) begin
-      string what = $sformatf("lost words on pair 1, skew %0d", skews[i]);
-      string faults = "";
-      int shorts = rng_range(100, 400);
-      int longs = 6;
-      int sent;
-      int lost;
-      int delta[6];
-      bit [31:0] count_before[6];
-      bit [31:0] count_after[6];
-      bit [31:0] misalign_before;
-      bit [31:0] misalign_after;
-      source_packet packet;
-      for (int c = 0; c < 6; c++)
-        reg_read(reg_count(2, c), count_before[c]);
-      reg_read(reg_misalign(1), misalign_before);
-      received_mark[2] = received[2];
-      lost_packets[2] = 0;
-      unmatched_packets[1] = 0;
+      string what[2];
+      int shorts[2];
+      bit [31:0] count_before[2][6];
+      bit [31:0] misalign_before[2];
+      for (int p = 0; p < 2; p++) begin
+        int k = 2 * p;
+        int skew = p == 0 ? -skews[i] : skews[i];
+        source_packet packet;
+        what[p] = $sformatf("lost words on pair %0d, skew %0d", p, skew);
+        shorts[p] = rng_range(100, 400);
+        for (int c = 0; c < 6; c++)
+          reg_read(reg_count(k, c), count_before[p][c]);
+        reg_read(reg_misalign(p), misalign_before[p]);
+        received_mark[k] = received[k];
+        lost_packets[k] = 0;
+        unmatched_packets[p] = 0;
+        packet = new_short(0, DT_FS, 16'(frame_number[k]), 0);
+        packet.skew = skew;
+        send(k, packet);
+        for (int n = 0; n < shorts[p]; n++)
+          send(k, new_short(0, 6'h08 + 6'(rng_range(0, 7)), 16'(rng32()), 0));
+        for (int n = 0; n < 6; n++)
+          send(k, new_long(0, DT_EMBED, rng_range(200, 400), 0));
+        send_frame_end(k, 0, 0);
+      end
       count_losses = 1;
       count_unmatched = 1;
       hold_waiting = 0;
+      drain("lost words on pairs 0 and 1", 15000.0);
 
-      packet = new_short(0, DT_FS, 16'(frame_number[2]), 0);
-      packet.skew = skews[i];
-      send(2, packet);
-      for (int n = 0; n < shorts; n++)
-        send(2, new_short(0, 6'h08 + 6'(rng_range(0, 7)), 16'(rng32()), 0));
-      for (int n = 0; n < longs; n++)
-        send(2, new_long(0, DT_EMBED, rng_range(200, 400), 0));
-      send_frame_end(2, 0, 0);
-      drain(what, 15000.0);
+      for (int p = 0; p < 2; p++) begin
+        int k = 2 * p;
+        string faults = "";
+        int sent = received[k] - received_mark[k];
+        int lost = lost_packets[k];
+        int delta[6];
+        bit [31:0] count_after;
+        bit [31:0] misalign_after;
+        for (int c = 0; c < 6; c++) begin
+          reg_read(reg_count(k, c), count_after);
+          delta[c] = int'(count_after) - int'(count_before[p][c]);
+        end
+        reg_read(reg_misalign(p), misalign_after);
+        unmatched_total += unmatched_packets[p];
+        $display("%s: %0d of %0d packets sent, %0d lost, %0d matching none; COUNT%0d_3 +%0d, COUNT%0d_4 +%0d, COUNT%0d_5 +%0d, MISALIGN%0d +%0d",
+                 what[p], sent, shorts[p] + 8, lost, unmatched_packets[p], k, delta[COUNT_MALFORMED], k,
+                 delta[COUNT_DROPPED], k, delta[COUNT_OVERFLOW], p, misalign_after - misalign_before[p]);
 
-      for (int c = 0; c < 6; c++) begin
-        reg_read(reg_count(2, c), count_after[c]);
-        delta[c] = int'(count_after[c]) - int'(count_before[c]);
+        if (unmatched_packets[p] > 0)
+          faults = {faults, $sformatf("; %0d packets match no input packet, the first %s", unmatched_packets[p],
+                                      unmatched_first[p])};
+        for (int c = COUNT_CORRECTED; c <= COUNT_CRC; c++)
+          if (delta[c] != 0)
+            faults = {faults, $sformatf("; COUNT%0d_%0d rose by %0d", k, c, delta[c])};
+        if (delta[COUNT_MALFORMED] > lost)
+          faults = {faults, $sformatf("; COUNT%0d_3 rose by %0d with %0d packets lost", k, delta[COUNT_MALFORMED],
+                                      lost)};
+        if (lost < delta[COUNT_DROPPED])
+          faults = {faults, $sformatf("; %0d dropped lines for %0d packets lost", delta[COUNT_DROPPED], lost)};
+        if (lost > delta[COUNT_DROPPED] && delta[COUNT_OVERFLOW] == 0)
+          faults = {faults, $sformatf("; %0d packets lost without a FIFO overflow", lost - delta[COUNT_DROPPED])};
+        if (misalign_after != misalign_before[p] && delta[COUNT_OVERFLOW] == 0)
+          faults = {faults, $sformatf("; MISALIGN%0d rose without a FIFO overflow", p)};
+        if (faults != "")
+          fail({what[p], faults});
+
+        // the model sees every word, so it takes the losses from the counters
+        model[k].count[COUNT_MALFORMED] += delta[COUNT_MALFORMED];
+        pool_drops[k] += delta[COUNT_DROPPED];
+        overflow_min[k] += delta[COUNT_OVERFLOW];
+        overflow_max[k] += delta[COUNT_OVERFLOW];
+        misalign_expected[p] += int'(misalign_after - misalign_before[p]);
       end
-      reg_read(reg_misalign(1), misalign_after);
-      sent = received[2] - received_mark[2];
-      lost = lost_packets[2];
-      unmatched_total += unmatched_packets[1];
-      $display("%s: %0d of %0d packets sent, %0d lost, %0d matching none; COUNT2_3 +%0d, COUNT2_4 +%0d, COUNT2_5 +%0d, MISALIGN1 +%0d",
-               what, sent, shorts + longs + 2, lost, unmatched_packets[1], delta[COUNT_MALFORMED],
-               delta[COUNT_DROPPED], delta[COUNT_OVERFLOW], misalign_after - misalign_before);
-
-      if (unmatched_packets[1] > 0)
-        faults = {faults, $sformatf("; %0d packets match no input packet, the first %s", unmatched_packets[1],
-                                    unmatched_first[1])};
-      for (int c = COUNT_CORRECTED; c <= COUNT_CRC; c++)
-        if (delta[c] != 0)
-          faults = {faults, $sformatf("; COUNT2_%0d rose by %0d", c, delta[c])};
-      if (delta[COUNT_MALFORMED] > lost)
-        faults = {faults, $sformatf("; COUNT2_3 rose by %0d with %0d packets lost", delta[COUNT_MALFORMED], lost)};
-      if (lost < delta[COUNT_DROPPED])
-        faults = {faults, $sformatf("; %0d dropped lines for %0d packets lost", delta[COUNT_DROPPED], lost)};
-      if (lost > delta[COUNT_DROPPED] && delta[COUNT_OVERFLOW] == 0)
-        faults = {faults, $sformatf("; %0d packets lost without a FIFO overflow", lost - delta[COUNT_DROPPED])};
-      if (misalign_after != misalign_before && delta[COUNT_OVERFLOW] == 0)
-        faults = {faults, "; MISALIGN1 rose without a FIFO overflow"};
-      if (faults != "")
-        fail({what, faults});
-
-      // the model sees every word, so it takes the losses from the counters
-      model[2].count[COUNT_MALFORMED] += delta[COUNT_MALFORMED];
-      pool_drops[2] += delta[COUNT_DROPPED];
-      overflow_min[2] += delta[COUNT_OVERFLOW];
-      overflow_max[2] += delta[COUNT_OVERFLOW];
-      misalign_expected[1] += int'(misalign_after - misalign_before);
       count_losses = 0;
       count_unmatched = 0;
       hold_waiting = 1;
 
       // a frame after the next align pair
       #3000.0;
-      send_frame_start(2, 0, 0);
-      for (int n = 0; n < 3; n++)
-        send(2, new_long(0, DT_EMBED, rng_range(20, 300), 0));
-      send_frame_end(2, 0, 0);
-      wait_source(2);
-      wait_sent(what, 2);
-      drain(what);
+      for (int k = 0; k < 4; k += 2) begin
+        send_frame_start(k, 0, 0);
+        for (int n = 0; n < 3; n++)
+          send(k, new_long(0, DT_EMBED, rng_range(20, 300), 0));
+        send_frame_end(k, 0, 0);
+      end
+      for (int p = 0; p < 2; p++) begin
+        wait_source(2 * p);
+        wait_sent(what[p], 2 * p);
+      end
+      drain("frames after the lost words");
     end
     $display("FIGURE misalign_lost_words_unmatched %0d", unmatched_total);
-    force_ready[1] = 0;
+    force_ready = '{0, 0};
   endtask
 
   task automatic wait_sent(input string what, input int k, input real timeout = 10000.0);
