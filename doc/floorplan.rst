@@ -403,11 +403,11 @@ Every flip-flop becomes the mux-D scan flop of the same kind and drive
 right after the floorplan (dfxtp_1 to sdfxtp_1, dfrtp_1 to sdfrtp_1,
 dfstp_1 to sdfstp_1). The scan enable goes to ``scan_en`` at once, and
 until the chains are stitched each scan input takes its own flop's
-output. Today that is 16,447 flops. Chains are stitched after placement,
+output. Today that is 16,443 flops. Chains are stitched after placement,
 one clock domain a chain, at most about 500 flops, never ending on a
 synchronizer's first stage. Each domain gets as many chains as its flops
 need at 500 a chain: two for each link clock and for ahb_hclk, and 27 for
-core_clk, whose 13,314 scan flops are more than 26 chains hold. The
+core_clk, whose 13,310 scan flops are more than 26 chains hold. The
 block therefore has 37 scan port pairs.
 
 Routing and repair

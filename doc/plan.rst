@@ -476,4 +476,13 @@ to         found on legal inputs: lone align words     flip-flops),
            core_clk needs a 26th scan chain
            (37ab409), so the block has 36 scan port
            pairs
+b7ac6f5    a token carries payload bytes, the end of   90,602 cells (16,443
+to         the open packet and the next header, so a   flip-flops),
+3ef2f30    bonded pair keeps up with small long        697,650 um2, 50.26% of
+           packets and a single link with cut          the frozen core
+           packets; a bonded pair searches again
+           after a FIFO overflow, and deskew counts
+           the overflow (r17). core_clk needs a 27th
+           scan chain, so the block has 37 scan port
+           pairs
 =========  ==========================================  ========================
