@@ -314,6 +314,24 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 40 at the first pass (8 in a quick route of the placement)
      - not reached
      - 688,415 synthesized
+   * - r17 run W routed (trial, RTL of 0ef945c)
+     - 0ef945c
+     - GDS (base), whole sign-off started
+     - -0.25 at the final stage (writer grant path), placement RC
+     - -0.25
+     - not read
+     - 40 at the first pass
+     - 0 router violations
+     - 688,415 synthesized
+   * - r17 run X (packet stream)
+     - 3ef2f30
+     - global route
+     - -4.18 after the tree (AHB read path), +0.147 after global route's repair
+     - -45.82 after the tree
+     - within the 0.15 ns margin at global route (one hold buffer)
+     - 95 at the first pass
+     - not reached
+     - 697,650 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -353,3 +371,7 @@ Records:
 - r16: the end of a packet on its last data token, a registered link
   enable, a 26th core_clk chain, the spine band traced to the hold of
   every depacketizer register, and run W to global route (r16_run_w.rst)
+- r17: the packet stream with each header on the end before it, a new
+  alignment after a FIFO overflow on a bonded pair, run W routed as a
+  trial, and run X of the present RTL to global route
+  (r17_packet_stream.rst)

@@ -84,7 +84,51 @@ a cycle. Long packets of 4 and 6 bytes send 140 of 152 with COUNT2_4
 +12, since they need 1.15 padded PPI words a cycle, and 12 bytes (1.03
 words a cycle) keep up over 150 packets on the queues alone.
 
-Not run on this RTL at the time of writing: coverage and mutants, the
-gate-level runs, and the stalls run's disable check, which failed on a
-packet whose request rose before the disable arrived and whose first
-word the bench's PHY model took 28 cycles later.
+The stalls run failed once on the new RTL, on a packet whose request
+rose before a port disable arrived and whose first word the bench's PHY
+model took 28 cycles later. The bench now judges the cycle in which a
+packet's first word is first out with the request, and places the
+disable under the packet as the case intends. Mixes on bonded pair 0 and
+a second lone align word behind the header backlog were added for
+mutants that survived the first draw on the new RTL. The gate-level
+runs have not run on this RTL.
+
+Run W routed
+------------
+
+Run W (the RTL of 0ef945c, r16) was taken from its stamped clock tree
+through global route, detailed routing and the final stage at 4 and 8
+threads, as a trial of the flow on the netlist of the spine hold that
+r16 introduced. It is not the layout of the present RTL.
+
+================================  =========================================
+Step                              Run W
+================================  =========================================
+global route                      40 overflow at the first pass, 107 min
+                                  with its repairs (setup, 66 hold buffers,
+                                  antenna diodes, second slew repair)
+detailed route                    0 violations after the 8th iteration
+                                  (62,027 after the first), then antenna
+                                  repair rounds of 129, 12 and 4 nets, each
+                                  routed again to 0 violations; 169 min
+final report (placement RC)       setup -0.25 ns, from
+                                  ``u_line_buffer_1.u_writer_0.read_pointer_q``
+                                  to ``stage_write_q[1]``, the writer's grant
+                                  path; 82 pins over the slew limit
+================================  =========================================
+
+The whole sign-off of run W's base database was started at the end of
+the session; its result is in the runs table where it finished.
+
+.. image:: r17_routing_w.png
+
+Run X
+-----
+
+Run X lays out the present RTL (3ef2f30) from synthesis. The floorplan
+and scan check passes on its global placement (37 chains, at most 493
+flops), and the early sign-off passes on it. After the clock tree the
+worst setup path was the AHB read path at -4.18 ns, as on runs U and W
+before their global-route repair. Global route's first pass overflowed
+by 95 (run W 40), and its repair took setup to +0.147 ns on 18
+endpoints that had failed, with one hold buffer.
