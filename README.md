@@ -49,14 +49,14 @@ before the mends, or run W (r16) where it has the figure.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 0ef945c | met |
-| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL), CI at 0ef945c | met |
+| PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 4263e20 | met |
+| Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL) at 3ef2f30 | met |
 | Pins to request on an idle port | 40 cycles or fewer | every packet on an idle, enabled port within 40 cycles in all 11 bench runs, outside the windows after a CTRL write, a core reset and a disable; 22 cycles worst in the latency run | `signoff --only bench`, CI at 0ef945c | met in the bench |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass in the sustained run: pair 0 bonded at +300 ppm and pair 1 at -300 ppm, skew swept over +/-4 words at the full rate, no FIFO overflow; the bonded run adds corrupted and lone align words | bench runs workload and bonded, CI at 0ef945c | met in the bench |
-| Bench runs | every run passes | 11 of 11 (19 of 19 items) | `signoff --only bench`, CI at 0ef945c | met |
+| Bench runs | every run passes | 12 of 12 (20 of 20 items), the rate run among them | `signoff --only bench`, CI on a clean clone of 4263e20 | met |
 | Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run U (r14) | met |
-| Coverage of lines and branches | 90% | 99.87% / 98.97% | `signoff --only coverage`, CI at 0ef945c | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (5 more equivalent, 1 set aside), 19 of 20 in control | `signoff --only mutants`, CI at 0ef945c | met |
+| Coverage of lines and branches | 90% | 100% / 99.65% | `signoff --only coverage`, CI at 4263e20 | met |
+| Mutants caught | at least 85% of the draw, 70% in control | 25 of 30 (83.3%, 6 more equivalent), 16 of 20 in control (80%); survivors 1, 7, 15, 27 and 28 of the draw over all modules have no test yet | `signoff --only mutants`, CI at 4263e20 | open |
 | Equivalence and RTL match of the final netlist | pass | equivalence pass (scan_en at 0, 14,793 of 14,793 registers); RTL match pass | whole sign-off, run U | met |
 | No control output unknown after reset | none | none in 100 samples of 7 outputs | `make reset-xcheck` (synthesized netlist), CI at 0ef945c | met |
 | Scan chains | one domain each, about 500 flops | 37 chains, at most 493 flops, none ending on a first stage | `check_floorplan.tcl` on run X's global placement (3ef2f30) | met |
@@ -97,6 +97,11 @@ The main ones:
   W, on the RTL of 0ef945c before the packet stream's mend, was routed
   in this session as a trial of the flow (r17). The layout rows are run
   U's, on the RTL before the mends.
+- Mutants: five of the draw over all modules survive on the new packet
+  stream (a depacketizer byte count bit, a gearbox queue move, a
+  synchronizer reset in link 0's ingress, the gearbox's end of a
+  dropped packet, and its pair-fit test), one short of the 85% that the
+  check needs, so CI fails there. Each needs a better test.
 - Packet rate: two packet mixes of a bonded pair come faster than a
   port can send them and lose packets, which are counted: short packets
   back to back and long packets of 3 to 6 or 11 to 14 bytes back to back
@@ -155,7 +160,11 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `link-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone, with an empty HOME and no other
-environment than PATH, it passed in 23 minutes 55 seconds at 6838bf3, in 24 minutes 27 seconds at 0ef945c,
-in 27 minutes 20 seconds at 824c2ec and in 23 minutes 4 seconds at 5eba950 (4 threads, each beside other runs), and in 10 minutes 8 seconds at 37cb6b3
-(3 threads).
+calls `make ci`. On a clean clone of 4263e20, with an empty HOME and no
+other environment than PATH, it fails after 11 minutes 26 seconds at
+the mutant check (25 of 30 caught against at least 85%), so CI's
+later steps did not run there. Run by hand on the same RTL, the latency
+script, the floorplan and scan check and `signoff --early` on run X's
+global placement, and the reset X-check on run X's netlist pass. CI
+passed on a clean clone of 6838bf3 in 23 minutes 55 seconds and of
+0ef945c in 24 minutes 27 seconds.
