@@ -432,48 +432,44 @@ the align words and the cutting headers of misalign.
 Coverage and mutants
 --------------------
 
-At commit 2056236, ``signoff run signoff/csitx.toml --only
-lock,design,bench,coverage,mutants`` passed all eleven runs and gave:
+CI on a clean clone of 4263e20 ran ``signoff run signoff/csitx.toml
+--only lock,design,bench,coverage,mutants`` and gave:
 
 ========================  ==================================================  ========
 Check                     Result                                              Bar
 ========================  ==================================================  ========
-Lines                     99.87% (1,577 of 1,579)                             90%
-Branches                  98.97% (577 of 583)                                 90%
-Mutants, all modules      28 of 30 caught, 6 more proved equivalent           26 of 30
-Mutants, control logic    18 of 20 caught                                     14 of 20
+Lines                     100%                                                90%
+Branches                  99.65%                                              90%
+Mutants, all modules      25 of 30 caught, 6 more proved equivalent           85%
+Mutants, control logic    16 of 20 caught, 1 more proved equivalent           70%
 ========================  ==================================================  ========
 
-The draw is the sign-off's and depends only on the RTL. The lone align
-word behind a backlog in misalign catches ``'!stamps_close'`` inverted in
-``u_deskew_1.lower_lone``, which stops the pair. The links 2 and 3 mix of
-dense was added at f6e7ea7, after that run. CI on a clean clone of
-0ef945c, which has it, caught 28 of 30 in the draw over all modules (5
-more proved equivalent, 1 set aside) and 19 of 20 in control, with
-coverage unchanged; mutant 105 is caught there and 104 survives. These
-mutants survive at 2056236:
+The draw is the sign-off's and depends only on the RTL, so the packet
+stream's new RTL drew new mutants. The draw over all modules misses its
+bar by one mutant, and these five survive:
 
+- ``u_depacketizer_0.emit_bytes1[2]`` stuck at 1, and
+  ``u_gearbox_0.entry_valid[0]`` stuck at 1 in the queue's move. No run
+  has been written for them, and they are not shown equivalent.
+- ``u_gearbox_0.bytes_live`` stuck at 1 in the end of a packet. A
+  dropped packet whose last cut does not fit beside the bytes left over
+  then leaves those bytes in the output, in front of the next packet. It
+  needs a widening conversion on link 0 with packets dropped while the
+  link waits for a frame start, which no run sends.
 - ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset. The
   stale value lasts one link cycle after the link reset is released, and
   in that cycle the captured word type is still idle and the enable
   synchronizer is still in reset, so the write logic does the same with
-  either value. We take it as equivalent.
+  either value. We take it as equivalent, but the sign-off does not.
 - Bit 3 of ``offset + 2 x packet_group`` stuck at 1 in
   ``u_gearbox_1.pair_in_fits``. The sum is 8 to 23, since a group is 4
   to 8 bytes. Where bit 3 is 0 the sum is 16 or more, and with bit 3 set
   it is 24 or more, so the comparison with 15 is false either way. We
-  take it as equivalent.
-- ``u_depacketizer_3.advance`` stuck at 1 in the load of
-  ``emit_corrected0`` (control draw). The corrected flag of a word can then
-  be replaced while the emit stage waits for queue room, which shows only
-  as a corrected-header count on link 3 for a header held in a waiting
-  emit stage. The links 2 and 3 mix of dense does not reach it, and we
-  have not shown it equivalent.
-- ``u_gearbox_2.advance`` stuck at 1 in the load of ``packed_valid``
-  (control draw). The gearbox then loses the item behind a stalled
-  output. Link 2's pool writer stalls only when a last token that
-  carries its packet's end is followed by two short packets, which the
-  links 2 and 3 mix of dense now sends.
+  take it as equivalent, but the sign-off does not.
+
+The dense and misalign additions of this round (both pairs at once, and
+a second lone align word behind the backlog) catch four mutants of the
+first draw on the new RTL (33 and 34, 21 and 4).
 
 Two changes to the scheduler's descriptor stage, made by hand outside
 the draw, pass every run. Neither changes the bytes on the PPI, and
