@@ -132,3 +132,10 @@ worst setup path was the AHB read path at -4.18 ns, as on runs U and W
 before their global-route repair. Global route's first pass overflowed
 by 95 (run W 40), and its repair took setup to +0.147 ns on 18
 endpoints that had failed, with one hold buffer.
+The overflow of the first pass sits in one spot of about 100 x 150 um
+at the west side of column 0 at mid height (86 gcells, 55 of them over
+blocked layers), where global placement holds port 0's allocation
+registers, and a few single gcells elsewhere. We have not yet looked at
+what the new writer registers add there.
+
+.. image:: r17_congestion_x.png
