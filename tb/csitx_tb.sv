@@ -2262,6 +2262,7 @@ module csitx_tb;
   // TEST: FORMATS
   task automatic test_formats();
     bit [5:0] raw_types[5] = '{DT_RAW8, DT_RAW10, DT_RAW12, DT_RAW14, DT_RAW16};
+    int partial_bytes[6] = '{4, 12, 20, 28, 36, 100};
     bit [5:0] combo_dt[$];
     int combo_raw[$];
     int combo_yuv[$];
@@ -2341,6 +2342,28 @@ module csitx_tb;
     drain("formats");
     check_counters("formats");
     check_irq("formats");
+
+    // link 0 enabled for RAW8 to RAW10 in mid-frame, so the packets ahead of
+    // the FS are dropped after conversion and must leave no bytes behind
+    reg_write(reg_link(0), 32'h0);
+    #6000.0;
+    for (int round = 0; round < 3; round++)
+      foreach (partial_bytes[i])
+        send(0, new_long(0, DT_RAW8, partial_bytes[i], 16));
+    while (tx_queue[0].size() > 2 * $size(partial_bytes))
+      @(posedge link_clk[0]);
+    reg_write(reg_link(0), link_value(1, 0, 2, 0, 8'hE4));
+    wait_source(0);
+    #3000.0;
+    foreach (partial_bytes[i])
+      send(0, new_long(0, DT_RAW8, partial_bytes[i], 16));
+    send_frame_start(0);
+    foreach (partial_bytes[i])
+      send(0, new_long(0, DT_RAW8, partial_bytes[i], 16));
+    send_frame_end(0);
+    drain("formats, enabled in mid-frame");
+    check_counters("formats, enabled in mid-frame");
+    check_irq("formats, enabled in mid-frame");
 
     // YUV422 8 to 10 bits at the full rate on bonded pair 0, in lines over
     // the single-link limit
