@@ -84,6 +84,12 @@ a cycle. Long packets of 4 and 6 bytes send 140 of 152 with COUNT2_4
 +12, since they need 1.15 padded PPI words a cycle, and 12 bytes (1.03
 words a cycle) keep up over 150 packets on the queues alone.
 
+A frame-start case with conversion was added to the formats run last
+(a008b8a): link 0 is enabled with RAW8 to RAW10 conversion while its
+source is in mid-frame, and the packets before the FS must be dropped.
+It passes, but it does not catch the gearbox mutant 27 that it was
+aimed at, and CI has not run on it.
+
 The stalls run failed once on the new RTL, on a packet whose request
 rose before a port disable arrived and whose first word the bench's PHY
 model took 28 cycles later. The bench now judges the cycle in which a
@@ -131,7 +137,11 @@ flops), and the early sign-off passes on it. After the clock tree the
 worst setup path was the AHB read path at -4.18 ns, as on runs U and W
 before their global-route repair. Global route's first pass overflowed
 by 95 (run W 40), and its repair took setup to +0.147 ns on 18
-endpoints that had failed, with one hold buffer.
+endpoints that had failed, with one hold buffer. The stage wrote its
+database after 139 minutes at 4 threads (its second slew repair took
+most of that), and its report gives a worst setup slack of +0.14 ns and
+a TNS of 0 with global-route parasitics. Detailed routing, the ECO and
+the sign-off of run X have not run.
 The overflow of the first pass sits in one spot of about 100 x 150 um
 at the west side of column 0 at mid height (86 gcells, 55 of them over
 blocked layers), where global placement holds port 0's allocation
