@@ -42,16 +42,15 @@ netlist has 90,602 cells and fills 50.26% of that core.
 Figures name the run and commit that made them. Timing and clock figures
 at the slow corner rest on the SRAM's typical-only Liberty (with its 10%
 derate), so they are estimates for paths through a macro. Function rows
-name CI on a clean clone of 0ef945c with an empty HOME (24 minutes 27
-seconds at 4 threads, beside a layout run). Layout rows name run U
+name CI on a clean clone of 4263e20 with an empty HOME, which stopped at the mutant check. Layout rows name run U
 (37cb6b3, r14), the last run signed off whole, built from the RTL
-before the mends, or run W (r16) where it has the figure.
+before the mends, or run W (r16) or run X (r17) where they have the figure.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | PPI cycles of a 1920-pixel RAW12 packet | 362 or fewer | 361 | bench run workload, CI at 4263e20 | met |
 | Header path, line complete to request on an idle port | 8 cycles or fewer | 7 cycles | `make latency` (RTL) at 3ef2f30 | met |
-| Pins to request on an idle port | 40 cycles or fewer | every packet on an idle, enabled port within 40 cycles in all 11 bench runs, outside the windows after a CTRL write, a core reset and a disable; 22 cycles worst in the latency run | `signoff --only bench`, CI at 0ef945c | met in the bench |
+| Pins to request on an idle port | 40 cycles or fewer | every packet on an idle, enabled port within 40 cycles in all 12 bench runs, outside the windows after a CTRL write, a core reset and a disable; in the rate run at most 39 cycles on the mixes that keep up and 40 where packets wait for the port; 23 cycles in the latency run | `signoff --only bench`, CI at 4263e20 | met in the bench |
 | Bonded pairs bit-exact over +/-4 words and +/-300 ppm | pass | pass in the sustained run: pair 0 bonded at +300 ppm and pair 1 at -300 ppm, skew swept over +/-4 words at the full rate, no FIFO overflow; the bonded run adds corrupted and lone align words | bench runs workload and bonded, CI at 0ef945c | met in the bench |
 | Bench runs | every run passes | 12 of 12 (20 of 20 items), the rate run among them | `signoff --only bench`, CI on a clean clone of 4263e20 | met |
 | Gate-level runs on both netlists | every run passes | 20 of 20 items on both, from random starts and all ones | whole sign-off, run U (r14) | met |
