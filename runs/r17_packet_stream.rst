@@ -123,8 +123,16 @@ final report (placement RC)       setup -0.25 ns, from
                                   path; 82 pins over the slew limit
 ================================  =========================================
 
-The whole sign-off of run W's base database was started at the end of
-the session; its result is in the runs table where it finished.
+The whole sign-off of run W's base database (``-D variant=base``, no
+ECO) was still running at landing. Read at that point, design, size,
+structure, equivalence, coverage, bench, crossings, placement, grid,
+gate-level runs (22 of 22), macros, parasitics, corners and LVS passed,
+and antenna failed. With the extracted parasitics, func setup at ss
+missed by 0.490 ns on one of 32,064 endpoints (the writer grant path
+above) and by 0.074 ns at ``ahb_hrdata[6]``, 122 pins are over the
+0.5 ns slew limit (worst ``u_line_buffer_0.free_q[42]`` at 0.719 ns),
+and one SRAM read data pin is over its capacitance limit (28.3 fF
+against 27.56). The rest of its checks were not read.
 
 .. image:: r17_routing_w.png
 
