@@ -2502,6 +2502,22 @@ module csitx_tb;
     reg_write(REG_CLEAR, 32'h1);
     check_counters("after CLEAR");
     check_irq("after CLEAR");
+
+    // one corrected header at a time, each of which must set its bit again
+    send_frame_start(0);
+    for (int n = 0; n < 8; n++) begin
+      packet = new_short(0, 6'h08, 16'(rng32()), rng_range(8, 40));
+      packet.header_flip = 32'd1 << rng_range(0, 29);
+      send(0, packet);
+      wait_source(0);
+      #(100.0 * rng_range(15, 25));
+      check_irq($sformatf("corrected header %0d alone", n));
+      clear_irq(32'd1);
+    end
+    send_frame_end(0);
+    drain("single corrected headers");
+    check_counters("single corrected headers");
+    check_irq("single corrected headers");
   endtask
 
   // Seven lines of 1,152 bytes (9 blocks each) leave one block of port 0's
