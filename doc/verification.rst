@@ -118,7 +118,8 @@ errors         Every single header bit wrong (corrected), double   Packet handli
                whole groups, lines over 2,880 bytes, FIFO
                overflow (also bursts that end on an align word);
                every counter, IRQ_STATUS, IRQ_ENABLE, ``irq`` and
-               CLEAR
+               CLEAR, then eight corrected headers one at a
+               time, each of which must set IRQ_STATUS bit 0
 resets         Each link reset, the core reset and the fabric      Resets                 passes
                reset alone in mid-traffic, with an access in the
                first cycle after each: link words, the PPI with
@@ -140,10 +141,12 @@ stalls         Ready dropped at random inside bursts, then port 0  Output, Line 
                arrive intact. Then port 0 disabled under a
                packet, eight cases in chained and default mode,
                with the PHY holding ready low 1 to 3 words before
-               the end, or ready high and the disable 2 to 14
-               words before the end. No packet may start once
-               STATUS shows the disable arrived, and the packets
-               read ahead are sent in order after the enable
+               the end, or ready high and CTRL written 16 to 28
+               words before the end, so that STATUS shows the
+               disable 2 to 15 cycles before the last word is
+               taken (see below). The packet under way is the
+               only one sent, and the packets read ahead are sent
+               in order after the enable
 lsle           LS/LE with line numbers in chained mode, odd and    Output, Configuration  passes
                two-byte word counts, LS/LE enable changes inside   timing
                a frame, chained mode switched off between bursts.
@@ -172,24 +175,28 @@ dense          Six frames of 24 short converted packets a link,    Packet handli
                40 to 480 bytes. On links 2 and 3 in turn, 120
                generic short packets and 1- and 2-byte long
                packets, half with a single-bit header error.
-               On bonded pair 1, 40
-               RAW10 lines of 200 bytes to RAW8 and RAW8 to RAW16
-               lines of 139 to 480 bytes at every ``raw_depth``.
-               No packet may be lost and COUNTk_5 must stay 0
-misalign       Lone align words on an aligned pair: four beside    Bonded pairs,          fails at b7ac6f5: 6 of 6
-               an idle slot on pair 0 (link 1 three words behind,  Registers              lost-word cases send short
-               two on each link), then ten inside converted RAW8                          packets out of order
+               On both bonded pairs at once, 40 RAW10 lines of
+               200 bytes to RAW8 and RAW8 to RAW16 lines of 139
+               to 480 bytes at every ``raw_depth``. No packet
+               may be lost and COUNTk_5 must stay 0
+misalign       Lone align words on an aligned pair: four beside    Bonded pairs,          passes
+               an idle slot on pair 0 (link 1 three words behind,  Registers
+               two on each link), then ten inside converted RAW8
                lines of 1,116 bytes on pair 1 (link 3 four words
                ahead), alternating between links 2 and 3, then
                one on link 2 beside an idle slot behind 40
                headers that each cut the packet before them,
-               with the align pair 32 words later. Each counts
-               one misalignment, each cut packet one malformed
-               packet on link 2 and no overflow, and the frame
-               after each lone word is sent whole. Then words
-               lost to FIFO overflows on pair 1 (see below)
-rate           Packet mixes at 11 of 16 words with ready high      Link words, Output,    fails at b7ac6f5: 15 of 28
-               (see below)                                         Bonded pairs           mixes
+               with the align pair 32 words later. The last case
+               is repeated with a lone align word on link 3 that
+               reaches the pins 10 words after the one on link 2,
+               where MISALIGN1 may rise by one or two. Each lone
+               word on link 2 counts one misalignment, each cut
+               packet one malformed packet on link 2 and no
+               overflow, and the frame after each lone word is
+               sent whole. Then words lost to FIFO overflows on
+               both pairs (see below)
+rate           Packet mixes at 11 of 16 words with ready high      Link words, Output,    passes
+               (see below)                                         Bonded pairs
 =============  ==================================================  =====================  ================================
 
 The bonded, formats and workload runs hold a converting bonded pair to the
@@ -308,15 +315,25 @@ which matches no input packet. A word lost on one FIFO of the pair leaves
 the two links a word apart until an align word arrives alone, so packets
 take payload words from other slots.
 
+At 7164b13 no mix fails. On pair 1 the short packets send 62 of 152
+packets (COUNT2_5 +13), the port-bound mixes of 4 and 6 bytes send 140
+of 152 with 12 dropped lines each and no overflow, and every other mix
+sends all its packets. The worst latency over the loss-free mixes of 40
+bytes or less is 30 cycles (links 0 and 1, cut packets).
+
 Lost words on a bonded pair
 ---------------------------
 
-The last part of misalign overflows both FIFOs of pair 1, each on its own
-link clock, with CTRL = 0x223, LINK2 = 0x00E40001 and ready held high.
-Each of six cases, at skews of 0, +1, -2, +3, -EB_DEPTH/4 and
-+EB_DEPTH/4 words, sends an FS, 100 to 400 generic short packets back to
+The last part of misalign overflows the FIFOs of both pairs at once,
+each FIFO on its own link clock, with CTRL = 0x333, LINK0 and LINK2 =
+0x00E40001 and ready held high. Each of six cases sets pair 1 to a skew
+of 0, +1, -2, +3, -EB_DEPTH/4 or +EB_DEPTH/4 words and pair 0 to the
+same skew negated, so that on one pair or the other either link can be
+the earlier one, whose FIFO holds more words and overflows first. On
+each pair a case sends an FS, 100 to 400 generic short packets back to
 back, six long packets of 200 to 400 bytes and an FE, all at 11 of 16
-words. Each case checks the following:
+words. Each case checks the following on each pair (COUNT2 and MISALIGN1
+on pair 1, COUNT0 and MISALIGN0 on pair 0):
 
 - Every packet sent matches an input packet, whole and in order.
 - COUNT2_0 to COUNT2_2 do not move, COUNT2_3 rises by no more than the
@@ -328,7 +345,27 @@ words. Each case checks the following:
 
 The bench then takes the counters' rises into its expected values, so
 that the run's final comparison of all counters covers the rest. At
-b7ac6f5 every case fails:
+7164b13 every case passes, with no packet out of order and no
+misalignment:
+
+=================  ============  =====  ========  ========
+Case               Packets sent  Lost   COUNT0_5  COUNT2_5
+=================  ============  =====  ========  ========
+pair 0, skew 0     68 of 233     165    +12
+pair 1, skew 0     76 of 246     170              +11
+pair 0, skew -1    67 of 211     144    +14
+pair 1, skew +1    65 of 189     124              +12
+pair 0, skew +2    117 of 230    113    +26
+pair 1, skew -2    125 of 283    158              +22
+pair 0, skew -3    103 of 266    163    +24
+pair 1, skew +3    124 of 399    275              +33
+pair 0, skew +4    63 of 175     112    +13
+pair 1, skew -4    68 of 170     102              +14
+pair 0, skew -4    121 of 362    241    +29
+pair 1, skew +4    64 of 302     238              +15
+=================  ============  =====  ========  ========
+
+At b7ac6f5, when only pair 1 ran these cases, every case failed:
 
 ======  ============  ======  ============  ========  =========
 Skew    Packets sent  Lost    Out of order  COUNT2_5  MISALIGN1
@@ -396,6 +433,40 @@ at which the align words reach their FIFO heads, because both pass it. A
 loss of more align periods than the specification allows has not been
 seen in simulation.
 
+Port disable under a packet
+---------------------------
+
+Configuration timing makes a packet under way once its first word is on
+``ppi<p>_data`` with the request high, and the PHY may take that word
+later. The bench therefore judges a start by the ``core_clk`` edge that
+first put the packet's first word out, which is the rise of the request
+or, in a chained burst, the edge after the word before it was taken. The
+specification gives no time for a configuration transfer seen from the
+pins, so the disable counts as arrived at the STATUS read that first
+shows bit 4 low after the CTRL write. A packet whose first word came out
+after that read fails the run, also when the PHY took the word before
+the bench had read STATUS. The bench keeps the start times of the last 16
+packets of each port for that case.
+
+With ready high, the CTRL write and the STATUS reads take about 14
+``core_clk`` cycles, so the write is issued 16 to 28 words before the end
+of the long packet. A case fails when STATUS shows the disable only after
+its packet has ended, since it would then test nothing, and when any
+packet but the one under way is sent before the port is enabled again.
+
+At a24d89f the check used the cycle in which the PHY took the first word.
+The stalls run failed on a short packet whose request had risen before
+the disable arrived and whose word the PHY took 28 cycles after the
+burst before. The CTRL write was then issued 2 to 14 words before the
+end and finished after the packet in most ready-high cases, which sent
+up to six packets while the port was disabled.
+
+Both changes were seen to fail on scratch copies of the bench. With the
+arrival moved 400 ns earlier, eight packet starts failed, seven found at
+the STATUS read and one when the PHY took the word. With the CTRL write
+at the old mark, four cases failed because STATUS showed the disable
+after the packet, and three of them also sent more than one packet.
+
 Choices where the specification is open
 ---------------------------------------
 
@@ -422,6 +493,15 @@ Choices where the specification is open
   packet in order. A misalignment, and a malformed count for a packet
   that lost words, are accepted only alongside an overflow.
 
+- An aligned pair may take two align words that reach the pins within
+  the skew tolerance of each other as a pair, also when each lies beside
+  an idle slot of the other link. Deskew judges partners by their
+  arrival stamps, and with link 3 four words ahead of link 2 a lone
+  align word on link 3 eight slots after a lone one on link 2 arrives
+  four words after it, is taken as its partner and counts no
+  misalignment. The backlog case therefore places the second word 10
+  words away at the pins.
+
 The bench checks two settled points more weakly than the specification
 states them. After the link reset in mid-packet on a bonded pair,
 MISALIGN is checked only as a lower bound, and each case with a
@@ -432,52 +512,112 @@ the align words and the cutting headers of misalign.
 Coverage and mutants
 --------------------
 
-At commit 2056236, ``signoff run signoff/csitx.toml --only
-lock,design,bench,coverage,mutants`` passed all eleven runs and gave:
+At commit 7164b13, ``signoff run signoff/csitx.toml -j 3 --only
+lock,design,bench,coverage,mutants`` passed all twelve runs and gave:
 
-========================  ==================================================  ========
-Check                     Result                                              Bar
-========================  ==================================================  ========
-Lines                     99.87% (1,577 of 1,579)                             90%
-Branches                  98.97% (577 of 583)                                 90%
-Mutants, all modules      28 of 30 caught, 6 more proved equivalent           26 of 30
-Mutants, control logic    18 of 20 caught                                     14 of 20
-========================  ==================================================  ========
+========================  ==================================================  ========  ======
+Check                     Result                                              Bar       Status
+========================  ==================================================  ========  ======
+Lines                     100% (1,561 of 1,561)                               90%       passes
+Branches                  99.65% (575 of 577)                                 90%       passes
+Mutants, all modules      25 of 30 caught, 6 more proved equivalent           26 of 30  fails
+Mutants, control logic    17 of 20 caught, 1 more proved equivalent           14 of 20  passes
+========================  ==================================================  ========  ======
 
-The draw is the sign-off's and depends only on the RTL. The lone align
-word behind a backlog in misalign catches ``'!stamps_close'`` inverted in
-``u_deskew_1.lower_lone``, which stops the pair. The links 2 and 3 mix of
-dense was added at f6e7ea7, after that run. CI on a clean clone of
-0ef945c, which has it, caught 28 of 30 in the draw over all modules (5
-more proved equivalent, 1 set aside) and 19 of 20 in control, with
-coverage unchanged; mutant 105 is caught there and 104 survives. These
-mutants survive at 2056236:
+The draw is the sign-off's and depends only on the RTL. The packet token
+stream and the deskew changes of a24d89f moved it, and at 85f8dad (the
+same RTL) the bench caught 21 of 30 over all modules and 16 of 20 in
+control. We built a mutant bench from that run's mutated netlist with
+the bench under work and added the following, each seen to catch its
+mutants there before the sign-off run above:
 
-- ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset. The
-  stale value lasts one link cycle after the link reset is released, and
-  in that cycle the captured word type is still idle and the enable
+- Dense runs the converted full-rate lines of 139 to 480 bytes on both
+  pairs at once. Pair 0 had never filled depacketizer 0's output queue,
+  so a constant bit inverted in the write of ``queue_head_data`` (33) and
+  ``queue_head[1]`` stuck at 1 (34) in ``u_depacketizer_0`` survived.
+- Misalign overflows both pairs in its lost-word cases, pair 0 with the
+  skew negated. This catches ``upper_valid && upper_lost`` stuck at 0 in
+  the search condition of deskew 0 (21), after which pair 0 stays locked
+  when only its upper FIFO loses words and pairs words of different
+  slots.
+- Misalign repeats the backlog case with a second lone align word on
+  link 3, 10 words after the one on link 2 at the pins. With both align
+  words at their FIFO heads and too far apart to pair, ``'!stamps_close'``
+  inverted in ``u_deskew_1.lower_lone`` (4) takes neither as lone and
+  the pair stops. The first backlog case caught it at 2056236 but not at
+  85f8dad.
+- Errors ends with eight corrected headers on link 0 one at a time, each
+  of which must set IRQ_STATUS bit 0 before it is cleared. This catches
+  ``u_csr.u_core.count_request`` stuck at 1 on its hold path (110,
+  control), which sends a new snapshot every second cycle and overwrites
+  increase flags before the fabric side has taken them.
+
+These mutants survive at 7164b13:
+
+- ``u_depacketizer_0.emit_bytes1[2]`` stuck at 1 (1). The field only
+  gives the byte count of a carried upper word, which has 1 to 3 bytes
+  only as the last payload word of a packet. The last token then carries
+  up to 4 bytes after the packet's end. In a scratch copy of the RTL
+  with this change, seven converted packets on bonded pair 0 ended in
+  the same 8-byte pool word or in the next one. A packet passed
+  unchanged can't leave its word, because its carried last word fills
+  only 1 to 3 bytes of the first half of its token. The extra bytes
+  never take a block of their own either. An output that ends on a block
+  boundary needs an input length that is a multiple of 4, and the
+  carried word then has 4 bytes, which the change leaves as they are. The scheduler
+  reads the payload by the header's word count and sends filler after
+  it, so nothing at the pins changes. We take it as equivalent.
+- ``entry_valid[0]`` stuck at 1 in the load of entry 1 of
+  ``u_gearbox_0`` (7). Entry 1 is then also loaded when a token enters
+  an empty queue, and holds a copy of entry 0 while it is not valid.
+  Every use of entry 1 checks its valid bit, apart from the byte window
+  and the spill offset. Window bytes of entry 1 reach a group only
+  through ``next_data``, or in the short last group of a packet that is
+  passed unchanged, whose first bytes come from entry 0 alone. The
+  spill offset differs from the advanced offset only when a group runs
+  into a valid entry 1. We take it as equivalent.
+- ``u_ingress_0.u_sync_core_active.stage2_q`` without its reset (15).
+  The stale value lasts one link cycle after the link reset is released,
+  and in that cycle the captured word type is still idle and the enable
   synchronizer is still in reset, so the write logic does the same with
   either value. We take it as equivalent.
 - Bit 3 of ``offset + 2 x packet_group`` stuck at 1 in
-  ``u_gearbox_1.pair_in_fits``. The sum is 8 to 23, since a group is 4
-  to 8 bytes. Where bit 3 is 0 the sum is 16 or more, and with bit 3 set
-  it is 24 or more, so the comparison with 15 is false either way. We
-  take it as equivalent.
-- ``u_depacketizer_3.advance`` stuck at 1 in the load of
-  ``emit_corrected0`` (control draw). The corrected flag of a word can then
-  be replaced while the emit stage waits for queue room, which shows only
-  as a corrected-header count on link 3 for a header held in a waiting
-  emit stage. The links 2 and 3 mix of dense does not reach it, and we
-  have not shown it equivalent.
+  ``u_gearbox_1.pair_in_fits`` (28). The sum is 8 to 23, since a group
+  is 4 to 8 bytes. Where bit 3 is 0 the sum is 16 or more, and with
+  bit 3 set it is 24 or more, so the comparison with 15 is false either
+  way. We take it as equivalent.
+- ``bytes_live`` stuck at 1 in the take condition of ``u_gearbox_0``
+  (27). The gearbox then cuts the bytes of tokens that it should drop
+  whole. Those of a dropped packet (before the first FS, or a converted
+  packet whose word count is not whole groups) reach the pool writer
+  outside a packet and are not written. The others come only on a
+  bonded pair, when a header in the upper word cuts a packet whose data
+  word is in the lower word of the same beat. They are written into the
+  aborted packet before its blocks are returned, so they show only as a
+  dropped line in a full pool. Line buffering and limits does not say
+  whether the complete groups of that beat must be written or may be
+  discarded with the part that waits, so no test catches this without
+  settling that point first. It stays a survivor.
+- ``emit_valid_next`` stuck at 1 in ``u_depacketizer_2`` (92, control).
+  The emit stage then counts as full when it is empty, so no beat enters
+  while the output queue is full. That costs throughput only, and every
+  loss-free mix of the rate run keeps up with it. We have not shown it
+  equivalent.
+- ``queue_count_q == 2`` stuck at 0 in the hold of ``head_pending`` in
+  ``u_line_buffer_0.u_writer_1`` (101, control). A short packet whose
+  head rides on the end of a long packet is then lost on link 1 when the
+  writer's queue is full in the next cycle. A variant of the wide-packet
+  mix of dense on all four links, with a generic short packet after half
+  of the long ones, did not reach it, and it was not kept.
 - ``u_gearbox_2.advance`` stuck at 1 in the load of ``packed_valid``
-  (control draw). The gearbox then loses the item behind a stalled
+  (107, control). The gearbox then loses the item behind a stalled
   output. Link 2's pool writer stalls only when a last token that
-  carries its packet's end is followed by two short packets, which the
-  links 2 and 3 mix of dense now sends.
+  carries its packet's end is followed by two short packets, and no run
+  gives that with the gearbox's output register full.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
-the draw, pass every run. Neither changes the bytes on the PPI, and
-both are listed here as gaps:
+the draw at 2056236, passed every run then. Neither changes the bytes on
+the PPI, both are listed here as gaps, and neither was tried again:
 
 - The pop without ``enable``. A disabled port then holds one more
   descriptor in its stage, and the specification gives no queue depth
@@ -497,18 +637,15 @@ bytes). Its 17th token is written as it arrives and finds no free block,
 so COUNT0_3 and COUNT0_4 must each rise by one. The model keeps no pool,
 so the bench adds this drop to the expected dropped-line count itself.
 
-Six branches are not reached:
+Two branches are not reached:
 
-- the depacketizer's emit stage sending the upper word of a bonded beat
-  in a cycle in which the stage does not advance, and the deskew branch where a FIFO
-  overflow falls on an align word of a bonded pair, because at 2056236
-  the bench injected no overflow on a pair. The rate run and the
-  lost-word cases of misalign now overflow the pair's FIFOs, and coverage
-  has not been run on them
-- the pool writer's branches for a head inside an open packet and for a
-  last token or a tail outside one, which the units in front of it do
-  not send
-- the test-mode bypass of the reset synchronizer
+- ``emit_more ? emit_second : '0`` in the depacketizer's emit stage, its
+  else arm. The part in the stage leaves without a new beat only when
+  ``beat_ready`` was low, and ``beat_ready`` is low with room in the
+  output queue only while a second part waits, so the arm can't be
+  reached. An exclusion in the sign-off configuration would record this.
+- the test-mode bypass of the reset synchronizer, which no functional
+  run sets
 
 Gate-level simulation
 ---------------------
