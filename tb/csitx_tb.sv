@@ -564,6 +564,14 @@ module csitx_tb;
     return next_fall + link_period[k] / 2.0 + n * link_period[k];
   endfunction
 
+  // An align or filler slot pair that takes a gap in the lower link's window
+  function automatic void push_gap_pair(int lower, slot_t slot_lower, slot_t slot_upper);
+    window_push(lower, 64);
+    gap_count[lower]++;
+    link_slots[lower].push_back(slot_lower);
+    link_slots[lower + 1].push_back(slot_upper);
+  endfunction
+
   function automatic void push_pair_slot(int p);
     int lower = 2 * p;
     int upper = 2 * p + 1;
@@ -624,11 +632,8 @@ module csitx_tb;
         align_interval[lower] = 40;
         block_slots[lower] = 120;
       end
-      window_push(lower, 64);
       since_align[lower] = 0;
-      gap_count[lower]++;
-      link_slots[lower].push_back(slot_lower);
-      link_slots[upper].push_back(slot_upper);
+      push_gap_pair(lower, slot_lower, slot_upper);
       return;
     end
     since_align[lower]++;
@@ -643,10 +648,7 @@ module csitx_tb;
           slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
         else
           slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
-        window_push(lower, 64);
-        gap_count[lower]++;
-        link_slots[lower].push_back(slot_lower);
-        link_slots[upper].push_back(slot_upper);
+        push_gap_pair(lower, slot_lower, slot_upper);
         return;
       end
     end
@@ -661,10 +663,7 @@ module csitx_tb;
       else
         slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
       lone_align(p, send_time);
-      window_push(lower, 64);
-      gap_count[lower]++;
-      link_slots[lower].push_back(slot_lower);
-      link_slots[upper].push_back(slot_upper);
+      push_gap_pair(lower, slot_lower, slot_upper);
       return;
     end
 
