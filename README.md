@@ -163,9 +163,9 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `link-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone of 75e35a4, with an empty HOME and no
-other environment than PATH, it passed in 31 minutes (4 threads, beside
-a sign-off run). The mutant check there is open, not passed: it catches
+calls `make ci`. On a clean clone of 0120cd7, with an empty HOME and no
+other environment than PATH, it passed in 26 minutes 17 seconds (4
+threads), and on one of 75e35a4 in 31 minutes beside a sign-off run. The mutant check there is open, not passed: it catches
 25 of 30 in the draw over all modules against at least 85%, and the
 miss is listed in `signoff/pending`, so the sign-off command reports it
 as open and CI goes on. Earlier clean clones passed at 6838bf3 in 23
