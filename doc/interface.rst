@@ -89,9 +89,9 @@ pairs. The links are frequency-locked with an unknown phase, and up to
 pairing align words. An align word on one link alone, once the pair is
 aligned, counts one misalignment and starts a new alignment, also when
 the other link has an idle word in that slot. The pair is aligned again
-at the next align pair. The packet that is open at that moment is cut.
-It is counted as malformed on link 2p and discarded, and it counts no
-FIFO overflow. Words before the first pairing, and words up to the
+at the next align pair. The packet that is open at that moment is cut
+at once, whether or not more words follow. It is counted as malformed
+on link 2p and discarded, and it counts no FIFO overflow. Words before the first pairing, and words up to the
 next pairing after a misalignment, are discarded. When a FIFO of an
 aligned pair overflows, the pair starts a new alignment at the first
 word after the lost ones, as it would after a misalignment, but counts
@@ -143,16 +143,20 @@ cycle when the output is no wider than the input, and writes 8 bytes a
 cycle when it is wider. A bonded pair at 4.0 Gb/s (6.67 bytes a cycle
 before and after conversion) therefore keeps up in every format.
 
-Inside the block a packet takes one cycle for each 8 bytes of its
-payload, or one cycle when it has none, because each header travels
-with the end of the packet before it. A single link keeps up with every
-packet mix at the full rate of 11 words in 16, cut packets included, and
-a bonded pair with every mix of long packets. Two header words side by
-side in one slot pair of a bonded pair take two cycles, and a port
-sends at most one packet a cycle, padded to whole words. A bonded pair
-that brings short packets back to back, or long packets back to back
-that need more than one PPI word a cycle (payloads of 3 to 6 and of 11
-to 14 bytes), loses packets once its queues are full. Packets lost at the FIFOs are counted as FIFO overflows and
+Inside the block a packet travels in tokens of up to 8 payload bytes,
+and a token also carries the end of the open packet and the next header.
+Each unit takes one token a cycle, and each slot of a single link or
+slot pair of a bonded pair gives at most one token, except that two
+header words side by side in one slot pair take two cycles. A single
+link therefore keeps up with every packet mix at the full rate of 11
+words in 16, cut packets included. A bonded pair keeps up with every mix
+that its port can send at the full rate, short packets between long ones
+included. A port sends at most one packet a cycle, padded to whole
+words. A bonded pair that brings short packets back to back, or long
+packets back to back that need more than one PPI word a cycle (payloads
+of 3 to 6 and of 11 to 14 bytes), or headers back to back that each cut
+a packet before its first data word, loses packets once its queues are
+full. Packets lost at the FIFOs are counted as FIFO overflows and
 packets that find the descriptor queue full as dropped lines, and every
 packet that is sent is whole and in its order.
 

@@ -61,8 +61,7 @@ link_ingress   one word a cycle
 deskew         one beat a cycle, two words on a bonded pair
 depacketizer   one beat a cycle, two for a beat of two header words
 pixel_gearbox  one cut a cycle, the end and the header with it
-pool_writer    one token a cycle, two for an end with a short or
-               over-limit header
+pool_writer    one token a cycle
 line_buffer    one writer entry a cycle for each link
 =============  ===================================================
 
@@ -75,8 +74,11 @@ ends it, so that the descriptor follows the last pool write and a link
 can store a descriptor every cycle.
 
 Every packet mix of a single link therefore keeps up, cut packets
-included, and so does every mix of long packets on a bonded pair. Two
-limits remain, and both lose packets only when the FIFOs or the
+included, and so does every mix of long packets on a bonded pair, with
+or without short packets between them. A short header rides on the end
+of the long packet before it, and the long header after it takes a token
+of its own, so each short packet costs the packet stream one cycle, as
+it costs the port. Two limits remain, and both lose packets only when the FIFOs or the
 descriptor queues are full. A beat of two header words (two short
 packets, or a header that cuts a packet before its first data word)
 takes the depacketizer two cycles, and a bonded pair can bring up to
@@ -177,7 +179,9 @@ for a new pairing, because the other FIFO would then go unread on top
 of its skew and burst backlog and could overflow.
 
 A misalignment also cuts the packet open on the pair, by a flag on the
-pair's next beat, which keeps it in order with the words before. The
+pair's next beat, which keeps it in order with the words before. When no
+word follows, the flag goes out at once on a beat without words, so the
+cut packet is counted and its blocks are returned during a pause too. The
 words after the new pairing belong to a later packet, and continuing
 the open packet with them would convert them with its format. A gearbox
 converting RAW8 to RAW16 would then take them at twice its rate and

@@ -107,7 +107,7 @@ Signal         Width  Meaning
 ``ready``      1      from the depacketizer
 ``count``      1      0 one word (in ``word0``), 1 two words
 ``word0``      32     first word
-``kind0``      2      its kind (2 header or 3 data)
+``kind0``      2      its kind (2 header or 3 data, 0 on a flag beat)
 ``word1``      32     second word (lower link first in a bonded pair)
 ``kind1``      2      its kind
 ``lost``       1      a word before this beat was dropped
@@ -150,6 +150,10 @@ a pair goes through in the cycle in which it reaches the heads.
   holds, so the two heads no longer belong to one slot.
 - A dropped word with ``lost`` set passes the flag on to the next beat of
   its output, which ends the open packet there.
+- A pending ``lost`` or ``cut`` flag with no word beat to ride on goes out
+  at once on a flag beat, whose kinds are 0 (idle). The open packet is
+  then ended and counted during a pause or a new alignment, and not
+  only when the next word arrives.
 - Every word with ``lost`` set that leaves its FIFO outside a clear gives
   one overflow pulse (``out0_overflow``, ``out1_overflow``) in the next
   cycle. On a bonded pair both FIFOs pulse ``out0_overflow``, and two
@@ -174,8 +178,8 @@ head carries the present count as its stamp, so it could not have paired
 either.
 
 A misalignment sets a pending ``cut`` that goes out on the pair's next
-beat, in order with the words before it. A clear or an unbonded pair
-clears it.
+beat, or on a flag beat, in order with the words before it. A clear or
+an unbonded pair clears it.
 
 Packet stream (depacketizer to gearbox to line_buffer)
 ------------------------------------------------------
@@ -215,12 +219,12 @@ Its error has already been counted where it was found. Bytes above
 
 Because a header rides on the end of the packet before it, each unit
 takes a packet in as many cycles as it has tokens of bytes, and one
-cycle for a packet without bytes. The depacketizer gives at most one token
+cycle for a packet without bytes, unless its header follows a short
+packet and so has no end to ride on. The depacketizer gives at most one token
 for each beat, except for a beat whose two words are both headers, which
 gives two. The gearbox gives one token for each token it takes, except
 where a conversion makes more output bytes than input bytes. The pool
-writer takes one token a cycle, except for a token that ends a long
-packet and carries a short header, which takes two.
+writer takes one token a cycle.
 
 The gearbox rewrites the header for the output: the output VC from the
 link's VC map, the output data type and the converted word count. It
@@ -393,13 +397,17 @@ over-limit head. A long head within the limit needs no entry, because the
 writer only notes its word count and DI and starts its pool word index
 at 0. An entry leaves the queue in the cycle in which its word is written or
 discarded, and its end and head take effect in that cycle. ``in_ready``
-depends only on how full the queue is and on a second entry waiting, so
-a link can deliver a token every cycle while its queue drains one entry
-a cycle, and both links write at full rate while they write different
-rows. A token whose end stores its packet and whose head is short or over
-the limit gives two entries, the second one a cycle later while
-``in_ready`` is low, because an entry gives at most one descriptor and
-one drop pulse. Every other token costs one cycle.
+depends only on how full the queue is and on an abort waiting after a
+clear, so a link can deliver a token every cycle while its queue drains
+one entry a cycle, and both links write at full rate while they write
+different rows. A token whose end stores its packet and whose head is
+short or over the limit gives two entries, the second one a cycle later,
+because an entry gives at most one descriptor and one drop pulse. The
+head waits in a register for that cycle. The next token is still taken,
+because no packet is open behind the waiting head, so that token can
+give nothing but a short or over-limit head, which takes the register
+as the waiting one enters the queue. Every token therefore costs one
+cycle, and a writer pushes one entry a cycle at most.
 
 A block is taken when the first word of the block leaves the queue. The
 writer relies on the packet stream as stated above: every token with

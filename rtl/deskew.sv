@@ -70,17 +70,21 @@ module deskew
   assign upper_word = upper_valid && upper_kind != WORD_ALIGN;
 
   // BEAT CONTENTS
+  // A flag beat carries a pending cut or lost flag alone, with idle kinds.
+  logic flag_beat0;
+  logic flag_beat1;
+
   assign out0_count = bonded;
   assign out0_word0 = lower_data;
-  assign out0_kind0 = lower_kind;
+  assign out0_kind0 = flag_beat0 ? WORD_IDLE : lower_kind;
   assign out0_word1 = upper_data;
-  assign out0_kind1 = upper_kind;
+  assign out0_kind1 = flag_beat0 ? WORD_IDLE : upper_kind;
   assign out0_lost = lower_lost_pending || lower_lost || (bonded && upper_lost);
   assign out0_cut = cut_pending;
 
   assign out1_count = 1'b0;
   assign out1_word0 = upper_data;
-  assign out1_kind0 = upper_kind;
+  assign out1_kind0 = flag_beat1 ? WORD_IDLE : upper_kind;
   assign out1_word1 = '0;
   assign out1_kind1 = '0;
   assign out1_lost = upper_lost_pending || upper_lost;
@@ -135,6 +139,8 @@ module deskew
     out1_valid = 1'b0;
     lower_pop = 1'b0;
     upper_pop = 1'b0;
+    flag_beat0 = 1'b0;
+    flag_beat1 = 1'b0;
     locked_next = locked;
     misaligned_next = 1'b0;
 
@@ -178,6 +184,19 @@ module deskew
       locked_next = 1'b0;
       misaligned_next = 1'b1;
     end
+
+    // Flags without words
+    // A cut or a lost flag goes out on a beat of its own when no word beat is
+    // offered. Waiting for the next word, it would hold the open packet, its
+    // count and its blocks through a pause or a new alignment.
+    if (bonded) begin
+      flag_beat0 = (cut_pending || lower_lost_pending) && !out0_valid && !lower_clear && !upper_clear;
+    end else begin
+      flag_beat0 = lower_lost_pending && !lower_word && !lower_clear;
+      flag_beat1 = upper_lost_pending && !upper_word && !upper_clear;
+    end
+    out0_valid = out0_valid || flag_beat0;
+    out1_valid = out1_valid || flag_beat1;
   end
 
   // Lost flags of dropped words ride on the next beat

@@ -38,7 +38,7 @@ module pool_writer (
   logic        in_packet_q;
   logic        discard_q;
   logic        abort_pending_q;
-  logic        head_pending_q;       // head of a token whose end took the first entry
+  logic        head_pending_q;       // head waiting one cycle for its entry
   logic        head_pending_short_q;
   logic [24:0] head_pending_info_q;
   logic [3:0]  word_q;
@@ -74,11 +74,12 @@ module pool_writer (
   logic        discard_d;
   logic        abort_pending_d;
   logic        head_pending_d;
+  logic        head_hold;
   logic        head_short;
   logic        head_over_limit;
   logic [15:0] head_word_count;
 
-  assign in_ready = ~abort_pending_q & ~head_pending_q & (queue_count_q != 2'd2);
+  assign in_ready = ~abort_pending_q & (queue_count_q != 2'd2);
   assign accept = in_valid & in_ready;
 
   assign head_word_count = in_head_data[23:8];
@@ -103,7 +104,10 @@ module pool_writer (
 
     // A stored end and a short or dropped head would give two descriptors or
     // two drop pulses, so the head waits for the next cycle as an entry of its own.
+    // Its wait does not stop the next token, because no packet is open behind it
+    // and that token can only bring a head. Such a head waits in its place.
     token_split = token_commit & (token_short | token_over_limit);
+    head_hold = token_split | (head_pending_q & (token_short | token_over_limit));
   end
 
   always_comb begin
@@ -124,7 +128,7 @@ module pool_writer (
       push_operation[OPERATION_SHORT] = head_pending_short_q;
       push_operation[OPERATION_OVER_LIMIT] = ~head_pending_short_q;
       push_info = head_pending_info_q;
-      head_pending_d = queue_count_q == 2'd2;
+      head_pending_d = (queue_count_q == 2'd2) | head_hold;
     end else begin
       push = token_write | token_commit | token_abort | token_short | token_over_limit;
       push_operation[OPERATION_WRITE] = token_write;
@@ -180,7 +184,7 @@ module pool_writer (
       identifier_q <= in_head_data[7:0];
       word_count_q <= head_word_count;
     end
-    if (token_split) begin
+    if (head_hold) begin
       head_pending_short_q <= token_short;
       head_pending_info_q <= in_head_data;
     end
