@@ -1653,7 +1653,7 @@ module csitx_tb;
 
   // Waits until every expected packet has arrived, then lets late
   // optional packets through and counts what the pool dropped.
-  task automatic drain_body(input string what, input real timeout);
+  task automatic drain_body(input string what, input real timeout, input real settle);
     real start = $realtime;
     wait_sources();
     while (mandatory_waiting(0) + mandatory_waiting(1) + mandatory_waiting(2) + mandatory_waiting(3) > 0
@@ -1670,7 +1670,7 @@ module csitx_tb;
         break;
       end
     end
-    #8000.0;
+    #(settle);
     for (int k = 0; k < 4; k++) begin
       while (expected[k].size() > 0) begin
         csitx_packet left = expected[k].pop_front();
@@ -1733,7 +1733,7 @@ module csitx_tb;
       case (kind)
         RUN_COUNTERS: check_counters_body(what);
         RUN_IRQ: check_irq_body(what);
-        RUN_DRAIN: drain_body(what, timeout);
+        RUN_DRAIN: drain_body(what, timeout, real'(value));
         RUN_WAIT_CONFIG: wait_config_body();
         RUN_WAIT_STATUS: wait_status_body(mask, value, what, timeout);
         default: ;
@@ -1750,8 +1750,8 @@ module csitx_tb;
     run_command(RUN_IRQ, what);
   endtask
 
-  task automatic drain(input string what, input real timeout = 200000.0);
-    run_command(RUN_DRAIN, what, 0, 0, timeout);
+  task automatic drain(input string what, input real timeout = 200000.0, input int settle = 8000);
+    run_command(RUN_DRAIN, what, 0, settle, timeout);
   endtask
 
   task automatic wait_config();
@@ -3738,13 +3738,15 @@ module csitx_tb;
   // Packet mixes at 11 of 16 words, which the link rule allows: 1- and
   // 2-byte long packets on link 0, packets cut by the next header on link 2
   // and on links 0 and 1 at once, then on bonded pair 1 short packets, long
-  // packets of 0 to 89 bytes and converted lines. Ready is always high. Each
-  // mix is one frame, judged by its rule:
+  // packets of 0 to 89 bytes, converted lines, and long packets of 23 to 64
+  // bytes each followed by one or two generic short packets. Ready is always
+  // high. Each mix is one frame, judged by its rule:
   // - loss-free: every packet sent and no counter moves but the cut packets'
   //   malformed count. Where a packet takes at most 6 PPI words, each is held
   //   to the 40-cycle bound. A packet that completes while the chained port
   //   sends a longer one waits for it, which the bound on an idle port does
-  //   not cover, so longer packets only print their latency.
+  //   not cover, so longer packets, and short packets behind long ones, only
+  //   print their latency.
   // - port-bound: the mix needs more PPI words a cycle than the port sends,
   //   so packets may be dropped for a full descriptor queue, each counted as
   //   a dropped line, and no word may be lost at the link input
@@ -3768,16 +3770,18 @@ module csitx_tb;
     int raw_depth;
     bit cut;                             // word counts 8 to 40, cut after 0 or 1 data words
     int skew;                            // pair 1, upper link later by this many words
+    int shorts;                          // generic short packets after each long one
   } rate_mix_t;
 
   // PPI words a core_clk cycle that a chained port needs for a mix at 11 of
-  // 16 link words, each packet padded to a whole word
+  // 16 link words, each packet padded to a whole word and a short packet in
+  // one word
   function automatic real port_load(rate_mix_t mix);
     real words_in = 1.0;
     real words_out = 1.0;
     if (mix.dt != DT_FS) begin
-      words_in = 1 + (mix.bytes + 5) / 4;
-      words_out = (output_bytes(mix.dt, mix.bytes, model[mix.link].cfg) + 13) / 8;
+      words_in = 1 + (mix.bytes + 5) / 4 + mix.shorts;
+      words_out = (output_bytes(mix.dt, mix.bytes, model[mix.link].cfg) + 13) / 8 + mix.shorts;
     end
     return 11.0 / 16.0 * (mix.bonded ? 2.0 : 1.0) * core_period / link_period[mix.link] * words_out / words_in;
   endfunction
@@ -3787,22 +3791,30 @@ module csitx_tb;
     int long_sizes[12] = '{0, 2, 4, 6, 8, 10, 12, 16, 20, 24, 32, 40};
     int long_skews[12] = '{3, -2, 4, -3, 2, -4, 1, 3, -1, 4, -2, 3};
     int old_sizes[6] = '{5, 33, 46, 49, 65, 89};
+    int mixed_sizes[19] = '{23, 24, 25, 26, 33, 34, 41, 42, 49, 50, 31, 32, 40, 48, 56, 64, 57, 58, 64};
+    int mixed_shorts[19] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2};
     int failing_mixes = 0;
-    mixes.push_back('{0, 1, 0, DT_EMBED, 1, 60, 0, 0, 0});
-    mixes.push_back('{0, 1, 0, DT_EMBED, 2, 60, 0, 0, 0});
-    mixes.push_back('{2, 1, 0, DT_EMBED, 0, 600, 0, 1, 0});
-    mixes.push_back('{0, 2, 0, DT_EMBED, 0, 600, 0, 1, 0});
-    mixes.push_back('{2, 1, 1, DT_FS, 0, 150, 0, 0, 2});
+    mixes.push_back('{0, 1, 0, DT_EMBED, 1, 60, 0, 0, 0, 0});
+    mixes.push_back('{0, 1, 0, DT_EMBED, 2, 60, 0, 0, 0, 0});
+    mixes.push_back('{2, 1, 0, DT_EMBED, 0, 600, 0, 1, 0, 0});
+    mixes.push_back('{0, 2, 0, DT_EMBED, 0, 600, 0, 1, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_FS, 0, 150, 0, 0, 2, 0});
     foreach (long_sizes[i])
       mixes.push_back('{2, 1, 1, DT_EMBED, long_sizes[i], 150, 0, 0,
-                        long_skews[i] > skew_limit ? skew_limit : (long_skews[i] < -skew_limit ? -skew_limit : long_skews[i])});
+                        long_skews[i] > skew_limit ? skew_limit : (long_skews[i] < -skew_limit ? -skew_limit : long_skews[i]),
+                        0});
     foreach (old_sizes[i])
-      mixes.push_back('{2, 1, 1, DT_EMBED, old_sizes[i], 40, 0, 0, 0});
-    mixes.push_back('{2, 1, 1, DT_RAW12, 60, 40, 2, 0, 0});
-    mixes.push_back('{2, 1, 1, DT_RAW12, 138, 40, 2, 0, 0});
-    mixes.push_back('{2, 1, 1, DT_RAW10, 90, 40, 1, 0, 0});
-    mixes.push_back('{2, 1, 1, DT_RAW10, 130, 40, 1, 0, 0});
-    mixes.push_back('{2, 1, 1, DT_RAW14, 105, 40, 1, 0, 0});
+      mixes.push_back('{2, 1, 1, DT_EMBED, old_sizes[i], 40, 0, 0, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW12, 60, 40, 2, 0, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW12, 138, 40, 2, 0, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW10, 90, 40, 1, 0, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW10, 130, 40, 1, 0, 0, 0});
+    mixes.push_back('{2, 1, 1, DT_RAW14, 105, 40, 1, 0, 0, 0});
+
+    // long packets each followed by short ones, with link 3 later by 0 to 4 words
+    foreach (mixed_sizes[i])
+      mixes.push_back('{2, 1, 1, DT_EMBED, mixed_sizes[i], 150, 0, 0, (4 - i % 5) > skew_limit ? skew_limit : 4 - i % 5,
+                        mixed_shorts[i]});
 
     set_clocks('{300.0, 0.0, 300.0, 300.0}, '{2.2, 5.0, 3.7, 8.8});
     start_clocks();
@@ -3818,11 +3830,11 @@ module csitx_tb;
       rate_mix_t mix = mixes[m];
       int k = mix.link;
       int p = k / 2;
-      int expected_packets = mix.cut ? 3 : mix.count + 2;
+      int expected_packets = mix.cut ? 3 : mix.count * (1 + mix.shorts) + 2;
       int sent = 0;
       int lost = 0;
       int wanted_malformed = mix.cut ? mix.count : 0;
-      bit [31:0] ctrl = mix.bonded ? 32'h323 : (mix.cut ? 32'h3 : 32'h301);
+      bit [31:0] ctrl = mix.bonded ? (mix.shorts > 0 ? 32'h223 : 32'h323) : (mix.cut ? 32'h3 : 32'h301);
       bit [31:0] count_before[2][6];
       bit [31:0] count_after[2][6];
       int delta[2][6];
@@ -3893,6 +3905,8 @@ module csitx_tb;
           end else
             packet = new_long(0, mix.dt, mix.bytes, 0);
           send(j, packet);
+          for (int n = 0; n < mix.shorts; n++)
+            send(j, new_short(0, 6'h08 + 6'(rng_range(0, 7)), 16'(rng32()), 0));
         end
         if (mix.cut)
           send(j, new_long(0, mix.dt, 20, 0));
@@ -3906,6 +3920,13 @@ module csitx_tb;
       end else if (mix.dt == DT_FS) begin
         what = $sformatf("pair 1, %0d short packets, skew %0d", mix.count, mix.skew);
         tag = "pair1_short";
+      end else if (mix.shorts > 0) begin
+        what = $sformatf("pair 1, %0d long packets of %0d bytes each followed by %0d generic short packet", mix.count,
+                         mix.bytes, mix.shorts);
+        if (mix.shorts > 1)
+          what = {what, "s"};
+        what = {what, $sformatf(", skew %0d", mix.skew)};
+        tag = $sformatf("pair1_long%0d_short%0d", mix.bytes, mix.shorts);
       end else if (mix.raw_depth == 0) begin
         what = $sformatf("%s, %0d long packets of %0d bytes%s", mix.bonded ? "pair 1" : $sformatf("link %0d", k),
                          mix.count, mix.bytes, mix.bonded ? $sformatf(", skew %0d", mix.skew) : "");
@@ -3916,11 +3937,13 @@ module csitx_tb;
         tag = $sformatf("pair1_raw%0d_%0d_to_raw%0d", sample_depth(mix.dt), mix.bytes, 6 + 2 * mix.raw_depth);
       end
       case (rule)
-        MIX_LOSS_FREE: what = {what, " (loss-free)"};
+        MIX_LOSS_FREE: what = {what, mix.shorts > 0 ? $sformatf(" (loss-free, %0.3f PPI words a cycle)", load)
+                                                    : " (loss-free)"};
         MIX_PORT_BOUND: what = {what, $sformatf(" (port-bound, %0.2f PPI words a cycle)", load)};
         default: what = {what, " (may lose)"};
       endcase
-      drain(what, rule == MIX_LOSS_FREE ? 25000.0 : 15000.0);
+      // Counters cross within about 20 core_clk cycles, so a short settle will do here.
+      drain(what, rule == MIX_LOSS_FREE ? 25000.0 : 15000.0, 2000);
 
       // the counters of the mix, read after the drain has let them cross
       for (int j = 0; j < mix.links; j++) begin
@@ -3969,7 +3992,7 @@ module csitx_tb;
                 faults = {faults, $sformatf("; COUNT%0d_%0d rose by %0d", k + j, c, delta[j][c])};
           if (misalign_after != misalign_before)
             faults = {faults, $sformatf("; MISALIGN%0d rose by %0d", p, misalign_after - misalign_before)};
-          if (mix.bytes <= 40 && latency_over[p] > 0)
+          if (mix.bytes <= 40 && mix.shorts == 0 && latency_over[p] > 0)
             faults = {faults, $sformatf("; %0d packets over the 40-cycle bound, the worst %0d cycles (%s)",
                                         latency_over[p], latency_worst[p], latency_worst_packet[p])};
           if (latency_measured[p] != sent)
