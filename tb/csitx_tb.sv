@@ -583,6 +583,7 @@ module csitx_tb;
     real send_time = $realtime + (link_slots[lower].size() + 1) * link_period[lower];
     real upper_time = slot_time(upper, link_slots[upper].size());
     real pair_time = upper_time > send_time ? upper_time : send_time;   // last word of the slot at the pins
+    bit near_end;
     slot_lower = '{kind: WORD_IDLE, data: rng32(), mark: 0, tag: 0};
     slot_upper = '{kind: WORD_IDLE, data: rng32(), mark: 0, tag: 0};
     if (block_slots[lower] > 0)
@@ -667,17 +668,40 @@ module csitx_tb;
       return;
     end
 
+    // one align word among the last words of a packet
+    near_end = 0;
+    if (current[lower] != null)
+      near_end = current[lower].lone_align_left > 0 && word_index[lower] > 0 && since_align[lower] >= 32
+                 && current[lower].word_kind.size() - word_index[lower] <= current[lower].lone_align_left;
+    if (near_end && current[lower].lone_beside_idle && window_room(lower, 64)) begin
+      lone_side[p] = current[lower].lone_align_side;
+      current[lower].lone_align_left = 0;
+      if (lone_side[p] == 0)
+        slot_lower = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
+      else
+        slot_upper = '{kind: WORD_ALIGN, data: 32'h0, mark: 0, tag: 0};
+      realign_after_end(p, lone_side[p] == 0 ? send_time : upper_time);
+      push_gap_pair(lower, slot_lower, slot_upper);
+      return;
+    end
+
     cost = current[lower] == null ? 64 : (word_index[lower] == 0 ? 64 : current[lower].data_cost);
     if (window_room(lower, cost)) begin
       // one align word beside a data word, well inside a long packet
       bit lone = current[lower] != null && current[lower].lone_align_after >= 0.0 && word_index[lower] > 0
                  && word_index[lower] + 2 < current[lower].word_kind.size()
                  && send_time - pair_packet_start[p] >= current[lower].lone_align_after && since_align[lower] >= 32;
-      int lone_side_now = lone ? current[lower].lone_align_side : 0;
+      int lone_side_now;
+      lone = lone || near_end;
+      lone_side_now = lone ? current[lower].lone_align_side : 0;
       if (lone) begin
         current[lower].lone_align_after = -1.0;
+        current[lower].lone_align_left = 0;
         lone_side[p] = lone_side_now;
-        lone_align(p, send_time);
+        if (near_end)
+          realign_after_end(p, lone_side_now == 0 ? send_time : upper_time);
+        else
+          lone_align(p, send_time);
       end
       if (pair_next_word(p, send_time, kind, data)) begin
         int first_serial = serial;
@@ -736,6 +760,18 @@ module csitx_tb;
       align_interval[2 * p] = lone_realign[p];
     misalign_expected[p]++;
     lone_sent[p]++;
+  endfunction
+
+  // A lone align word near the end of a packet. The next align pair keeps the
+  // other link's align words within 240 words of each other, and at least 40
+  // words after the lone one, so that it comes after the packet's last word.
+  real lone_time[2] = '{0.0, 0.0};       // the lone word at the pins
+
+  function automatic void realign_after_end(int p, real pin_time);
+    int since = since_align[2 * p];
+    lone_align(p, pin_time);
+    align_interval[2 * p] = since > 200 ? 40 : 240 - since;
+    lone_time[p] = pin_time;
   endfunction
 
   // Data words at the full rate and outside any packet, so that no packet is
@@ -3499,6 +3535,9 @@ module csitx_tb;
     end
     send_frame_end(0);
     drain("lone align words beside idle slots");
+    lone_align_near_end(0, 0, 1);
+    lone_align_near_end(0, 1, 0);
+    drain("lone align words near the end of a packet on pair 0", 200000.0, 2000);
     force_ready[0] = 0;
 
     // pair 1 converting, link 3 four words ahead of link 2
@@ -3542,6 +3581,13 @@ module csitx_tb;
     expect_model_count(2, COUNT_MALFORMED, 10);
     lone_align_behind_backlog(0);
     lone_align_behind_backlog(10);
+    force_ready[1] = 1;
+    reg_write(REG_CTRL, 32'h23);
+    reg_write(reg_link(2), 32'h00E4_0001);
+    lone_align_near_end(1, 0, 0);
+    lone_align_near_end(1, 1, 1);
+    drain("lone align words near the end of a packet on pair 1", 200000.0, 2000);
+    force_ready[1] = 0;
     lost_words_on_pair();
     check_counters("misalign");
     check_irq("misalign");
@@ -3607,6 +3653,86 @@ module csitx_tb;
     wait_sent(what, 2);
     drain(what);
     force_ready[1] = 0;
+  endtask
+
+  // A lone align word among the last 2 to 12 words of a long packet, at
+  // least 32 words from any align pair, either in a slot of its own beside an
+  // idle word or in place of one of the packet's words. The pair then carries
+  // only idle words and align pairs for about 10 us, so no later word can
+  // carry the cut. Registers allows a read to lag by about 20 core_clk
+  // cycles, so 1 us after the lone word the cut packet and the misalignment
+  // must both be counted. The next packet must be sent whole.
+  task automatic lone_align_near_end(input int p, input int side, input bit beside_idle);
+    int k = 2 * p;
+    int skew = rng_range(-skew_limit, skew_limit);
+    int left = rng_range(3, 12);
+    int sent_before = lone_sent[p];
+    string other = beside_idle ? "an idle" : "a data";
+    string what = $sformatf("lone align word on link %0d beside %s word, %0d or %0d words before the end of a packet, skew %0d",
+                            k + side, other, left, left - 1, skew);
+    string faults = "";
+    bit [31:0] malformed_before;
+    bit [31:0] misalign_before;
+    bit [31:0] malformed[3];
+    bit [31:0] misalign[3];
+    real start;
+    source_packet packet;
+
+    reg_read(reg_count(k, COUNT_MALFORMED), malformed_before);
+    reg_read(reg_misalign(p), misalign_before);
+    packet = new_short(0, DT_FS, 16'(frame_number[k]), 0);
+    packet.skew = skew;
+    send(k, packet);
+    wait_source(k);
+
+    // start 32 words after an align pair, with the next one 236 words after it
+    fixed_align[k] = 236;
+    wait (since_align[k] >= 8);
+    wait (since_align[k] < 4);
+    wait (since_align[k] >= 32);
+    packet = new_long(0, DT_EMBED, rng_range(200, 600), 0);
+    packet.lone_align_left = left;
+    packet.lone_align_side = side;
+    packet.lone_beside_idle = beside_idle;
+    send(k, packet);
+    start = $realtime;
+    while (lone_sent[p] == sent_before && $realtime - start < 20000.0)
+      #50.0;
+    fixed_align[k] = 0;
+    if (lone_sent[p] == sent_before) begin
+      fail($sformatf("pair %0d, %s: the lone align word was never sent", p, what));
+      return;
+    end
+
+    // idle words and align pairs only
+    #(lone_time[p] + 1000.0 - $realtime);
+    reg_read(reg_count(k, COUNT_MALFORMED), malformed[0]);
+    reg_read(reg_misalign(p), misalign[0]);
+    #(lone_time[p] + 10000.0 - $realtime);
+    reg_read(reg_count(k, COUNT_MALFORMED), malformed[1]);
+    reg_read(reg_misalign(p), misalign[1]);
+
+    // the next packet
+    send(k, new_long(0, DT_EMBED, rng_range(200, 600), 0));
+    send_frame_end(k, 0, 0);
+    wait_source(k);
+    wait_sent(what, k);
+    reg_read(reg_count(k, COUNT_MALFORMED), malformed[2]);
+    reg_read(reg_misalign(p), misalign[2]);
+
+    $display("misalign pair %0d, %s: COUNT%0d_3 +%0d at 1 us, +%0d at 10 us, +%0d after the next packet; MISALIGN%0d +%0d, +%0d, +%0d",
+             p, what, k, malformed[0] - malformed_before, malformed[1] - malformed_before,
+             malformed[2] - malformed_before, p, misalign[0] - misalign_before, misalign[1] - misalign_before,
+             misalign[2] - misalign_before);
+    for (int i = 0; i < 3; i++) begin
+      string when = i == 0 ? "1 us after it" : (i == 1 ? "10 us after it" : "after the next packet");
+      if (malformed[i] != malformed_before + 1)
+        faults = {faults, $sformatf("; COUNT%0d_3 rose by %0d, not 1, %s", k, malformed[i] - malformed_before, when)};
+      if (misalign[i] != misalign_before + 1)
+        faults = {faults, $sformatf("; MISALIGN%0d rose by %0d, not 1, %s", p, misalign[i] - misalign_before, when)};
+    end
+    if (faults != "")
+      fail($sformatf("pair %0d, %s%s", p, what, faults));
   endtask
 
   // Short packets back to back on a bonded pair come faster than its port

@@ -26,6 +26,8 @@ package csitx_tb_pkg;
     int data_cost = 64;          // rate cost of a data word, 64 for one word
     real lone_align_after = -1.0; // bonded: one align word this long after the start
     int lone_align_side = 1;     // 0 lower, 1 upper link
+    int lone_align_left = 0;     // bonded: one align word at this many words before the end, 0 for none
+    bit lone_beside_idle;        // that align word takes a slot of its own, beside an idle word
 
     bit [1:0] word_kind[$];
     bit [31:0] word_data[$];
