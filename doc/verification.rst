@@ -179,8 +179,8 @@ dense          Six frames of 24 short converted packets a link,    Packet handli
                200 bytes to RAW8 and RAW8 to RAW16 lines of 139
                to 480 bytes at every ``raw_depth``. No packet
                may be lost and COUNTk_5 must stay 0
-misalign       Lone align words on an aligned pair: four beside    Bonded pairs,          passes
-               an idle slot on pair 0 (link 1 three words behind,  Registers
+misalign       Lone align words on an aligned pair: four beside    Bonded pairs,          fails at 2d8d00a, passes with
+               an idle slot on pair 0 (link 1 three words behind,  Registers              the RTL of 3bae8b9
                two on each link), then ten inside converted RAW8
                lines of 1,116 bytes on pair 1 (link 3 four words
                ahead), alternating between links 2 and 3, then
@@ -193,10 +193,12 @@ misalign       Lone align words on an aligned pair: four beside    Bonded pairs,
                word on link 2 counts one misalignment, each cut
                packet one malformed packet on link 2 and no
                overflow, and the frame after each lone word is
-               sent whole. Then words lost to FIFO overflows on
-               both pairs (see below)
-rate           Packet mixes at 11 of 16 words with ready high      Link words, Output,    passes
-               (see below)                                         Bonded pairs
+               sent whole. Then a lone align word among the last
+               words of a packet on each pair, followed only by
+               idle words and align pairs (see below), and words
+               lost to FIFO overflows on both pairs (see below)
+rate           Packet mixes at 11 of 16 words with ready high      Link words, Output,    fails at 2d8d00a, passes with
+               (see below)                                         Bonded pairs           the RTL of 3bae8b9
 =============  ==================================================  =====================  ================================
 
 The bonded, formats and workload runs hold a converting bonded pair to the
@@ -218,7 +220,8 @@ Link words allows any mix of packets at 11 of 16 words on every link, so
 one loses. Each mix is one frame (FS, the packets, FE). Link 0 runs at
 +300 ppm, link 1 at 0 ppm, and bonded pair 1 at +300 ppm on one frequency
 with link 3 up to four words later or earlier than link 2. Both ports are
-chained, apart from the cut packets, which use CTRL = 0x3. Every packet is
+chained, apart from the cut packets, which use CTRL = 0x3, and the long
+packets followed by short ones, which use CTRL = 0x223. Every packet is
 of data type 0x12 unless stated, and LINKk is 0x00E40001.
 
 ==================================================================  ==========
@@ -235,7 +238,22 @@ pair 1, 150 long packets of 4, 6 and 12 bytes, 40 of 5 bytes        port-bound
 pair 1, 40 long packets of 33, 46, 49, 65 and 89 bytes              loss-free
 pair 1, 40 converted packets: RAW12 of 60 and 138 bytes to RAW10,   loss-free
 RAW10 of 90 and 130 bytes and RAW14 of 105 bytes to RAW8
+pair 1, 150 long packets of 23, 24, 25, 26, 31, 32, 33, 34, 40, 41,  loss-free
+42, 48, 49, 50, 56 and 64 bytes, each followed by one generic short
+packet, then of 57, 58 and 64 bytes, each followed by two
 ==================================================================  ==========
+
+In the mixes of long and short packets, link 3 is 0 to 4 words later than
+link 2, and the packets follow each other back to back with no pause. A
+chained port pads each packet to whole 8-byte words and sends a short
+packet in one word, so a long packet of N bytes with S short packets
+behind it takes ceil((N + 6) / 8) + S PPI words for 1 + ceil((N + 2) / 4)
++ S link words. Both links at 11 of 16 words bring 1.72 link words a
+``core_clk`` cycle, so these mixes need 0.90 to 0.96 PPI words a cycle,
+which the port sends. Inside the block each long packet takes one cycle
+for each 8 bytes of payload and each short packet one cycle, and a slot
+pair of two headers takes two, which also fits. The run prints the PPI
+load of each of these mixes.
 
 The rules are:
 
@@ -247,7 +265,8 @@ The rules are:
   at most 6 PPI words (40 bytes), every packet must be within the 40
   cycles of Output. A packet that completes while the chained port sends
   a longer one waits for it, which the bound on an idle port does not
-  cover, so the longer mixes only print their worst latency.
+  cover, so the longer mixes and the mixes of long and short packets
+  only print their worst latency.
 - Port-bound: chained mode pads every packet to a whole word, so long
   packets of 4, 5 and 6 bytes take 2 PPI words for 3 link words, and 12
   bytes take 3 for 5. At 11 of 16 words on both links of a pair that is
@@ -264,8 +283,10 @@ In every mix each packet sent must match an input packet, whole and in
 order, and COUNTk_0 to COUNTk_2 must not move. For a packet that matches
 none the run prints whether its CRC is good (a whole packet out of
 order) or not (a payload from other words). Each mix prints ``FIGURE
-rate_MIX_lost`` and ``FIGURE rate_MIX_latency``. The run takes about 620
-us of simulated time and 4 s in Verilator, and its watchdog ends it at
+rate_MIX_lost`` and ``FIGURE rate_MIX_latency``. The counters of a mix
+are read 2 us after its last packet, since they cross in about 20
+``core_clk`` cycles. The run takes about 680 us of simulated time and 5
+to 7 s of processor time in Verilator, and its watchdog ends it at
 1.5 ms. ``make link-rate`` (``scripts/link_rate.sh``) builds the bench as
 ``scripts/rtl_harness.sh`` does, runs ``+test=rate``, and passes only on
 a last line of ``BENCH PASS`` with a clean exit, so a build failure, a
@@ -320,6 +341,89 @@ packets (COUNT2_5 +13), the port-bound mixes of 4 and 6 bytes send 140
 of 152 with 12 dropped lines each and no overflow, and every other mix
 sends all its packets. The worst latency over the loss-free mixes of 40
 bytes or less is 30 cycles (links 0 and 1, cut packets).
+
+Long packets followed by short packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 19 mixes of long and short packets were added at 5e566e8. On the
+RTL of 2d8d00a, 13 of them lose packets at the FIFOs, and the mixes of
+31, 32, 40, 48, 56 and 64 bytes with one short packet pass. With the
+RTL of 3bae8b9 (pool writer and deskew mend) and the same bench, every
+mix sends all its packets with no counter moving. Seed 1 gives:
+
+===================  ====  ==================  ========  =======  ==================  =======
+Long packet, shorts  Skew  Sent at 2d8d00a     COUNT2_5  Latency  Sent at 3bae8b9     Latency
+===================  ====  ==================  ========  =======  ==================  =======
+23 bytes, 1          4     235 of 302          +5        41       302 of 302          32
+24 bytes, 1          3     249 of 302          +2        39       302 of 302          31
+25 bytes, 1          2     165 of 302          +17       43       302 of 302          30
+26 bytes, 1          1     164 of 302          +17       42       302 of 302          29
+33 bytes, 1          0     168 of 302          +14       43       302 of 302          29
+34 bytes, 1          4     155 of 302          +5        41       302 of 302          31
+41 bytes, 1          3     252 of 302          +6        43       302 of 302          32
+42 bytes, 1          2     226 of 302          +7        43       302 of 302          31
+49 bytes, 1          1     254 of 302          +3        43       302 of 302          31
+50 bytes, 1          0     274 of 302          +4        43       302 of 302          31
+31 bytes, 1          4     302 of 302          0         38       302 of 302          31
+32 bytes, 1          3     302 of 302          0         36       302 of 302          32
+40 bytes, 1          2     302 of 302          0         31       302 of 302          31
+48 bytes, 1          1     302 of 302          0         32       302 of 302          31
+56 bytes, 1          0     302 of 302          0         32       302 of 302          32
+64 bytes, 1          4     302 of 302          0         36       302 of 302          36
+57 bytes, 2          3     340 of 452          +10       45       452 of 452          35
+58 bytes, 2          2     341 of 452          +7        44       452 of 452          34
+64 bytes, 2          1     389 of 452          +6        44       452 of 452          34
+===================  ====  ==================  ========  =======  ==================  =======
+
+At 2d8d00a no packet of these mixes was sent out of order or with a
+payload from other words, and neither COUNT2_4 nor MISALIGN1 moved. The
+packets were lost at the FIFOs only. With the RTL of 3bae8b9 the other 28
+mixes pass too. The port-bound mixes of 4 and 6 bytes then send 139 and
+141 of 152, with 13 and 11 dropped lines against 12 each at 2d8d00a.
+
+Lone align word near the end of a packet
+----------------------------------------
+
+Bonded pairs cuts the packet that is open at a misalignment and counts it
+as malformed, and Registers lets a read lag by about 20 ``core_clk``
+cycles. The count must therefore not wait for a later word of the pair
+to carry the cut. Misalign checks this on pair 0 (CTRL = 0x13, link 1
+behind or ahead of link 0) and on pair 1 (CTRL = 0x23), with LINKk =
+0x00E40001, ready held high and a skew drawn from -4 to +4 words for
+each case. Each case runs as follows:
+
+- After an FS, the pair sends one long packet of 200 to 600 bytes (data
+  type 0x12), starting 32 words after an align pair, with the next align
+  pair 236 words after that one.
+- Among the packet's last 2 to 12 words, one slot carries an align word
+  on one link only. Beside it is either an idle word, in a slot of its
+  own between two word pairs, or the packet's data word, in place of the
+  word that the align word takes. The rest of the packet follows, and the
+  next align pair comes 40 or more words after the lone word.
+- The pair then carries only idle words and align pairs for 10 us, which
+  is at least three align periods. COUNTk_3 and MISALIGNp are read 1 us
+  and 10 us after the lone word reaches the pins, and each must have
+  risen by exactly one both times.
+- The pair then sends another long packet of 200 to 600 bytes and an
+  FE, and the packet must be sent whole. The cut packet must not be sent,
+  which the scoreboard checks as for every packet.
+
+Each pair has one case on each link, one beside an idle word and one
+beside a data word, so the four cases cover both sides and both kinds of
+neighbour. We ran them with seeds 1 to 3 (bench at 6b6adee):
+
+=====================  ====================================  ====================================
+Counters read          RTL of 2d8d00a                        RTL of 3bae8b9
+=====================  ====================================  ====================================
+1 us after the word    COUNTk_3 +0, MISALIGNp +1             COUNTk_3 +1, MISALIGNp +1
+10 us after the word   COUNTk_3 +0, MISALIGNp +1             COUNTk_3 +1, MISALIGNp +1
+after the next packet  COUNTk_3 +1, MISALIGNp +1             COUNTk_3 +1, MISALIGNp +1
+=====================  ====================================  ====================================
+
+Every case gave the same figures on both pairs. At 2d8d00a the cut
+packet is counted only when the next packet's first beat carries the
+pending cut, so all four cases fail. The next packet was sent whole in
+every case on both.
 
 Lost words on a bonded pair
 ---------------------------
@@ -501,6 +605,18 @@ Choices where the specification is open
   four words after it, is taken as its partner and counts no
   misalignment. The backlog case therefore places the second word 10
   words away at the pins.
+
+- Packet handling names every mix of long packets on a bonded pair as
+  keeping up and short packets back to back as losing, but not long
+  packets each followed by short ones. We take such a mix as loss-free
+  when the port's PPI words and the block's cycles per packet, as
+  Packet handling gives them, fit the link rate, which holds for every
+  mix of long and short packets in the rate run.
+- The specification gives no time from a lone align word at the pins to
+  its count. The bench allows 1 us, which covers the FIFO, the deskew
+  window, the counter crossing and the 20-cycle lag of a read.
+- A lone align word beside a data word takes the slot of one of the open
+  packet's words, which the cut discards anyway.
 
 The bench checks two settled points more weakly than the specification
 states them. After the link reset in mid-packet on a bonded pair,

@@ -11,7 +11,7 @@ scripts/rtl_harness.sh "$out" "$top" $files || { echo "LINK RATE FAIL: the testb
 status=0
 timeout 900 "$out/obj/V$top" +test=rate "${@:2}" +period_ns="$period" > "$out/run.log" 2>&1 || status=$?
 last=$(grep -v '^- ' "$out/run.log" | tail -1)
-grep -E '^(rate|FIGURE|ERROR)' "$out/run.log" | head -120
+grep -E '^(rate|FIGURE|ERROR)' "$out/run.log" | head -200
 echo "rate run: exit status $status, last line: $last"
 if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
   echo "LINK RATE FAIL"
