@@ -72,7 +72,7 @@ and IRQ_ENABLE.
 Runs
 ----
 
-Each run is one plusargs entry and takes one to five seconds in
+Each run is one plusargs entry and takes one to seven seconds in
 Verilator. ``+seed=N`` gives other data and timing, and ``+trace`` prints
 every source packet, expected packet, received packet and register write.
 
@@ -410,7 +410,7 @@ each case. Each case runs as follows:
 
 Each pair has one case on each link, one beside an idle word and one
 beside a data word, so the four cases cover both sides and both kinds of
-neighbour. We ran them with seeds 1 to 3 (bench at 6b6adee):
+neighbour. We ran them with seeds 1 to 3 (bench at ca829e5):
 
 =====================  ====================================  ====================================
 Counters read          RTL of 2d8d00a                        RTL of 3bae8b9
