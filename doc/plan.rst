@@ -489,4 +489,11 @@ to         the open packet and the next header, so a   flip-flops),
            the overflow (r17). core_clk needs a 27th
            scan chain, so the block has 37 scan port
            pairs
+3bae8b9    the pool writer takes the next token while  91,525 cells (16,443
+           a short head waits for its entry, so a      flip-flops),
+           bonded pair keeps up with a short packet    703,174 um2, 50.36% of
+           after each long one, and deskew sends a     the frozen core
+           pending cut or lost flag on a beat of its
+           own, so a cut packet is counted without
+           waiting for more words (r18)
 =========  ==========================================  ========================

@@ -628,16 +628,18 @@ the align words and the cutting headers of misalign.
 Coverage and mutants
 --------------------
 
-At commit 7164b13, ``signoff run signoff/csitx.toml -j 3 --only
-lock,design,bench,coverage,mutants`` passed all twelve runs and gave:
+CI on a clean clone of 0c24c2c (``signoff run signoff/csitx.toml --only
+lock,design,bench,coverage,mutants``) passed all twelve runs, which took
+43 s together against the 40 s that the sign-off asks for, and gave:
 
 ========================  ==================================================  ========  ======
 Check                     Result                                              Bar       Status
 ========================  ==================================================  ========  ======
 Lines                     100% (1,561 of 1,561)                               90%       passes
 Branches                  99.65% (575 of 577)                                 90%       passes
-Mutants, all modules      25 of 30 caught, 6 more proved equivalent           26 of 30  fails
-Mutants, control logic    17 of 20 caught, 1 more proved equivalent           14 of 20  passes
+Mutants, all modules      25 of 30 caught, 5 more proved equivalent, 1 set    26 of 30  fails
+                          aside by the sign-off's rule
+Mutants, control logic    17 of 20 caught                                     14 of 20  passes
 ========================  ==================================================  ========  ======
 
 The draw is the sign-off's and depends only on the RTL. The packet token
@@ -668,7 +670,8 @@ mutants there before the sign-off run above:
   control), which sends a new snapshot every second cycle and overwrites
   increase flags before the fabric side has taken them.
 
-These mutants survive at 7164b13:
+These mutants survive at 0c24c2c, as they did at 7164b13 apart from the
+control draw's changes in the pool writer and depacketizer 1:
 
 - ``u_depacketizer_0.emit_bytes1[2]`` stuck at 1 (1). The field only
   gives the byte count of a carried upper word, which has 1 to 3 bytes
@@ -719,17 +722,20 @@ These mutants survive at 7164b13:
   while the output queue is full. That costs throughput only, and every
   loss-free mix of the rate run keeps up with it. We have not shown it
   equivalent.
-- ``queue_count_q == 2`` stuck at 0 in the hold of ``head_pending`` in
-  ``u_line_buffer_0.u_writer_1`` (101, control). A short packet whose
-  head rides on the end of a long packet is then lost on link 1 when the
-  writer's queue is full in the next cycle. A variant of the wide-packet
-  mix of dense on all four links, with a generic short packet after half
-  of the long ones, did not reach it, and it was not kept.
-- ``u_gearbox_2.advance`` stuck at 1 in the load of ``packed_valid``
-  (107, control). The gearbox then loses the item behind a stalled
-  output. Link 2's pool writer stalls only when a last token that
-  carries its packet's end is followed by two short packets, and no run
-  gives that with the gearbox's output register full.
+- ``queue_count_q == 2`` stuck at 0 in ``head_pending_d`` of
+  ``u_line_buffer_0.u_writer_1`` (106, control). A short head that waits
+  for its entry is then lost on link 1 when the writer's queue is full
+  in that cycle. The queue fills only while the line buffer holds the
+  writer back, for example while link 0 writes the same row, and no run
+  gives a short packet behind a long one on link 1 at that moment. At 7164b13 the same change in the older hold
+  (101) survived a variant of dense with a generic short packet after
+  half of the long ones on all four links, which was not kept.
+- ``track_role1`` data bit stuck at 1 in the CRC update of
+  ``u_depacketizer_1`` (112, control). Link 1 is never the lower link
+  of a pair, so its beats hold one word and every word of a packet is a
+  data word. The change only alters the CRC register in beats without
+  data, and the first data word of the next packet starts again from
+  the seed. We take it as equivalent but have not proved it.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
 the draw at 2056236, passed every run then. Neither changes the bytes on
