@@ -332,6 +332,24 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 95 at the first pass
      - not reached
      - 697,650 synthesized
+   * - r18 run X routed (RTL of 3ef2f30)
+     - 3ef2f30
+     - GDS (base), whole sign-off
+     - +0.110 extracted
+     - 0
+     - +0.096 at ff, extracted
+     - 95 at the first pass
+     - 0 (sign-off routing and DRC); the router's last antenna round left 5 shorts on one net
+     - 697,650 synthesized
+   * - r18 run Y (present RTL)
+     - 3bae8b9
+     - global route
+     - +0.15 after global route's repair
+     - 0
+     - within the 0.15 ns margin at global route
+     - 83 at the first pass
+     - not reached
+     - 703,174 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -375,3 +393,7 @@ Records:
   alignment after a FIFO overflow on a bonded pair, run W routed as a
   trial, and run X of the present RTL to global route
   (r17_packet_stream.rst)
+- r18: a short head that waits without stopping the pool writer, flag
+  beats for a pending cut or lost flag, run X routed with its whole
+  sign-off, the core_clk tree's slow insertion, and run Y to global
+  route (r18_short_heads_and_flag_beats.rst)

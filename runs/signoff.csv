@@ -1,16 +1,73 @@
 name,figure,value
 csitx,bench_latency_cycles,23
 csitx,bench_line_cycles,361
-csitx,cell_area_um2,1.12467e+06
+csitx,bench_misalign_lost_words_unmatched,0
+csitx,bench_rate_link0_long1_latency,23
+csitx,bench_rate_link0_long1_lost,0
+csitx,bench_rate_link0_long2_latency,23
+csitx,bench_rate_link0_long2_lost,0
+csitx,bench_rate_link2_cut_latency,26
+csitx,bench_rate_link2_cut_lost,0
+csitx,bench_rate_links01_cut_latency,30
+csitx,bench_rate_links01_cut_lost,0
+csitx,bench_rate_pair1_long0_latency,25
+csitx,bench_rate_pair1_long0_lost,0
+csitx,bench_rate_pair1_long10_latency,27
+csitx,bench_rate_pair1_long10_lost,0
+csitx,bench_rate_pair1_long12_latency,35
+csitx,bench_rate_pair1_long12_lost,0
+csitx,bench_rate_pair1_long16_latency,26
+csitx,bench_rate_pair1_long16_lost,0
+csitx,bench_rate_pair1_long20_latency,26
+csitx,bench_rate_pair1_long20_lost,0
+csitx,bench_rate_pair1_long24_latency,26
+csitx,bench_rate_pair1_long24_lost,0
+csitx,bench_rate_pair1_long2_latency,26
+csitx,bench_rate_pair1_long2_lost,0
+csitx,bench_rate_pair1_long32_latency,28
+csitx,bench_rate_pair1_long32_lost,0
+csitx,bench_rate_pair1_long33_latency,27
+csitx,bench_rate_pair1_long33_lost,0
+csitx,bench_rate_pair1_long40_latency,29
+csitx,bench_rate_pair1_long40_lost,0
+csitx,bench_rate_pair1_long46_latency,28
+csitx,bench_rate_pair1_long46_lost,0
+csitx,bench_rate_pair1_long49_latency,30
+csitx,bench_rate_pair1_long49_lost,0
+csitx,bench_rate_pair1_long4_latency,40
+csitx,bench_rate_pair1_long4_lost,12
+csitx,bench_rate_pair1_long5_latency,36
+csitx,bench_rate_pair1_long5_lost,0
+csitx,bench_rate_pair1_long65_latency,30
+csitx,bench_rate_pair1_long65_lost,0
+csitx,bench_rate_pair1_long6_latency,40
+csitx,bench_rate_pair1_long6_lost,12
+csitx,bench_rate_pair1_long89_latency,33
+csitx,bench_rate_pair1_long89_lost,0
+csitx,bench_rate_pair1_long8_latency,25
+csitx,bench_rate_pair1_long8_lost,0
+csitx,bench_rate_pair1_raw10_130_to_raw8_latency,37
+csitx,bench_rate_pair1_raw10_130_to_raw8_lost,0
+csitx,bench_rate_pair1_raw10_90_to_raw8_latency,33
+csitx,bench_rate_pair1_raw10_90_to_raw8_lost,0
+csitx,bench_rate_pair1_raw12_138_to_raw10_latency,39
+csitx,bench_rate_pair1_raw12_138_to_raw10_lost,0
+csitx,bench_rate_pair1_raw12_60_to_raw10_latency,29
+csitx,bench_rate_pair1_raw12_60_to_raw10_lost,0
+csitx,bench_rate_pair1_raw14_105_to_raw8_latency,32
+csitx,bench_rate_pair1_raw14_105_to_raw8_lost,0
+csitx,bench_rate_pair1_short_latency,50
+csitx,bench_rate_pair1_short_lost,90
+csitx,cell_area_um2,1.22825e+06
 csitx,core_area_um2,5.91685e+06
 csitx,die_area_um2,6.01863e+06
-csitx,excepted_endpoints,4012
+csitx,excepted_endpoints,4024
 csitx,exceptions,9
-csitx,hold_slack_ns,0.102292
+csitx,hold_slack_ns,0.096479
 csitx,max_delays_ns,5
 csitx,period_ns,13.333
-csitx,power_mw,177.154
-csitx,setup_slack_ns,-0.497762
-csitx,synth_cells,83528
-csitx,timed_endpoints,81189
-csitx,wire_length_um,6.31921e+06
+csitx,power_mw,189.26
+csitx,setup_slack_ns,0.109882
+csitx,synth_cells,90594
+csitx,timed_endpoints,89579
+csitx,wire_length_um,6.81565e+06
