@@ -124,11 +124,21 @@ The core_clk tree misses at the slow corner. Its latest sink,
 ``core_clk_hub_2_north``, which drives five ribs through 0.689 pF and
 reaches ``core_clk_rib_12`` with a 0.863 ns slew, and each tap then
 carries four ``core_clk_delay`` buffers of about 0.2 ns each from the
-balancing. The slew pins at the ribs and the 25 clock pins over 150 ps
-at tt come from the same nets. Run Y's tree has the same insertion
-(4.102 ns at the slow corner with global-route parasitics, skew 0.393
-ns), so the trunk's load and the depth of the balancing chains must be
-mended before run Y is routed. The ECO (``make eco``) was started on run
+balancing. The balancing pads every branch up to the latest one before
+padding, which the clock tree stage reports as a gearbox's gated tree:
+
+.. code-block:: text
+
+   run W (0ef945c): core_clk balance: latest branch before padding at u_gearbox_2.u_clock_gate.u_gate, 3.349 ns
+   run X (3ef2f30): core_clk balance: latest branch before padding at u_gearbox_1.u_clock_gate.u_gate, 3.814 ns
+   run Y (3bae8b9): core_clk balance: latest branch before padding at u_gearbox_3.u_clock_gate.u_gate, 4.006 ns
+
+The gearboxes' gated trees have grown later with the packet stream's
+registers, and the whole tree follows them. The slew pins at the ribs
+and the 25 clock pins over 150 ps at tt come from the hub and rib nets
+above. Run Y's tree has the same insertion (4.102 ns at the slow corner
+with global-route parasitics, skew 0.393 ns), so the gearboxes' gated
+trees and the hub load must be mended before run Y is routed. The ECO (``make eco``) was started on run
 X and did not finish before landing.
 
 .. image:: r18_routing_x.png

@@ -79,9 +79,10 @@ Every miss is listed in `signoff/pending` with its figure and reason.
   detailed routing, the ECO, the views and the whole sign-off have not
   run, and the layout rows above are run X's.
 - core_clk tree: the insertion is 4.10 ns at the slow corner on runs X
-  and Y against 3.5 ns. The trunk hub `core_clk_hub_2_north` drives
-  0.689 pF with a 0.863 ns slew at its ribs, and each tap carries four
-  balancing delay buffers. The same nets give the clock pin slew miss
+  and Y against 3.5 ns. The balancing pads every branch up to the
+  latest one, a gearbox's gated tree (4.006 ns on run Y, 3.349 ns on
+  run W), and the trunk hub `core_clk_hub_2_north` drives 0.689 pF with
+  a 0.863 ns slew at its ribs, which also gives the clock pin slew miss
   and part of the slew pins. The tree must be mended before run Y is
   routed (r18).
 - Slew and capacitance: 229 slew pins at ss and one SRAM read data pin
