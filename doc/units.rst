@@ -219,9 +219,9 @@ Its error has already been counted where it was found. Bytes above
 
 Because a header rides on the end of the packet before it, each unit
 takes a packet in as many cycles as it has tokens of bytes, and one
-cycle for a packet without bytes, unless its header follows a short
-packet and so has no end to ride on. The depacketizer gives at most one token
-for each beat, except for a beat whose two words are both headers, which
+cycle for a packet without bytes. A header that follows a short packet
+has no end to ride on and costs one cycle more. The depacketizer gives
+at most one token for each beat, except for a beat whose two words are both headers, which
 gives two. The gearbox gives one token for each token it takes, except
 where a conversion makes more output bytes than input bytes. The pool
 writer takes one token a cycle.
