@@ -104,6 +104,13 @@ module csitx_tb;
     return rng_state;
   endfunction
 
+  // Skew held to the tolerance of the depth under test
+  function automatic int limited_skew(int skew);
+    if (skew > skew_limit) return skew_limit;
+    if (skew < -skew_limit) return -skew_limit;
+    return skew;
+  endfunction
+
   function automatic int rng_range(int low, int high);
     return low + int'(rng32() % (high - low + 1));
   endfunction
@@ -3926,9 +3933,7 @@ module csitx_tb;
     mixes.push_back('{0, 2, 0, DT_EMBED, 0, 600, 0, 1, 0, 0});
     mixes.push_back('{2, 1, 1, DT_FS, 0, 150, 0, 0, 2, 0});
     foreach (long_sizes[i])
-      mixes.push_back('{2, 1, 1, DT_EMBED, long_sizes[i], 150, 0, 0,
-                        long_skews[i] > skew_limit ? skew_limit : (long_skews[i] < -skew_limit ? -skew_limit : long_skews[i]),
-                        0});
+      mixes.push_back('{2, 1, 1, DT_EMBED, long_sizes[i], 150, 0, 0, limited_skew(long_skews[i]), 0});
     foreach (old_sizes[i])
       mixes.push_back('{2, 1, 1, DT_EMBED, old_sizes[i], 40, 0, 0, 0, 0});
     mixes.push_back('{2, 1, 1, DT_RAW12, 60, 40, 2, 0, 0, 0});
@@ -3939,8 +3944,7 @@ module csitx_tb;
 
     // long packets each followed by short ones, with link 3 later by 0 to 4 words
     foreach (mixed_sizes[i])
-      mixes.push_back('{2, 1, 1, DT_EMBED, mixed_sizes[i], 150, 0, 0, (4 - i % 5) > skew_limit ? skew_limit : 4 - i % 5,
-                        mixed_shorts[i]});
+      mixes.push_back('{2, 1, 1, DT_EMBED, mixed_sizes[i], 150, 0, 0, limited_skew(4 - i % 5), mixed_shorts[i]});
 
     set_clocks('{300.0, 0.0, 300.0, 300.0}, '{2.2, 5.0, 3.7, 8.8});
     start_clocks();
