@@ -141,11 +141,10 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `link-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone of c668944, with an empty HOME and no
-other environment than PATH, it passed in 32 minutes 3 seconds (4
-threads) beside a layout run, and on one of 0c24c2c in 33 minutes 56
-seconds; the commits after c668944 change only documents and the
-pending list's text. The mutant check there is open, not
+calls `make ci`. On a clean clone of 07e2fca, with an empty HOME and no
+other environment than PATH, it passed in 31 minutes 31 seconds (4
+threads), and on one of 0c24c2c in 33 minutes 56 seconds beside two
+layout runs. The mutant check there is open, not
 passed: it catches 25 of 30 in the draw over all modules against at
 least 85%, and the miss is listed in `signoff/pending`, so the sign-off
 command reports it as open and CI goes on. Earlier clean clones passed
