@@ -2686,15 +2686,7 @@ module csitx_tb;
     wait_mid_burst(0);
     #(2.0 + rng_range(0, 800) / 100.0);
     start = $realtime;
-    core_rst_n = 0;
-    force_ready = '{1, 1};
-    update_irq_sticky();
-    for (int k = 0; k < 4; k++) begin
-      fs_guard_until[k] = 1.0e30;
-      model[k].restart();
-      expected[k].delete();
-    end
-    counters_cleared();
+    assert_core_reset();
     wait_status(32'h100, 32'h100, "core side in reset", 2000.0);
     reg_read(reg_count(0, 0), value);
     setup[1] = link_value(1, 0, 3, 0, 8'h1B);
@@ -2702,14 +2694,7 @@ module csitx_tb;
     foreach (fs_guard_until[k])
       fs_guard_until[k] = 1.0e30;
     #(rng_range(100, 400) + 0.37);
-    core_rst_n = 1;
-    open_until = '{$realtime + WINDOW_NS, $realtime + WINDOW_NS};
-    $display("core reset from %0.1f ns to %0.1f ns", start, $realtime);
-    foreach (fs_guard_until[k])
-      fs_guard_until[k] = $realtime + 3000.0;
-    repeat (3)
-      @(negedge core_clk);
-    force_ready = '{0, 0};
+    release_core_reset(start);
     wait_status(32'h110, 32'h0, "core side out of reset, configuration sent");
     #15000.0;
     check_counters("after core reset");
@@ -2752,6 +2737,97 @@ module csitx_tb;
     // the fabric reset left the IRQ bits of counters that had counted open
     clear_irq(32'h03FF_FFFF);
     check_irq("resets");
+
+    core_reset_while_dropping();
+  endtask
+
+  // The pools, queues and counters are cleared, and the PHY holds ready high
+  // so that the first cycle after the release finds it high.
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    force_ready = '{1, 1};
+    update_irq_sticky();
+    for (int k = 0; k < 4; k++) begin
+      fs_guard_until[k] = 1.0e30;
+      model[k].restart();
+      expected[k].delete();
+    end
+    counters_cleared();
+  endtask
+
+  task automatic release_core_reset(input real start);
+    core_rst_n = 1;
+    open_until = '{$realtime + WINDOW_NS, $realtime + WINDOW_NS};
+    $display("core reset from %0.1f ns to %0.1f ns", start, $realtime);
+    foreach (fs_guard_until[k])
+      fs_guard_until[k] = $realtime + 3000.0;
+    repeat (3)
+      @(negedge core_clk);
+    force_ready = '{0, 0};
+  endtask
+
+  // Seven lines of 1,152 bytes (9 blocks each) leave one block of port 0's
+  // pool free while the PHY holds ready low. The next line on link 0 takes
+  // it, finds no block for its second 128 bytes and is dropped, and the core
+  // reset comes while the rest of that line is still on the link. After the
+  // release the link's first long packet must be written and sent as usual.
+  task automatic core_reset_while_dropping();
+    string what = "core reset while a line is dropped";
+    bit [31:0] malformed_before;
+    bit [31:0] dropped_before;
+    bit [31:0] malformed_now;
+    bit [31:0] dropped_now;
+    source_packet line;
+    real start;
+    reg_read(reg_count(0, COUNT_MALFORMED), malformed_before);
+    reg_read(reg_count(0, COUNT_DROPPED), dropped_before);
+
+    // fill port 0's pool to one free block
+    hold_ready[0] = 1;
+    rate_limit[0] = FULL_RATE;
+    rate_limit[1] = FULL_RATE;
+    send_frame_start(0);
+    send_frame_start(1);
+    for (int n = 0; n < 4; n++)
+      send(0, new_line(0, DT_RAW12, 768));
+    for (int n = 0; n < 3; n++)
+      send(1, new_line(0, DT_RAW12, 768));
+    send_frame_end(1);
+
+    // the line that takes the last block
+    line = new_line(0, DT_RAW12, 768);
+    send(0, line);
+    while (current[0] != line)
+      #100.0;
+    do
+      reg_read(reg_count(0, COUNT_DROPPED), dropped_now);
+    while (dropped_now == dropped_before && current[0] == line && word_index[0] < 200);
+    reg_read(reg_count(0, COUNT_MALFORMED), malformed_now);
+    if (dropped_now != dropped_before + 1)
+      fail($sformatf("%s: COUNT0_4 went from %0d to %0d while the line arrived, expected one more", what,
+                     dropped_before, dropped_now));
+    if (malformed_now != malformed_before)
+      fail($sformatf("%s: COUNT0_3 went from %0d to %0d while the line arrived, expected no change", what,
+                     malformed_before, malformed_now));
+    pool_drops[0]++;
+
+    // core reset before the end of the dropped line reaches the pins
+    #(rng_range(0, 800) + 0.37);
+    if (current[0] != line || word_index[0] + 24 > line.word_kind.size())
+      fail($sformatf("%s: the dropped line ended before the core reset", what));
+    start = $realtime;
+    assert_core_reset();
+    hold_ready[0] = 0;
+    #(rng_range(100, 400) + 0.37);
+    release_core_reset(start);
+    wait_status(32'h110, 32'h0, "core side out of reset after the dropped line, configuration sent");
+
+    // every line of the next frames is sent
+    send_frame(0, 0, DT_RAW12, 256, 3);
+    send_frame(1, 0, DT_RAW12, 256, 3);
+    drain(what);
+    check_counters(what);
+    check_irq(what);
   endtask
 
   task automatic release_fabric_with_read(input bit [11:0] address, output bit [31:0] value);
