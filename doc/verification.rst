@@ -120,10 +120,15 @@ errors         Every single header bit wrong (corrected), double   Packet handli
                every counter, IRQ_STATUS, IRQ_ENABLE, ``irq`` and
                CLEAR, then eight corrected headers one at a
                time, each of which must set IRQ_STATUS bit 0
-resets         Each link reset, the core reset and the fabric      Resets                 passes
-               reset alone in mid-traffic, with an access in the
+resets         Each link reset, the core reset and the fabric      Resets, Line           passes
+               reset alone in mid-traffic, with an access in the   buffering and limits
                first cycle after each: link words, the PPI with
-               ready high, and an AHB read of ID
+               ready high, and an AHB read of ID. Then a core
+               reset while link 0 drops a line because port 0's
+               pool is full, once the drop is counted and before
+               the line has ended. The next frame on links 0 and
+               1 must be sent whole, with every counter starting
+               again from 0
 registers      Reset value and access type of every register,      Registers,             passes
                narrow writes, reads in the data phase of a write   Configuration timing
                (pipelined master), enable, disable and re-enable
