@@ -110,10 +110,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 # Detailed routing and the antenna rounds after it are bounded, so that a route that
 # does not converge ends with its violations reported rather than running for hours.
 # Run T's two antenna rounds went from 134 nets to 17 and then 4 (SRAM write data pins),
-# and run S's ECO was clean after three, so four rounds are allowed. A round ends the
-# repair once no net is over the rule.
+# and the final database of the rebuild of f78ed09 still had one SRAM write data net over
+# the rule (met4, ratio 5,764 against 5,573), so eight rounds are allowed. The repair
+# stops at the first round that finds no net over the rule, so a clean route pays nothing.
 export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 8
 
 # STAGE INPUTS
 # ORFS tracks its own files only: the hooks and the sourced constraints are inputs too.

@@ -185,12 +185,17 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
 
 detailed_route {*}$route_args
 set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
+while {[check_antennas] && $antenna_round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr antenna_round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# The choice between this database and the base one compares their antenna nets
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set count_file [open $::env(RESULTS_DIR)/6_eco_antennas.txt w]
+puts $count_file $antenna_nets
+close $count_file
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -33,11 +33,25 @@ def figures(variant):
 base = figures("base")
 eco = figures("eco")
 
+# ANTENNA NETS
+# The routing stage's metrics repeat the key after each check, and the last is its final
+# check. The ECO writes the count of its final check beside its database.
+route_metrics = Path(args.logs) / "base" / "5_2_route.json"
+pairs = json.loads(route_metrics.read_text(), object_pairs_hook=list)
+counts = [value for key, value in pairs if key == "detailedroute__antenna__violating__nets"]
+if not counts:
+    sys.exit(f"eco choice: {route_metrics} has no detailedroute__antenna__violating__nets")
+base["antennas"] = float(counts[-1])
+eco_count = Path(args.results) / "base" / "6_eco_antennas.txt"
+if not eco_count.is_file():
+    sys.exit(f"eco choice: no antenna count {eco_count}")
+eco["antennas"] = float(eco_count.read_text().strip())
+
 # CHOICE
 # The ECO's database is kept when it is no worse than its input: slack at least the
-# input's or 50 ps, and no more slew or capacitance misses. Otherwise the input's final
-# files stand in the eco variant's place, so that sign-off and the views read the better
-# database.
+# input's or 50 ps, and no more slew, capacitance or antenna misses. Otherwise the
+# input's final files stand in the eco variant's place, so that sign-off and the views
+# read the better database.
 worse = []
 for name in ("setup", "hold"):
     if eco[name] < min(base[name], 0.05):
@@ -45,6 +59,8 @@ for name in ("setup", "hold"):
 for name in ("slew", "capacitance"):
     if eco[name] > base[name]:
         worse.append(f"{name} misses {eco[name]:.0f} against {base[name]:.0f}")
+if eco["antennas"] > base["antennas"]:
+    worse.append(f"{eco['antennas']:.0f} antenna nets against {base['antennas']:.0f}")
 
 # A clean detailed route leaves its violation report empty
 drc = Path(args.drc)
@@ -54,7 +70,7 @@ violations = drc.read_text().count("violation type")
 if violations:
     worse.append(f"{violations} detailed-route violations left")
 
-line = ", ".join(f"{name} {eco[name]:g} (input {base[name]:g})" for name in KEYS)
+line = ", ".join(f"{name} {eco[name]:g} (input {base[name]:g})" for name in eco)
 refusal = Path(args.results) / "eco" / "eco_refused.txt"
 if not worse:
     refusal.unlink(missing_ok=True)
