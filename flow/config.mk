@@ -107,11 +107,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Overflow is reported, not fatal, so that the stage leaves its congestion map and
 # database to read. Detailed routing starts only from a global route without overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
+
+# DETAILED ROUTING
 # Detailed routing and the antenna rounds after it are bounded, so that a route that
 # does not converge ends with its violations reported rather than running for hours.
 # Run T's two antenna rounds went from 134 nets to 17 and then 4 (SRAM write data pins),
-# and the final database of the rebuild of f78ed09 still had one SRAM write data net over
-# the rule (met4, ratio 5,764 against 5,573), so eight rounds are allowed. The repair
+# and run Z's four went from 5 to 3, 3 and 1, the last an SRAM write data net with 13
+# diodes (met4, ratio 5,764 against 5,573), so eight rounds are allowed. On run Z's
+# global route the fifth round cleared that net with two more diodes (run R). The repair
 # stops at the first round that finds no net over the rule, so a clean route pays nothing.
 export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 8

@@ -24,7 +24,7 @@ STAGES = [
     ("cts", ["flow/clock_tree.tcl", "flow/clock_balance.tcl", "flow/post_cts.tcl", "flow/reset_delays.tcl"],
      ["CLOCK TREE"]),
     ("grt", ["flow/pre_global_route.tcl", "flow/post_global_route.tcl"], ["ROUTING"]),
-    ("route", [], []),
+    ("route", [], ["DETAILED ROUTING"]),
     ("finish", [], []),
     ("eco", ["flow/eco.tcl", "scripts/eco_choice.py", "signoff/csitx.toml", "signoff/csitx.limits.toml"], []),
 ]
