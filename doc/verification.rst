@@ -633,18 +633,17 @@ the align words and the cutting headers of misalign.
 Coverage and mutants
 --------------------
 
-CI on a clean clone of 0c24c2c (``signoff run signoff/csitx.toml --only
+CI on a clean clone of f2d23a9 (``signoff run signoff/csitx.toml --only
 lock,design,bench,coverage,mutants``) passed all twelve runs, which took
-43 s together against the 40 s that the sign-off asks for, and gave:
+13.6 s of simulation together, and gave:
 
 ========================  ==================================================  ========  ======
 Check                     Result                                              Bar       Status
 ========================  ==================================================  ========  ======
-Lines                     100% (1,561 of 1,561)                               90%       passes
-Branches                  99.65% (575 of 577)                                 90%       passes
-Mutants, all modules      25 of 30 caught, 5 more proved equivalent, 1 set    26 of 30  fails
-                          aside by the sign-off's rule
-Mutants, control logic    17 of 20 caught                                     14 of 20  passes
+Lines                     100% (1,574 of 1,574)                               90%       passes
+Branches                  99.66% (583 of 585)                                 90%       passes
+Mutants, all modules      25 of 30 caught, 6 more proved equivalent           26 of 30  fails
+Mutants, control logic    18 of 20 caught, 4 more proved equivalent           14 of 20  passes
 ========================  ==================================================  ========  ======
 
 The draw is the sign-off's and depends only on the RTL. The packet token
@@ -675,7 +674,7 @@ mutants there before the sign-off run above:
   control), which sends a new snapshot every second cycle and overwrites
   increase flags before the fabric side has taken them.
 
-These mutants survive at 0c24c2c, as they did at 7164b13 apart from the
+These mutants survive at f2d23a9, as they did at 7164b13 apart from the
 control draw's changes in the pool writer and depacketizer 1:
 
 - ``u_depacketizer_0.emit_bytes1[2]`` stuck at 1 (1). The field only
@@ -727,20 +726,23 @@ control draw's changes in the pool writer and depacketizer 1:
   while the output queue is full. That costs throughput only, and every
   loss-free mix of the rate run keeps up with it. We have not shown it
   equivalent.
-- ``queue_count_q == 2`` stuck at 0 in ``head_pending_d`` of
-  ``u_line_buffer_0.u_writer_1`` (106, control). A short head that waits
-  for its entry is then lost on link 1 when the writer's queue is full
-  in that cycle. The queue fills only while the line buffer holds the
-  writer back, for example while link 0 writes the same row, and no run
-  gives a short packet behind a long one on link 1 at that moment. At 7164b13 the same change in the older hold
-  (101) survived a variant of dense with a generic short packet after
-  half of the long ones on all four links, which was not kept.
 - ``track_role1`` data bit stuck at 1 in the CRC update of
   ``u_depacketizer_1`` (112, control). Link 1 is never the lower link
   of a pair, so its beats hold one word and every word of a packet is a
   data word. The change only alters the CRC register in beats without
   data, and the first data word of the next packet starts again from
   the seed. We take it as equivalent but have not proved it.
+
+``queue_count_q == 2`` stuck at 0 in ``head_pending_d`` of
+``u_line_buffer_0.u_writer_1`` (106, control), which survived at
+0c24c2c, is proved equivalent by the sign-off at f2d23a9.
+
+The line buffer's ``dropping_q`` without its reset, a change outside
+the draw, passed every run at f78ed09. It keeps a drop through a core
+reset, so that the first long packet of that link after the release is
+discarded without a count. The resets run's core reset during a dropped
+line catches it: on a copy of the RTL with that change, port 0 never
+sends link 0's first line after the release.
 
 Two changes to the scheduler's descriptor stage, made by hand outside
 the draw at 2056236, passed every run then. Neither changes the bytes on

@@ -350,6 +350,33 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 83 at the first pass
      - not reached
      - 703,174 synthesized
+   * - r19 run Z (the flow of f78ed09, present RTL)
+     - f78ed09
+     - GDS (base); the sign-off's timing and antenna checks
+     - -0.033 extracted (``ahb_hrdata[7]``); +0.144 in the flow's final report
+     - -0.033 extracted
+     - +0.056 in the flow's final report
+     - 83 at the first pass
+     - 0 router violations; 1 antenna net
+     - 703,174 synthesized
+   * - r19 run R (run Z's global route, eight antenna rounds)
+     - e9678ee
+     - GDS (base); the sign-off's timing and antenna checks
+     - -0.033 extracted (``ahb_hrdata[7]``)
+     - -0.033 extracted
+     - met at every corner, extracted
+     - 83 at run Z's first pass
+     - 0 router violations; 0 antenna nets
+     - 703,174 synthesized
+   * - r19 trial A (csr registers held at the AHB pins)
+     - f78ed09 and the hold
+     - global route
+     - +0.040 after global route's repair
+     - 0
+     - within the 0.15 ns margin at global route
+     - 89 at the first pass
+     - not reached
+     - 703,174 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -397,3 +424,7 @@ Records:
   beats for a pending cut or lost flag, run X routed with its whole
   sign-off, the core_clk tree's slow insertion, and run Y to global
   route (r18_short_heads_and_flag_beats.rst)
+- r19: a core reset during a dropped line, the bench record, run Z
+  routed with its antenna net and AHB read path, trial A with the csr
+  held at the AHB pins, and eight antenna rounds
+  (r19_antenna_rounds_and_ahb_read.rst)
