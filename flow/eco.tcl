@@ -190,12 +190,7 @@ while {[check_antennas] && $antenna_round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
     detailed_route {*}$route_args
     incr antenna_round
 }
-
-# The choice between this database and the base one compares their antenna nets
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-set count_file [open $::env(RESULTS_DIR)/6_eco_antennas.txt w]
-puts $count_file $antenna_nets
-close $count_file
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -60,6 +60,9 @@ two misses as the whole rebuild, to the last digit:
 So the whole rebuild's eco variant was the base database, or an ECO
 with the same two figures.
 
+.. image:: r19_routing_z.png
+   :width: 600
+
 The antenna net is an SRAM write data pin with a gate area of 0.06 um2
 (the flow's copy of the LEF). Its driver is a buf_8 wire repeater
 (``wire14062``) at (665, 826) um, west of column 0 beside u_ram_2, and
@@ -111,8 +114,9 @@ The antenna rounds
 The routing stage and the ECO now allow eight antenna rounds instead of
 four and three, and the ECO's database is refused when it leaves more
 antenna nets than the base one, which the choice did not compare before
-(f2d23a9). The choice was seen to refuse an ECO count of 2 against a
-base of 1 and to stop on a missing count or route metric.
+(f2d23a9). It counts the nets in the two stages' final antenna reports,
+and was seen to refuse an ECO with 2 against a base with 1 and to stop
+on a missing report.
 
 Run R routes run Z's global route again with the present settings (12
 threads, 67 minutes beside another run). Its rounds repeat run Z's and

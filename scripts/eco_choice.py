@@ -34,18 +34,17 @@ base = figures("base")
 eco = figures("eco")
 
 # ANTENNA NETS
-# The routing stage's metrics repeat the key after each check, and the last is its final
-# check. The ECO writes the count of its final check beside its database.
-route_metrics = Path(args.logs) / "base" / "5_2_route.json"
-pairs = json.loads(route_metrics.read_text(), object_pairs_hook=list)
-counts = [value for key, value in pairs if key == "detailedroute__antenna__violating__nets"]
-if not counts:
-    sys.exit(f"eco choice: {route_metrics} has no detailedroute__antenna__violating__nets")
-base["antennas"] = float(counts[-1])
-eco_count = Path(args.results) / "base" / "6_eco_antennas.txt"
-if not eco_count.is_file():
-    sys.exit(f"eco choice: no antenna count {eco_count}")
-eco["antennas"] = float(eco_count.read_text().strip())
+# The routing stage and the ECO each leave the report of their final antenna check beside
+# the ECO's detailed-route report, with a "Net:" line for each net over a rule.
+def antenna_nets(name):
+    report = Path(args.drc).with_name(name)
+    if not report.is_file():
+        sys.exit(f"eco choice: no antenna report {report}")
+    return float(sum(line.startswith("Net:") for line in report.read_text().splitlines()))
+
+
+base["antennas"] = antenna_nets("drt_antennas.log")
+eco["antennas"] = antenna_nets("eco_antennas.log")
 
 # CHOICE
 # The ECO's database is kept when it is no worse than its input: slack at least the

@@ -37,7 +37,9 @@ derate), so they are estimates for paths through a macro. Function rows
 name CI on a clean clone of f2d23a9 with an empty HOME, the present RTL.
 Layout rows name run X (r18), routed from the RTL of 3ef2f30, whose two
 later mends touch only the pool writer and deskew, unless they name runs
-Z and R (r19), routed from the present RTL.
+Z and R (r19), routed from the present RTL: run Z with the flow of
+f78ed09, and run R from run Z's global route with the detailed-routing
+settings of e9678ee.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
