@@ -151,9 +151,10 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `link-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone of 1be2252, with an empty HOME and no
-other environment than PATH, it passed in 14 minutes 12 seconds on 8
-cores, on one of f2d23a9 in 19 minutes 14 seconds on 4 cores beside two
+calls `make ci`. On a clean clone of 3c9ec71, with an empty HOME and no
+other environment than PATH, it passed in 11 minutes 16 seconds on 12
+cores, on one of 1be2252 in 14 minutes 12 seconds on 8 cores, on one of
+f2d23a9 in 19 minutes 14 seconds on 4 cores beside two
 layout runs, and on one of 07e2fca in 31 minutes 31 seconds on an
 earlier machine. The mutant check there is open, not
 passed: it catches 25 of 30 in the draw over all modules against at
