@@ -80,13 +80,14 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # CLOCK TREE
 # Port budgets follow the built tree, so the SDC is read again before timing repair.
 # core_clk gets a designed upper tree of inverters from the pin (root, two hubs for each
-# strip, ribs and taps on a 220 um grid, the SRAM clock pins on taps of their own, the
-# clock gates a level above the registers and the large or wide gates on the hubs), and
-# the tree builder works below the taps without sink clustering. The link and fabric
-# clocks get the stock tree, with clustering. After the tree, early branches are padded
-# with delay cells up to the latest branch. On run J's placement the 220 um grid took the
-# latest branch before padding from 3.94 to 3.77 ns, with the gates on hubs, and on run
-# N2's the SRAM taps and the 200-register cap took it from 3.70 to 3.36 ns (run Q).
+# strip, a near and a far rib for each tap column and side, taps on a 220 um grid, the
+# SRAM clock pins on taps of their own, and every clock gate cloned for each share of
+# at most 32 of its registers, on a gate tap, with leaf buffers of at most 16 below it),
+# and the tree builder works below the register taps without sink clustering. The link
+# and fabric clocks get the stock tree, with clustering. After the tree, early branches
+# are padded with delay cells up to the latest branch. On run Z's placement the gearbox
+# gates took the latest branch before padding to 4.006 ns, and the cloned gates with
+# their leaves and the split ribs brought it to 3.15 ns at the tree stage (run AA).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export CLOCK_TAP_PITCH        = 220
