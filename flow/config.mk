@@ -87,7 +87,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # and fabric clocks get the stock tree, with clustering. After the tree, early branches
 # are padded with delay cells up to the latest branch. On run Z's placement the gearbox
 # gates took the latest branch before padding to 4.006 ns, and the cloned gates with
-# their leaves and the split ribs brought it to 3.15 ns at the tree stage (run AA).
+# their leaves and the split ribs brought it to 3.210 ns (run AA).
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export CLOCK_TAP_PITCH        = 220
