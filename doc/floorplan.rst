@@ -265,9 +265,9 @@ Clock plan
 Clock        Enters           Tree
 ===========  ===============  =================================================
 core_clk     east, middle     inverter root, hubs and ribs along the middle channel,
-                              taps on a 220 um grid, clock gates a level above the
-                              registers; the 16 SRAM clock pins on taps of their
-                              own
+                              taps on a 220 um grid, clock gates cloned per 32
+                              registers with leaf buffers; the 16 SRAM clock pins
+                              on taps of their own
 link<k>_clk  west, link k     inside the west strip, next to link k's pins
 ahb_hclk     south, spine     inside the csr area at the south of the spine
 ===========  ===============  =================================================
@@ -283,7 +283,11 @@ stock tree's nine levels:
   west) on the root net, in the middle channel, one for the ribs on each
   side of it, the far strip's hubs beside the spine's so that they drive
   the long run west alone;
-- a rib for each tap column on each side of the channel;
+- two ribs for each tap column on each side of the channel, one for the
+  near half of its rows and one for the far half, since on run R a rib
+  for a whole side drove 0.37 pF over 1,860 um and its taps saw 0.65 ns
+  of slew at sign-off; the far strip's ribs stand at its near edge, so
+  that the hubs' long run ends there;
 - register taps (clkinv_8) on a 220 um grid, at the centre of their
   registers, with at most 200 registers a tap, since the tree builder
   puts a net of more than 200 sinks behind one more level of cluster
@@ -292,21 +296,32 @@ stock tree's nine levels:
 - SRAM taps (clkinv_4) for the SRAM clock pins of each grid cell, placed
   by the pins rather than the macro, which drive their one or two pins
   with no tree below;
-- gate taps for clock gates within 150 um of each other, so that each
-  gate stands a level above the register trees;
-- gates with more than 200 registers, or with registers spread over more
-  than 800 um, on their side's hub instead of a gate tap, since their
-  trees are the deepest and widest (the gearbox gates with 474 registers
-  each, the csr's snapshot and configuration gates).
+- clock gates cloned by location: each gate's registers are taken by
+  grid cell and cut into shares of at most 32, and each share gets a
+  sdlclkp_4 at its centre (the gate itself for the first share, a clone
+  with the same enable and test enable for the others), which drives
+  leaf buffers (clkbuf_16) of at most 16 registers with no tree below;
+- gate taps (clkinv_16) for the gates within 150 um of each other, on
+  the rib of their grid cell.
+
+On run Z each gearbox gate drove its 683 registers through one sdlclkp_2
+(0.87 ns, most of it in the wire to the tree's first buffer) and four
+levels of the tree builder's buffers. Those registers were the latest
+branch before padding at 4.006 ns, every other branch was padded up to
+them, and a line descriptor gate's tree reached registers on both sides
+of port 1's column with 0.26 ns of clock slew at tt (run R). With a gate
+for every share of registers, a gated register has a gate tap, a gate
+and a leaf above the rib, as many levels as a register tap with its two
+levels of the tree builder. The sign-off's equivalence check proves the
+clones as enables of their registers.
 
 A hub that drives only the rib beside it is a clkinv_4, which takes load
-off the root net. The tree builder works below the taps and gates without
-sink clustering, which with taps of at most 200 registers would reach
-only the gearbox and snapshot trees, where its cluster buffers hung on
-branch buffers of 10 to 20 loads.
+off the root net. The tree builder works below the register taps only,
+without sink clustering, which with taps of at most 200 registers gains
+nothing.
 
-Every path has four inversions. The inverters are marked dont_touch, so
-that neither the flow's clock inverter cloning nor repair changes them.
+Every path has four inversions. The tree's cells are marked dont_touch,
+so that neither the flow's clock inverter cloning nor repair changes them.
 The link and fabric clocks get the stock tree. After the tree,
 ``flow/clock_balance.tcl`` finds the latest branch and pads every branch
 that ends more than 0.2 ns earlier, one delay cell a round: a clkbuf_8
@@ -324,42 +339,18 @@ design is legalized, which moves them apart and lengthens their wires,
 so the step legalizes at the end and gives the same treatment to the
 cell next to the head of every branch still past the latest.
 
-============================  ====================  ====================
-core_clk                      Stock tree (run E)    Designed tree (run E)
-============================  ====================  ====================
-Insertion, slow corner        6.268 ns              4.517 ns
-Skew, slow corner             1.659 ns              1.453 ns
-Skew, fast corner             0.668 ns              0.469 ns
-Setup after repair            -0.714 ns             -0.083 ns
-Hold after repair             -0.853 ns             met
-============================  ====================  ====================
-
-Both miss the 3.5 ns and 0.6 ns targets at the slow corner. The latest
-sinks were behind the gearbox clock gates (474 registers each, a gate and
-a three-level tree below its tap), and the earliest were macro clock pins
-on short branches inside a tap's tree, which the branch padding did not
-reach. The tree as described above was tried at the tree stage on run
-J's placement (trial K6, r08) against run J's own tree, which had taps on
-a 330 um grid, one hub a strip, every gate on a gate tap and padding
-without a target:
-
 ==============================  ====================  ====================
-core_clk after the tree stage   Run J                 Trial K6
+core_clk, slow corner           Run Z                 Run AA
 ==============================  ====================  ====================
-Latest branch before padding    3.903 ns              3.531 ns
-Insertion, slow corner          4.271 ns              3.652 ns
-Skew, slow corner               1.112 ns              0.508 ns
-Insertion / skew, fast          1.697 / 0.440 ns      1.527 / 0.236 ns
-Hold buffers after the tree     2,227                 939
+Latest branch before padding    4.006 ns              3.210 ns
+Latest after legalization       4.048 ns              3.255 ns
+Insertion / skew, extracted     4.218 / 0.547 ns      3.333 / 0.413 ns
+                                (run R)
 ==============================  ====================  ====================
 
-The skew now meets its target at the tree stage, and insertion is
-0.15 ns over. On run L's placement, with the RTL of 99659c5, the same
-tree gave 3.932 ns and 0.769 ns, because padded branches gained up to
-0.23 ns when legalization moved their delay cells, and with the check
-after legalization 3.734 ns and 0.570 ns (trial K8). The latest branch
-before padding is a register tap in the far strip, whose taps arrive at
-up to 2.2 ns.
+On run AA the latest branch before padding is a clone of gearbox 0's
+gate, and the tree meets both targets at both corners with the
+sign-off's extraction (``make clock-tree``, r20).
 
 Placement
 ---------
