@@ -377,6 +377,15 @@ func mode. A stage that a run did not reach is marked "not reached".
      - 89 at the first pass
      - not reached
      - 703,174 synthesized
+   * - r20 run AA (cloned clock gates, present RTL)
+     - c55a51d
+     - GDS (base), whole sign-off
+     - -0.091 extracted (AHB read data output)
+     - -0.094 (output endpoints)
+     - +0.129, extracted
+     - 98 at the end of global route
+     - 0 (sign-off routing and DRC); 1 antenna net
+     - 703,174 synthesized
 
 Timing before the tree is with ideal clocks, and from r03 on with the
 built tree and placement parasitics unless the row says extracted.
@@ -428,3 +437,6 @@ Records:
   routed with its antenna net and AHB read path, trial A with the csr
   held at the AHB pins, and eight antenna rounds
   (r19_antenna_rounds_and_ahb_read.rst)
+- r20: every core_clk gate cloned per share of registers, split ribs,
+  and run AA of the present RTL routed with its whole sign-off
+  (r20_clock_gates_run_aa.rst)

@@ -96,16 +96,16 @@ csitx,bench_rate_pair1_raw14_105_to_raw8_latency,32
 csitx,bench_rate_pair1_raw14_105_to_raw8_lost,0
 csitx,bench_rate_pair1_short_latency,51
 csitx,bench_rate_pair1_short_lost,90
-csitx,cell_area_um2,1.22825e+06
+csitx,cell_area_um2,1.22074e+06
 csitx,core_area_um2,5.91685e+06
 csitx,die_area_um2,6.01863e+06
-csitx,excepted_endpoints,4024
+csitx,excepted_endpoints,4016
 csitx,exceptions,9
-csitx,hold_slack_ns,0.096479
+csitx,hold_slack_ns,0.128675
 csitx,max_delays_ns,5
 csitx,period_ns,13.333
-csitx,power_mw,189.26
-csitx,setup_slack_ns,0.109882
-csitx,synth_cells,90594
-csitx,timed_endpoints,89579
-csitx,wire_length_um,6.81565e+06
+csitx,power_mw,188.062
+csitx,setup_slack_ns,-0.091478
+csitx,synth_cells,91517
+csitx,timed_endpoints,89963
+csitx,wire_length_um,6.8751e+06
