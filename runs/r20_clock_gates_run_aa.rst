@@ -2,7 +2,7 @@ r20: clock gates cloned by share, split ribs, and run AA with its whole sign-off
 ================================================================================
 
 Runs X, Z and R missed targets that run U had met. Their core_clk tree
-arrived 0.6 ns later at the slow corner than run U's, 25 to 29 clock
+arrived 0.6 to 0.7 ns later at the slow corner than run U's, 25 to 29 clock
 pins had more than 150 ps of slew at tt, and run X had 229 slew pins at
 ss and 7 failing channels against run U's 196 and 6. Run AA lays out the
 present RTL with a new core_clk tree and is taken through the whole
