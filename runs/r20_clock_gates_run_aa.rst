@@ -174,6 +174,7 @@ Not run or not finished
 
 - No ECO has run on run AA, so the AHB read path, the antenna net and
   the 96 slew pins stand as the base database left them.
-- CI was not run again at the record's commit on this machine. The last
-  clean clone to pass was 4468d1d, whose flow the record's commit keeps.
+- CI on a clean clone of 1a23aa7, which carries this record's figures
+  in the README, passed in 16 minutes 49 seconds with an empty HOME, the
+  mutant check open at 25 of 30 as before.
 

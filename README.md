@@ -141,9 +141,10 @@ PASS signs the block off. `make` targets:
 | `make gray-paths`, `clock-tree`, `channel-budget`, `utilization`, `scan-shift`, `latency`, `gearbox-rate`, `link-rate`, `reset-xcheck` | the project's own checks of targets that the sign-off command does not measure |
 
 The test command is `bash .ci/run`, which installs what it needs and
-calls `make ci`. On a clean clone of 4468d1d, with an empty HOME and no
-other environment than PATH, it passed in 12 minutes 34 seconds beside a
-layout run on an earlier machine, on one of 3c9ec71 in 11 minutes 16
+calls `make ci`. On a clean clone of 1a23aa7, with an empty HOME and no
+other environment than PATH, it passed in 16 minutes 49 seconds on 15
+cores, on one of 4468d1d in 12 minutes 34 seconds beside a layout run on
+an earlier machine, on one of 3c9ec71 in 11 minutes 16
 seconds on 12 cores, on one of 1be2252 in 14 minutes 12 seconds on 8 cores, on one of
 f2d23a9 in 19 minutes 14 seconds on 4 cores beside two
 layout runs, and on one of 07e2fca in 31 minutes 31 seconds on an
