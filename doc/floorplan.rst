@@ -304,16 +304,11 @@ stock tree's nine levels:
 - gate taps (clkinv_16) for the gates within 150 um of each other, on
   the rib of their grid cell.
 
-On run Z each gearbox gate drove its 683 registers through one sdlclkp_2
-(0.87 ns, most of it in the wire to the tree's first buffer) and four
-levels of the tree builder's buffers. Those registers were the latest
-branch before padding at 4.006 ns, every other branch was padded up to
-them, and a line descriptor gate's tree reached registers on both sides
-of port 1's column with 0.26 ns of clock slew at tt (run R). With a gate
-for every share of registers, a gated register has a gate tap, a gate
-and a leaf above the rib, as many levels as a register tap with its two
-levels of the tree builder. The sign-off's equivalence check proves the
-clones as enables of their registers.
+With a gate for every share of registers, a gated register has a gate
+tap, a gate and a leaf above the rib, as many levels as a register tap
+with its two levels of the tree builder, so no gated tree of several
+hundred registers sets the latest branch. The sign-off's equivalence
+check proves the clones as enables of their registers.
 
 A hub that drives only the rib beside it is a clkinv_4, which takes load
 off the root net. The tree builder works below the register taps only,

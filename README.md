@@ -105,8 +105,8 @@ Every miss is listed in `signoff/pending` with its figure and reason.
   specification, Format conversion).
 - Runtime: run AA took 3 hours 53 minutes from synthesis to the final
   database, at 4 threads to global route and 12 after it, 1 hour 40
-  minutes of it in detailed routing and its eight antenna rounds. `make` keeps
-  each stage whose inputs' content is unchanged.
+  minutes of it in detailed routing and its eight antenna rounds.
+  `make` keeps each stage whose inputs' content is unchanged.
 - Cells: 91,525 against the estimate of 37,000; the count is what the
   plan's registers need, reported and not cut.
 
@@ -144,11 +144,11 @@ The test command is `bash .ci/run`, which installs what it needs and
 calls `make ci`. On a clean clone of 1a23aa7, with an empty HOME and no
 other environment than PATH, it passed in 16 minutes 49 seconds on 15
 cores, on one of 4468d1d in 12 minutes 34 seconds beside a layout run on
-an earlier machine, on one of 3c9ec71 in 11 minutes 16
-seconds on 12 cores, on one of 1be2252 in 14 minutes 12 seconds on 8 cores, on one of
-f2d23a9 in 19 minutes 14 seconds on 4 cores beside two
-layout runs, and on one of 07e2fca in 31 minutes 31 seconds on an
-earlier machine. The mutant check there is open, not
+an earlier machine, on one of 3c9ec71 in 11 minutes 16 seconds on 12
+cores, on one of 1be2252 in 14 minutes 12 seconds on 8 cores, on one of
+f2d23a9 in 19 minutes 14 seconds on 4 cores beside two layout runs, and
+on one of 07e2fca in 31 minutes 31 seconds on an earlier machine. The
+mutant check there is open, not
 passed: it catches 25 of 30 in the draw over all modules against at
 least 85%, and the miss is listed in `signoff/pending`, so the sign-off
 command reports it as open and CI goes on. Earlier clean clones passed
